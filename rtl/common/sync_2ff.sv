@@ -1,0 +1,27 @@
+// Two-flop synchronizer
+
+module sync_2ff #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] sync_stage;
+  logic [WIDTH-1:0] sync_out;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_stage <= '0;
+      sync_out <= '0;
+    end else begin
+      sync_stage <= d;
+      sync_out <= sync_stage;
+    end
+  end
+
+  assign q = sync_out;
+
+endmodule

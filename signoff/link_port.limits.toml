@@ -1,0 +1,39 @@
+# link_port: one link-port partition of the torus router (six instances at the top)
+kind = "block"
+kit = "asap7"
+
+# ceiling on the synthesized size: twice the planned 26,000 cells
+cells = 52000
+
+[limits]
+# the 3% static drop per core rail is shared: 1% inside the partition, 2% at the top
+ir_drop_pct = 1.0
+
+[routing]
+# partitions route to M6; M7 belongs to the top, M8 and M9 to the top's grid
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+# the specification's SRAM estimates
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_64x64 = 1.2
+
+# core clock, 850 MHz, functional mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.040]
+
+# scan shift, 100 MHz
+[[timing.clock]]
+name = "clk_scan"
+modes = ["scan"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
+
+# every other clock keeps the same uncertainty
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.040]
