@@ -1,0 +1,27 @@
+// Static clock multiplexer
+
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk
+);
+
+  logic select_n;
+
+  // Invert select
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  // Select one clock
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk0),
+    .A2 (select_n),
+    .B1 (clk1),
+    .B2 (select),
+    .Y  (clk)
+  );
+
+endmodule
