@@ -1,0 +1,167 @@
+# Layout stages
+
+# The place-and-route tool is named in tools/tools.mk. Pictures come from OpenROAD's viewer, and
+# the layout stream from KLayout.
+VIEWER ?= openroad
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+
+pnr = $(or $(PNR),$(error PNR names no place-and-route tool, and tools/tools.mk should set it))
+
+# Rewrite a stage's key only when the content of its inputs changes, so that a new date alone
+# rebuilds nothing.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run one stage script: $(1) level, $(2) script, $(3) log name, $(4) further environment
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	@echo "flow: $(1) $(3)"
+	@DESIGN=$(1) \
+	FLOW_DIR=$(CURDIR)/flow \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	RESULTS_DIR=$(abspath $(BUILD)/$(1)) \
+	REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
+	NETLIST=$(abspath $($(1)_NETLIST)) \
+	SDC_FILE=$(abspath $($(1)_SDC)) \
+	THREADS=$(THREADS) \
+	$($(1)_ENV) $(4) \
+	$(pnr) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/logs/$(3).log $(2) \
+	  > $(BUILD)/$(1)/logs/$(3).out 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).out; exit 1; }
+	@grep -E '^(floorplan|scan_swap|scan_stitch|global_place|views|check_floorplan|worst slack|tns)' $(BUILD)/$(1)/logs/$(3).out || true
+endef
+
+# Draw a DEF: $(1) DEF, $(2) picture, $(3) macro LEFs, $(4) microns a pixel
+define draw
+	@echo "flow: picture $(2)"
+	@QT_QPA_PLATFORM=offscreen \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	MACRO_LEFS="$(3)" \
+	PICTURE_DEF=$(1) \
+	PICTURE_FILE=$(2) \
+	PICTURE_RESOLUTION=$(4) \
+	$(VIEWER) -exit -no_init flow/picture.tcl > $(2:.png=.log) 2>&1 || { tail -5 $(2:.png=.log); exit 1; }
+endef
+
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# Stream a final DEF with the kit's cell layouts: $(1) DEF, $(2) GDS, $(3) macro LEFs
+define stream
+	@echo "flow: stream $(2)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) \
+	CELL_LEFS="$(CELL_LEFS)" \
+	CELL_GDS="$(CELL_GDS)" \
+	MACRO_LEFS="$(3)" \
+	FINAL_DEF=$(abspath $(1)) \
+	FINAL_GDS=$(abspath $(2)) \
+	$(KLAYOUT) -zz -r flow/merge_gds.py > $(2:.gds=_gds.log) 2>&1 || { tail -5 $(2:.gds=_gds.log); exit 1; }
+	@grep '^merge_gds' $(2:.gds=_gds.log)
+endef
+
+# link port
+LP := $(BUILD)/link_port
+link_port_NETLIST ?= $(LP)/1_synth.v
+link_port_SDC ?= $(LP)/1_synth.sdc
+LP_SETTINGS := flow/link_port/settings.tcl flow/libraries.tcl
+LP_TIMED := $(link_port_SDC) flow/timing.tcl $(LP_SETTINGS)
+
+.PHONY: floorplan-link_port gpl-link_port place-link_port cts-link_port route-link_port finish-link_port views-link_port check-floorplan-link_port
+
+floorplan-link_port: $(LP)/2_1_floorplan.odb $(LP)/reports/2_1_floorplan.png
+gpl-link_port: $(LP)/3_1_global_place.odb
+place-link_port: $(LP)/3_2_place.odb $(LP)/reports/3_2_place.png
+cts-link_port: $(LP)/4_cts.odb
+route-link_port: $(LP)/5_route.odb $(LP)/reports/5_route.png
+finish-link_port: $(LP)/6_final.odb $(LP)/6_final.gds
+views-link_port: $(foreach corner,SS TT FF,$(LP)/views/link_port_$(corner).lib)
+
+$(LP)/2_1_floorplan.key: $(link_port_NETLIST) flow/link_port/floorplan.tcl $(LP_SETTINGS) FORCE
+	$(stamp)
+$(LP)/2_1_floorplan.odb: $(LP)/2_1_floorplan.key
+	$(call run_stage,link_port,flow/link_port/floorplan.tcl,2_1_floorplan)
+
+$(LP)/2_2_scan_swap.key: $(LP)/2_1_floorplan.odb flow/scan_swap.tcl $(LP_SETTINGS) FORCE
+	$(stamp)
+$(LP)/2_2_scan_swap.odb: $(LP)/2_2_scan_swap.key
+	$(call run_stage,link_port,flow/scan_swap.tcl,2_2_scan_swap)
+
+$(LP)/3_1_global_place.key: $(LP)/2_2_scan_swap.odb flow/global_place.tcl flow/scan_stitch.tcl $(LP_TIMED) FORCE
+	$(stamp)
+$(LP)/3_1_global_place.odb: $(LP)/3_1_global_place.key
+	$(call run_stage,link_port,flow/global_place.tcl,3_1_global_place)
+
+$(LP)/3_2_place.key: $(LP)/3_1_global_place.odb flow/place.tcl $(LP_TIMED) FORCE
+	$(stamp)
+$(LP)/3_2_place.odb: $(LP)/3_2_place.key
+	$(call run_stage,link_port,flow/place.tcl,3_2_place)
+
+$(LP)/4_cts.key: $(LP)/3_2_place.odb flow/cts.tcl $(LP_TIMED) FORCE
+	$(stamp)
+$(LP)/4_cts.odb: $(LP)/4_cts.key
+	$(call run_stage,link_port,flow/cts.tcl,4_cts)
+
+$(LP)/5_route.key: $(LP)/4_cts.odb flow/route.tcl $(LP_TIMED) FORCE
+	$(stamp)
+$(LP)/5_route.odb: $(LP)/5_route.key
+	$(call run_stage,link_port,flow/route.tcl,5_route)
+
+$(LP)/6_final.key: $(LP)/5_route.odb flow/finish.tcl $(LP_TIMED) FORCE
+	$(stamp)
+$(LP)/6_final.odb: $(LP)/6_final.key
+	$(call run_stage,link_port,flow/finish.tcl,6_final)
+
+$(LP)/6_final.gds: $(LP)/6_final.odb flow/merge_gds.py
+	$(call stream,$(LP)/6_final.def,$@,$(SRAM_LEFS))
+
+# The views are timed without the driving cell on the inputs, in one session for each corner.
+$(LP)/views/views.sdc: $(link_port_SDC) constraints/link_port_common.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' constraints/link_port_common.sdc > $(@D)/common.sdc
+	sed 's|^source .*link_port_common.sdc.*|source $(abspath $(@D))/common.sdc|' $(link_port_SDC) > $@
+
+$(LP)/views/link_port_%.lib: $(LP)/6_final.odb $(LP)/views/views.sdc flow/views.tcl flow/timing.tcl $(LP_SETTINGS)
+	$(call run_stage,link_port,flow/views.tcl,views_$*,LIB_CORNER=$* SDC_FILE=$(abspath $(LP)/views/views.sdc))
+
+$(LP)/reports/%.png: $(LP)/%.odb flow/picture.tcl
+	$(call draw,$(LP)/$*.def,$@,$(SRAM_LEFS),0.05)
+
+# Hold the placed partition to its floorplan and scan targets
+check-floorplan-link_port: $(LP)/3_2_place.odb
+	$(call run_stage,link_port,scripts/check_floorplan.tcl,check_floorplan)
+
+# top
+TR := $(BUILD)/torus_router
+torus_router_NETLIST ?= $(TR)/1_synth.v
+torus_router_SDC ?= $(TR)/1_synth.sdc
+PARTITION_LEF ?= $(LP)/2_1_floorplan.lef
+PLL_LEF := views/core_pll/core_pll.lef
+PLL_LIB := views/core_pll/core_pll_ss.lib
+torus_router_ENV = PARTITION_LEF=$(abspath $(PARTITION_LEF)) PLL_LEF=$(abspath $(PLL_LEF)) PLL_LIB=$(abspath $(PLL_LIB))
+TR_SETTINGS := flow/torus_router/settings.tcl flow/libraries.tcl
+
+.PHONY: floorplan-torus_router check-floorplan-torus_router
+
+floorplan-torus_router: $(TR)/2_1_floorplan.odb $(TR)/reports/2_1_floorplan.png
+
+# Hold the top's floorplan to its targets; its chains are checked once the top is placed
+check-floorplan-torus_router: $(TR)/2_1_floorplan.odb
+	$(call run_stage,torus_router,scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(abspath $(TR)/2_1_floorplan.odb))
+
+# The top starts from the partition's floorplan abstract until the partition has views of its own.
+$(LP)/2_1_floorplan.lef: $(LP)/2_1_floorplan.odb
+
+$(TR)/2_1_floorplan.key: $(torus_router_NETLIST) $(PARTITION_LEF) $(PLL_LEF) $(PLL_LIB) flow/torus_router/floorplan.tcl $(TR_SETTINGS) FORCE
+	$(stamp)
+$(TR)/2_1_floorplan.odb: $(TR)/2_1_floorplan.key
+	$(call run_stage,torus_router,flow/torus_router/floorplan.tcl,2_1_floorplan)
+
+$(TR)/reports/%.png: $(TR)/%.odb flow/picture.tcl
+	$(call draw,$(TR)/$*.def,$@,$(abspath $(PARTITION_LEF) $(PLL_LEF)),0.25)
+
+.PRECIOUS: $(LP)/%.key $(LP)/%.odb $(TR)/%.key $(TR)/%.odb

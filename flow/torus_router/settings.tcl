@@ -1,0 +1,58 @@
+# Top settings
+
+set design torus_router
+
+# views
+set partition link_port
+set partition_lef $::env(PARTITION_LEF)
+set pll core_pll
+set macro_lefs [list $partition_lef $::env(PLL_LEF)]
+set macro_libs [list $::env(PLL_LIB)]
+if {[info exists ::env(PARTITION_LIB)]} {
+  lappend macro_libs $::env(PARTITION_LIB)
+}
+
+# floorplan
+set site asap7sc7p5t
+set core_margin 1.08
+set partition_order {u_port_xp u_port_xn u_port_yp u_port_yn u_port_zp u_port_zn}
+set channel_width 6.0
+set strip_height 55.0
+set arm_width 70.0
+set arm_rise 80.0
+set pll_halo 5.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_row_halo 5.0
+
+# placement regions
+set hub_modules {u_xbar u_switch_alloc u_credit_bcast u_inject0 u_inject1 u_receive0 u_receive1}
+set hub_density 0.5
+set arm_modules {u_reg_port u_core_regs u_clock_reset}
+
+# pins
+set arm_prefixes {reg_ scan_ test_mode core_rst_n mgmt_rst_n}
+set host_prefixes {host_ clk_core_host}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_strap {-width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0}
+set m8_strap {-width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0}
+set bump_pitch 50.0
+set bump_size 16.0
+set m9_strap [list -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 24.2]
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* *DFFHQx4* *DFFL*}

@@ -1,0 +1,430 @@
+# Floorplan and scan check
+
+source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
+set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(RESULTS_DIR)/3_2_place.odb"}]
+read_db $check_db
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set results {}
+set failures 0
+
+proc record {item verdict detail} {
+  global results failures
+  if {$verdict in {0 1}} {
+    set verdict [expr {$verdict ? "PASS" : "FAIL"}]
+  }
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  set line "check_floorplan: $verdict $item: $detail"
+  puts $line
+  lappend results $line
+}
+
+proc microns {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+proc overlaps {box area} {
+  lassign $area x0 y0 x1 y1
+  expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
+}
+
+proc grown {box margin} {
+  list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
+# Tell whether a macro's signal pins lie on the side of it that faces the die's centre
+proc pins_face_centre {inst} {
+  set box [$inst getBBox]
+  set die [[$inst getBlock] getDieArea]
+  set pin_x 0.0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    incr pins
+  }
+  set pin_x [expr {$pin_x / $pins}]
+  set box_centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set die_centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
+  expr {($pin_x > $box_centre) == ($box_centre < $die_centre)}
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Targets of the specification
+set target_utilization 52.0
+set utilization_tolerance 2.0
+set target_aspect 2.0
+set aspect_tolerance 0.01
+set target_chains 8
+set longest_channel 12.0
+set target_pll_halo 5.0
+set limits_file $::env(FLOW_DIR)/../signoff/$::env(DESIGN).limits.toml
+set limits [read [set channel [open $limits_file]]]
+close $channel
+regexp {\ntop_layer\s*=\s*"(\w+)"} $limits -> top_layer
+regexp {\ntop_supply_layer\s*=\s*"(\w+)"} $limits -> top_supply_layer
+puts "check_floorplan: $check_db against $limits_file"
+
+if {$design eq "link_port"} {
+
+  # utilization of the outline by the synthesized netlist, SRAMs included
+  set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+  set basis [odb::dbDoubleProperty_find $block netlist_cell_area]
+  set placed_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  if {$basis eq "NULL"} {
+    record utilization 0 "the floorplan left no netlist cell area"
+  } else {
+    set netlist_utilization [expr {100 * [$basis getValue] / $core_area}]
+    record utilization [expr {abs($netlist_utilization - $target_utilization) <= $utilization_tolerance}] \
+      [format "netlist %.1f%% of the core (target %.0f%% within %.0f), %.1f%% as placed with scan, taps and repairs" \
+        $netlist_utilization $target_utilization $utilization_tolerance [expr {100 * $placed_area / $core_area}]]
+  }
+  record "utilization setting" [expr {abs(100 * $utilization - $target_utilization) < 0.01}] \
+    "the flow sizes the outline at [expr {100 * $utilization}]%"
+
+  # outline twice as tall as wide
+  set aspect [expr {double([$die dy]) / [$die dx]}]
+  record "aspect ratio" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $target_aspect}] \
+    "outline [microns [$die dx]] x [microns [$die dy]] um, height over width [format %.3f $aspect]"
+
+  # pin sides: links south, everything toward the top north
+  set misplaced {}
+  set counted 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set side ""
+    foreach prefix $north_prefixes {
+      if {[string match $prefix* $name]} {
+        set side north
+      }
+    }
+    foreach prefix $south_prefixes {
+      if {[string match $prefix* $name]} {
+        set side south
+      }
+    }
+    set box [$bterm getBBox]
+    set actual ""
+    if {[$box yMax] == [$die yMax]} {
+      set actual north
+    } elseif {[$box yMin] == [$die yMin]} {
+      set actual south
+    }
+    if {$side eq "" || $actual ne $side} {
+      lappend misplaced "$name ($actual)"
+    }
+    incr counted
+  }
+  record "pin sides" [expr {[llength $misplaced] == 0}] \
+    "$counted signal pins, [llength $misplaced] off their edge [lrange $misplaced 0 4]"
+
+  # SRAMs against the side edges, R0 east and MY west, pins toward the centre
+  set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$box xMin] == [$core xMin]} {
+      set edge west
+      set wanted MY
+    } elseif {[$box xMax] == [$core xMax]} {
+      set edge east
+      set wanted R0
+    } else {
+      record "macro $name" 0 "not against a side edge of the core"
+      continue
+    }
+    set half [expr {[$box yMin] >= $core_middle ? "north" : ([$box yMax] <= $core_middle ? "south" : "middle")}]
+    set wanted_half [expr {[$master getName] eq $north_sram ? "north" : "south"}]
+    set facing [expr {[pins_face_centre $inst] ? "centre" : "edge"}]
+    record "macro $name" [expr {[$inst getOrient] eq $wanted && $facing eq "centre" && $half eq $wanted_half}] \
+      "[$master getName] on the $edge edge in the $half half, [$inst getOrient] (wanted $wanted), pins face the $facing"
+  }
+
+  # keep-outs: no cell within the SRAM halo
+  set halo [expr {round($macro_row_halo * $dbu)}]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend keepouts [grown [$inst getBBox] $halo]
+    }
+  }
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    foreach keepout $keepouts {
+      if {[overlaps [$inst getBBox] $keepout]} {
+        lappend intruders [$inst getName]
+      }
+    }
+  }
+  record keep-outs [expr {[llength $intruders] == 0}] \
+    "[llength $keepouts] SRAM halos of $macro_row_halo um, [llength $intruders] cells inside [lrange $intruders 0 4]"
+
+} else {
+
+  # the L: a bar along the south edge and an arm rising at its east end
+  set points [[$block getDieAreaPolygon] getPoints]
+  set bar_top 0
+  set arm_left [$die xMax]
+  foreach point $points {
+    lassign $point x y
+    if {$x == [$die xMin] && $y > $bar_top} {
+      set bar_top $y
+    }
+    if {$y == [$die yMax] && $x < $arm_left} {
+      set arm_left $x
+    }
+  }
+  record outline [expr {[llength $points] == 6 && $bar_top < [$die yMax] && $arm_left > [$die xMin]}] \
+    "[llength $points] corners, bar [microns [$die dx]] x [microns $bar_top] um, arm [microns [expr {[$die xMax] - $arm_left}]] x [microns [expr {[$die yMax] - $bar_top}]] um"
+
+  # partitions west to east against the south edge, with narrow channels
+  set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [instances_of $partition]]
+  set names [lmap inst $partitions {$inst getName}]
+  set channels {}
+  set abutting 1
+  set previous ""
+  foreach inst $partitions {
+    if {[[$inst getBBox] yMin] != [$die yMin] || [$inst getOrient] ne "R0"} {
+      set abutting 0
+    }
+    if {$previous ne ""} {
+      lappend channels [microns [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]
+    }
+    set previous $inst
+  }
+  set widest [tcl::mathfunc::max {*}$channels]
+  record partitions [expr {$names eq $partition_order && $abutting && $widest <= $longest_channel}] \
+    "$names against the south edge, channels $channels um (at most $longest_channel)"
+
+  # the PLL against the east edge in the arm, pins toward the centre
+  set pll_inst [lindex [instances_of $pll] 0]
+  set pll_box [$pll_inst getBBox]
+  set facing [expr {[pins_face_centre $pll_inst] ? "centre" : "edge"}]
+  record "macro [$pll_inst getName]" [expr {[$pll_box xMax] == [$die xMax] && [$pll_box yMin] >= $bar_top && $facing eq "centre"}] \
+    "$pll at ([microns [$pll_box xMin]], [microns [$pll_box yMin]]) [$pll_inst getOrient], against the east edge in the arm, pins face the $facing"
+
+  # keep-outs: no cell in the PLL halo and no supply strap over the PLL
+  set halo [expr {round($target_pll_halo * $dbu)}]
+  set keepout [grown $pll_box $halo]
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {$inst ne $pll_inst && [$inst getPlacementStatus] ne "UNPLACED" && [overlaps [$inst getBBox] $keepout]} {
+      lappend intruders [$inst getName]
+    }
+  }
+  set over 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} || [$net getName] in {VDDA VSSA}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[overlaps $wire [grown $pll_box 0]]} {
+          incr over
+        }
+      }
+    }
+  }
+  record keep-outs [expr {[llength $intruders] == 0 && $over == 0}] \
+    "PLL halo of $target_pll_halo um with [llength $intruders] cells inside [lrange $intruders 0 4], $over core supply shapes over the PLL"
+
+  # pin sides: links on their partition's south pins, host ports above the hub, control on the arm, reference by the PLL
+  set hub [lindex [[$block findRegion hub] getBoundaries] 0]
+  set misplaced {}
+  set counted 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set good 0
+    if {[regexp {^(clk_core_)?link_(\w\w)} $name -> clock direction]} {
+      set owner [$block findInst u_port_$direction]
+      set owner_box [$owner getBBox]
+      if {$clock ne ""} {
+        set good [expr {[$box yMin] == [$die yMin] && $x > [$owner_box xMax] && $x - [$owner_box xMax] < $longest_channel * $dbu}]
+      } else {
+        set good [expr {[$box yMin] == [$die yMin] && $x > [$owner_box xMin] && $x < [$owner_box xMax]}]
+      }
+    } elseif {[string match host_* $name] || $name eq "clk_core_host"} {
+      set good [expr {[$box yMax] == $bar_top && $x >= [$hub xMin] && $x <= [$hub xMax]}]
+    } elseif {$name eq "ref_clk"} {
+      set good [expr {[$box xMax] == [$die xMax] && abs($y - [$pll_box yMin]) < 2 * $halo}]
+    } else {
+      foreach prefix $arm_prefixes {
+        if {[string match $prefix* $name]} {
+          set good [expr {[$box xMin] == $arm_left && $y > $bar_top}]
+        }
+      }
+    }
+    if {!$good} {
+      lappend misplaced $name
+    }
+    incr counted
+  }
+  record "pin sides" [expr {[llength $misplaced] == 0}] \
+    "$counted signal pins, [llength $misplaced] off their place [lrange $misplaced 0 4]"
+}
+
+# Follow a net through buffers and inverters to the scan pins and scan outputs it reaches
+proc scan_sinks {net} {
+  set sinks {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend sinks [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SI"} {
+      lappend sinks [list flop $inst]
+    } elseif {$master eq $::scan_lockup && $pin eq "D"} {
+      lappend sinks [list latch $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[scan_sinks [$output getNet]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# scan chains from scan_in[k] through the flops and a lockup latch to scan_out[k]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+    incr scan_flops
+  }
+}
+if {$scan_flops == 0} {
+  record "scan chains" SKIP "no scan flops yet, so the chains are checked after placement"
+} else {
+  set chained 0
+  set chains_ok 0
+  set chain_count 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName]]} {
+      incr chain_count
+    }
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set end ""
+    set visited [dict create]
+    while {$net ne "NULL"} {
+      set sinks [scan_sinks $net]
+      if {[llength $sinks] != 1} {
+        set end "a fork or break after $length flops ([llength $sinks] scan loads)"
+        break
+      }
+      lassign [lindex $sinks 0] kind object
+      if {$kind eq "flop"} {
+        if {[dict exists $visited [$object getName]]} {
+          set end "a loop at [$object getName]"
+          break
+        }
+        dict set visited [$object getName] 1
+        incr length
+        set net [[$object findITerm QN] getNet]
+      } elseif {$kind eq "latch"} {
+        set latch $object
+        set net [[$object findITerm Q] getNet]
+      } else {
+        set end $object
+        break
+      }
+    }
+    set lockup [expr {[info exists latch] ? "a lockup latch" : "no lockup latch"}]
+    set pass [expr {$end eq "scan_out\[$chain\]" && [info exists latch] && $length > 0}]
+    record "scan chain $chain" $pass "scan_in\[$chain\] through $length flops and $lockup to $end"
+    unset -nocomplain latch
+    incr chained $length
+    incr chains_ok $pass
+  }
+  record "scan chains" [expr {$chain_count == $target_chains && $chains_ok == $target_chains && $chained == $scan_flops}] \
+    "$chains_ok of $chain_count chains whole (target $target_chains), $chained of $scan_flops scan flops chained"
+}
+
+# routing layers: signals up to the level's top layer, supply pins on its supply layer
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  set power [expr {[$bterm getSigType] in {POWER GROUND}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq "NULL"} {
+        continue
+      }
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {($power && $level != $supply_level) || (!$power && $level > $top_level)} {
+        lappend high_pins "[$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+set high_wires 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getRoutingLevel] > $supply_level} {
+        incr high_wires
+      }
+    }
+  }
+}
+record "routing layers" [expr {$max_routing_layer eq $top_layer && [llength $high_pins] == 0 && $high_wires == 0}] \
+  "the flow routes $min_routing_layer to $max_routing_layer (limit $top_layer, supply pins on $top_supply_layer), [llength $high_pins] pins and $high_wires wires out of bounds [lrange $high_pins 0 4]"
+
+# Write the report and end with the verdict
+set report [open $::env(REPORTS_DIR)/check_floorplan.rpt w]
+puts $report [join $results \n]
+close $report
+if {$failures > 0} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
