@@ -30,7 +30,7 @@ module core_pll (
 
   // Sample the configuration and count toward lock
   always @(posedge ref_clk) begin
-    if (!configured || setting != sampled_config) begin
+    if (!configured || setting !== sampled_config) begin
       sampled_config <= setting;
       configured <= 1'b1;
       lock_count <= 0;

@@ -73,11 +73,11 @@ module clock_reset (
   );
 
   // Synchronize lock
-  // The synchronizer is cleared by the core reset pin only, so that a management reset
-  // does not take the core through reset.
+  // The synchronizer has no reset, so that neither reset hides the lock state: a management
+  // reset must not take the core through reset, and STATUS shows lock during a core reset.
   sync_2ff u_lock_sync (
     .clk   (clk_mgmt),
-    .rst_n (pll_rst_sync_n),
+    .rst_n (1'b1),
     .d     (pll_lock),
     .q     (pll_locked)
   );

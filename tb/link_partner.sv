@@ -1,0 +1,765 @@
+// Link partner model
+`timescale 1ns/1ps
+
+package link_partner_pkg;
+
+  import router_pkg::*;
+  import bench_pkg::*;
+
+  class link_partner;
+    int port;
+    link_state_t state;
+    bit restart_final;
+    bit peer_synced;
+    bit router_reset;
+    bit expect_restart;
+
+    // transmit side toward the router
+    forward_word_t replay_word [128];
+    packet replay_owner [128];
+    int replay_index [128];
+    int oldest_seq;
+    int send_seq;
+    int next_seq;
+    bit nak_armed;
+    int ack_timer;
+    int timeout_cycles;
+    int mirror_reserved [NUM_VC];
+    int mirror_read [NUM_VC];
+    packet send_queue [$];
+    packet open_packet [NUM_VC];
+    int open_next [NUM_VC];
+    int stream_count [NUM_VC];
+    int next_vc;
+    int vc_low;
+    int vc_high;
+    bit interleave;
+    int idle_per_mille;
+    bit rogue;
+    packet rogue_packet;
+    int rogue_next;
+    int rogue_seq;
+
+    // receive side from the router
+    int expected_seq;
+    bit drop_mode;
+    int write_count [NUM_VC];
+    int read_count [NUM_VC];
+    int occupancy [NUM_VC];
+    int buffer_vc [$];
+    packet receive_packet [NUM_VC];
+    int receive_next [NUM_VC];
+    bit receive_poisoned [NUM_VC];
+    int completion_left [NUM_VC];
+    forward_word_t history [128];
+    bit history_valid [128];
+    int consume_per_mille;
+    bit consume_hold;
+    int last_router_seq;
+    bit last_router_seq_valid;
+
+    // error injection, per mille or cycles or words
+    int corrupt_forward_out;
+    int corrupt_reverse_out;
+    int corrupt_forward_in;
+    int corrupt_reverse_in;
+    int blackout_reverse_out;
+    int blackout_reverse_in;
+    int corrupt_restart_out;
+    int corrupt_restart_in;
+
+    // counts
+    int injected_forward_out;
+    int injected_reverse_out;
+    int injected_forward_in;
+    int injected_reverse_in;
+    int rewinds_seen;
+    int replays_done;
+    int timeouts_done;
+    int replay_checked;
+    int new_flits;
+    int replayed_flits;
+    int received_flits;
+    int window_sent;
+    int window_received;
+    int restarts_seen;
+    int router_restart_words;
+    int router_final_words;
+    int router_write_count_max;
+
+    function new(int port);
+      this.port = port;
+      timeout_cycles = 200;
+      consume_per_mille = 1000;
+      consume_hold = 1'b0;
+      vc_low = 0;
+      vc_high = NUM_VC - 1;
+      next_vc = 0;
+      interleave = 1'b0;
+      idle_per_mille = 0;
+      rogue = 1'b0;
+      rogue_packet = null;
+      peer_synced = 1'b0;
+      router_reset = 1'b1;
+      expect_restart = 1'b1;
+      corrupt_forward_out = 0;
+      corrupt_reverse_out = 0;
+      corrupt_forward_in = 0;
+      corrupt_reverse_in = 0;
+      blackout_reverse_out = 0;
+      blackout_reverse_in = 0;
+      corrupt_restart_out = 0;
+      corrupt_restart_in = 0;
+      clear_counts();
+      for (int v = 0; v < NUM_VC; v++) begin
+        stream_count[v] = 0;
+        open_packet[v] = null;
+        receive_packet[v] = null;
+        mirror_reserved[v] = 0;
+        mirror_read[v] = 0;
+      end
+      clear_transmit();
+      clear_receive(1'b1);
+      state = LINK_ECHO;
+      restart_final = 1'b1;
+    endfunction
+
+    function void clear_counts();
+      injected_forward_out = 0;
+      injected_reverse_out = 0;
+      injected_forward_in = 0;
+      injected_reverse_in = 0;
+      rewinds_seen = 0;
+      replays_done = 0;
+      timeouts_done = 0;
+      replay_checked = 0;
+      new_flits = 0;
+      replayed_flits = 0;
+      received_flits = 0;
+      window_sent = 0;
+      window_received = 0;
+      restarts_seen = 0;
+      router_restart_words = 0;
+      router_final_words = 0;
+      router_write_count_max = 0;
+    endfunction
+
+    // drop the transmit state, as on entering a restart
+    function void clear_transmit();
+      for (int v = 0; v < NUM_VC; v++)
+        open_packet[v] = null;
+      for (int s = 0; s < 128; s++) begin
+        replay_owner[s] = null;
+        replay_word[s] = '0;
+        replay_index[s] = 0;
+      end
+      oldest_seq = 0;
+      send_seq = 0;
+      next_seq = 0;
+      nak_armed = 1'b1;
+      ack_timer = 0;
+    endfunction
+
+    // drop the receive state, keeping open packets for poisoned completion unless the buffer is lost
+    function void clear_receive(bit lose_buffer);
+      expected_seq = 0;
+      drop_mode = 1'b0;
+      last_router_seq_valid = 1'b0;
+      for (int s = 0; s < 128; s++)
+        history_valid[s] = 1'b0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (lose_buffer) begin
+          write_count[v] = 0;
+          read_count[v] = 0;
+          occupancy[v] = 0;
+          receive_packet[v] = null;
+          completion_left[v] = 0;
+        end else begin
+          completion_left[v] = receive_packet[v] != null ? receive_packet[v].flits - receive_next[v] : 0;
+        end
+      end
+      if (lose_buffer)
+        buffer_vc.delete();
+    endfunction
+
+    // restart started by this neighbor, as after its own reset
+    function void restart_link(int corrupt_words);
+      board.mark_link_restart(port);
+      clear_transmit();
+      clear_receive(1'b1);
+      for (int v = 0; v < NUM_VC; v++) begin
+        mirror_reserved[v] = 0;
+        mirror_read[v] = 0;
+      end
+      state = LINK_REQUEST;
+      restart_final = 1'b1;
+      corrupt_restart_out = corrupt_words;
+      corrupt_restart_in = corrupt_words;
+      $display("%0.3f ns: %s neighbor restarts its link", $realtime, port_label(port));
+    endfunction
+
+    // restart started by the router
+    function void enter_echo();
+      bit pending;
+      if (!expect_restart) begin
+        report_error($sformatf("router restarted link %s with no reset or restart to cause it", port_label(port)));
+        board.mark_link_restart(port);
+      end
+      restarts_seen++;
+
+      // what the router held of our packets is gone
+      for (int s = 0; s < 128; s++)
+        if (replay_owner[s] != null && replay_owner[s].deliveries == 0) begin
+          replay_owner[s].at_risk = 1'b1;
+          replay_owner[s].must_arrive = 1'b0;
+        end
+      for (int v = 0; v < NUM_VC; v++)
+        if (open_packet[v] != null) begin
+          open_packet[v].at_risk = 1'b1;
+          open_packet[v].must_arrive = 1'b0;
+        end
+      state = LINK_ECHO;
+      clear_transmit();
+      clear_receive(1'b0);
+      pending = 1'b0;
+      for (int v = 0; v < NUM_VC; v++)
+        if (completion_left[v] > 0)
+          pending = 1'b1;
+      restart_final = !pending;
+    endfunction
+
+    function void link_up();
+      state = LINK_UP;
+      expect_restart = 1'b0;
+      last_router_seq_valid = 1'b0;
+      nak_armed = 1'b1;
+      ack_timer = 0;
+    endfunction
+
+    function bit is_up();
+      return state == LINK_UP;
+    endfunction
+
+    // replay entry acknowledged
+    function void release_entry(int seq);
+      packet owner;
+      owner = replay_owner[seq];
+      if (owner != null) begin
+        if (replay_index[seq] == 0)
+          owner.head_acked = 1'b1;
+        if (replay_index[seq] == owner.flits - 1)
+          owner.tail_acked = 1'b1;
+      end
+      replay_owner[seq] = null;
+    endfunction
+
+    function void handle_ack(int ack, bit nak);
+      int window;
+      int advance;
+      int sent;
+      window = (next_seq - oldest_seq) & 127;
+      advance = (ack - oldest_seq) & 127;
+      if (advance > window) begin
+        report_error($sformatf("link %s: router acknowledged seq %0d outside the window %0d..%0d", port_label(port),
+                               ack, oldest_seq, next_seq));
+        return;
+      end
+      if (advance > 0) begin
+        sent = (send_seq - oldest_seq) & 127;
+        for (int i = 0; i < advance; i++)
+          release_entry((oldest_seq + i) & 127);
+        if (sent < advance)
+          send_seq = ack;
+        oldest_seq = ack;
+        nak_armed = 1'b1;
+        ack_timer = 0;
+      end
+      if (nak) begin
+        if (nak_armed) begin
+          send_seq = ack;
+          nak_armed = 1'b0;
+          replays_done++;
+        end
+      end else begin
+        nak_armed = 1'b1;
+      end
+    endfunction
+
+    // reverse word from the router about our transmissions
+    function void process_reverse(reverse_word_t word, bit injected);
+      bit good;
+      int count;
+      if ($isunknown(word))
+        good = 1'b0;
+      else
+        good = word[REV_VALID] && word[REV_CRC +: 8] == crc8(word[REV_CRC-1:0]);
+      if (!good) begin
+        if (peer_synced && !injected && !router_reset)
+          report_error($sformatf("link %s: reverse word from the router is not valid or fails CRC-8: %h",
+                                 port_label(port), word));
+        return;
+      end
+      if (!router_reset)
+        peer_synced = 1'b1;
+      if (word[REV_RESTART]) begin
+        router_restart_words++;
+        if (word[REV_NAK])
+          router_final_words++;
+        for (int v = 0; v < NUM_VC; v++) begin
+          count = int'(word[REV_COUNT + 8*v +: 8]);
+          mirror_reserved[v] = count;
+          if (count > router_write_count_max)
+            router_write_count_max = count;
+        end
+        if (state == LINK_UP)
+          enter_echo();
+        else if (state == LINK_REQUEST && word[REV_NAK])
+          state = LINK_DRAIN;
+        return;
+      end
+      for (int v = 0; v < NUM_VC; v++)
+        mirror_read[v] = int'(word[REV_COUNT + 8*v +: 8]);
+      case (state)
+        LINK_ECHO:
+          if (restart_final)
+            link_up();
+        LINK_DRAIN:
+          link_up();
+        LINK_UP:
+          handle_ack(int'(word[REV_ACK +: SEQ_W]), word[REV_NAK]);
+        default: ;
+      endcase
+    endfunction
+
+    // one flit written into this neighbor's input buffer
+    function void write_buffer(int vc);
+      int total;
+      write_count[vc] = (write_count[vc] + 1) & 255;
+      occupancy[vc]++;
+      buffer_vc.push_back(vc);
+      total = 0;
+      for (int v = 0; v < NUM_VC; v++)
+        total += occupancy[v];
+      if (pool_use(occupancy) > POOL_SIZE || total > BUFFER_DEPTH)
+        report_error($sformatf("link %s: router overfilled the neighbor's buffer, vc %0d holds %0d, %0d in all",
+                               port_label(port), vc, occupancy[vc], total));
+    endfunction
+
+    // one flit of a packet received on a vc
+    function void receive_flit(int vc, flit_t data, bit head, bit tail, bit poison);
+      packet item;
+      int index;
+      if (head) begin
+        if (receive_packet[vc] != null) begin
+          report_error($sformatf("link %s vc %0d: new head before the tail of %s", port_label(port), vc,
+                                 receive_packet[vc].describe()));
+          receive_packet[vc] = null;
+        end
+        if (poison)
+          report_error($sformatf("link %s vc %0d: poisoned head", port_label(port), vc));
+        if (tail)
+          report_error($sformatf("link %s vc %0d: head flit also marked tail", port_label(port), vc));
+        item = board.arrive_head(data, port, vc);
+        receive_packet[vc] = item;
+        receive_next[vc] = 1;
+        receive_poisoned[vc] = 1'b0;
+        return;
+      end
+      item = receive_packet[vc];
+      if (item == null) begin
+        report_error($sformatf("link %s vc %0d: flit with no open packet, data %h", port_label(port), vc, data));
+        return;
+      end
+      index = receive_next[vc];
+      if (tail != (index == item.flits - 1))
+        report_error($sformatf("link %s vc %0d: tail flag %0d on flit %0d of %s", port_label(port), vc, tail, index,
+                               item.describe()));
+      if (poison) begin
+        if (!item.at_risk && index < item.poison_from)
+          report_error($sformatf("link %s vc %0d: flit %0d of %s poisoned with no restart on its way",
+                                 port_label(port), vc, index, item.describe()));
+        if (data != '0)
+          report_error($sformatf("link %s vc %0d: poisoned flit %0d of %s carries data %h", port_label(port), vc,
+                                 index, item.describe(), data));
+        receive_poisoned[vc] = 1'b1;
+      end else begin
+        if (receive_poisoned[vc])
+          report_error($sformatf("link %s vc %0d: clean flit %0d after a poisoned one in %s", port_label(port), vc,
+                                 index, item.describe()));
+        if (index >= item.poison_from)
+          report_error($sformatf("link %s vc %0d: flit %0d of %s lost its poison bit", port_label(port), vc, index,
+                                 item.describe()));
+        else if (data !== item.flit(index))
+          report_error($sformatf("link %s vc %0d: flit %0d of %s corrupted: %h, expected %h", port_label(port), vc,
+                                 index, item.describe(), data, item.flit(index)));
+      end
+      receive_next[vc] = index + 1;
+      if (tail || index >= item.flits - 1) begin
+        board.complete(item, receive_poisoned[vc], port);
+        receive_packet[vc] = null;
+      end
+    endfunction
+
+    // forward word from the router
+    function void process_forward(forward_word_t word, bit injected, forward_word_t original);
+      bit good;
+      bit original_good;
+      bit stored;
+      int seq;
+      int vc;
+      int step;
+      original_good = !$isunknown(original) && original[FWD_CRC +: 16] == crc16(original[FWD_CRC-1:0]);
+      if (original_good && original[FWD_VALID] && !original[FWD_RESTART] && state == LINK_UP) begin
+        seq = int'(original[FWD_SEQ +: SEQ_W]);
+        if (last_router_seq_valid) begin
+          step = (seq - last_router_seq) & 127;
+          if (step == 0 || step >= 64)
+            rewinds_seen++;
+        end
+        last_router_seq = seq;
+        last_router_seq_valid = 1'b1;
+      end
+      if (!injected)
+        good = original_good;
+      else if ($isunknown(word))
+        good = 1'b0;
+      else
+        good = word[FWD_CRC +: 16] == crc16(word[FWD_CRC-1:0]);
+      if (!good) begin
+        if (peer_synced && !injected && !router_reset)
+          report_error($sformatf("link %s: forward word from the router fails CRC-16: %h", port_label(port), word));
+        if (state == LINK_UP)
+          drop_mode = 1'b1;
+        return;
+      end
+      if (word[FWD_RESTART]) begin
+        if (state == LINK_UP)
+          enter_echo();
+        return;
+      end
+      if (!word[FWD_VALID] || state != LINK_UP)
+        return;
+      seq = int'(word[FWD_SEQ +: SEQ_W]);
+      stored = history_valid[seq];
+      if (stored) begin
+        replay_checked++;
+        if (word[FWD_POISON:FWD_DATA] !== history[seq][FWD_POISON:FWD_DATA])
+          report_error($sformatf("link %s: flit seq %0d resent with different contents: head %0d tail %0d vc %0d, first sent head %0d tail %0d vc %0d",
+                                 port_label(port), seq, word[FWD_HEAD], word[FWD_TAIL], word[FWD_VC +: 3],
+                                 history[seq][FWD_HEAD], history[seq][FWD_TAIL], history[seq][FWD_VC +: 3]));
+      end
+      if (seq == expected_seq) begin
+        drop_mode = 1'b0;
+        history[seq] = word;
+        history_valid[seq] = 1'b1;
+        history_valid[(seq + 64) & 127] = 1'b0;
+        expected_seq = (expected_seq + 1) & 127;
+        received_flits++;
+        if (measuring)
+          window_received++;
+        vc = int'(word[FWD_VC +: 3]);
+        if (vc >= NUM_VC) begin
+          report_error($sformatf("link %s: flit on vc %0d", port_label(port), vc));
+          return;
+        end
+        write_buffer(vc);
+        receive_flit(vc, word[FWD_DATA +: FLIT_W], word[FWD_HEAD], word[FWD_TAIL], word[FWD_POISON]);
+      end else begin
+        if (!stored && ((seq - expected_seq) & 127) < 64) begin
+          history[seq] = word;
+          history_valid[seq] = 1'b1;
+        end
+        drop_mode = 1'b1;
+      end
+    endfunction
+
+    // poisoned completion of open packets while echoing a restart
+    function void complete_open_packets();
+      packet item;
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (completion_left[v] > 0) begin
+          item = receive_packet[v];
+          write_buffer(v);
+          completion_left[v]--;
+          receive_next[v]++;
+          if (completion_left[v] == 0) begin
+            board.complete(item, 1'b1, port);
+            receive_packet[v] = null;
+          end
+          return;
+        end
+      end
+      restart_final = 1'b1;
+    endfunction
+
+    // read one flit out of the input buffer
+    function void consume();
+      int vc;
+      if (consume_hold || buffer_vc.size() == 0 || !chance(consume_per_mille))
+        return;
+      vc = buffer_vc.pop_front();
+      read_count[vc] = (read_count[vc] + 1) & 255;
+      occupancy[vc]--;
+    endfunction
+
+    // downstream vc for a new packet, or -1
+    function int grant_vc(packet item);
+      int occupancy_mirror [NUM_VC];
+      int span;
+      int vc;
+      for (int v = 0; v < NUM_VC; v++)
+        occupancy_mirror[v] = (mirror_reserved[v] - mirror_read[v]) & 255;
+      if (item.vc >= 0) begin
+        if (open_packet[item.vc] == null && pool_allows(occupancy_mirror, item.vc, item.flits))
+          return item.vc;
+        return -1;
+      end
+      span = vc_high - vc_low + 1;
+      for (int i = 0; i < span; i++) begin
+        vc = vc_low + (next_vc + i) % span;
+        if (open_packet[vc] == null && pool_allows(occupancy_mirror, vc, item.flits)) begin
+          next_vc = (next_vc + i + 1) % span;
+          return vc;
+        end
+      end
+      return -1;
+    endfunction
+
+    // next new flit to send, if any
+    function bit pick_flit(output forward_word_t word);
+      int open_vcs [$];
+      int vc;
+      int index;
+      bit start_new;
+      packet item;
+      word = '0;
+      for (int v = 0; v < NUM_VC; v++)
+        if (open_packet[v] != null)
+          open_vcs.push_back(v);
+      start_new = open_vcs.size() == 0 || (interleave && open_vcs.size() < NUM_VC && chance(300));
+      vc = -1;
+      if (start_new && send_queue.size() > 0) begin
+        vc = grant_vc(send_queue[0]);
+        if (vc >= 0) begin
+          item = send_queue.pop_front();
+          item.vc = vc;
+          item.stream_index = stream_count[vc];
+          stream_count[vc]++;
+          item.started = 1'b1;
+          mirror_reserved[vc] = (mirror_reserved[vc] + item.flits) & 255;
+          open_packet[vc] = item;
+          open_next[vc] = 0;
+        end
+      end
+      if (vc < 0) begin
+        if (open_vcs.size() == 0)
+          return 1'b0;
+        vc = open_vcs[random_range(0, open_vcs.size() - 1)];
+      end
+      item = open_packet[vc];
+      index = open_next[vc];
+      word[FWD_VALID] = 1'b1;
+      word[FWD_DATA +: FLIT_W] = item.flit(index);
+      word[FWD_HEAD] = index == 0;
+      word[FWD_TAIL] = index == item.flits - 1;
+      word[FWD_VC +: 3] = 3'(vc);
+      word[FWD_POISON] = index >= item.poison_from;
+      word[FWD_SEQ +: SEQ_W] = SEQ_W'(next_seq);
+      replay_word[next_seq] = word;
+      replay_owner[next_seq] = item;
+      replay_index[next_seq] = index;
+      next_seq = (next_seq + 1) & 127;
+      send_seq = next_seq;
+      if (index == 0)
+        item.head_cycle = cycle;
+      item.sent_flits = index + 1;
+      open_next[vc] = index + 1;
+      if (index == item.flits - 1)
+        open_packet[vc] = null;
+      new_flits++;
+      if (measuring)
+        window_sent++;
+      return 1'b1;
+    endfunction
+
+    // flit word offered while the router must not take it
+    function forward_word_t rogue_word();
+      forward_word_t word;
+      word = '0;
+      word[FWD_VALID] = 1'b1;
+      word[FWD_DATA +: FLIT_W] = rogue_packet.flit(rogue_next);
+      word[FWD_HEAD] = rogue_next == 0;
+      word[FWD_TAIL] = rogue_next == rogue_packet.flits - 1;
+      word[FWD_SEQ +: SEQ_W] = SEQ_W'(rogue_seq);
+      rogue_packet.started = 1'b1;
+      rogue_seq = (rogue_seq + 1) & 127;
+      rogue_next = (rogue_next + 1) % rogue_packet.flits;
+      return word;
+    endfunction
+
+    function forward_word_t build_forward();
+      forward_word_t word;
+      word = '0;
+      if (state == LINK_UP) begin
+        if (send_seq != next_seq) begin
+          word = replay_word[send_seq];
+          send_seq = (send_seq + 1) & 127;
+          replayed_flits++;
+        end else if (((next_seq - oldest_seq) & 127) < REPLAY_DEPTH && !chance(idle_per_mille)) begin
+          void'(pick_flit(word));
+        end
+        if (!word[FWD_VALID])
+          word[FWD_SEQ +: SEQ_W] = SEQ_W'(send_seq);
+      end else if (rogue && rogue_packet != null) begin
+        word = rogue_word();
+      end else begin
+        word[FWD_RESTART] = state == LINK_ECHO || state == LINK_REQUEST;
+      end
+      word[FWD_CRC +: 16] = crc16(word[FWD_CRC-1:0]);
+      return word;
+    endfunction
+
+    function reverse_word_t build_reverse();
+      reverse_word_t word;
+      bit restart_out;
+      restart_out = state == LINK_ECHO || state == LINK_REQUEST;
+      word = '0;
+      word[REV_VALID] = 1'b1;
+      word[REV_ACK +: SEQ_W] = SEQ_W'(expected_seq);
+      word[REV_NAK] = restart_out ? restart_final : drop_mode;
+      word[REV_RESTART] = restart_out;
+      for (int v = 0; v < NUM_VC; v++)
+        word[REV_COUNT + 8*v +: 8] = 8'(restart_out ? write_count[v] : read_count[v]);
+      word[REV_CRC +: 8] = crc8(word[REV_CRC-1:0]);
+      return word;
+    endfunction
+
+    // one core cycle: words from the router in, words to the router out
+    function void step(input forward_word_t router_forward, input reverse_word_t router_reverse,
+                       output forward_word_t forward_out, output reverse_word_t reverse_out);
+      forward_word_t forward_seen;
+      reverse_word_t reverse_seen;
+      bit forward_injected;
+      bit reverse_injected;
+      bit restart_in;
+      bit live;
+      live = peer_synced && !router_reset;
+
+      // corrupt incoming words
+      forward_seen = router_forward;
+      reverse_seen = router_reverse;
+      forward_injected = 1'b0;
+      reverse_injected = 1'b0;
+      restart_in = !$isunknown(router_forward) && !$isunknown(router_reverse)
+                   && (router_forward[FWD_RESTART] || router_reverse[REV_RESTART]);
+      if (live && corrupt_restart_in > 0 && restart_in) begin
+        forward_seen = flip_forward(forward_seen);
+        reverse_seen = flip_reverse(reverse_seen);
+        forward_injected = 1'b1;
+        reverse_injected = 1'b1;
+        injected_forward_in++;
+        injected_reverse_in++;
+        corrupt_restart_in--;
+      end
+      if (live && state == LINK_UP && !forward_injected && chance(corrupt_forward_in)) begin
+        forward_seen = flip_forward(forward_seen);
+        forward_injected = 1'b1;
+        injected_forward_in++;
+      end
+      if (live && !reverse_injected && (blackout_reverse_in > 0 || (state == LINK_UP && chance(corrupt_reverse_in)))) begin
+        reverse_seen = flip_reverse(reverse_seen);
+        reverse_injected = 1'b1;
+        injected_reverse_in++;
+      end
+      if (blackout_reverse_in > 0)
+        blackout_reverse_in--;
+
+      // receive
+      process_reverse(reverse_seen, reverse_injected);
+      process_forward(forward_seen, forward_injected, router_forward);
+      if (state == LINK_ECHO && !restart_final)
+        complete_open_packets();
+      consume();
+
+      // replay timeout
+      if (state == LINK_UP && oldest_seq != next_seq) begin
+        ack_timer++;
+        if (ack_timer >= timeout_cycles) begin
+          send_seq = oldest_seq;
+          ack_timer = 0;
+          replays_done++;
+          timeouts_done++;
+        end
+      end else begin
+        ack_timer = 0;
+      end
+
+      // transmit
+      forward_out = build_forward();
+      reverse_out = build_reverse();
+
+      // corrupt outgoing words
+      if (live && corrupt_restart_out > 0 && (forward_out[FWD_RESTART] || reverse_out[REV_RESTART])) begin
+        forward_out = flip_forward(forward_out);
+        reverse_out = flip_reverse(reverse_out);
+        injected_forward_out++;
+        injected_reverse_out++;
+        corrupt_restart_out--;
+      end else begin
+        if (live && state == LINK_UP && chance(corrupt_forward_out)) begin
+          forward_out = flip_forward(forward_out);
+          injected_forward_out++;
+        end
+        if (live && (blackout_reverse_out > 0 || (state == LINK_UP && chance(corrupt_reverse_out)))) begin
+          reverse_out = flip_reverse(reverse_out);
+          injected_reverse_out++;
+        end
+      end
+      if (blackout_reverse_out > 0)
+        blackout_reverse_out--;
+    endfunction
+
+    function int open_transmit_flits();
+      for (int v = 0; v < NUM_VC; v++)
+        if (open_packet[v] != null)
+          return open_next[v];
+      return 0;
+    endfunction
+
+    function bit open_receive();
+      for (int v = 0; v < NUM_VC; v++)
+        if (receive_packet[v] != null)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function bit idle();
+      if (send_queue.size() != 0 || oldest_seq != next_seq || send_seq != next_seq)
+        return 1'b0;
+      for (int v = 0; v < NUM_VC; v++)
+        if (open_packet[v] != null || receive_packet[v] != null)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // end-of-run state
+    function void final_check();
+      if (state != LINK_UP)
+        report_error($sformatf("link %s is not up at the end (state %s)", port_label(port), state.name()));
+      if (oldest_seq != next_seq)
+        report_error($sformatf("link %s: %0d flits never acknowledged by the router", port_label(port),
+                               (next_seq - oldest_seq) & 127));
+      if (send_queue.size() != 0)
+        report_error($sformatf("link %s: %0d packets never sent for lack of credit", port_label(port),
+                               send_queue.size()));
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (open_packet[v] != null)
+          report_error($sformatf("link %s: %s never finished sending", port_label(port), open_packet[v].describe()));
+        if (receive_packet[v] != null)
+          report_error($sformatf("link %s vc %0d: %s never completed by the router", port_label(port), v,
+                                 receive_packet[v].describe()));
+      end
+    endfunction
+  endclass
+
+endpackage
