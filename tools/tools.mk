@@ -1,0 +1,86 @@
+# Synthesis and equivalence with gatesyn and eqcheck, layout with laypnr
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+# place and route, which the layout stages run
+PNR ?= laypnr
+
+# slow-corner views of the macros, last on the synthesis command line
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
+PLL_SLOW_LIB := views/core_pll/core_pll_ss.lib
+
+comma := ,
+space := $(subst ,, )
+
+# what each level reads beside its RTL
+link_port_MACRO_LIBS := $(SRAM_LIBS)
+link_port_BLACK_BOXES :=
+link_port_ASYNC_INPUTS :=
+torus_router_MACRO_LIBS := $(SRAM_LIBS) $(PLL_SLOW_LIB)
+torus_router_BLACK_BOXES := link_port core_pll
+torus_router_ASYNC_INPUTS := core_rst_n mgmt_rst_n
+
+# RTL files of a level, from its design description, in the order given there
+design_files = $(shell python3 -c 'import glob, json, sys; \
+  [print(name) for pattern in json.load(open(sys.argv[1]))["files"] for name in (sorted(glob.glob(pattern)) or [pattern])]' \
+  designs/$(1).json)
+
+# every slow-corner library that synthesis and equivalence read
+cell_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+
+.PRECIOUS: $(BUILD)/%/synth.key $(BUILD)/%/1_synth.v $(BUILD)/%/1_synth.sdc $(BUILD)/%/1_synth_scan.sdc
+.PHONY: synth synth-link_port synth-torus_router equiv-link_port FORCE
+
+synth: synth-link_port synth-torus_router
+
+synth-link_port synth-torus_router: synth-%: $(BUILD)/%/1_synth.v $(BUILD)/%/1_synth.sdc $(BUILD)/%/1_synth_scan.sdc
+	@cat $(BUILD)/$*/synth_counts.txt
+
+# Stamp the content of every input, so that a new date alone rebuilds nothing.
+$(BUILD)/%/synth.key: FORCE
+	@mkdir -p $(@D)
+	@{ $(GATESYN) --version; \
+	   printf '%s\n' $(call design_files,$*) "$($*_BLACK_BOXES)" "$($*_ASYNC_INPUTS)"; \
+	   sha256sum tools/synth.tcl constraints/$*_*.sdc $(call design_files,$*) $($*_MACRO_LIBS) $(cell_libs); \
+	 } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs of $* changed"; fi
+
+# The layout reads the functional constraints; the scan copy serves the shift mode.
+$(BUILD)/%/1_synth.sdc $(BUILD)/%/1_synth_scan.sdc: $(BUILD)/%/1_synth.v ;
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/synth.key
+	@echo "synth: $*"
+	@rm -rf $(@D)/stages
+	@printf '%s\n' $(call design_files,$*) > $(@D)/synth.files
+	$(GATESYN) tools/synth.tcl $* $(@D)/synth.files constraints/$*_func.sdc $(@D) "$($*_MACRO_LIBS)" "$($*_BLACK_BOXES)" "$($*_ASYNC_INPUTS)" \
+	  2>&1 | tee $(@D)/synth.log
+	@awk -v level=$* 'NF != 3 || $$1 !~ /^[0-9]+$$/ || $$2 !~ /^[0-9.]+$$/ || $$3 == "cells" { next } \
+	  $$3 ~ /_ASAP7_75t_/ { cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1; if ($$3 ~ /DFF|SDF/) flops += $$1; next } \
+	  { macros += $$1 } \
+	  END { printf "synth: %s %d cells (%d flip-flops), %d macros or blocks, SLVT %.1f%%\n", level, cells, flops, macros, 100 * slvt / cells }' \
+	  $(@D)/synth_stat.txt > $(@D)/synth_counts.txt
+	sed 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' constraints/$*_func.sdc > $(@D)/1_synth.sdc
+	sed 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' constraints/$*_scan.sdc > $(@D)/1_synth_scan.sdc
+
+# Equivalence of a partition netlist with its RTL, in functional mode.
+# eqcheck refuses symbolic links and inputs in its own folder, so it runs in the real
+# build folder with its inputs one folder below. The scan outputs leave both designs,
+# since the chains are stitched after synthesis.
+EQUIV_NETLIST ?= $(BUILD)/link_port/1_synth.v
+
+equiv-link_port: $(EQUIV_NETLIST) $(BUILD)/link_port/1_synth.v
+	@echo "equiv: $(EQUIV_NETLIST) against the RTL of link_port"
+	$(eval EQUIV_DIR := $(realpath $(BUILD))/link_port/equiv)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top link_port $(addprefix --lib ,$(cell_libs) $(SRAM_LIBS)) --ignore-assertions \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(call design_files,link_port) \
+	  > $(EQUIV_DIR)/ref.log 2>&1
+	python3 tools/drop_ports.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	cp -r $(BUILD)/link_port/stages $(EQUIV_DIR)/in/stages
+	{ cat tools/equiv_link_port.yaml; echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(cell_libs) $(SRAM_LIBS)))]"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; \
+	  echo "equiv: link_port exit $$status"; exit $$status
+
+FORCE:
