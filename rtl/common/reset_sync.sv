@@ -22,6 +22,21 @@ module reset_sync (
   end
 
   // Let the pin reset through in test mode so scan controls it
-  assign rst_n = test_mode ? async_rst_n : sync_out;
+  // Built from cells, because a synthesized multiplexer here was given a hazard cover that
+  // kept a path from the pin into functional logic which case analysis cannot cut.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (async_rst_n),
+    .A2 (test_mode),
+    .B1 (sync_out),
+    .B2 (test_mode_n),
+    .Y  (rst_n)
+  );
 
 endmodule

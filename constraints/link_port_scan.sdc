@@ -1,0 +1,15 @@
+# Link port, scan shift mode
+
+# scan shift clock, 100 MHz
+create_clock -name clk_scan -period 10000 [get_ports clk]
+set core_clock clk_scan
+
+# Scan shift holds test mode and the scan enable high, so every chain shifts and every clock gate is open.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# port budgets outside the partition
+set link_delay [expr {0.7 * 10000}]
+set top_delay [expr {0.7 * 10000}]
+
+source [file join [file dirname [info script]] link_port_common.sdc]

@@ -1,0 +1,41 @@
+# Torus router, functional mode
+
+# The core clock starts at an inner pin, the output of the PLL black box, which multiplies ref_clk by 8.5.
+create_clock -name clk_core -period 1176 [get_pins u_pll/clk_out]
+set core_clock clk_core
+
+# management clock, the PLL's reference
+create_clock -name clk_mgmt -period 10000 [get_ports ref_clk]
+set mgmt_clock clk_mgmt
+
+# Forwarded core clocks leave through a buffer of their own, so the PHY adapters and the host see the core clock at their pins.
+foreach port [list clk_core_host {*}[lmap link {xp xn yp yn zp zn} {string cat clk_core_link_ $link}]] {
+  create_generated_clock -name $port -source [get_pins u_pll/clk_out] -master_clock clk_core -divide_by 1 [get_ports $port]
+}
+
+# Functional mode holds both test controls low: the clock mux passes the PLL, scan muxes pass data and clock gates obey their enables.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# port budgets outside the router
+set link_delay 640
+set host_delay 470
+set register_delay 4000
+set scan_delay [expr {0.5 * 1176}]
+
+source [file join [file dirname [info script]] torus_router_common.sdc]
+
+# clock domain crossings
+# Register accesses cross between clk_mgmt and clk_core by a four-phase handshake with two-flop
+# synchronizers each way, and address and data are held while the request is up. Each crossing
+# is bounded to one core period, and hold is not checked between the asynchronous clocks.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_mgmt] -to [get_clocks clk_core]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mgmt]
+set_false_path -hold -from [get_clocks clk_mgmt] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mgmt]
+
+# asynchronous resets
+# Both resets are asynchronous pins that only reset synchronizers take. They are bounded to one
+# core period, so every synchronizer sees an edge within a cycle, and have no hold check.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]

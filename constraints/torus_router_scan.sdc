@@ -1,0 +1,28 @@
+# Torus router, scan shift mode
+
+# scan shift clock, 100 MHz on ref_clk, which the test clock mux sends to the core domain too
+create_clock -name clk_scan -period 10000 [get_ports ref_clk]
+set core_clock clk_scan
+set mgmt_clock clk_scan
+
+# Forwarded core clocks carry the scan clock through the test clock mux.
+foreach port [list clk_core_host {*}[lmap link {xp xn yp yn zp zn} {string cat clk_core_link_ $link}]] {
+  create_generated_clock -name $port -source [get_ports ref_clk] -master_clock clk_scan -divide_by 1 [get_ports $port]
+}
+
+# Scan shift holds test mode and the scan enable high: the clock mux takes ref_clk, every chain shifts and every clock gate is open.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# port budgets outside the router, half the shift period
+set link_delay 5000
+set host_delay 5000
+set register_delay 5000
+set scan_delay 5000
+
+source [file join [file dirname [info script]] torus_router_common.sdc]
+
+# In test mode the reset synchronizers pass their pins straight through, so the tester drives both resets like data.
+set reset_inputs [get_ports {core_rst_n mgmt_rst_n}]
+set_input_delay {*}$outside -max 5000 $reset_inputs
+set_input_delay {*}$outside -min 0 $reset_inputs

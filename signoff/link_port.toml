@@ -1,0 +1,60 @@
+# link_port: one link-port partition, tested where it stands in the router
+include = "signoff/link_port.limits.toml"
+design = "designs/link_port.json"
+
+[files]
+synth = "build/link_port/1_synth.v"
+def = "build/link_port/6_final.def"
+gds = "build/link_port/6_final.gds"
+
+# functional mode, then scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/link_port_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/link_port_scan.sdc"]
+
+# the kit's register files, with the project's models in place of the kit's
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# the PLL, only in the router around the partition
+[[macro]]
+name = "core_pll"
+model = ["models/core_pll.sv"]
+
+# link ports, the same budget as at the top
+[[timing.port]]
+name = "link_*"
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+load_ff = 10
+
+# ports toward the top: about 30% of the period inside the partition
+[[timing.port]]
+name = "*"
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# scan flops are swapped in after the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops and stitches the chains, which the RTL only declares"
+
+# test_mode reaches the partition for its scan ports; nothing inside reads it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition declares test_mode beside its scan ports, and no logic inside needs it"

@@ -1,0 +1,91 @@
+# torus_router: the router's top level, with six hardened link_port partitions and the PLL
+include = "signoff/torus_router.limits.toml"
+design = "designs/torus_router.json"
+
+# where the partition's views are read from
+[vars]
+partition_views = "build/link_port/views"
+
+[files]
+synth = "build/torus_router/1_synth.v"
+def = "build/torus_router/6_final.def"
+gds = "build/torus_router/6_final.gds"
+
+# functional mode, then scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/torus_router_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/torus_router_scan.sdc"]
+
+# the kit's register files inside the partitions, with the project's models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# the PLL black box
+[[macro]]
+name = "core_pll"
+lef = "views/core_pll/core_pll.lef"
+lib = { slow = "views/core_pll/core_pll_ss.lib", typical = "views/core_pll/core_pll_tt.lib", fast = "views/core_pll/core_pll_ff.lib" }
+model = ["models/core_pll.sv"]
+
+# the hardened partition, by the views of its own layout
+[[macro]]
+name = "link_port"
+lef = "$partition_views/link_port.lef"
+gds = "build/link_port/6_final.gds"
+lib = { slow = "$partition_views/link_port_SS.lib", typical = "$partition_views/link_port_TT.lib", fast = "$partition_views/link_port_FF.lib" }
+
+# scan ports and shift ports that the locked limits leave open: half the period outside
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# register port handshake, four-phase with two-flop synchronizers each way
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.bridge_request", "u_core_regs.acknowledge"]
+reason = "four-phase request and acknowledge between clk_mgmt and clk_core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.bridge_write", "u_reg_port.bridge_address", "u_reg_port.bridge_wdata", "u_core_regs.read_data"]
+reason = "address, data and read data are held while the synchronized request or acknowledge is up"
+
+# asynchronous resets in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and enter each domain through a reset synchronizer"
+
+# Loss of PLL lock resets the core domain like its pin does.
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_lock_sync.sync_out"]
+modes = ["func"]
+reason = "the synchronized lock joins the core reset pin ahead of the core reset synchronizer"
+
+# In scan mode the reset synchronizers pass the pins straight through to the logic.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "mgmt_rst_n"]
+modes = ["scan"]
+reason = "in test mode the tester drives both resets as data on the scan clock, bypassing the synchronizers"
+
+# scan flops are swapped in after the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops and stitches the chains, which the RTL only declares"
