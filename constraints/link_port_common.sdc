@@ -45,5 +45,9 @@ set_output_delay {*}$outside -min 0 $link_outputs
 # top interface, about 30% of the period inside the partition
 set_input_delay {*}$outside -max $top_delay [concat $top_inputs $scan_inputs]
 set_input_delay {*}$outside -min 0 [concat $top_inputs $scan_inputs]
-set_output_delay {*}$outside -max $top_delay [concat $top_outputs $scan_outputs]
-set_output_delay {*}$outside -min 0 [concat $top_outputs $scan_outputs]
+set_output_delay {*}$outside -max $top_delay $top_outputs
+set_output_delay {*}$outside -min 0 $top_outputs
+
+# scan chain outputs, launched by the lockup latches
+set_output_delay {*}$outside -max $scan_output_delay $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

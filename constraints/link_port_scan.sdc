@@ -12,4 +12,8 @@ set_case_analysis 1 [get_ports scan_en]
 set link_delay [expr {0.7 * 10000}]
 set top_delay [expr {0.7 * 10000}]
 
+# Each chain ends in a lockup latch that opens on the falling edge, so the next partition's
+# first scan flop is reached in the second half of the period: 40% of it is left outside.
+set scan_output_delay [expr {0.4 * 10000}]
+
 source [file join [file dirname [info script]] link_port_common.sdc]

@@ -48,8 +48,8 @@
       "+test=core_reset +period_ns=10",
       "+test=mgmt_reset +period_ns=10",
       "+test=registers +period_ns=10",
-      "+test=route_enable",
-      "+test=poison"
+      "+test=route_enable +period_ns=10",
+      "+test=poison +period_ns=10"
     ]
   },
   "spec": null,

@@ -38,6 +38,15 @@ input_ns = [0.0, 0.640]
 output_ns = [0.0, 0.640]
 load_ff = 10
 
+# chain outputs in shift: the lockup latch launches them half a period late
+[[timing.port]]
+name = "scan_out*"
+modes = ["scan"]
+output_pct = [0, 40]
+input_pct = [0, 70]
+load_ff = 5
+driver = "BUFx4_ASAP7_75t_R"
+
 # ports toward the top: about 30% of the period inside the partition
 [[timing.port]]
 name = "*"

@@ -107,14 +107,22 @@ module link_port
   logic [COUNT_W*NUM_VC-1:0]         write_count;
 
   logic                              unused_inputs;
+  logic                              local_rst_n;
 
   // Scan chains are stitched after placement.
   assign scan_out = '0;
   assign unused_inputs = ^{scan_in, test_mode};
 
+  // Register the reset pin
+  // The partition's flops take their reset from this register, so the pin drives one flop
+  // and the fan-out tree starts inside the partition with a whole cycle.
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // register configuration and congestion
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       port_id <= '0;
       coord <= '0;
       ring_size <= '0;
@@ -136,7 +144,7 @@ module link_port
   // receive and check link words
   link_rx u_link_rx (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .scan_en         (scan_en),
     .link_in_fwd     (link_in_fwd),
     .link_out_rev    (link_out_rev),
@@ -180,7 +188,7 @@ module link_port
   // buffer input flits
   input_buffer u_input_buffer (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (local_rst_n),
     .scan_en       (scan_en),
     .write_valid   (rx_valid),
     .write_vc      (rx_vc),
@@ -202,7 +210,7 @@ module link_port
   // request the allocator
   vc_request u_vc_request (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (local_rst_n),
     .scan_en                (scan_en),
     .flit_valid             (rx_valid),
     .flit_vc                (rx_vc),
@@ -244,7 +252,7 @@ module link_port
   // transmit and replay
   link_tx u_link_tx (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n),
     .scan_en          (scan_en),
     .xbar_in_valid    (xbar_in_valid),
     .xbar_in_data     (xbar_in_data),

@@ -1,0 +1,44 @@
+# Pampas-RTR build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# settings
+THREADS ?= 4
+BUILD := build
+LEVELS := link_port torus_router
+
+export THREADS
+
+# tool choice, synthesis and equivalence
+include tools/tools.mk
+
+# layout stages
+include flow/flow.mk
+
+# protocol models, outside CI
+-include model/model.mk
+
+.PHONY: ci lock bench-check early-check signoff clean
+
+# checks that every landing runs
+ci: lock bench-check gpl-link_port equiv-link_port early-check check-floorplan-link_port
+	@echo "ci: all checks passed"
+
+lock:
+	signoff lock
+
+bench-check:
+	@for level in $(LEVELS); do \
+	  echo "bench-check: $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench; \
+	done
+
+# constraints and taps of each level before routing
+early-check: gpl-link_port synth-torus_router
+	signoff run signoff/link_port.toml --early $(BUILD)/link_port/3_1_global_place.def --out $(BUILD)/signoff/link_port.early
+	signoff run signoff/torus_router.toml --early $(BUILD)/torus_router/1_synth.v --out $(BUILD)/signoff/torus_router.early
+
+clean:
+	rm -rf $(BUILD)/*
