@@ -11,6 +11,11 @@ LEVELS := link_port torus_router
 
 export THREADS
 
+# installed kit and flow, where the machine puts them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 # tool choice, synthesis and equivalence
 include tools/tools.mk
 
