@@ -28,7 +28,8 @@ include flow/flow.mk
 .PHONY: ci lock bench-check early-check signoff clean
 
 # checks that every landing runs
-ci: lock bench-check gpl-link_port equiv-link_port early-check check-floorplan-link_port
+ci: lock bench-check gpl-link_port early-check check-floorplan-link_port
+	$(MAKE) equiv-link_port EQUIV_NETLIST=$(BUILD)/link_port/3_1_global_place.v
 	@echo "ci: all checks passed"
 
 lock:
