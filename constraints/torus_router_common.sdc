@@ -61,5 +61,5 @@ set_output_delay {*}$outside_mgmt -min 0 $register_outputs
 # scan chains
 set_input_delay {*}$outside -max $scan_delay $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max $scan_delay $scan_outputs
+set_output_delay {*}$outside -max $scan_output_delay $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

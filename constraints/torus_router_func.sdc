@@ -22,6 +22,7 @@ set link_delay 640
 set host_delay 470
 set register_delay 4000
 set scan_delay [expr {0.5 * 1176}]
+set scan_output_delay $scan_delay
 
 source [file join [file dirname [info script]] torus_router_common.sdc]
 
@@ -39,3 +40,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mgmt]
 # core period, so every synchronizer sees an edge within a cycle, and have no hold check.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
+
+# The chain outputs carry no functional data, and a tester reads them only in shift mode. They
+# leave from the last partition's lockup latches, which open half a period late.
+set_false_path -to [get_ports scan_out*]

@@ -20,6 +20,10 @@ set host_delay 5000
 set register_delay 5000
 set scan_delay 5000
 
+# Each chain ends in a lockup latch that opens on the falling edge, so 40% of the period is
+# left outside for the tester's strobe.
+set scan_output_delay 4000
+
 source [file join [file dirname [info script]] torus_router_common.sdc]
 
 # In test mode the reset synchronizers pass their pins straight through, so the tester drives both resets like data.

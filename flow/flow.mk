@@ -140,26 +140,47 @@ TR := $(BUILD)/torus_router
 torus_router_NETLIST ?= $(TR)/1_synth.v
 torus_router_SDC ?= $(TR)/1_synth.sdc
 PARTITION_LEF ?= $(LP)/2_1_floorplan.lef
+PARTITION_LIB ?= $(LP)/views/link_port_SS.lib
 PLL_LEF := views/core_pll/core_pll.lef
 PLL_LIB := views/core_pll/core_pll_ss.lib
-torus_router_ENV = PARTITION_LEF=$(abspath $(PARTITION_LEF)) PLL_LEF=$(abspath $(PLL_LEF)) PLL_LIB=$(abspath $(PLL_LIB))
+torus_router_ENV = PARTITION_LEF=$(abspath $(PARTITION_LEF)) PARTITION_LIB=$(abspath $(PARTITION_LIB)) \
+  PLL_LEF=$(abspath $(PLL_LEF)) PLL_LIB=$(abspath $(PLL_LIB))
 TR_SETTINGS := flow/torus_router/settings.tcl flow/libraries.tcl
+TR_TIMED := $(torus_router_SDC) $(PARTITION_LIB) flow/timing.tcl $(TR_SETTINGS)
 
-.PHONY: floorplan-torus_router check-floorplan-torus_router
+.PHONY: floorplan-torus_router gpl-torus_router place-torus_router check-floorplan-torus_router
 
 floorplan-torus_router: $(TR)/2_1_floorplan.odb $(TR)/reports/2_1_floorplan.png
+gpl-torus_router: $(TR)/3_1_global_place.odb
+place-torus_router: $(TR)/3_2_place.odb $(TR)/reports/3_2_place.png
 
-# Hold the top's floorplan to its targets; its chains are checked once the top is placed
-check-floorplan-torus_router: $(TR)/2_1_floorplan.odb
-	$(call run_stage,torus_router,scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(abspath $(TR)/2_1_floorplan.odb))
+# Hold the placed top to its floorplan and scan targets
+check-floorplan-torus_router: $(TR)/3_2_place.odb
+	$(call run_stage,torus_router,scripts/check_floorplan.tcl,check_floorplan)
 
-# The top starts from the partition's floorplan abstract until the partition has views of its own.
+# The top starts from the partition's floorplan abstract, which keeps its outline and pins, and
+# is timed with the slow view of the routed partition.
 $(LP)/2_1_floorplan.lef: $(LP)/2_1_floorplan.odb
 
 $(TR)/2_1_floorplan.key: $(torus_router_NETLIST) $(PARTITION_LEF) $(PLL_LEF) $(PLL_LIB) flow/torus_router/floorplan.tcl $(TR_SETTINGS) FORCE
 	$(stamp)
 $(TR)/2_1_floorplan.odb: $(TR)/2_1_floorplan.key
 	$(call run_stage,torus_router,flow/torus_router/floorplan.tcl,2_1_floorplan)
+
+$(TR)/2_2_scan_swap.key: $(TR)/2_1_floorplan.odb flow/scan_swap.tcl $(TR_SETTINGS) FORCE
+	$(stamp)
+$(TR)/2_2_scan_swap.odb: $(TR)/2_2_scan_swap.key
+	$(call run_stage,torus_router,flow/scan_swap.tcl,2_2_scan_swap)
+
+$(TR)/3_1_global_place.key: $(TR)/2_2_scan_swap.odb flow/torus_router/global_place.tcl flow/torus_router/scan_stitch.tcl $(TR_TIMED) FORCE
+	$(stamp)
+$(TR)/3_1_global_place.odb: $(TR)/3_1_global_place.key
+	$(call run_stage,torus_router,flow/torus_router/global_place.tcl,3_1_global_place)
+
+$(TR)/3_2_place.key: $(TR)/3_1_global_place.odb flow/torus_router/place.tcl flow/torus_router/regions.tcl $(TR_TIMED) FORCE
+	$(stamp)
+$(TR)/3_2_place.odb: $(TR)/3_2_place.key
+	$(call run_stage,torus_router,flow/torus_router/place.tcl,3_2_place)
 
 $(TR)/reports/%.png: $(TR)/%.odb flow/picture.tcl
 	$(call draw,$(TR)/$*.def,$@,$(abspath $(PARTITION_LEF) $(PLL_LEF)),0.25)

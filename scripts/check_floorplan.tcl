@@ -235,7 +235,7 @@ if {$design eq "link_port"} {
   record "macro [$pll_inst getName]" [expr {[$pll_box xMax] == [$die xMax] && [$pll_box yMin] >= $bar_top && $facing eq "centre"}] \
     "$pll at ([microns [$pll_box xMin]], [microns [$pll_box yMin]]) [$pll_inst getOrient], against the east edge in the arm, pins face the $facing"
 
-  # keep-outs: no cell in the PLL halo and no supply strap over the PLL
+  # keep-outs: no cell in the PLL halo, and no wire over the PLL but those of its own nets
   set halo [expr {round($target_pll_halo * $dbu)}]
   set keepout [grown $pll_box $halo]
   set intruders {}
@@ -244,21 +244,43 @@ if {$design eq "link_port"} {
       lappend intruders [$inst getName]
     }
   }
-  set over 0
+  set own_nets {}
+  foreach iterm [$pll_inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend own_nets [[$iterm getNet] getName]
+    }
+  }
+  set pll_area [grown $pll_box 0]
+  set crossing {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} || [$net getName] in {VDDA VSSA}} {
+    if {[$net getName] in $own_nets} {
       continue
     }
+    set over 0
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
-        if {[overlaps $wire [grown $pll_box 0]]} {
+        if {[overlaps $wire $pll_area]} {
           incr over
         }
       }
     }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[overlaps $shape $pll_area]} {
+          incr over
+        }
+      }
+    }
+    if {$over > 0} {
+      lappend crossing "[$net getName] ($over)"
+    }
   }
-  record keep-outs [expr {[llength $intruders] == 0 && $over == 0}] \
-    "PLL halo of $target_pll_halo um with [llength $intruders] cells inside [lrange $intruders 0 4], $over core supply shapes over the PLL"
+  record keep-outs [expr {[llength $intruders] == 0 && [llength $crossing] == 0}] \
+    "PLL halo of $target_pll_halo um with [llength $intruders] cells inside [lrange $intruders 0 4], [llength $crossing] nets other than the PLL's own over it [lrange $crossing 0 4]"
 
   # pin sides: links on their partition's south pins, host ports above the hub, control on the arm, reference by the PLL
   set hub [lindex [[$block findRegion hub] getBoundaries] 0]
@@ -301,12 +323,13 @@ if {$design eq "link_port"} {
     "$counted signal pins, [llength $misplaced] off their place [lrange $misplaced 0 4]"
 }
 
-# Follow a net through buffers and inverters to the scan pins and scan outputs it reaches
+# Follow a net through buffers and inverters to the scan pins, partition scan inputs and scan
+# outputs that it reaches
 proc scan_sinks {net} {
   set sinks {}
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-      lappend sinks [list port [$bterm getName]]
+      lappend sinks [list end [$bterm getName]]
     }
   }
   foreach iterm [$net getITerms] {
@@ -320,6 +343,8 @@ proc scan_sinks {net} {
       lappend sinks [list flop $inst]
     } elseif {$master eq $::scan_lockup && $pin eq "D"} {
       lappend sinks [list latch $inst]
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      lappend sinks [list end "[$inst getName]/$pin"]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -331,7 +356,34 @@ proc scan_sinks {net} {
   return $sinks
 }
 
-# scan chains from scan_in[k] through the flops and a lockup latch to scan_out[k]
+# Follow a clock pin back through clock gates and buffers to the net of its source
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# scan chains from scan_in[k] through the flops to their end: scan_out[k] in a partition, the
+# first partition's scan_in[k] at the top, through a lockup latch at every change of clock and
+# at the end
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
@@ -344,15 +396,21 @@ if {$scan_flops == 0} {
   set chained 0
   set chains_ok 0
   set chain_count 0
+  set excluded_in_chains {}
   foreach bterm [$block getBTerms] {
     if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName]]} {
       incr chain_count
     }
   }
   for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set wanted_end [expr {$design eq "link_port" ? "scan_out\[$chain\]" : "[lindex $partition_order 0]/scan_in\[$chain\]"}]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
+    set latches 0
+    set unguarded 0
     set end ""
+    set clock ""
+    set last_kind ""
     set visited [dict create]
     while {$net ne "NULL"} {
       set sinks [scan_sinks $net]
@@ -361,31 +419,65 @@ if {$scan_flops == 0} {
         break
       }
       lassign [lindex $sinks 0] kind object
-      if {$kind eq "flop"} {
-        if {[dict exists $visited [$object getName]]} {
-          set end "a loop at [$object getName]"
-          break
-        }
-        dict set visited [$object getName] 1
-        incr length
-        set net [[$object findITerm QN] getNet]
-      } elseif {$kind eq "latch"} {
-        set latch $object
-        set net [[$object findITerm Q] getNet]
-      } else {
+      if {$kind eq "end"} {
         set end $object
         break
       }
+      if {[dict exists $visited [$object getName]]} {
+        set end "a loop at [$object getName]"
+        break
+      }
+      dict set visited [$object getName] 1
+      set source [clock_source [$object findITerm CLK]]
+      if {$kind eq "flop"} {
+        if {$last_kind eq "flop" && $source ne $clock} {
+          incr unguarded
+        }
+        foreach pattern $scan_exclude {
+          if {[string match $pattern [$object getName]]} {
+            lappend excluded_in_chains [$object getName]
+          }
+        }
+        incr length
+        set net [[$object findITerm QN] getNet]
+      } else {
+        if {$last_kind eq "flop" && $source ne $clock} {
+          incr unguarded
+        }
+        incr latches
+        set net [[$object findITerm Q] getNet]
+      }
+      set clock $source
+      set last_kind $kind
     }
-    set lockup [expr {[info exists latch] ? "a lockup latch" : "no lockup latch"}]
-    set pass [expr {$end eq "scan_out\[$chain\]" && [info exists latch] && $length > 0}]
-    record "scan chain $chain" $pass "scan_in\[$chain\] through $length flops and $lockup to $end"
-    unset -nocomplain latch
+    set pass [expr {$end eq $wanted_end && $last_kind eq "latch" && $unguarded == 0 && $length > 0}]
+    record "scan chain $chain" $pass \
+      "scan_in\[$chain\] through $length flops and $latches lockup latches to $end, [expr {$last_kind eq "latch" ? "a latch" : "no latch"}] at the end, $unguarded changes of clock without a latch"
     incr chained $length
     incr chains_ok $pass
   }
   record "scan chains" [expr {$chain_count == $target_chains && $chains_ok == $target_chains && $chained == $scan_flops}] \
     "$chains_ok of $chain_count chains whole (target $target_chains), $chained of $scan_flops scan flops chained"
+
+  # flops outside the chains: only those with an asynchronous reset and the excluded synchronizer stages
+  set left_out {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [$inst findITerm SI] ne "NULL"} {
+      continue
+    }
+    set allowed [expr {[$inst findITerm RESETN] ne "NULL" || [$inst findITerm SETN] ne "NULL"}]
+    foreach pattern $scan_exclude {
+      if {[string match $pattern $name]} {
+        set allowed 1
+      }
+    }
+    if {!$allowed} {
+      lappend left_out $name
+    }
+  }
+  record "scan exclusions" [expr {[llength $left_out] == 0 && [llength $excluded_in_chains] == 0}] \
+    "[llength $left_out] flops left out without cause [lrange $left_out 0 4], [llength $excluded_in_chains] excluded flops in chains [lrange $excluded_in_chains 0 4]"
 }
 
 # routing layers: signals up to the level's top layer, supply pins on its supply layer

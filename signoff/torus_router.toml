@@ -43,6 +43,15 @@ lef = "$partition_views/link_port.lef"
 gds = "build/link_port/6_final.gds"
 lib = { slow = "$partition_views/link_port_SS.lib", typical = "$partition_views/link_port_TT.lib", fast = "$partition_views/link_port_FF.lib" }
 
+# chain outputs in shift: the last partition's lockup latch launches them half a period late
+[[timing.port]]
+name = "scan_out*"
+modes = ["scan"]
+input_pct = [0, 50]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # scan ports and shift ports that the locked limits leave open: half the period outside
 [[timing.port]]
 name = "*"

@@ -106,13 +106,54 @@ tapcell -distance $tap_distance \
   -halo_width_y $macro_row_halo
 
 # Keep the hub at the strip's middle, between yp and yn, and the register and clock logic in the arm
-proc instances_of {block prefixes} {
+# Synthesis keeps module names on registers alone. Another cell joins the module of the first
+# register that it feeds, or else of the first that feeds it, so that each region is sized for,
+# and holds, its logic too. The placer keeps cells of no group out of a region, so a cell that
+# belongs to no region would be pushed outside it.
+proc module_of {inst} {
+  global cell_modules
+  set name [$inst getName]
+  if {[info exists cell_modules($name)]} {
+    return $cell_modules($name)
+  }
+  set cell_modules($name) ""
+  if {[regexp {^(u_[a-z0-9_]+)\.} $name -> module]} {
+    set cell_modules($name) $module
+    return $module
+  }
+  set module ""
+  foreach direction {output input} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isOutputSignal] != ($direction eq "output")} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {[$other isOutputSignal] == ($direction eq "output") || [[$other_inst getMaster] isBlock]} {
+          continue
+        }
+        set module [module_of $other_inst]
+        if {$module ne ""} {
+          break
+        }
+      }
+      if {$module ne ""} {
+        break
+      }
+    }
+    if {$module ne ""} {
+      break
+    }
+  }
+  set cell_modules($name) $module
+  return $module
+}
+proc instances_of {block modules} {
   set found {}
   foreach inst [$block getInsts] {
-    foreach prefix $prefixes {
-      if {[string match $prefix.* [$inst getName]]} {
-        lappend found $inst
-      }
+    if {![[$inst getMaster] isBlock] && ![$inst isFixed] && [module_of $inst] in $modules} {
+      lappend found $inst
     }
   }
   return $found

@@ -27,7 +27,7 @@ set macro_row_halo 5.0
 
 # placement regions
 set hub_modules {u_xbar u_switch_alloc u_credit_bcast u_inject0 u_inject1 u_receive0 u_receive1}
-set hub_density 0.5
+set hub_density 0.45
 set arm_modules {u_reg_port u_core_regs u_clock_reset}
 
 # pins
@@ -35,6 +35,9 @@ set arm_prefixes {reg_ scan_ test_mode core_rst_n mgmt_rst_n}
 set host_prefixes {host_ clk_core_host}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+
+# timing
+set asynchronous_inputs {core_rst_n mgmt_rst_n}
 
 # power grid
 set rail_width 0.018
@@ -55,4 +58,21 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 # placement
+set place_density 0.60
+set place_padding 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* *DFFHQx4* *DFFL*}
+
+# scan
+# Synchronizer first stages stay out of the chains. The reset synchronizers have asynchronous
+# resets, which no scan flop of the kit has, so they are never swapped.
+set scan_chains 8
+set scan_flops {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFHQx4 SDFHx4
+}
+set scan_inverter INVx2_ASAP7_75t_R
+set scan_lockup DLLx1_ASAP7_75t_R
+set scan_exclude {*.sync_stage*}
+set scan_band 8.1

@@ -1,0 +1,111 @@
+# Top repair and detailed placement
+
+source $::env(FLOW_DIR)/torus_router/settings.tcl
+source $::env(FLOW_DIR)/libraries.tcl
+set_thread_count $::env(THREADS)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+read_db $results/3_1_global_place.odb
+source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/torus_router/regions.tcl
+
+# Repair slew, capacitance and fanout, the scan enable's tree among them
+estimate_parasitics -placement
+repair_design
+
+# Repair setup on the placed wires
+estimate_parasitics -placement
+repair_timing -setup
+
+# Legalize, with the new cells in their regions
+settle_regions
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+optimize_mirroring
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# Repair what legalization carried over the limits
+estimate_parasitics -placement
+repair_design
+settle_regions
+detailed_placement
+check_placement -verbose
+
+# Check that the legal rows reach the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $results/3_2_place.odb
+write_def $results/3_2_place.def
+
+# Measure the L-shaped core and its rows
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_points [[$block getCoreAreaPolygon] getPoints]
+set core_area 0.0
+foreach point $core_points next [concat [lrange $core_points 1 end] [lrange $core_points 0 0]] {
+  set core_area [expr {$core_area + (double([lindex $point 0]) * [lindex $next 1] - double([lindex $next 0]) * [lindex $point 1]) / 2}]
+}
+set core_area [expr {abs($core_area) / ($dbu * $dbu)}]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+}
+
+# Count cells and area by kind
+set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+set counts [dict create cells 0 taps 0 macros 0 flops 0 buffers 0 slvt 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set kind macros
+  } elseif {[$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
+    set kind taps
+  } else {
+    set kind cells
+    if {[string match *_SL [$master getName]]} {
+      dict incr counts slvt
+    }
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      dict incr counts flops
+    }
+    if {[regexp {^(BUF|HB)} [$master getName]]} {
+      dict incr counts buffers
+    }
+  }
+  dict incr counts $kind
+  dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+}
+set standard_area [expr {[dict get $areas cells] + [dict get $areas taps]}]
+
+# Report area and timing at the slow corner
+estimate_parasitics -placement
+set report [open $reports/3_2_place_area.rpt w]
+puts $report [format "core_area_um2 %.2f" $core_area]
+puts $report [format "row_area_um2 %.2f" $row_area]
+dict for {kind area} $areas {
+  puts $report [format "%s_area_um2 %.2f" $kind $area]
+}
+puts $report [format "utilization_pct %.2f" [expr {100 * ($standard_area + [dict get $areas macros]) / $core_area}]]
+puts $report [format "row_utilization_pct %.2f" [expr {100 * $standard_area / $row_area}]]
+dict for {kind count} $counts {
+  puts $report "$kind $count"
+}
+puts $report [format "slvt_pct %.2f" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
+close $report
+puts [format "place: %d cells, %.1f%% of the rows and %.1f%% of the core with the partitions" \
+  [dict get $counts cells] [expr {100 * $standard_area / $row_area}] [expr {100 * ($standard_area + [dict get $areas macros]) / $core_area}]]
+
+report_worst_slack -max > $reports/3_2_place_timing.rpt
+report_tns >> $reports/3_2_place_timing.rpt
+report_worst_slack -min >> $reports/3_2_place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/3_2_place_timing.rpt
+report_checks -path_delay max -group_path_count 40 -format end >> $reports/3_2_place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $reports/3_2_place_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $reports/3_2_place_timing.rpt
+report_worst_slack -max
+report_tns
+report_worst_slack -min
