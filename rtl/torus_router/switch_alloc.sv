@@ -56,18 +56,19 @@ module switch_alloc
   localparam int QCOUNT_W = $clog2(DESC_DEPTH + 1);
   localparam int SPACE_W = $clog2(REPLAY_DEPTH + 1);
   localparam int FIFO_W = $clog2(RECEIVE_FIFO_DEPTH + 1);
-  localparam int OCC_W = COUNT_W;
+  localparam int FLITS_W = $clog2(VC_RESERVE + POOL + 1);
+  localparam int OCC_W = $clog2(BUFFER_DEPTH);
   localparam int REMAIN_W = 4;
   localparam int HALF_W = 5;
   localparam int LIMIT_W = 4;
 
-  // descriptor word
+  // Descriptor word. The target is the escape choice {port, class}, a local
+  // packet's reception port with class 0. Adaptive port code 7 means none.
   localparam int D_LENGTH = 0;
   localparam int D_ADAPTIVE = 3;
-  localparam int D_APORT = 4;
-  localparam int D_EPORT = 7;
-  localparam int D_ECLASS = 10;
-  localparam int DESC_W = 11;
+  localparam int D_TARGET = 6;
+  localparam int DESC_W = 10;
+  localparam logic [2:0] NO_ADAPTIVE = 3'd7;
 
   function automatic int input_vcs(input int port);
     return (port < LINKS) ? NUM_VC : 1;
@@ -110,14 +111,32 @@ module switch_alloc
     return index;
   endfunction
 
+  // next descriptor slot
+  function automatic logic [PTR_W-1:0] next_slot(input logic [PTR_W-1:0] slot);
+    return (slot == PTR_W'(DESC_DEPTH - 1)) ? '0 : slot + PTR_W'(1);
+  endfunction
+
+  // half-entries left after the pending heads, capped at the longest packet
+  function automatic logic [LIMIT_W-1:0] fit_limit(input logic [HALF_W-1:0] half, input logic [3:0] pending);
+    logic [HALF_W:0] difference;
+    difference = {1'b0, half} - {2'b00, pending};
+    if (difference[HALF_W])
+      return '0;
+    else if (difference[HALF_W-1:0] >= HALF_W'(8))
+      return LIMIT_W'(8);
+    else
+      return difference[LIMIT_W-1:0];
+  endfunction
+
+  // (a + b) / 2 without the carry chain of the full sum
+  function automatic logic [HALF_W-1:0] half_sum(input logic [4:0] a, input logic [4:0] b);
+    return HALF_W'(a[4:1]) + HALF_W'(b[4:1]) + HALF_W'(a[0] & b[0]);
+  endfunction
+
   // grant register (cycle 5)
   logic             grant_valid_q  [PORTS];
   logic [2:0]       grant_vc_q     [PORTS];
   logic             grant_head_q   [PORTS];
-  logic             grant_tail_q   [PORTS];
-  logic [2:0]       grant_port_q   [PORTS];
-  logic [2:0]       grant_out_vc_q [PORTS];
-  logic [2:0]       grant_length_q [PORTS];
   logic             select_valid_q [PORTS];
   logic [2:0]       select_input_q [PORTS];
   logic [2:0]       select_vc_q    [PORTS];
@@ -125,45 +144,54 @@ module switch_alloc
   logic             select_tail_q  [PORTS];
   logic [2:0]       select_length_q[PORTS];
   logic             head_delay_q   [PORTS];
-  logic [2:0]       length_delay_q [PORTS];
+  logic [2:0]       length_delay_q [LINKS];
 
   // link output state
-  logic [OCC_W-1:0]  occupancy_q  [LINKS][NUM_VC];
-  logic [OCC_W-1:0]  read_q       [LINKS][NUM_VC];
-  logic              busy_q       [LINKS][NUM_VC];
-  logic [HALF_W-1:0] half_avail_q [LINKS][NUM_VC];
-  logic [SPACE_W-1:0] space_q     [LINKS];
-  logic              space_ge1_q  [LINKS];
-  logic              space_ge2_q  [LINKS];
-  logic              link_up_q    [LINKS];
-  logic [7:0]        free_adaptive_q [LINKS];
+  logic [OCC_W-1:0]   reserved_q   [LINKS][NUM_VC];
+  logic [OCC_W-1:0]   occupancy    [LINKS][NUM_VC];
+  logic               busy_q       [LINKS][NUM_VC];
+  logic               busy_next    [LINKS][NUM_VC];
+  logic               escape_open_q [PORTS][2];
+  logic [HALF_W-1:0]  half_avail_q [LINKS][NUM_VC];
+  logic [SPACE_W-1:0] space_q      [LINKS];
+  logic               space_ge1_q  [LINKS];
+  logic               space_ge2_q  [LINKS];
+  logic               link_up_q    [LINKS];
+  logic [7:0]         free_adaptive_q [LINKS];
+  logic [2:0]         best_vc_q    [LINKS];
+  logic [2:0]         adaptive_vc  [PORTS];
 
   // reception port state
   logic [FIFO_W-1:0] fifo_space_q [RECEIVERS];
   logic              fifo_ge1_q   [RECEIVERS];
   logic              fifo_ge2_q   [RECEIVERS];
   logic              lock_q       [RECEIVERS];
+  logic              lock_next    [RECEIVERS];
 
   // round-robin pointers
   logic [7:0] input_mask_q  [PORTS];
   logic [7:0] output_mask_q [PORTS];
 
-  // Every input VC registers two requests: one for the flit at its front and
-  // one for the flit behind it. The request stage applies the grant register
-  // of the cycle ending to the state, which takes that grant only one cycle
-  // later. The arbiter picks between the two requests with the newest grant
-  // register, so it never acts on a request that is a cycle old.
-  logic             now_valid   [PORTS][NUM_VC];
-  logic             now_head    [PORTS][NUM_VC];
-  logic             now_tail    [PORTS][NUM_VC];
-  logic [7:0]       now_port    [PORTS][NUM_VC];
-  logic [2:0]       now_vc      [PORTS][NUM_VC];
-  logic             after_valid [PORTS][NUM_VC];
-  logic             after_head  [PORTS][NUM_VC];
-  logic             after_tail  [PORTS][NUM_VC];
-  logic [7:0]       after_port  [PORTS][NUM_VC];
-  logic [2:0]       after_vc    [PORTS][NUM_VC];
-  logic [2:0]       head_length [PORTS][NUM_VC];
+  // requests of each input VC, as seen by the arbiter
+  logic [NUM_VC-1:0] eligible         [PORTS];
+  logic [2:0]        request_port     [PORTS][NUM_VC];
+  logic              request_head     [PORTS][NUM_VC];
+  logic              request_tail     [PORTS][NUM_VC];
+  logic              request_adaptive [PORTS][NUM_VC];
+  logic [2:0]        request_vc       [PORTS][NUM_VC];
+  logic [2:0]        request_length   [PORTS][NUM_VC];
+
+  // input stage winners
+  logic [7:0] input_winner    [PORTS];
+  logic       input_granted   [PORTS];
+  logic       winner_any      [PORTS];
+  logic [2:0] winner_port     [PORTS];
+  logic       winner_head     [PORTS];
+  logic       winner_tail     [PORTS];
+  logic       winner_adaptive [PORTS];
+  logic [2:0] winner_vc       [PORTS];
+  logic [2:0] winner_out_vc   [PORTS];
+  logic [2:0] winner_length   [PORTS];
 
   // request stage
 
@@ -173,34 +201,39 @@ module switch_alloc
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
       desc_word[i][D_LENGTH +: 3] = desc_length[3*i +: 3];
-      desc_word[i][D_ADAPTIVE] = desc_adaptive_valid[i] & ~desc_local[i];
-      desc_word[i][D_APORT +: 3] = desc_adaptive_port[3*i +: 3];
-      desc_word[i][D_EPORT +: 3] = desc_local[i] ? {2'b11, desc_receive_select[i]} : desc_escape_port[3*i +: 3];
-      desc_word[i][D_ECLASS] = desc_escape_class[i] & ~desc_local[i];
+      if (desc_adaptive_valid[i] && !desc_local[i])
+        desc_word[i][D_ADAPTIVE +: 3] = desc_adaptive_port[3*i +: 3];
+      else
+        desc_word[i][D_ADAPTIVE +: 3] = NO_ADAPTIVE;
+      if (desc_local[i])
+        desc_word[i][D_TARGET +: 4] = {2'b11, desc_receive_select[i], 1'b0};
+      else
+        desc_word[i][D_TARGET +: 4] = {desc_escape_port[3*i +: 3], desc_escape_class[i]};
     end
   end
 
-  // Fit limits include the heads granted in the last two cycles, which the
-  // occupancy behind half_avail_q does not hold yet. A head in the cycle just
+  // Every head looks up its fit in tables built once per output. A limit
+  // counts half-entries: a head of length field L fits while L < limit. The
+  // limits take off the heads granted in the last two cycles, which the
+  // mirror behind half_avail_q does not hold yet. A head in the cycle just
   // ending is covered by the no-head-after-head rule instead.
-  logic [LIMIT_W-1:0] fit_limit [PORTS][NUM_VC];
-  logic               vc_free   [PORTS][NUM_VC];
-  logic [LIMIT_W-1:0] best_limit [PORTS];
-  logic [2:0]         best_vc    [PORTS];
-  logic [3:0]         pending_half [LINKS];
-  logic [HALF_W:0]    limit_diff;
+  logic [3:0]         pending_half   [LINKS];
+  logic               vc_free        [LINKS][NUM_VC];
+  logic [HALF_W-1:0]  best_half      [LINKS];
+  logic [2:0]         best_vc        [LINKS];
+  logic [LIMIT_W-1:0] adaptive_limit [LINKS];
+  logic [LIMIT_W-1:0] escape_limit   [LINKS][2];
 
   always_comb begin
-    limit_diff = '0;
-    for (int o = 0; o < PORTS; o++) begin
-      best_limit[o] = '0;
-      best_vc[o] = 3'(FIRST_ADAPTIVE);
+    // adaptive VC free, a tail granted last cycle already counts
+    for (int o = 0; o < LINKS; o++) begin
       for (int w = 0; w < NUM_VC; w++) begin
-        fit_limit[o][w] = '0;
-        vc_free[o][w] = 1'b0;
+        vc_free[o][w] = (~busy_q[o][w] | (select_tail_q[o] & (select_vc_q[o] == 3'(w))))
+                        & ~(select_head_q[o] & (select_vc_q[o] == 3'(w)));
       end
     end
 
+    // heads not yet in the mirror
     for (int o = 0; o < LINKS; o++) begin
       if (select_head_q[o])
         pending_half[o] = {1'b0, select_length_q[o]} + 4'd1;
@@ -208,29 +241,52 @@ module switch_alloc
         pending_half[o] = {1'b0, length_delay_q[o]} + 4'd1;
       else
         pending_half[o] = 4'd0;
-      for (int w = 0; w < NUM_VC; w++) begin
-        limit_diff = {1'b0, half_avail_q[o][w]} - {2'b00, pending_half[o]};
-        if (limit_diff[HALF_W])
-          fit_limit[o][w] = '0;
-        else if (limit_diff[HALF_W-1:0] >= HALF_W'(8))
-          fit_limit[o][w] = LIMIT_W'(8);
-        else
-          fit_limit[o][w] = limit_diff[LIMIT_W-1:0];
-        vc_free[o][w] = ~busy_q[o][w] & ~(select_head_q[o] & (select_vc_q[o] == 3'(w)));
-      end
+    end
 
-      // roomiest free adaptive VC, so one compare per head covers them all
+    // roomiest free adaptive VC, so one compare per head covers them all
+    for (int o = 0; o < LINKS; o++) begin
+      best_half[o] = '0;
+      best_vc[o] = 3'(FIRST_ADAPTIVE);
       for (int w = FIRST_ADAPTIVE; w < NUM_VC; w++) begin
-        if (vc_free[o][w] && fit_limit[o][w] > best_limit[o]) begin
-          best_limit[o] = fit_limit[o][w];
+        if (vc_free[o][w] && half_avail_q[o][w] > best_half[o]) begin
+          best_half[o] = half_avail_q[o][w];
           best_vc[o] = 3'(w);
         end
       end
     end
 
+    // fill the tables
+    for (int o = 0; o < LINKS; o++) begin
+      adaptive_limit[o] = fit_limit(best_half[o], pending_half[o]);
+      for (int c = 0; c < 2; c++)
+        escape_limit[o][c] = fit_limit(half_avail_q[o][c], pending_half[o]);
+    end
+  end
+
+  // the adaptive VC of a granted head, chosen by the output
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < LINKS; o++)
+      best_vc_q[o] <= best_vc[o];
+  end
+
+  always_comb begin
+    for (int o = 0; o < PORTS; o++)
+      adaptive_vc[o] = (o < LINKS) ? best_vc_q[o] : 3'd0;
+  end
+
+  // Transmit and FIFO space counts lag the grant register by one cycle, so
+  // a grant in the last cycle costs one more entry here.
+  logic [7:0] ready_body;
+  logic [7:0] ready_head;
+
+  always_comb begin
+    for (int o = 0; o < LINKS; o++) begin
+      ready_body[o] = space_ge2_q[o] | (space_ge1_q[o] & ~select_valid_q[o]);
+      ready_head[o] = ready_body[o] & ~select_head_q[o] & link_up[o];
+    end
     for (int r = 0; r < RECEIVERS; r++) begin
-      fit_limit[LINKS + r][0] = LIMIT_W'(8);
-      vc_free[LINKS + r][0] = ~lock_q[r] & ~select_head_q[LINKS + r];
+      ready_body[LINKS + r] = fifo_ge2_q[r] | (fifo_ge1_q[r] & ~select_valid_q[LINKS + r]);
+      ready_head[LINKS + r] = ready_body[LINKS + r] & ~select_head_q[LINKS + r];
     end
   end
 
@@ -240,12 +296,11 @@ module switch_alloc
 
         logic                granted;
         logic                granted_head;
-        logic                granted_tail;
         logic                flit_event;
         logic                push;
 
-        logic [COUNT_W-1:0]  count_q;
-        logic [COUNT_W-1:0]  count_next;
+        logic [FLITS_W-1:0]  count_q;
+        logic [FLITS_W-1:0]  count_next;
         logic                next_ge1;
         logic                next_ge2;
         logic [PTR_W-1:0]    read_ptr_q;
@@ -256,51 +311,54 @@ module switch_alloc
         logic [REMAIN_W-1:0] remain_next;
         logic [2:0]          port_q;
         logic [2:0]          vc_q;
-        logic [2:0]          port_next;
-        logic [2:0]          vc_next;
         logic [DESC_W-1:0]   entry_q [DESC_DEPTH];
 
+        logic                stored_front;
         logic [DESC_W-1:0]   front;
         logic                front_valid;
         logic [2:0]          length;
         logic [2:0]          adaptive_port;
         logic [2:0]          escape_port;
-        logic [2:0]          escape_vc;
         logic                escape_class;
-        logic [LIMIT_W-1:0]  escape_limit;
-        logic                escape_free;
+        logic [LIMIT_W-1:0]  adaptive_bound;
+        logic [LIMIT_W-1:0]  escape_bound [2];
         logic                adaptive_ok;
-        logic                escape_base;
-        logic                escape_own;
-        logic                escape_ok_now;
-        logic                escape_ok_after;
-        logic                head_ok_now;
-        logic                head_ok_after;
-        logic [7:0]          head_port;
-        logic [2:0]          head_vc;
-        logic [7:0]          current_port;
+        logic                escape_fits;
 
         logic                now_valid_q;
-        logic                now_head_q;
-        logic                now_tail_q;
-        logic [7:0]          now_port_q;
-        logic [2:0]          now_vc_q;
         logic                after_valid_q;
-        logic                after_head_q;
+        logic                at_head_q;
+        logic                at_tail_q;
         logic                after_tail_q;
-        logic [7:0]          after_port_q;
-        logic [2:0]          after_vc_q;
+        logic [2:0]          head_port_q;
+        logic                head_adaptive_q;
+        logic                head_class_q;
         logic [2:0]          head_length_q;
 
         // decode events and last grant
-        assign granted = grant_valid_q[i] & (grant_vc_q[i] == 3'(v));
+        if (input_vcs(i) > 1) begin : gen_decode
+          assign granted = grant_valid_q[i] & (grant_vc_q[i] == 3'(v));
+          assign flit_event = flit_valid[i] & (flit_vc[3*i +: 3] == 3'(v));
+          assign push = desc_valid[i] & (desc_vc[3*i +: 3] == 3'(v));
+        end else begin : gen_single
+          assign granted = grant_valid_q[i];
+          assign flit_event = flit_valid[i];
+          assign push = desc_valid[i];
+
+          // assertions
+          always_ff @(posedge clk) begin
+            if (rst_n) begin
+              assert (!flit_valid[i] || flit_vc[3*i +: 3] == '0)
+                else $error("switch_alloc: flit event on VC %0d of input %0d", flit_vc[3*i +: 3], i);
+              assert (!desc_valid[i] || desc_vc[3*i +: 3] == '0)
+                else $error("switch_alloc: descriptor on VC %0d of input %0d", desc_vc[3*i +: 3], i);
+            end
+          end
+        end
         assign granted_head = granted & grant_head_q[i];
-        assign granted_tail = granted & grant_tail_q[i];
-        assign flit_event = flit_valid[i] & (flit_vc[3*i +: 3] == 3'(v));
-        assign push = desc_valid[i] & (desc_vc[3*i +: 3] == 3'(v));
 
         // count after the last grant and this cycle's flit event
-        assign count_next = count_q + COUNT_W'(flit_event) - COUNT_W'(granted);
+        assign count_next = count_q + FLITS_W'(flit_event) - FLITS_W'(granted);
         always_comb begin
           case ({flit_event, granted})
             2'b10: begin
@@ -308,121 +366,85 @@ module switch_alloc
               next_ge2 = (count_q != '0);
             end
             2'b01: begin
-              next_ge1 = (count_q >= COUNT_W'(2));
-              next_ge2 = (count_q >= COUNT_W'(3));
+              next_ge1 = (count_q >= FLITS_W'(2));
+              next_ge2 = (count_q >= FLITS_W'(3));
             end
             default: begin
               next_ge1 = (count_q != '0);
-              next_ge2 = (count_q >= COUNT_W'(2));
+              next_ge2 = (count_q >= FLITS_W'(2));
             end
           endcase
         end
 
         // queue front after the last head grant
-        assign read_ptr_next = read_ptr_q + PTR_W'(granted_head);
+        assign read_ptr_next = granted_head ? next_slot(read_ptr_q) : read_ptr_q;
+        assign stored_front = queue_count_q > QCOUNT_W'(granted_head);
         always_comb begin
-          if (queue_count_q > QCOUNT_W'(granted_head)) begin
-            front = entry_q[read_ptr_next];
-            front_valid = 1'b1;
-          end else begin
-            front = desc_word[i];
-            front_valid = push;
-          end
+          front = stored_front ? '0 : desc_word[i];
+          for (int k = 0; k < DESC_DEPTH; k++)
+            front = front | ({DESC_W{stored_front && read_ptr_next == PTR_W'(k)}} & entry_q[k]);
+          front_valid = stored_front | push;
         end
 
-        // current packet after the last grant
+        // flits left in the current packet after the last grant
         always_comb begin
           if (granted_head)
-            remain_next = {grant_length_q[i], 1'b1};
+            remain_next = {head_length_q, 1'b1};
           else if (granted)
             remain_next = remain_q - REMAIN_W'(1);
           else
             remain_next = remain_q;
-          port_next = granted_head ? grant_port_q[i] : port_q;
-          vc_next = granted_head ? grant_out_vc_q[i] : vc_q;
         end
 
-        // The output VC of this input's own packet is free as soon as its tail
-        // is granted, two cycles before vc_free shows it. The now variant
-        // needs it when the tail was in the last grant, the after variant
-        // assumes the tail is granted in the cycle running now. Only the
-        // escape VC takes this shortcut, an adaptive head uses another free
-        // adaptive VC in those two cycles.
+        // look up the front head in the output tables
         assign length = front[D_LENGTH +: 3];
-        assign adaptive_port = front[D_APORT +: 3];
-        assign escape_port = front[D_EPORT +: 3];
-        assign escape_class = front[D_ECLASS];
-        assign escape_vc = {2'b00, escape_class};
-        assign escape_limit = escape_class ? fit_limit[escape_port][1] : fit_limit[escape_port][0];
-        assign escape_free = escape_class ? vc_free[escape_port][1] : vc_free[escape_port][0];
+        assign adaptive_port = front[D_ADAPTIVE +: 3];
+        assign escape_port = front[D_TARGET + 1 +: 3];
+        assign escape_class = front[D_TARGET];
 
         always_comb begin
-          adaptive_ok = front[D_ADAPTIVE] & ({1'b0, length} < best_limit[adaptive_port]);
-          escape_base = {1'b0, length} < escape_limit;
-          escape_own = (escape_port == port_next) & (escape_vc == vc_next);
-          escape_ok_now = escape_base & (escape_free | (granted_tail & escape_own));
-          escape_ok_after = escape_base & (escape_free | escape_own);
-
-          head_ok_now = adaptive_ok | escape_ok_now;
-          head_ok_after = adaptive_ok | escape_ok_after;
-          if (adaptive_ok) begin
-            head_port = 8'b1 << adaptive_port;
-            head_vc = best_vc[adaptive_port];
-          end else begin
-            head_port = 8'b1 << escape_port;
-            head_vc = escape_vc;
+          adaptive_bound = '0;
+          for (int c = 0; c < 2; c++)
+            escape_bound[c] = '0;
+          for (int o = 0; o < LINKS; o++) begin
+            adaptive_bound = adaptive_bound | ({LIMIT_W{adaptive_port == 3'(o)}} & adaptive_limit[o]);
+            for (int c = 0; c < 2; c++)
+              escape_bound[c] = escape_bound[c] | ({LIMIT_W{escape_port == 3'(o)}} & escape_limit[o][c]);
           end
-          current_port = 8'b1 << port_next;
+          if (escape_port[2:1] == 2'b11)
+            escape_bound[0] = LIMIT_W'(8);
         end
 
-        // request registers
+        // An escape head requests its VC even while another packet holds
+        // it. The arbiter checks the VC against the grant register, so it
+        // passes on in the cycle after that packet's tail.
+        assign adaptive_ok = {1'b0, length} < adaptive_bound;
+        assign escape_fits = {1'b0, length} < escape_bound[escape_class];
+
+        // Two requests per VC: one for the flit at its front (now) and one
+        // for the flit behind it (after), taken when the front was granted
+        // in the cycle just ending, which this stage sees a cycle late.
         always_ff @(posedge clk) begin
           if (!rst_n) begin
             now_valid_q <= 1'b0;
             after_valid_q <= 1'b0;
-            now_head_q <= 1'b0;
-            now_tail_q <= 1'b0;
-            after_head_q <= 1'b0;
-            after_tail_q <= 1'b0;
-            now_port_q <= '0;
-            after_port_q <= '0;
-            now_vc_q <= '0;
-            after_vc_q <= '0;
-            head_length_q <= '0;
+            at_head_q <= 1'b0;
+            at_tail_q <= 1'b0;
           end else begin
-            head_length_q <= length;
-            if (remain_next == '0) begin
-              now_valid_q <= front_valid & next_ge1 & head_ok_now;
-              now_head_q <= 1'b1;
-              now_tail_q <= 1'b0;
-              now_port_q <= head_port;
-              now_vc_q <= head_vc;
-              after_valid_q <= next_ge2;
-              after_head_q <= 1'b0;
-              after_tail_q <= (length == 3'd0);
-              after_port_q <= head_port;
-              after_vc_q <= head_vc;
-            end else begin
-              now_valid_q <= next_ge1;
-              now_head_q <= 1'b0;
-              now_tail_q <= (remain_next == REMAIN_W'(1));
-              now_port_q <= current_port;
-              now_vc_q <= vc_next;
-              if (remain_next == REMAIN_W'(1)) begin
-                after_valid_q <= front_valid & next_ge2 & head_ok_after;
-                after_head_q <= 1'b1;
-                after_tail_q <= 1'b0;
-                after_port_q <= head_port;
-                after_vc_q <= head_vc;
-              end else begin
-                after_valid_q <= next_ge2;
-                after_head_q <= 1'b0;
-                after_tail_q <= (remain_next == REMAIN_W'(2));
-                after_port_q <= current_port;
-                after_vc_q <= vc_next;
-              end
-            end
+            now_valid_q <= next_ge1 & ((remain_next != '0) | (front_valid & (adaptive_ok | escape_fits)));
+            after_valid_q <= next_ge2 & ((remain_next != REMAIN_W'(1)) | (front_valid & (adaptive_ok | escape_fits)));
+            at_head_q <= remain_next == '0;
+            at_tail_q <= remain_next == REMAIN_W'(1);
           end
+        end
+
+        // head choice, read only under a valid request
+        always_ff @(posedge clk) begin
+          after_tail_q <= (remain_next == '0) ? (length == 3'd0) : (remain_next == REMAIN_W'(2));
+          head_port_q <= adaptive_ok ? adaptive_port : escape_port;
+          head_adaptive_q <= adaptive_ok;
+          head_class_q <= escape_class;
+          head_length_q <= length;
         end
 
         // input VC state
@@ -433,17 +455,31 @@ module switch_alloc
             write_ptr_q <= '0;
             queue_count_q <= '0;
             remain_q <= '0;
-            port_q <= '0;
-            vc_q <= '0;
           end else begin
             count_q <= count_next;
             read_ptr_q <= read_ptr_next;
-            write_ptr_q <= write_ptr_q + PTR_W'(push);
+            if (push)
+              write_ptr_q <= next_slot(write_ptr_q);
             queue_count_q <= queue_count_q + QCOUNT_W'(push) - QCOUNT_W'(granted_head);
             remain_q <= remain_next;
-            port_q <= port_next;
-            vc_q <= vc_next;
           end
+        end
+
+        // Output of the packet in flight. It is taken whenever the head wins
+        // at its input, granted or not, since the VC sends no body before
+        // that head and the last take is the one granted.
+        logic packet_clk;
+
+        clock_gate u_packet_gate (
+          .clk         (clk),
+          .enable      (input_winner[i][v] & winner_head[i]),
+          .test_enable (scan_en),
+          .gated_clk   (packet_clk)
+        );
+
+        always_ff @(posedge packet_clk) begin
+          port_q <= winner_port[i];
+          vc_q <= winner_out_vc[i];
         end
 
         // descriptor entries, clock-gated on write
@@ -464,17 +500,19 @@ module switch_alloc
           assign entry_q[k] = stored_q;
         end
 
-        assign now_valid[i][v] = now_valid_q;
-        assign now_head[i][v] = now_head_q;
-        assign now_tail[i][v] = now_tail_q;
-        assign now_port[i][v] = now_port_q;
-        assign now_vc[i][v] = now_vc_q;
-        assign after_valid[i][v] = after_valid_q;
-        assign after_head[i][v] = after_head_q;
-        assign after_tail[i][v] = after_tail_q;
-        assign after_port[i][v] = after_port_q;
-        assign after_vc[i][v] = after_vc_q;
-        assign head_length[i][v] = head_length_q;
+        // pick the request by the last grant
+        logic use_head;
+        logic head_ready;
+
+        assign use_head = granted ? at_tail_q : at_head_q;
+        assign head_ready = ready_head[head_port_q] & (head_adaptive_q | escape_open_q[head_port_q][head_class_q]);
+        assign eligible[i][v] = (granted ? after_valid_q : now_valid_q) & (use_head ? head_ready : ready_body[port_q]);
+        assign request_port[i][v] = use_head ? head_port_q : port_q;
+        assign request_head[i][v] = use_head;
+        assign request_tail[i][v] = granted ? after_tail_q : at_tail_q;
+        assign request_adaptive[i][v] = use_head & head_adaptive_q;
+        assign request_vc[i][v] = use_head ? {2'b00, head_class_q} : vc_q;
+        assign request_length[i][v] = head_length_q;
 
         // assertions
         always_ff @(posedge clk) begin
@@ -493,111 +531,28 @@ module switch_alloc
         end
 
       end else begin : gen_unused
-        assign now_valid[i][v] = 1'b0;
-        assign now_head[i][v] = 1'b0;
-        assign now_tail[i][v] = 1'b0;
-        assign now_port[i][v] = '0;
-        assign now_vc[i][v] = '0;
-        assign after_valid[i][v] = 1'b0;
-        assign after_head[i][v] = 1'b0;
-        assign after_tail[i][v] = 1'b0;
-        assign after_port[i][v] = '0;
-        assign after_vc[i][v] = '0;
-        assign head_length[i][v] = '0;
+        assign eligible[i][v] = 1'b0;
+        assign request_port[i][v] = '0;
+        assign request_head[i][v] = 1'b0;
+        assign request_tail[i][v] = 1'b0;
+        assign request_adaptive[i][v] = 1'b0;
+        assign request_vc[i][v] = '0;
+        assign request_length[i][v] = '0;
       end
     end
   end
 
   // allocation
 
-  // Transmit and FIFO space counts lag the grant register by one cycle, so
-  // a grant in the last cycle costs one more entry here.
-  logic output_ok_body [PORTS];
-  logic output_ok_head [PORTS];
-
-  always_comb begin
-    for (int o = 0; o < LINKS; o++) begin
-      output_ok_body[o] = space_ge2_q[o] | (space_ge1_q[o] & ~select_valid_q[o]);
-      output_ok_head[o] = output_ok_body[o] & ~select_head_q[o] & link_up[o];
-    end
-    for (int r = 0; r < RECEIVERS; r++) begin
-      output_ok_body[LINKS + r] = fifo_ge2_q[r] | (fifo_ge1_q[r] & ~select_valid_q[LINKS + r]);
-      output_ok_head[LINKS + r] = output_ok_body[LINKS + r] & ~select_head_q[LINKS + r];
-    end
-  end
-
-  // pick the request of each VC by the last grant
-  logic [NUM_VC-1:0] eligible      [PORTS];
-  logic [7:0]        request_port  [PORTS][NUM_VC];
-  logic              request_head  [PORTS][NUM_VC];
-  logic              request_tail  [PORTS][NUM_VC];
-  logic [2:0]        request_vc    [PORTS][NUM_VC];
-  logic [7:0]        granted_port  [PORTS];
-  logic [7:0]        ok_for_now;
-  logic [7:0]        ok_for_after;
-  logic [7:0]        after_port_used;
-  logic [2:0]        after_vc_used;
-  logic              last_granted;
-
-  // The request stage may pick another output VC for a head in the cycle
-  // after it was granted, so the body behind a granted head follows the
-  // grant register instead of the after variant.
-  always_comb begin
-    for (int i = 0; i < PORTS; i++)
-      granted_port[i] = 8'b1 << grant_port_q[i];
-  end
-
-  always_comb begin
-    ok_for_now = '0;
-    ok_for_after = '0;
-    after_port_used = '0;
-    after_vc_used = '0;
-    last_granted = 1'b0;
-    for (int i = 0; i < PORTS; i++) begin
-      for (int v = 0; v < NUM_VC; v++) begin
-        last_granted = grant_valid_q[i] & (grant_vc_q[i] == 3'(v));
-        if (grant_head_q[i]) begin
-          after_port_used = granted_port[i];
-          after_vc_used = grant_out_vc_q[i];
-        end else begin
-          after_port_used = after_port[i][v];
-          after_vc_used = after_vc[i][v];
-        end
-        for (int o = 0; o < PORTS; o++) begin
-          ok_for_now[o] = now_head[i][v] ? output_ok_head[o] : output_ok_body[o];
-          ok_for_after[o] = after_head[i][v] ? output_ok_head[o] : output_ok_body[o];
-        end
-        if (last_granted) begin
-          eligible[i][v] = after_valid[i][v] & ((after_port_used & ok_for_after) != '0);
-          request_port[i][v] = after_port_used;
-          request_head[i][v] = after_head[i][v];
-          request_tail[i][v] = after_tail[i][v];
-          request_vc[i][v] = after_vc_used;
-        end else begin
-          eligible[i][v] = now_valid[i][v] & ((now_port[i][v] & ok_for_now) != '0);
-          request_port[i][v] = now_port[i][v];
-          request_head[i][v] = now_head[i][v];
-          request_tail[i][v] = now_tail[i][v];
-          request_vc[i][v] = now_vc[i][v];
-        end
-      end
-    end
-  end
-
   // input stage: one VC per input
-  logic [7:0] input_winner  [PORTS];
-  logic [7:0] winner_port   [PORTS];
-  logic       winner_head   [PORTS];
-  logic       winner_tail   [PORTS];
-  logic [2:0] winner_vc     [PORTS];
-  logic [2:0] winner_length [PORTS];
-
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
       input_winner[i] = round_robin(8'(eligible[i]), input_mask_q[i]);
+      winner_any[i] = eligible[i] != '0;
       winner_port[i] = '0;
       winner_head[i] = 1'b0;
       winner_tail[i] = 1'b0;
+      winner_adaptive[i] = 1'b0;
       winner_vc[i] = '0;
       winner_length[i] = '0;
       for (int v = 0; v < NUM_VC; v++) begin
@@ -605,22 +560,23 @@ module switch_alloc
           winner_port[i] = winner_port[i] | request_port[i][v];
           winner_head[i] = winner_head[i] | request_head[i][v];
           winner_tail[i] = winner_tail[i] | request_tail[i][v];
+          winner_adaptive[i] = winner_adaptive[i] | request_adaptive[i][v];
           winner_vc[i] = winner_vc[i] | request_vc[i][v];
-          winner_length[i] = winner_length[i] | head_length[i][v];
+          winner_length[i] = winner_length[i] | request_length[i][v];
         end
       end
+      winner_out_vc[i] = winner_adaptive[i] ? adaptive_vc[winner_port[i]] : winner_vc[i];
     end
   end
 
   // output stage: one input per output
   logic [7:0] output_request [PORTS];
   logic [7:0] output_grant   [PORTS];
-  logic       input_granted  [PORTS];
 
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
       for (int i = 0; i < PORTS; i++)
-        output_request[o][i] = winner_port[i][o];
+        output_request[o][i] = winner_any[i] & (winner_port[i] == 3'(o));
       output_grant[o] = round_robin(output_request[o], output_mask_q[o]);
     end
     for (int i = 0; i < PORTS; i++) begin
@@ -630,6 +586,38 @@ module switch_alloc
     end
   end
 
+  // grant register contents per output
+  logic       select_valid_next [PORTS];
+  logic [2:0] select_vc_next    [PORTS];
+  logic       select_head_next  [PORTS];
+  logic       select_tail_next  [PORTS];
+  logic       escape_tail_next  [LINKS][2];
+
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      select_valid_next[o] = output_grant[o] != '0;
+      select_vc_next[o] = '0;
+      select_head_next[o] = 1'b0;
+      select_tail_next[o] = 1'b0;
+      for (int i = 0; i < PORTS; i++) begin
+        if (output_grant[o][i]) begin
+          select_vc_next[o] = select_vc_next[o] | (winner_adaptive[i] ? adaptive_vc[o] : winner_vc[i]);
+          select_head_next[o] = select_head_next[o] | winner_head[i];
+          select_tail_next[o] = select_tail_next[o] | winner_tail[i];
+        end
+      end
+    end
+
+    // tails leaving an escape VC, decoded ahead of the output grant
+    for (int o = 0; o < LINKS; o++)
+      for (int c = 0; c < 2; c++) begin
+        escape_tail_next[o][c] = 1'b0;
+        for (int i = 0; i < PORTS; i++)
+          escape_tail_next[o][c] = escape_tail_next[o][c]
+                                   | (output_grant[o][i] & winner_tail[i] & (winner_vc[i] == 3'(c)));
+      end
+  end
+
   // grant register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -637,10 +625,6 @@ module switch_alloc
         grant_valid_q[i] <= 1'b0;
         grant_vc_q[i] <= '0;
         grant_head_q[i] <= 1'b0;
-        grant_tail_q[i] <= 1'b0;
-        grant_port_q[i] <= '0;
-        grant_out_vc_q[i] <= '0;
-        grant_length_q[i] <= '0;
         input_mask_q[i] <= '0;
       end
       for (int o = 0; o < PORTS; o++) begin
@@ -649,9 +633,7 @@ module switch_alloc
         select_vc_q[o] <= '0;
         select_head_q[o] <= 1'b0;
         select_tail_q[o] <= 1'b0;
-        select_length_q[o] <= '0;
         head_delay_q[o] <= 1'b0;
-        length_delay_q[o] <= '0;
         output_mask_q[o] <= '0;
       end
     end else begin
@@ -659,34 +641,32 @@ module switch_alloc
         grant_valid_q[i] <= input_granted[i];
         grant_vc_q[i] <= encode8(input_winner[i]);
         grant_head_q[i] <= input_granted[i] & winner_head[i];
-        grant_tail_q[i] <= input_granted[i] & winner_tail[i];
-        grant_port_q[i] <= encode8(winner_port[i]);
-        grant_out_vc_q[i] <= winner_vc[i];
-        grant_length_q[i] <= winner_length[i];
         if (input_granted[i])
           input_mask_q[i] <= mask_above(input_winner[i]);
       end
       for (int o = 0; o < PORTS; o++) begin
-        select_valid_q[o] <= output_grant[o] != '0;
+        select_valid_q[o] <= select_valid_next[o];
         select_input_q[o] <= encode8(output_grant[o]);
-        select_vc_q[o] <= '0;
-        select_head_q[o] <= 1'b0;
-        select_tail_q[o] <= 1'b0;
-        select_length_q[o] <= '0;
-        for (int i = 0; i < PORTS; i++) begin
-          if (output_grant[o][i]) begin
-            select_vc_q[o] <= winner_vc[i];
-            select_head_q[o] <= winner_head[i];
-            select_tail_q[o] <= winner_tail[i];
-            select_length_q[o] <= winner_length[i];
-          end
-        end
+        select_vc_q[o] <= select_vc_next[o];
+        select_head_q[o] <= select_head_next[o];
+        select_tail_q[o] <= select_tail_next[o];
         head_delay_q[o] <= select_head_q[o];
-        length_delay_q[o] <= select_length_q[o];
         if (output_grant[o] != '0)
           output_mask_q[o] <= mask_above(output_grant[o]);
       end
     end
+  end
+
+  // granted head lengths, read only with a head grant
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < PORTS; o++) begin
+      select_length_q[o] <= '0;
+      for (int i = 0; i < PORTS; i++)
+        if (output_grant[o][i])
+          select_length_q[o] <= winner_length[i];
+    end
+    for (int o = 0; o < LINKS; o++)
+      length_delay_q[o] <= select_length_q[o];
   end
 
   for (genvar i = 0; i < PORTS; i++) begin : gen_grant_out
@@ -701,75 +681,108 @@ module switch_alloc
 
   for (genvar o = 0; o < LINKS; o++) begin : gen_link
 
-    // downstream mirror
+    // Downstream mirror. The count fields hold the last good reverse word,
+    // so between restart words they are the neighbor's read counts and stand
+    // in for a copy of them here. The pool rule keeps every occupancy below
+    // BUFFER_DEPTH, so the counters are compared modulo that size.
     logic [OCC_W-1:0] reported [NUM_VC];
-    logic [OCC_W-1:0] reserve  [NUM_VC];
+    logic [OCC_W-1:0] reserve_base;
+    logic [OCC_W-1:0] reserve_sum;
+    logic             reload;
 
     always_comb begin
+      reserve_base = '0;
       for (int w = 0; w < NUM_VC; w++) begin
-        reported[w] = link_count[(o*NUM_VC + w)*COUNT_W +: COUNT_W];
-        if (select_head_q[o] && select_vc_q[o] == 3'(w))
-          reserve[w] = OCC_W'(packet_flits(select_length_q[o]));
+        reported[w] = link_count[(o*NUM_VC + w)*COUNT_W +: OCC_W];
+        occupancy[o][w] = reserved_q[o][w] - reported[w];
+        reserve_base = reserve_base | ({OCC_W{select_vc_q[o] == 3'(w)}} & reserved_q[o][w]);
+      end
+      reserve_sum = reserve_base + OCC_W'(packet_flits(select_length_q[o]));
+      reload = link_count_valid[o] & link_count_restart[o];
+    end
+
+    // reserve a head's packet, a restart word's write count wins over it
+    for (genvar w = 0; w < NUM_VC; w++) begin : gen_reserve
+      logic             reserve_clk;
+      logic [OCC_W-1:0] reserved_count_q;
+
+      clock_gate u_reserve_gate (
+        .clk         (clk),
+        .enable      (~rst_n | reload | (select_head_q[o] & (select_vc_q[o] == 3'(w)))),
+        .test_enable (scan_en),
+        .gated_clk   (reserve_clk)
+      );
+
+      always_ff @(posedge reserve_clk) begin
+        if (!rst_n)
+          reserved_count_q <= '0;
+        else if (reload)
+          reserved_count_q <= reported[w];
         else
-          reserve[w] = '0;
+          reserved_count_q <= reserve_sum;
+      end
+
+      assign reserved_q[o][w] = reserved_count_q;
+    end
+
+    // output VCs held by a packet
+    always_comb begin
+      for (int w = 0; w < NUM_VC; w++) begin
+        if (select_head_q[o] && select_vc_q[o] == 3'(w))
+          busy_next[o][w] = 1'b1;
+        else if (select_tail_q[o] && select_vc_q[o] == 3'(w))
+          busy_next[o][w] = 1'b0;
+        else
+          busy_next[o][w] = busy_q[o][w];
       end
     end
 
+    // Escape VCs open to a head in the next cycle. A tail granted now frees
+    // its VC at once, and a head granted now blocks the output for a cycle.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        for (int w = 0; w < NUM_VC; w++) begin
-          occupancy_q[o][w] <= '0;
-          read_q[o][w] <= '0;
+        for (int w = 0; w < NUM_VC; w++)
           busy_q[o][w] <= 1'b0;
-        end
+        for (int c = 0; c < 2; c++)
+          escape_open_q[o][c] <= 1'b1;
       end else begin
-        for (int w = 0; w < NUM_VC; w++) begin
-          // a restart word carries the neighbor's write count and wins over a reservation
-          if (link_count_valid[o] && link_count_restart[o]) begin
-            occupancy_q[o][w] <= reported[w] - read_q[o][w];
-          end else if (link_count_valid[o]) begin
-            occupancy_q[o][w] <= occupancy_q[o][w] + reserve[w] + read_q[o][w] - reported[w];
-            read_q[o][w] <= reported[w];
-          end else begin
-            occupancy_q[o][w] <= occupancy_q[o][w] + reserve[w];
-          end
-          if (select_head_q[o] && select_vc_q[o] == 3'(w))
-            busy_q[o][w] <= 1'b1;
-          else if (select_tail_q[o] && select_vc_q[o] == 3'(w))
-            busy_q[o][w] <= 1'b0;
-        end
+        for (int w = 0; w < NUM_VC; w++)
+          busy_q[o][w] <= busy_next[o][w];
+        for (int c = 0; c < 2; c++)
+          escape_open_q[o][c] <= ~busy_next[o][c] | escape_tail_next[o][c];
       end
     end
 
-    // free entries per VC, registered for the request stage
-    logic [4:0]          own_free [NUM_VC];
-    logic [OCC_W-1:0]    pool_over [NUM_VC];
-    logic [OCC_W+2:0]    pool_use;
-    logic [OCC_W-1:0]    pool_free;
-    logic [4:0]          pool_reach;
-    logic [OCC_W+1:0]    adaptive_total;
-    logic                link_ready;
+    // Free entries per VC, registered for the request stage. Each VC claims
+    // at least its reserve, and the pool holds what the claims leave over.
+    logic [4:0]       own_free [NUM_VC];
+    logic [OCC_W-1:0] claim    [NUM_VC];
+    logic [OCC_W+2:0] claimed;
+    logic [OCC_W-1:0] pool_free;
+    logic [4:0]       pool_reach;
+    logic [7:0]       adaptive_total;
+    logic             link_ready;
 
     always_comb begin
-      pool_use = '0;
+      claimed = '0;
       for (int w = 0; w < NUM_VC; w++) begin
-        if (occupancy_q[o][w] < OCC_W'(VC_RESERVE)) begin
-          own_free[w] = 5'(VC_RESERVE) - occupancy_q[o][w][4:0];
-          pool_over[w] = '0;
+        if (occupancy[o][w] < OCC_W'(VC_RESERVE)) begin
+          own_free[w] = 5'(VC_RESERVE) - {1'b0, occupancy[o][w][3:0]};
+          claim[w] = OCC_W'(VC_RESERVE);
         end else begin
           own_free[w] = '0;
-          pool_over[w] = occupancy_q[o][w] - OCC_W'(VC_RESERVE);
+          claim[w] = occupancy[o][w];
         end
-        pool_use = pool_use + (OCC_W+3)'(pool_over[w]);
+        claimed = claimed + (OCC_W+3)'(claim[w]);
       end
-      if (pool_use > (OCC_W+3)'(POOL))
+      if (claimed >= (OCC_W+3)'(BUFFER_DEPTH))
         pool_free = '0;
       else
-        pool_free = OCC_W'(POOL) - pool_use[OCC_W-1:0];
+        pool_free = OCC_W'(BUFFER_DEPTH - int'(claimed));
       pool_reach = (pool_free >= OCC_W'(VC_RESERVE)) ? 5'(VC_RESERVE) : pool_free[4:0];
-      adaptive_total = (OCC_W+2)'(pool_free);
+      adaptive_total = 8'(pool_free);
       for (int w = FIRST_ADAPTIVE; w < NUM_VC; w++)
-        adaptive_total = adaptive_total + (OCC_W+2)'(own_free[w]);
+        adaptive_total = adaptive_total + 8'(own_free[w]);
       link_ready = link_up[o] & link_up_q[o];
     end
 
@@ -781,14 +794,9 @@ module switch_alloc
           half_avail_q[o][w] <= '0;
       end else begin
         link_up_q[o] <= link_up[o];
-        if (!link_ready)
-          free_adaptive_q[o] <= '0;
-        else if (adaptive_total > (OCC_W+2)'(255))
-          free_adaptive_q[o] <= 8'd255;
-        else
-          free_adaptive_q[o] <= adaptive_total[7:0];
+        free_adaptive_q[o] <= link_ready ? adaptive_total : 8'd0;
         for (int w = 0; w < NUM_VC; w++)
-          half_avail_q[o][w] <= link_ready ? HALF_W'(({1'b0, own_free[w]} + {1'b0, pool_reach}) >> 1) : '0;
+          half_avail_q[o][w] <= link_ready ? half_sum(own_free[w], pool_reach) : '0;
       end
     end
 
@@ -817,7 +825,7 @@ module switch_alloc
     always_comb begin
       total_use = '0;
       for (int w = 0; w < NUM_VC; w++)
-        total_use = total_use + (OCC_W+4)'(occupancy_q[o][w]);
+        total_use = total_use + (OCC_W+4)'(occupancy[o][w]);
     end
 
     always_ff @(posedge clk) begin
@@ -825,8 +833,8 @@ module switch_alloc
         if (link_ready) begin
           assert (total_use <= (OCC_W+4)'(BUFFER_DEPTH))
             else $error("switch_alloc: downstream overfill on output %0d (%0d entries)", o, total_use);
-          assert (pool_use <= (OCC_W+3)'(POOL))
-            else $error("switch_alloc: shared pool overrun on output %0d (%0d entries)", o, pool_use);
+          assert (claimed <= (OCC_W+3)'(BUFFER_DEPTH))
+            else $error("switch_alloc: shared pool overrun on output %0d (%0d entries)", o, int'(claimed) - VC_RESERVE * NUM_VC);
         end
         assert (!select_valid_q[o] || {1'b0, space_q[o]} + {1'b0, tx_release[7*o +: 7]} != '0)
           else $error("switch_alloc: transmit space negative on output %0d", o);
@@ -843,20 +851,31 @@ module switch_alloc
 
     assign fifo_next = fifo_space_q[r] + FIFO_W'(receive_release[r]) - FIFO_W'(select_valid_q[LINKS + r]);
 
+    // packet lock, open to a head in the cycle after the tail's grant
+    always_comb begin
+      if (select_head_q[LINKS + r])
+        lock_next[r] = 1'b1;
+      else if (select_tail_q[LINKS + r])
+        lock_next[r] = 1'b0;
+      else
+        lock_next[r] = lock_q[r];
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         fifo_space_q[r] <= FIFO_W'(RECEIVE_FIFO_DEPTH);
         fifo_ge1_q[r] <= 1'b1;
         fifo_ge2_q[r] <= 1'b1;
         lock_q[r] <= 1'b0;
+        escape_open_q[LINKS + r][0] <= 1'b1;
+        escape_open_q[LINKS + r][1] <= 1'b0;
       end else begin
         fifo_space_q[r] <= fifo_next;
         fifo_ge1_q[r] <= fifo_next != '0;
         fifo_ge2_q[r] <= fifo_next >= FIFO_W'(2);
-        if (select_head_q[LINKS + r])
-          lock_q[r] <= 1'b1;
-        else if (select_tail_q[LINKS + r])
-          lock_q[r] <= 1'b0;
+        lock_q[r] <= lock_next[r];
+        escape_open_q[LINKS + r][0] <= ~lock_next[r] | select_tail_next[LINKS + r];
+        escape_open_q[LINKS + r][1] <= 1'b0;
       end
     end
 
