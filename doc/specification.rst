@@ -1,0 +1,602 @@
+Pampas-RTR specification
+========================
+
+Pampas-RTR is the router of one node of a 3-D torus. It joins the node to its six neighbors (+X, -X, +Y, -Y, +Z and -Z, in rings of up to 64 nodes) and to the node's host interface, and it moves packets of 32 to 256 bytes as 128-bit flits under virtual cut-through. Every port moves one flit per cycle in each direction, which is 108.8 Gb/s at the 850 MHz core clock. The design is built in ASAP7 as six identical hardened link-port partitions (``link_port``) and a top level (``torus_router``) that holds the crossbar, the switch allocator, the credit and congestion broadcast, two injection and two reception ports, the register port and the PLL.
+
+This document describes what the design does and why its main sizes are what they are. The ports, word layouts and registers that you see from outside are specified in the interface document, and the faults found in review and how they are covered are listed in the design review document.
+
+Function
+--------
+
+A packet enters the router on a link or on one of the two injection ports, is routed by the route unit of the port where it arrives, waits in that port's input buffer, and leaves through the crossbar on a link or on one of the two reception ports. Each link carries ``NUM_VC`` virtual channels (3 to 6, default 4). VC 0 and VC 1 are the escape channels, one for each dateline class, and VC 2 and above are adaptive. A head flit is granted an output VC only when the downstream input buffer can take the whole packet, and the space is reserved at the grant, so a packet never stops halfway across a link.
+
+The partition holds everything that belongs to one link: the link receiver and transmitter, the route unit, the input buffer and the request logic toward the allocator. The top holds everything that several ports share.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - level
+     - unit
+     - function
+   * - ``link_port``
+     - ``link_rx``
+     - link input register, CRC-16 and sequence check, drop mode, poisoned completion, reverse-word encoder
+   * -
+     - ``route_unit``
+     - productive directions, adaptive choice, escape port and dateline class
+   * -
+     - ``input_buffer``
+     - two 128x64 SRAMs, per-VC linked lists and free list in flops, per-entry head, tail and poison flags, cumulative read and write counts per VC
+   * -
+     - ``vc_request``
+     - descriptor store, descriptor and flit pushes to the allocator, grants into SRAM reads, flit output register
+   * -
+     - ``link_tx``
+     - crossbar input register, transmit queue and replay window in two 64x64 SRAMs, 64-entry sideband flops, sequence and CRC-16, go-back-N, replay timeout, restart state machine, reverse-word decoder
+   * - ``torus_router``
+     - ``xbar``
+     - 8x8 crossbar, 128 data bits with head, tail, poison and VC, registered at input and output
+   * -
+     - ``switch_alloc``
+     - separable input-first allocator, descriptor queues and flit counts, downstream mirrors, transmit-space counts, reception FIFO counts and packet locks
+   * -
+     - ``credit_bcast``
+     - one register stage for every credit signal from the partitions, congestion figures to every route unit
+   * -
+     - ``inject_port`` x2
+     - valid/ready injection, 4-flit FIFO, framing, own route unit
+   * -
+     - ``receive_port`` x2
+     - 8-flit FIFO, valid/ready reception, error flag, poisoned-packet counter
+   * -
+     - ``reg_port``, ``core_regs``
+     - four-phase register port on ``clk_mgmt``, PLL configuration and status, core-domain registers
+   * -
+     - ``clock_reset``, ``core_pll``
+     - PLL, test clock mux, reset synchronizers, forwarded clocks
+
+Packets and flits
+-----------------
+
+A packet is 32 to 256 bytes in 32-byte units. Its length field holds the number of units minus one, so a packet has ``2 * (length + 1)`` flits, from 2 to 16. The first flit is the head and carries the header in its low 23 bits: the destination coordinates, the length, the reception-port select bit and the adaptive-allowed bit. The last flit is the tail. Each flit travels with head, tail, VC and poison flags beside its 128 data bits.
+
+A poisoned flit belongs to a packet that was cut by a link restart. It is forwarded like any other flit, and the reception port flags it to the host, which discards the packet. The header layout is given in the interface document.
+
+Link protocol
+-------------
+
+Each link direction carries one forward word and one reverse word per cycle. The forward word carries a flit or an idle word, with a 7-bit sequence number, a restart flag and a CRC-16. The reverse word carries a cumulative acknowledgement, a NAK flag, a restart flag, one 8-bit cumulative count per VC and a CRC-8. A word whose CRC fails is ignored entirely, except that a forward word with a bad CRC puts the receiver into drop mode. The protocol was model-checked before its RTL was written, and the rules below are the checked ones.
+
+The protocol assumes that the forward and reverse words that a partition sends in one cycle reach the neighbor in one cycle. Both leave ``link_port`` from registers in the same cycle, so the PHY adapter must give both lanes the same latency. ``P`` below is that latency in cycles, between the partition's link output register and the neighbor's link input register.
+
+Sequence numbers and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``link_tx`` numbers flits 0, 1, 2 and so on modulo 128, and holds at most 64 unacknowledged flits. ``link_rx`` accepts a good valid word whose sequence equals ``expected_seq`` and increments it. It drops a good word with another sequence and enters drop mode, and it enters drop mode on a word with a bad CRC. In drop mode every word is dropped until a good valid word with ``expected_seq`` arrives, which is accepted and ends drop mode. Every reverse word reports ``ack_seq = expected_seq`` and ``nak`` = drop mode.
+
+``link_tx`` keeps three pointers: the oldest unacknowledged flit, the send pointer and the next new sequence. An ``ack_seq`` between the oldest unacknowledged flit and the next new sequence releases every older entry, and moves the send pointer forward if the send pointer is behind it (after a rewind). The model shows that no other ``ack_seq`` can arrive, so ``link_tx`` asserts on one. A good reverse word with ``nak=1`` rewinds the send pointer to ``ack_seq`` only while ``nak_armed`` is set, and clears ``nak_armed``. A good reverse word with ``nak=0``, or any acknowledgement progress, sets ``nak_armed`` again. When flits are unacknowledged and ``ack_seq`` has not advanced for ``REPLAY_TIMEOUT`` cycles, ``link_tx`` rewinds to the oldest unacknowledged flit. Each rewind counts one replay. A replay resends flits from the replay SRAMs with their original sequence, head, tail, VC and poison bits, which the sideband flops hold.
+
+``REPLAY_TIMEOUT`` must be longer than the link's round trip, which is ``6 + 2P`` cycles from the link output register to the decoded acknowledgement. It also sets the restart hold below, which needs the round trip and the 9 cycles of allocator lag and grant latency. ``REPLAY_TIMEOUT`` must therefore be at least ``16 + 2P``, and its reset value of 128 covers a PHY latency of up to 56 cycles.
+
+The replay SRAMs hold the transmit queue (granted, not yet sent) and the replay window (sent, not acknowledged) together. The allocator keeps a transmit-space count per link output, 64 at reset, and grants a flit to that output only when the count allows it. ``link_tx`` returns every entry that it frees on ``cr_tx_release``, both acknowledged entries and discarded ones. The count is never reloaded at a restart. It comes back to 64 through the releases alone, and the model checks that it stays exact.
+
+Credit counts and the shared buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input buffer has 128 entries on one free list. Each VC owns 16 entries (one longest packet), and the other ``POOL_SIZE = 128 - 16 * NUM_VC`` entries form a shared pool. Every input VC keeps two 8-bit cumulative counters, ``write_count`` (flits written) and ``read_count`` (flits read out), which only a core reset clears. A reverse word with ``restart=0`` carries ``read_count`` in its count fields, and a restart word carries ``write_count``.
+
+The upstream allocator keeps a mirror of each downstream VC: ``reserved`` (plus the packet length at each head grant) and ``read``. The occupancy is ``reserved - read`` modulo 256. A good restart word sets ``reserved`` from its counts, and a good ``restart=0`` word sets ``read``. Because the counts are cumulative, a lost or corrupted reverse word is repaired by the next good one. At most 96 entries of one VC can be occupied, so the modulo difference is never ambiguous.
+
+A head of length ``L`` flits on downstream VC ``v`` is granted when ``occ[v] + L <= 16``, or when ``pool_use + max(occ[v] + L - 16, 0) - max(occ[v] - 16, 0) <= POOL_SIZE``, with ``pool_use`` the sum over all VCs of ``max(occ - 16, 0)``. This keeps the shared free list from overfilling and keeps each VC its own 16 entries.
+
+Link restart
+~~~~~~~~~~~~
+
+A link restarts when either end leaves normal operation: after a core reset, when software clears ``CONTROL.route_enable``, or when the neighbor asks for a restart. Each end then clears its link state, completes or discards the packets that were cut, and both ends exchange their buffer counts before flits flow again. One restart state machine per link in ``link_tx`` drives the restart flag of both words, and ``link_rx`` follows its state.
+
+In a restart word (``restart=1``) the reverse word's NAK bit means *final* and the lowest ``ack_seq`` bit means *drain*. The other ``ack_seq`` bits are zero. Final is set once the sender's own counts are final, that is, once its poisoned completion is done and it has heard from the neighbor in the current restart (anchored, below). Drain is set in the DRAIN state.
+
+.. list-table:: Restart states
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - state
+     - sends
+     - leaves
+   * - RESET
+     - restart, final 0, drain 0
+     - to REQUEST when ``route_enable`` is 1
+   * - REQUEST, ECHO
+     - restart, final, drain 0
+     - to DRAIN on a good restart word with final=1 while its own final is 1
+   * - DRAIN
+     - restart, final 1, drain 1
+     - to UP on a good ``restart=0`` word or a good restart word with drain=1, once the restart hold has run out; back to REQUEST on a good restart word with final=0
+   * - UP
+     - ``restart=0``, flits
+     - to ECHO on a good restart word with drain=0; a restart word with drain=1 is ignored, counts included
+
+A core reset puts the link in RESET, and so does clearing ``route_enable`` in any state. REQUEST follows RESET, and ECHO follows UP when the neighbor asks for a restart. The two behave alike and differ only in how they were entered, so a node whose core was reset and a node that only answers go through the same steps.
+
+Three mechanisms keep words of an earlier restart from being taken for current ones.
+
+- **Restart hold.** Every *round start* (core reset, ``route_enable`` cleared, or leaving UP) loads a counter with ``REPLAY_TIMEOUT``. While it runs, no word anchors the link and DRAIN cannot move to UP. By then every word that the neighbor sent before it could see this end's new state has arrived, and every head that the allocator granted while it still saw the link up has reached ``link_tx``. The allocator sees the link leave UP up to three cycles late, and a grant takes six more cycles to reach ``link_tx``.
+- **Anchor.** An end sets final only after it has received a good restart word once its hold ran out. The neighbor sends restart words only while it is not up, so the anchor proves that the neighbor has left UP and cleared its state since this end's round start. Every round start clears the anchor.
+- **Fresh counts.** ``cr_link_up`` rises only with the first good ``restart=0`` word received in UP, so ``read`` is current before any head is granted. The counts of a drain word received in UP are not passed to the allocator, because they would set ``reserved`` back to a value from before this end's own grants.
+
+Leaving UP, or clearing ``route_enable`` while up, clears the link state:
+
+- ``link_tx`` empties the transmit queue and the replay window and returns their entries through ``cr_tx_release``. It sets the sequence to 0 and sets ``nak_armed``. Every flit that arrives from the crossbar while the state is not UP is discarded and released at once, and so is the rest of its packet. A packet that was open toward the neighbor (head queued or sent, tail not) is discarded up to and including its tail when its remaining flits arrive, even after the link is up again. Packets in flight toward a restarting neighbor are lost.
+- ``link_rx`` sets ``expected_seq`` to 0 and leaves drop mode. For each input VC with an open packet it writes poisoned flits (poison=1, data zero, tail on the last) up to the header length, one per cycle, into space that the upstream allocator had already reserved. Final stays 0 until all are written.
+
+While the state is not UP, ``link_rx`` drops every flit without entering drop mode, and drops every forward word with ``restart=1``. A node sends flits only after ``cr_link_up`` has risen, which needs a ``restart=0`` word that the neighbor sends only when it is up itself, so only flits of an earlier round can arrive while the state is not UP. The forward word's restart flag is 1 in every state but UP and never changes the state.
+
+A node that restarts after a core reset has empty buffers and nothing to complete. The neighbor answers from ECHO, completes its own open input packets and discards its open output packets, and the restarting node takes ``reserved`` from the neighbor's final restart words.
+
+Model checking
+~~~~~~~~~~~~~~
+
+Two Murphi models check the protocol and the allocator's credit pipeline at the smallest size at which requests collide. ``make model`` builds them with rumur (Debian package ``rumur``), compiles each verifier with ``cc -O2 -mcx16`` and runs it on four threads. A model that runs longer than five minutes fails, because it must then be cut down.
+
+.. list-table:: Model results
+   :header-rows: 1
+   :widths: 18 42 14 12 14
+
+   * - model
+     - size
+     - states
+     - time
+     - result
+   * - ``link_protocol``
+     - 2 VCs, one 2-flit packet per VC, reserve 1 and pool 1, replay depth 2 with a 2-bit sequence, one restart after the start-up
+     - 7,063,331
+     - 146 to 198 s
+     - no error, liveness proved
+   * - ``alloc_pipeline``
+     - 2 inputs, 1 output, 2 VCs, 2-flit packets, descriptor queue 2, buffer 6 (reserve 2, pool 2), transmit depth 2
+     - 1,344,144
+     - 71 to 76 s
+     - no error
+
+The time is the verifier's own, most of it in the single-threaded liveness pass. The link model was also run once with two restarts after the start-up and without its liveness property: 22,006,794 states in 131 s, no error.
+
+The link model has two nodes, A sending flits to B, and both restart state machines. The words of one cycle travel together, one slot per direction, and any slot can lose its forward word or fail either CRC. Node A has a source per VC, an allocator with the mirror, the pool rule and a transmit-space count, a one-flit crossbar stage, and a one-event credit stage between ``link_tx`` and the allocator. Node B has ``link_rx`` with poisoned completion, the shared buffer with cumulative counts and a reader that takes a flit at any time. Either node may be reset and B's ``route_enable`` may be cleared, at any point of the traffic or of the start-up handshake. A message that a state does not expect, such as an acknowledgement outside the window, is an error. The model checks that:
+
+- every accepted flit is the next one of its VC in source order, and no packet is delivered twice or after a newer one;
+- the input buffer and the shared pool never overfill;
+- while both ends are up and the allocator sees the link up, the mirror never under-estimates a VC's occupancy;
+- no packet open before a restart is still open when B is up again, and every packet ends with a tail;
+- the transmit-space count is exact;
+- from every reachable state, a state in which every packet is acknowledged, nothing is in flight and both ends are up can still be reached (liveness, which also rules out deadlock), and no state is left without an enabled rule.
+
+The allocator model runs clock by clock, with the descriptor store and push registers of the partitions, the descriptor queue, the ungranted-flit count, the request registers for the front flit and for the flit behind it, the grant register, the output VC locks, the occupancy mirror with read counts arriving two register stages late, the shared pool and the transmit-space count. It checks that no flit is granted before it is announced and no empty VC is read (R1), that the downstream buffer, the pool and the transmit queue never overfill (second review, case 4), that two packets never share an output VC, and that the next head of a VC is granted in the cycle after its tail when it is eligible and no other input is (R2).
+
+The models leave out the following, which the testbench covers:
+
+- flits from B to A (the other direction runs the same protocol), packets longer than 2 flits, more than one packet per VC in the link model, and a reserve of a whole packet (the link model's reserve of 1 entry and pool of 1 still exercise the pool rule);
+- the CRC itself (a word is good or bad), corrupted idle forward words, count wrap-around, and flits that arrive already poisoned;
+- clearing ``route_enable`` at the sending node, and more than one restart after the start-up in the run with liveness;
+- cycle timing in the link model: the restart hold is represented by the order of words and grants that it waits for, a replay timeout fires only when nothing is in flight, and returned transmit entries reach the allocator at once;
+- in the allocator model, restarts, adaptive and escape choices, reception ports, more than one output, and link latency (the downstream node may read a flit in any cycle after its grant); the mirror is kept as an occupancy with read deltas instead of cumulative counts.
+
+Findings
+~~~~~~~~
+
+The protocol as first planned failed in four ways. Each failure is now a testbench case, and removing the rule that fixes it from the model brings it back.
+
+.. list-table:: Model findings
+   :header-rows: 1
+   :widths: 6 56 38
+
+   * - id
+     - failing case
+     - rule that fixes it
+   * - M1
+     - Both nodes leave reset and B's software enables routing later. A takes B's RESET words (final=1) as the echo and moves to DRAIN. B, once enabled, waits in REQUEST for a final word that A in DRAIN never sends again, and the link never comes up.
+     - RESET sends final=0. DRAIN sends restart words (drain=1) that a waiting end accepts, and returns to REQUEST on a restart word with final=0.
+   * - M2
+     - Node A is reset while both ends are in DRAIN. A's new REQUEST takes B's last word of the old handshake as its echo and goes up on B's old ``restart=0`` word, and B accepts a flit from A. B then answers A's new request, and A reloads ``reserved`` from a count without that flit, so the mirror under-estimates.
+     - Final waits for the anchor, and DRAIN goes up only on a word that the neighbor sends after it has seen this end's final.
+   * - M3
+     - B restarts. A head that A's allocator granted in the cycles before it saw the link leave UP reaches ``link_tx`` after a short handshake has brought the link up again. It is sent and accepted, and ``reserved`` no longer counts it.
+     - The restart hold covers the allocator lag and the grant-to-``link_tx`` latency.
+   * - M4
+     - Software clears ``route_enable`` at B while a packet is half received. RESET sends final=1 before poisoned completion ends, and A's mirror misses the poisoned flits.
+     - Final waits for poisoned completion in every state.
+
+Writing the models also settled these points, which the plan left open:
+
+- The forward and reverse words of one cycle must arrive together. With separate lane latencies a forward word of the old round can follow a reverse word of the new one.
+- Only reverse words change the restart state. The forward word's restart flag marks a word that is not a flit.
+- The anchor waits for the restart hold, and the counts of a drain word received in UP are not passed to the allocator. The model passes with either rule alone and fails with neither (a node whose ``route_enable`` is cleared and set again takes the neighbor's old drain word as its anchor, and its drain words reset the neighbor's ``reserved``). The design keeps both.
+- UP ignores restart words with drain=1, because an end that goes up on the neighbor's drain word keeps receiving them for one round trip. Without this rule the link would restart for ever. The model cannot show this, because its words have no timing.
+- ``cr_link_up`` waits for a ``restart=0`` word, so that ``read`` is current. The model reads an undefined ``read`` without this rule.
+- The transmit-space count is never reloaded at a restart. A reload would count the releases of discarded flits that are still on their way through ``credit_bcast`` a second time.
+- An acknowledgement beyond the send pointer after a rewind is valid and moves the send pointer forward.
+
+Routing
+-------
+
+The route unit works on the head flit in cycle 2 and registers its result with the flit. For each dimension it takes ``off = (dest - own) mod k``, where ``k`` is the ring size. An offset of 0 means the dimension is done. ``off < k - off`` makes + productive and ``off > k - off`` makes - productive. At a tie (``off = k - off``) both directions are productive for the adaptive VCs, and the escape route takes +. When every offset is 0 the packet goes to reception port 6 or 7 as its select bit says. Ring sizes are 1 to 64, and a ring of 1 always has offset 0.
+
+The escape port is the first dimension in the order X, Y, Z with a nonzero offset, in its productive direction. The escape class is 1 if this hop crosses the dimension's dateline (going +, own coordinate equals the dateline; going -, own coordinate equals the dateline plus one modulo k), or if the packet arrived on escape VC 1 travelling in the same dimension and direction, and 0 otherwise. A packet that arrives on port xn came from the -X neighbor, so it travels in +X.
+
+If the adaptive-allowed bit is set and ``NUM_VC`` is above 2, the adaptive port is the productive direction of all unfinished dimensions with the largest congestion figure, ties broken in the order xp, xn, yp, yn, zp, zn. The congestion figure of a link output is the free downstream entries that an adaptive VC can use, ``POOL_SIZE - pool_use`` plus the free own entries of every adaptive VC, divided by 8 and saturated at 15. It is computed from the allocator's mirror, registered, and broadcast to every route unit.
+
+The allocator grants a head on its adaptive port when one of that port's adaptive VCs is free and the pool rule allows the packet, and otherwise on its escape port and class. The escape network alone guarantees progress (Duato's condition).
+
+Switch allocation and the credit loop
+-------------------------------------
+
+Pipeline
+~~~~~~~~
+
+A head flit with no contention crosses the router in 12 cycles, one under the 13-cycle limit. Every move between the partition and the top takes a cycle of its own, and no SRAM bypass is needed, because a flit written in cycle 3 cannot be read before cycle 7.
+
+.. list-table:: Head flit pipeline
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - cycle
+     - where
+     - step
+   * - 1
+     - input partition
+     - link input register
+   * - 2
+     - input partition
+     - CRC and sequence check, route computation
+   * - 3
+     - input partition
+     - SRAM write, descriptor and flit event into the push registers
+   * - 4
+     - top
+     - descriptor queue and flit count updated, request registers
+   * - 5
+     - top
+     - switch allocation, grant register
+   * - 6
+     - input partition
+     - grant input register
+   * - 7
+     - input partition
+     - SRAM read into the read register
+   * - 8
+     - input partition
+     - flit output register toward the crossbar
+   * - 9
+     - top
+     - crossbar input register
+   * - 10
+     - top
+     - crossbar output register
+   * - 11
+     - output partition
+     - crossbar input register of ``link_tx``
+   * - 12
+     - output partition
+     - sequence, CRC-16, transmit-queue write, link output register
+
+Allocator
+~~~~~~~~~
+
+Each partition pushes one descriptor per head and one event per flit written, each once. The allocator keeps a descriptor queue of ``DESC_DEPTH = 4`` entries and an 8-bit ungranted-flit count per input VC. A link VC can hold up to 48 heads, so ``vc_request`` keeps a store of 64 descriptors in per-VC order and pushes one only while the descriptors it pushed minus the head grants it saw on ``sa_grant`` are fewer than 4. A head grant frees its queue slot.
+
+Allocation runs in one cycle from registered requests to the registered grant. Because the request registers are written in the same cycle as a grant, they lack that grant, so each input VC registers two requests: one for the flit at its front, and one for the flit behind it in case the front one is granted now. In the next cycle the grant register selects between the two. This is what lets the allocator grant the next head in the cycle after a tail (R2) and never grant a flit twice (R1). The same correction holds for the transmit-space and reception FIFO counts, which lag the grant register by one cycle, so a grant in the previous cycle costs one more entry.
+
+The downstream occupancy behind a head's fit check lacks the head granted in the cycle just ending. After a head grant to an output, no head is granted to that output in the next cycle (second review, case 4), and body flits still go. Without this stall the model overfills the downstream buffer with two heads to different VCs in consecutive cycles, and puts two packets on one output VC.
+
+Credit loop
+~~~~~~~~~~~
+
+The credit loop is the time from a flit's grant to the grant of a head that can use the entry it frees downstream, with the downstream router forwarding the flit at once. It is counted here from the head's grant register in cycle 5 of the upstream router.
+
+.. list-table:: Credit loop
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - cycle
+     - where
+     - step
+   * - 5
+     - upstream
+     - head granted, mirror reserves the packet
+   * - 12
+     - upstream
+     - link output register
+   * - 13 + P
+     - downstream
+     - link input register (its cycle 1)
+   * - 15 + P
+     - downstream
+     - SRAM write, ``write_count`` (its cycle 3)
+   * - 17 + P
+     - downstream
+     - earliest grant of the flit (its cycle 5)
+   * - 19 + P
+     - downstream
+     - SRAM read frees the entry, ``read_count`` counts it (its cycle 7)
+   * - 20 + P
+     - downstream
+     - reverse-word output register
+   * - 21 + 2P
+     - upstream
+     - reverse-word input register
+   * - 22 + 2P
+     - upstream
+     - ``cr_count`` register after the CRC-8 check
+   * - 23 + 2P
+     - upstream
+     - credit broadcast register
+   * - 24 + 2P
+     - upstream
+     - allocator occupancy register
+   * - 25 + 2P
+     - upstream
+     - free-entry register
+   * - 26 + 2P
+     - upstream
+     - request register of the next head
+   * - 27 + 2P
+     - upstream
+     - grant register of a head that uses the freed entry
+
+The loop is therefore ``R = 22 + 2P`` cycles. A VC that streams 16-flit packets alone holds ``R`` unreported flits at the moment each new head needs 16 more entries, so it runs at full rate when the entries it can use, ``C = 16 + POOL_SIZE = 144 - 16 * NUM_VC``, reach ``R + 16 = 38 + 2P``. Below that its rate is ``C / (R + 16)`` flits per cycle.
+
+.. list-table:: Single-VC streaming of 16-flit packets
+   :header-rows: 1
+   :widths: 12 16 20 17 17 18
+
+   * - NUM_VC
+     - POOL_SIZE
+     - C (entries)
+     - full rate up to P
+     - rate at P = 8
+     - rate at P = 16
+   * - 3
+     - 80
+     - 96
+     - 29
+     - 100%
+     - 100%
+   * - 4
+     - 64
+     - 80
+     - 21
+     - 100%
+     - 100%
+   * - 5
+     - 48
+     - 64
+     - 13
+     - 100%
+     - 91%
+   * - 6
+     - 32
+     - 48
+     - 5
+     - 89%
+     - 69%
+
+At the default ``NUM_VC = 4`` a single VC keeps full rate for a PHY latency of up to 21 cycles each way.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 12 16 58
+
+   * - clock
+     - period
+     - source
+     - use
+   * - ``clk_core``
+     - 1.176 ns
+     - ``core_pll``
+     - partitions (port ``clk``) and the top's core logic
+   * - ``clk_mgmt``
+     - 10 ns
+     - ``ref_clk``
+     - register port, PLL configuration, PLL reference
+   * - ``clk_scan``
+     - 10 ns
+     - ``ref_clk``
+     - scan shift, everywhere, in ``scan`` mode
+
+``core_pll`` multiplies the 100 MHz reference by ``config[7:0] / (config[11:8] + 1)``, and its reset configuration ``12'h111`` gives 850 MHz. It samples its configuration on ``ref_clk`` with 150 ps setup and 60 ps hold, and its lock output is valid 400 ps after that edge. After a configuration change, lock drops and returns after 16 ``ref_clk`` cycles in the project's PLL model, which is an estimate until the clock team gives the figure. The PLL output drives one root buffer (15 fF at most), then the test clock mux, then the core tree. ``clk_mgmt`` and ``clk_core`` are asynchronous to each other.
+
+Every port timed on the PLL's clock gets that clock at the boundary. The top forwards ``clk_core`` through a clock buffer to each link's PHY adapter (``clk_core_link_<p>``) and to the host interface (``clk_core_host``), so both sides of those ports time against the same clock (second review, case 2). Wide holding registers are clock-gated through ``clock_gate``, because the kit has no load-enable flop.
+
+Resets
+------
+
+``core_rst_n`` and ``mgmt_rst_n`` are asynchronous and active low. Each enters its domain through ``reset_sync``, which asserts at once and releases after two edges of the domain's clock. Every other flop has a synchronous reset, because the kit has no scan flop with an asynchronous reset. The core domain is also held in reset while the PLL is unlocked. The reset reaches the six partitions through a pipelined fan-out. Each domain's reset enters the other through ``reset_sync`` and then ``sync_2ff``, so both edges are synchronous wherever logic uses them (second review, case 5). No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - what happens
+   * - core reset
+     - Every core register returns to its reset value, including ``CONTROL.route_enable``, so every link goes to RESET and stays there until software enables routing again. Each neighbor sees restart words, completes the packets this node had open toward it with poisoned flits, and discards its own open packets toward this node. Packets inside this node are lost. Injection ready is 0. A register access in flight, or one that reaches the core while it is in reset, ends with ``reg_error=1`` and changes nothing. The PLL, ``PLL_CONFIG`` and the register port keep running. ``PLL_CONFIG`` is the one management register that ``core_rst_n`` resets, through its own synchronizer into ``clk_mgmt``.
+   * - management reset
+     - ``reg_port`` returns to idle with ``reg_ack=0``, and the bridge withdraws its core request. The core side finishes its half of the handshake and drops its acknowledge. A write that the core had already committed stays, and one it had not seen is not done. ``PLL_CONFIG`` keeps its value, the PLL stays locked and routing continues (R10).
+   * - loss of PLL lock
+     - The core domain is held in reset as for a core reset, until lock returns. Writing ``PLL_CONFIG`` causes this.
+
+The core acts only on a request that it has seen low since its own reset ended, so a request left high across a core reset is never repeated (R8).
+
+Modes
+-----
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 88
+
+   * - mode
+     - setting
+   * - ``func``
+     - ``test_mode=0``, ``scan_en=0``. ``clk_core`` from the PLL, ``clk_mgmt`` from ``ref_clk``.
+   * - ``scan``
+     - ``test_mode=1`` selects ``ref_clk`` at the test clock mux, so shift runs on ``clk_scan`` everywhere. ``scan_en=1`` shifts and opens every clock gate through its test enable.
+
+Full scan uses 8 chains. Chain ``k`` runs from ``scan_in[k]`` through its top segment and then through chain ``k`` of every partition in bar order (xp to zn), with a lockup latch at each partition's chain output, to ``scan_out[k]``. The partitions declare their scan ports in RTL and tie ``scan_out`` to 0 there. Scan flops are swapped in after the floorplan and stitched by location after the first global placement. The asynchronous flops of ``reset_sync`` stay out of the chains.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's outline is derived from its cells and macros at 52% utilization, twice as tall as wide. The macro sizes come from the kit's SRAM abstracts, and the mean cell area assumes about one flop in six, so the figures are estimates until the first synthesis.
+
+.. list-table:: Partition area
+   :header-rows: 1
+   :widths: 52 48
+
+   * - item
+     - estimate
+   * - 26,000 cells at a mean of 0.125 um2 (flops 0.29 um2, other cells about 0.09 um2)
+     - 3,250 um2
+   * - placement area at 52% utilization
+     - 6,250 um2
+   * - two ``fakeregfile_128x64`` (8.36 x 33.6 um) with a 2 um halo
+     - 2 x 12.4 x 37.6 = 930 um2
+   * - two ``fakeregfile_64x64`` (8.36 x 28.0 um) with a 2 um halo
+     - 2 x 12.4 x 32.0 = 790 um2
+   * - total
+     - 7,970 um2, or 63 x 126 um at 1:2
+   * - outline
+     - 65 x 130 um (8,450 um2, 6% margin)
+
+The two 128x64 SRAMs sit against the west and east edges in the northern half and the two 64x64 SRAMs do the same in the southern half. The kit's SRAM pins are on the west edge of the cell, so the copy on the partition's east edge is placed R0 and the copy on the west edge MY, both with pins facing the centre (R15). The receive path runs from the link pins on the south edge up the centre to the input buffers and out of the north edge. The transmit path runs down the centre from the north pins to the replay buffers and the south pins.
+
+The south edge carries the link ports (159 + 50 bits in, 159 + 50 bits out at ``NUM_VC = 4``, 418 pins, a pitch of 155 nm over 65 um). The north edge carries the 428 top-facing signal pins at ``NUM_VC = 4`` (crossbar 267, allocator 25, credit and congestion 66, configuration and status 70) and the clock, reset and scan pins. Partitions route up to M6.
+
+Top
+~~~
+
+The top outline is an L drawn as a polygon die: a bar along the chip's south edge and an arm up its east edge, around the host-interface block in the notch. Its corners are (0, 0), (490, 0), (490, 265), (420, 265), (420, 185) and (0, 185) um.
+
+.. list-table:: Top regions
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - partitions
+     - 0 to 420
+     - 0 to 130
+     - ``u_port_xp`` to ``u_port_zn`` west to east, 65 um each with 6 um channels, abutting the south edge
+   * - north strip
+     - 0 to 490
+     - 130 to 185
+     - top logic and buses, the hub (crossbar, allocator, credit broadcast, host ports) between ``u_port_yp`` and ``u_port_yn``
+   * - east block
+     - 420 to 490
+     - 0 to 130
+     - clock and reset control, reset fan-out
+   * - arm
+     - 420 to 490
+     - 185 to 265
+     - PLL (40 x 48 um) against the east edge with a 5 um cell-free halo, register port, core registers
+
+Six partitions with five 6 um channels take 420 um (channels stay within the 12 um limit and carry only straps and fill, because no partition has pins on its west or east edge). The hub centre at x = 210 um keeps the longest flit bus, to ``u_port_xp``, near 220 um. The congestion broadcast from the arm to ``u_port_xp`` spans about 430 um. Host pins sit on the strip's north edge above the hub, register and scan pins on the arm's west edge, and ``ref_clk`` beside the PLL. M7 runs vertically, so the top's horizontal buses stay in the north strip.
+
+The PLL's abstract has obstructions on every layer over its outline with only its own pins cut out, so no signal wire can cross it. The grid script keeps VDD and VSS straps off it, VDDA and VSSA drop from the bumps above straight to its pins, and the halo is a placement blockage (R13).
+
+Power
+-----
+
+The core supply is VDD and VSS at 0.7 V. Partitions have M1 and M2 rails and M5 and M6 straps with pins on M6. The top adds M8 and M9 straps fed from bumps on a regular pitch, which sign-off takes as power sources, and drops to the partitions' M6 pins through M7. The PLL has its own VDDA and VSSA from dedicated bumps.
+
+The 3% static drop allowed per core rail is shared as 1% (7 mV) inside a partition and 2% (14 mV) at the top, because the drops of the two levels add and the long supply paths are at the top (R11). VDDA has its own 1% limit on its own net, which a project script checks on the sign-off run's VDDA voltage file. The power figures below rest on the kit's SRAM views and the PLL datasheet, so they are estimates.
+
+.. list-table:: Power estimates
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - block
+     - each
+     - count
+     - total
+   * - ``fakeregfile_128x64``
+     - 2.0 mW
+     - 12
+     - 24.0 mW
+   * - ``fakeregfile_64x64``
+     - 1.2 mW
+     - 12
+     - 14.4 mW
+   * - ``core_pll`` (4 mA at 0.7 V, VDDA)
+     - 2.8 mW
+     - 1
+     - 2.8 mW
+
+Timing plan
+-----------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 40 ps setup uncertainty (which includes the PLL's 15 ps cycle jitter) and 8 ps hold uncertainty. Switch allocation is the tightest path, about 1,000 ps of logic against the 1,136 ps left of the period after uncertainty, so its eligibility terms come from registers.
+
+Every partition port is registered inside the partition. A partition keeps 30% of the period on its side of each top-facing port (353 ps from register to pin or from pin to register), and the top gets the other 823 ps for its own register stage and wire. The link ports of a partition run straight to the die's south edge, so they take the top's budget less the short top wire.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - port
+     - budget outside
+     - inside
+   * - top ``link_*``
+     - 640 ps
+     - 536 ps, of which the partition keeps 496 ps and the top wire 40 ps
+   * - top ``host_*``
+     - 470 ps
+     - 706 ps
+   * - top ``reg_*`` (``clk_mgmt``)
+     - 4 ns
+     - 6 ns
+   * - partition top-facing ports
+     - 823 ps
+     - 353 ps
+
+Partitions route to M6 and the top to M7. Flat timing of both levels with extracted parasitics is a project script, and it includes the PLL and ``clk_mgmt`` paths.
+
+Verification plan
+-----------------
+
+The reference for every check is this specification and the interface document. The self-checking top-level testbench is written from them by someone other than the RTL's author, drives the six links through link partner models and the host ports through host models, and also tests the partitions where they stand. Every run reports its progress and ends with a pass or fail line.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - every port moves a flit every cycle in each direction for a sustained period, prints ``FIGURE port_flits_per_cycle_min`` (at least 1.0) and gives the activity for power
+   * - ``latency``
+     - uncontended head latency, prints ``FIGURE header_cycles_max`` (12, at most 13)
+   * - ``stream``
+     - single-VC streams of 2-flit and 16-flit packets at full rate, back-to-back 2- and 3-flit packets on one VC (R1, R2, R3)
+   * - ``adaptive``
+     - adaptive choice by congestion, ties in rings of 2, 4 and 64 (R4)
+   * - ``dateline``
+     - escape classes at datelines and dimension changes
+   * - ``crc``
+     - CRC errors and lost words on both link directions while the port runs at full rate, replay timeout, replayed head, tail and VC bits (R9, R14)
+   * - ``restart``
+     - partner restarts in mid-packet in each direction, restarts whose first words are corrupted, and the protocol model's counterexamples (R6, R7, M1 to M4)
+   * - ``core_reset``
+     - core reset alone in mid-traffic, with a register access in the first cycle after it ends (R8)
+   * - ``mgmt_reset``
+     - management reset alone in mid-access and after reprogramming the PLL, with lock held and routing running (R8, R10)
+   * - ``registers``
+     - register map, unmapped addresses, counters, access during each reset
+
+Beyond the testbench, the Murphi models run with ``make model``, a floorplan check script holds the placed design to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains, layers), the IR check runs at both levels with the PLL supply script, and the top's cell count is checked at first synthesis. Sign-off checks the testbench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, timing in every mode, the electrical and physical checks, and static IR drop.
