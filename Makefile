@@ -22,13 +22,16 @@ include tools/tools.mk
 # layout stages
 include flow/flow.mk
 
+# the project's own checks of targets that sign-off does not measure
+include scripts/checks.mk
+
 # protocol models, outside CI
 -include model/model.mk
 
 .PHONY: ci lock bench-check early-check signoff clean
 
 # checks that every landing runs
-ci: lock bench-check gpl-link_port early-check check-floorplan-link_port
+ci: lock bench-check gpl-link_port early-check check-floorplan-link_port check-reset-outputs checks-selftest
 	$(MAKE) equiv-link_port EQUIV_NETLIST=$(BUILD)/link_port/3_1_global_place.v
 	@echo "ci: all checks passed"
 
@@ -38,13 +41,23 @@ lock:
 bench-check:
 	@for level in $(LEVELS); do \
 	  echo "bench-check: $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$$level.bench; \
 	done
 
 # constraints and taps of each level before routing
 early-check: gpl-link_port synth-torus_router
 	signoff run signoff/link_port.toml --early $(BUILD)/link_port/3_1_global_place.def --out $(BUILD)/signoff/link_port.early
 	signoff run signoff/torus_router.toml --early $(BUILD)/torus_router/1_synth.v --out $(BUILD)/signoff/torus_router.early
+
+# every level from a clean checkout to GDS, then the whole sign-off and the project's checks
+signoff: finish-link_port views-link_port finish-torus_router
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,127 @@
+# Project checks
+
+# Layout checks read the routed stage unless CHECK_STAGE names another (3_2_place, say).
+# CLOCK_TREE_HOOK and RESET_OUTPUTS_EXTRA bring in a test's change of the input.
+CHECK_STAGE ?= 6_final
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_THREADS ?= 2
+FOUR_STATE_SIM ?= tools/four_state.sh
+
+CHECK_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+CHECK_CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_SRAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+CHECK_PARTITION_LEF ?= $(BUILD)/link_port/2_1_floorplan.lef
+CHECK_PLL_LEF = views/core_pll/core_pll.lef
+CHECK_TOP_LEFS = $(addprefix --lef ,$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS) $(CHECK_PARTITION_LEF) $(CHECK_PLL_LEF))
+CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS = models/fakeregfile_128x64.v models/fakeregfile_64x64.v
+
+.PHONY: project-checks check-slvt check-channels check-pll check-pll-placed check-vdda \
+  check-clock-tree check-clock-tree-link_port check-clock-tree-torus_router check-reset-outputs check-scan-link_port \
+  checks-selftest selftest-slvt selftest-channels selftest-pll selftest-vdda selftest-clock-tree \
+  selftest-reset-outputs selftest-scan
+
+# checks of the routed levels and the sign-off run, for make signoff
+project-checks: check-slvt check-channels check-pll check-vdda check-clock-tree check-scan-link_port check-reset-outputs
+	@echo "checks: all passed"
+
+check-slvt:
+	python3 scripts/check_slvt.py $(BUILD)/link_port/$(CHECK_STAGE).def $(BUILD)/torus_router/$(CHECK_STAGE).def
+
+check-channels:
+	python3 scripts/check_channels.py $(BUILD)/torus_router/$(CHECK_STAGE).def --lef $(CHECK_PARTITION_LEF)
+
+check-pll:
+	python3 scripts/check_pll.py $(BUILD)/torus_router/6_final.def $(CHECK_TOP_LEFS)
+
+# Before routing only the halo and the straps can be judged.
+check-pll-placed:
+	python3 scripts/check_pll.py $(BUILD)/torus_router/3_2_place.def $(CHECK_TOP_LEFS) --placed
+
+VDDA_VOLTAGE_FILE ?= $(BUILD)/signoff/torus_router/ir/VDDA.voltage.csv
+
+check-vdda:
+	python3 scripts/check_vdda.py $(VDDA_VOLTAGE_FILE)
+
+check-clock-tree: check-clock-tree-link_port check-clock-tree-torus_router
+
+# Measure a level's routed tree: $(1) level, $(2) further environment
+define clock_tree_check
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@echo "checks: clock tree of $(1)"
+	@status=0; \
+	DESIGN=$(1) \
+	FLOW_DIR=$(CURDIR)/flow \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	RESULTS_DIR=$(abspath $(BUILD)/$(1)) \
+	SDC_FILE=$(abspath $(BUILD)/$(1)/1_synth.sdc) \
+	THREADS=$(CHECK_THREADS) \
+	$(if $(CLOCK_TREE_HOOK),CHECK_HOOK=$(abspath $(CLOCK_TREE_HOOK))) \
+	$(2) \
+	$(PNR) -exit -no_init -threads $(CHECK_THREADS) -log $(CHECKS_DIR)/$(1)/check_clock_tree.log scripts/check_clock_tree.tcl \
+	  > $(CHECKS_DIR)/$(1)/check_clock_tree.out 2>&1 || status=$$?; \
+	grep '^check_clock_tree' $(CHECKS_DIR)/$(1)/check_clock_tree.out || tail -5 $(CHECKS_DIR)/$(1)/check_clock_tree.out; \
+	exit $$status
+endef
+
+check-clock-tree-link_port:
+	$(call clock_tree_check,link_port,)
+
+check-clock-tree-torus_router:
+	$(call clock_tree_check,torus_router,$(torus_router_ENV))
+
+check-reset-outputs:
+	python3 scripts/check_reset_outputs.py --model models/core_pll.sv $(addprefix --model ,$(MACRO_MODELS)) \
+	  $(addprefix --extra ,$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(RESET_OUTPUTS_EXTRA)) \
+	  --work $(CHECKS_DIR)/reset_outputs --simulator "env THREADS=$(CHECK_THREADS) $(FOUR_STATE_SIM)"
+
+SCAN_NETLIST ?= $(BUILD)/link_port/6_final.v
+
+check-scan-link_port:
+	python3 scripts/check_scan.py $(SCAN_NETLIST) --top link_port $(addprefix --model ,$(MACRO_MODELS)) \
+	  --work $(CHECKS_DIR)/link_port/scan --simulator "env THREADS=$(CHECK_THREADS) $(FOUR_STATE_SIM)"
+
+# Run a check on a bad input, which passes only when the check fails on the expected item:
+# $(1) name, $(2) command, $(3) pattern of the expected failure
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@echo "selftest: $(1) on a bad input"
+	@status=0; $(2) > $(CHECKS_DIR)/selftest/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q -- '$(3)' $(CHECKS_DIR)/selftest/$(1).log; then \
+	  grep FAIL $(CHECKS_DIR)/selftest/$(1).log | head -4; \
+	  echo "selftest: PASS $(1) refused its bad input"; \
+	else \
+	  tail -5 $(CHECKS_DIR)/selftest/$(1).log; \
+	  echo "selftest: FAIL $(1) exited $$status without the failure '$(3)'"; exit 1; \
+	fi
+endef
+
+checks-selftest: selftest-slvt selftest-channels selftest-pll selftest-vdda selftest-reset-outputs selftest-scan
+	@echo "selftest: every check failed on its bad input"
+
+selftest-slvt:
+	$(call expect_failure,check_slvt,python3 scripts/check_slvt.py tests/cases/slvt_over_limit.def,FAIL slvt_case: SLVT 30.0%)
+
+selftest-channels:
+	$(call expect_failure,check_channels,python3 scripts/check_channels.py tests/cases/channels_too_wide.def \
+	  --lef tests/cases/channels_partition.lef,FAIL channel u_port_xn / u_port_yp: 14.000 um)
+
+selftest-pll:
+	$(call expect_failure,check_pll,python3 scripts/check_pll.py tests/cases/pll_keepout.def \
+	  $(addprefix --lef ,$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_PLL_LEF)),FAIL (3 failed))
+
+selftest-vdda:
+	$(call expect_failure,check_vdda,python3 scripts/check_vdda.py tests/cases/vdda_drop.voltage.csv,FAIL drop: 7.520 mV)
+
+# This one needs the routed partition.
+selftest-clock-tree:
+	$(call expect_failure,check_clock_tree,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree-link_port \
+	  CHECKS_DIR=$(CHECKS_DIR)/selftest CLOCK_TREE_HOOK=tests/cases/clock_tree_late_register.tcl,FAIL link_port skew)
+
+selftest-reset-outputs:
+	$(call expect_failure,check_reset_outputs,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-outputs \
+	  CHECKS_DIR=$(CHECKS_DIR)/selftest RESET_OUTPUTS_EXTRA=tests/cases/reset_outputs_lost_reset.sv,FAIL reg_ack: unknown)
+
+selftest-scan:
+	$(call expect_failure,check_scan,python3 scripts/check_scan.py tests/cases/scan_enable_tied_low.v --top scan_case \
+	  --work $(CHECKS_DIR)/selftest/scan --simulator "env THREADS=$(CHECK_THREADS) $(FOUR_STATE_SIM)",FAIL chain 1:)
