@@ -10,7 +10,8 @@ module core_pll (
 );
 
   localparam int LOCK_CYCLES = 16;
-  localparam realtime LOCK_DELAY = 0.4ns;
+  // delays in ns, the time unit of this file
+  localparam real LOCK_DELAY = 0.4;
 
   logic [11:0] sampled_config;
   logic        configured;

@@ -1,0 +1,17 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with 5% OCV and the committed
+constraints; before the clock tree it is read with ideal clocks, and hold there is the
+unrepaired figure. Cells are standard cells without taps; area is their placed area
+without taps and macros. Each record has the paths, the cause and the fix.
+
+.. csv-table::
+   :header: commit, level, stage, WNS (ns), TNS (ns), hold (ns), overflow, DRC, cells, area (um2), record
+   :widths: 8, 10, 10, 10, 8, 8, 7, 6, 8, 8, 20
+
+   cafc90c, both, synthesis, met (estimate), , , , , "119,988", , 01-cell-count-and-num-vc.rst
+   af20456, link_port, placement, -0.535, -3.50, -0.007, , , "15,299", "3,810", 02-partition-placement.rst
+   40452db, link_port, placement, +0.035, 0, -0.007, , , "15,299", "3,810", 02-partition-placement.rst
+   b4dda7f, link_port, placement, +0.059, 0, -0.008, , , "15,495", "3,826", 02-partition-placement.rst
+   43d7b91, torus_router, placement, -0.277 (+0.131 without scan_out), -2.14, -0.007, , , "46,303", , 03-top-placement.rst
