@@ -6,6 +6,15 @@ package link_partner_pkg;
   import router_pkg::*;
   import bench_pkg::*;
 
+  typedef enum int {
+    PROBE_IDLE,
+    PROBE_NAK,
+    PROBE_REPLAY,
+    PROBE_FIRST_ACCEPT,
+    PROBE_SECOND_ERROR,
+    PROBE_REWIND
+  } probe_stage_t;
+
   class link_partner;
     int port;
     link_state_t state;
@@ -68,6 +77,27 @@ package link_partner_pkg;
     int corrupt_restart_out;
     int corrupt_restart_in;
 
+    // NAK probes, one bad word at a time on a quiet link
+    int nak_probes;
+    int paired_probes;
+    int probe_gap;
+    int nak_limit;
+    int replay_limit;
+    int rewind_limit;
+    probe_stage_t probe_stage;
+    int probe_wait;
+    int probe_seq;
+    int probe_steps;
+    longint unsigned probe_cycle;
+    bit new_flit_out;
+    bit router_nak_clear;
+    bit suppress_reverse;
+    int nak_probes_done;
+    int paired_probes_done;
+    int nak_latency_max;
+    int replay_latency_max;
+    int rewind_latency_max;
+
     // counts
     int injected_forward_out;
     int injected_reverse_out;
@@ -110,6 +140,28 @@ package link_partner_pkg;
       blackout_reverse_in = 0;
       corrupt_restart_out = 0;
       corrupt_restart_in = 0;
+      nak_probes = 0;
+      paired_probes = 0;
+      probe_gap = 40;
+
+      // A bad word reaches the router's input register, its check stage and
+      // then its reverse-word register, so the NAK is due three steps later.
+      nak_limit = 3;
+      replay_limit = 48;
+
+      // A NAK reaches the router's reverse input register, moves its send
+      // pointer, reads the replay buffer and fills its link output register.
+      rewind_limit = 4;
+      probe_stage = PROBE_IDLE;
+      probe_wait = 0;
+      new_flit_out = 1'b0;
+      router_nak_clear = 1'b0;
+      suppress_reverse = 1'b0;
+      nak_probes_done = 0;
+      paired_probes_done = 0;
+      nak_latency_max = 0;
+      replay_latency_max = 0;
+      rewind_latency_max = 0;
       clear_counts();
       for (int v = 0; v < NUM_VC; v++) begin
         stream_count[v] = 0;
@@ -600,13 +652,14 @@ package link_partner_pkg;
     function forward_word_t build_forward();
       forward_word_t word;
       word = '0;
+      new_flit_out = 1'b0;
       if (state == LINK_UP) begin
         if (send_seq != next_seq) begin
           word = replay_word[send_seq];
           send_seq = (send_seq + 1) & 127;
           replayed_flits++;
         end else if (((next_seq - oldest_seq) & 127) < REPLAY_DEPTH && !chance(idle_per_mille)) begin
-          void'(pick_flit(word));
+          new_flit_out = pick_flit(word);
         end
         if (!word[FWD_VALID])
           word[FWD_SEQ +: SEQ_W] = SEQ_W'(send_seq);
@@ -634,6 +687,159 @@ package link_partner_pkg;
       return word;
     endfunction
 
+    function bit good_reverse(reverse_word_t word);
+      if ($isunknown(word))
+        return 1'b0;
+      return word[REV_VALID] && word[REV_CRC +: 8] == crc8(word[REV_CRC-1:0]);
+    endfunction
+
+    function bit good_flit(forward_word_t word);
+      if ($isunknown(word))
+        return 1'b0;
+      return word[FWD_CRC +: 16] == crc16(word[FWD_CRC-1:0]) && word[FWD_VALID] && !word[FWD_RESTART];
+    endfunction
+
+    function void end_probe(bit paired);
+      probe_stage = PROBE_IDLE;
+      probe_wait = probe_gap;
+      if (paired)
+        paired_probes_done++;
+      else
+        nak_probes_done++;
+    endfunction
+
+    // watch the router's answer to a probe
+    function void watch_probe(forward_word_t router_forward, reverse_word_t router_reverse);
+      bit good;
+      int ack;
+      int latency;
+      good = good_reverse(router_reverse) && !router_reverse[REV_RESTART];
+      latency = int'(cycle - probe_cycle);
+      if (state != LINK_UP) begin
+        probe_stage = PROBE_IDLE;
+        return;
+      end
+      if (probe_stage == PROBE_IDLE && probe_wait > 0)
+        probe_wait--;
+
+      // NAK for our bad word, carrying the sequence the router expects
+      if (probe_stage == PROBE_NAK) begin
+        if (good && router_reverse[REV_NAK]) begin
+          ack = int'(router_reverse[REV_ACK +: SEQ_W]);
+          if (ack != probe_seq)
+            report_error($sformatf("link %s: NAK for the bad word with seq %0d carries ack_seq %0d", port_label(port),
+                                   probe_seq, ack));
+          if (latency > nak_latency_max)
+            nak_latency_max = latency;
+          probe_stage = PROBE_REPLAY;
+        end else if (latency >= nak_limit) begin
+          report_error($sformatf("link %s: no NAK from the router %0d cycles after a bad word with seq %0d",
+                                 port_label(port), latency, probe_seq));
+          probe_stage = PROBE_REPLAY;
+        end
+      end
+
+      // resend of the router's flit after the second NAK
+      if (probe_stage == PROBE_REWIND && latency > 0) begin
+        if (good_flit(router_forward) && int'(router_forward[FWD_SEQ +: SEQ_W]) == probe_seq) begin
+          if (latency > rewind_latency_max)
+            rewind_latency_max = latency;
+          end_probe(1'b1);
+        end else if (latency >= rewind_limit) begin
+          report_error($sformatf("link %s: router did not resend seq %0d within %0d cycles of a NAK that moved ack_seq on",
+                                 port_label(port), probe_seq, latency));
+          end_probe(1'b1);
+        end
+      end
+      if (good)
+        router_nak_clear = !router_reverse[REV_NAK];
+    endfunction
+
+    // Corrupt the flit we expect from the router, to start a paired probe or to give it its second error.
+    function bit probe_incoming(forward_word_t router_forward);
+      bit expected;
+      expected = good_flit(router_forward) && int'(router_forward[FWD_SEQ +: SEQ_W]) == expected_seq && !drop_mode;
+      if (probe_stage == PROBE_IDLE && probe_wait == 0 && nak_probes == 0 && paired_probes > 0 && expected) begin
+        paired_probes--;
+        probe_stage = PROBE_FIRST_ACCEPT;
+        probe_seq = expected_seq;
+        probe_cycle = cycle;
+        return 1'b1;
+      end
+      if (probe_stage == PROBE_SECOND_ERROR && expected) begin
+        probe_stage = PROBE_REWIND;
+        probe_seq = expected_seq;
+        probe_cycle = cycle;
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Hide every NAK-free reverse word between the two errors of a paired probe,
+    // so the router sees one NAK run straight into the next with a higher ack_seq.
+    function void follow_probe_receive();
+      int latency;
+      latency = int'(cycle - probe_cycle);
+      case (probe_stage)
+        PROBE_FIRST_ACCEPT:
+          if (!drop_mode) begin
+            suppress_reverse = 1'b1;
+            probe_stage = PROBE_SECOND_ERROR;
+            probe_steps = 0;
+          end else if (latency > 300) begin
+            report_error($sformatf("link %s: router never resent seq %0d after a NAK", port_label(port), probe_seq));
+            probe_stage = PROBE_IDLE;
+          end
+        PROBE_SECOND_ERROR:
+          if (drop_mode) begin
+            probe_stage = PROBE_REWIND;
+            probe_seq = expected_seq;
+            probe_cycle = cycle;
+          end else if (probe_steps < 8) begin
+            suppress_reverse = 1'b1;
+            probe_steps++;
+          end else begin
+            probe_stage = PROBE_IDLE;
+            probe_wait = probe_gap;
+            paired_probes++;
+          end
+        default: ;
+      endcase
+    endfunction
+
+    // Start a single probe on a new flit of ours while the router is not in drop mode.
+    function bit probe_outgoing(forward_word_t word);
+      if (probe_stage == PROBE_IDLE && probe_wait == 0 && nak_probes > 0 && new_flit_out && router_nak_clear) begin
+        nak_probes--;
+        probe_stage = PROBE_NAK;
+        probe_seq = int'(word[FWD_SEQ +: SEQ_W]);
+        probe_cycle = cycle;
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // check our resend after the NAK
+    function void follow_probe_replay(forward_word_t word);
+      int latency;
+      if (probe_stage != PROBE_REPLAY)
+        return;
+      latency = int'(cycle - probe_cycle);
+      if (word[FWD_VALID] && int'(word[FWD_SEQ +: SEQ_W]) == probe_seq) begin
+        if (latency > replay_latency_max)
+          replay_latency_max = latency;
+        end_probe(1'b0);
+      end else if (latency >= replay_limit) begin
+        report_error($sformatf("link %s: bad word with seq %0d not resent within %0d cycles", port_label(port),
+                               probe_seq, latency));
+        end_probe(1'b0);
+      end
+    endfunction
+
+    function bit probes_done();
+      return nak_probes == 0 && paired_probes == 0 && probe_stage == PROBE_IDLE;
+    endfunction
+
     // one core cycle: words from the router in, words to the router out
     function void step(input forward_word_t router_forward, input reverse_word_t router_reverse,
                        output forward_word_t forward_out, output reverse_word_t reverse_out);
@@ -644,6 +850,8 @@ package link_partner_pkg;
       bit restart_in;
       bit live;
       live = peer_synced && !router_reset;
+      if (live)
+        watch_probe(router_forward, router_reverse);
 
       // corrupt incoming words
       forward_seen = router_forward;
@@ -661,7 +869,8 @@ package link_partner_pkg;
         injected_reverse_in++;
         corrupt_restart_in--;
       end
-      if (live && state == LINK_UP && !forward_injected && chance(corrupt_forward_in)) begin
+      if (live && state == LINK_UP && !forward_injected
+          && (probe_incoming(router_forward) || chance(corrupt_forward_in))) begin
         forward_seen = flip_forward(forward_seen);
         forward_injected = 1'b1;
         injected_forward_in++;
@@ -677,6 +886,8 @@ package link_partner_pkg;
       // receive
       process_reverse(reverse_seen, reverse_injected);
       process_forward(forward_seen, forward_injected, router_forward);
+      if (live && state == LINK_UP)
+        follow_probe_receive();
       if (state == LINK_ECHO && !restart_final)
         complete_open_packets();
       consume();
@@ -697,6 +908,8 @@ package link_partner_pkg;
       // transmit
       forward_out = build_forward();
       reverse_out = build_reverse();
+      if (live && state == LINK_UP)
+        follow_probe_replay(forward_out);
 
       // corrupt outgoing words
       if (live && corrupt_restart_out > 0 && (forward_out[FWD_RESTART] || reverse_out[REV_RESTART])) begin
@@ -706,15 +919,17 @@ package link_partner_pkg;
         injected_reverse_out++;
         corrupt_restart_out--;
       end else begin
-        if (live && state == LINK_UP && chance(corrupt_forward_out)) begin
+        if (live && state == LINK_UP && (probe_outgoing(forward_out) || chance(corrupt_forward_out))) begin
           forward_out = flip_forward(forward_out);
           injected_forward_out++;
         end
-        if (live && (blackout_reverse_out > 0 || (state == LINK_UP && chance(corrupt_reverse_out)))) begin
+        if (live && (suppress_reverse || blackout_reverse_out > 0
+                     || (state == LINK_UP && chance(corrupt_reverse_out)))) begin
           reverse_out = flip_reverse(reverse_out);
           injected_reverse_out++;
         end
       end
+      suppress_reverse = 1'b0;
       if (blackout_reverse_out > 0)
         blackout_reverse_out--;
     endfunction

@@ -815,6 +815,69 @@ module torus_router_tb;
     drain(3000);
   endtask
 
+  // Short packets of mixed routes pile up in one input vc behind a held output, so
+  // most of their head descriptors wait in the partition's store and its entries are reused.
+  task automatic held_output_phase(int source, int held, int vc);
+    packet item;
+    packet pile [$];
+    int targets [4];
+    int queued_before;
+    int stalled;
+    int waited;
+    int occupancy;
+    int peak;
+    int waiting;
+    targets[0] = held;
+    targets[1] = HOST_FIRST;
+    targets[2] = HOST_FIRST + 1;
+    targets[3] = held == 2 ? 4 : 2;
+
+    // fill the held output's buffer, then queue mixed packets behind it
+    partner[held].consume_hold = 1'b1;
+    for (int i = 0; i < 40 + 60; i++) begin
+      item = make_packet(source, i < 40 ? held : targets[i % 4], i < 40 ? 0 : random_range(0, 1), 1'b0);
+      item.vc = vc;
+      pile.push_back(item);
+      send(item);
+    end
+
+    // wait until the neighbor can send no more into the router
+    stalled = 0;
+    waited = 0;
+    peak = 0;
+    queued_before = queued(source);
+    while (stalled < 64 && waited < 2000) begin
+      wait_cycles(8);
+      waited += 8;
+      occupancy = (partner[source].mirror_reserved[vc] - partner[source].mirror_read[vc]) & 255;
+      if (occupancy > peak)
+        peak = occupancy;
+      if (queued(source) == queued_before)
+        stalled += 8;
+      else
+        stalled = 0;
+      queued_before = queued(source);
+    end
+    waiting = 0;
+    foreach (pile[i])
+      if (pile[i].started && pile[i].deliveries == 0)
+        waiting++;
+    $display("%0.3f ns: %s held, %s vc %0d holds %0d flits of %0d packets", $realtime, port_label(held),
+             port_label(source), vc, peak, waiting);
+    if (waiting < 16)
+      report_error($sformatf("only %0d packets piled up in %s vc %0d behind the held output", waiting,
+                             port_label(source), vc));
+
+    // release, then every packet must leave intact and in order
+    partner[held].consume_hold = 1'b0;
+    drain(3000);
+    foreach (pile[i])
+      if (pile[i].deliveries == 0) begin
+        report_error($sformatf("%s from the pile never delivered", pile[i].describe()));
+        break;
+      end
+  endtask
+
   task automatic run_stream();
     int source;
     int target;
@@ -841,6 +904,8 @@ module torus_router_tb;
     stream_phase(5, 4, 7, 1, 400);
     stream_phase(6, 0, 0, 0, 300);
     stream_phase(7, 7, 7, 0, 300);
+    held_output_phase(0, 1, 0);
+    progress("held output released");
     check_error_counters(1'b1);
   endtask
 
@@ -1005,11 +1070,41 @@ module torus_router_tb;
     check_error_counters(1'b1);
   endtask
 
+  // single and paired bad words on every link, each to be answered by a NAK rather than a timeout
+  task automatic nak_probe_phase(int replay_timeout);
+    int waited;
+    bit done;
+    for (int p = 0; p < 6; p++) begin
+      partner[p].nak_probes = 4;
+      partner[p].paired_probes = 4;
+      partner[p].replay_limit = replay_timeout;
+    end
+    waited = 0;
+    do begin
+      wait_cycles(8);
+      waited += 8;
+      done = 1'b1;
+      for (int p = 0; p < 6; p++)
+        if (!partner[p].probes_done())
+          done = 1'b0;
+    end while (!done && waited < 2000);
+    for (int p = 0; p < 6; p++) begin
+      $display("link %s: %0d NAK probes (NAK after %0d, resend after %0d cycles), %0d paired NAK probes (rewind after %0d cycles)",
+               port_label(p), partner[p].nak_probes_done, partner[p].nak_latency_max, partner[p].replay_latency_max,
+               partner[p].paired_probes_done, partner[p].rewind_latency_max);
+      if (partner[p].nak_probes_done < 4 || partner[p].paired_probes_done < 4)
+        report_error($sformatf("link %s: only %0d NAK probes and %0d paired NAK probes finished", port_label(p),
+                               partner[p].nak_probes_done, partner[p].paired_probes_done));
+    end
+  endtask
+
   task automatic run_crc();
     int replay_checked;
+    int replay_timeout;
+    replay_timeout = 48;
     configure_node(3, 3, 3, 8, 8, 8, 0, 0, 0);
-    write_register(REG_REPLAY_TIMEOUT, 32'd48);
-    check_register(REG_REPLAY_TIMEOUT, 32'd48, 32'h3ff);
+    write_register(REG_REPLAY_TIMEOUT, replay_timeout);
+    check_register(REG_REPLAY_TIMEOUT, replay_timeout, 32'h3ff);
     wait_links_up();
     workload_target[0] = 2;
     workload_target[1] = 3;
@@ -1051,8 +1146,11 @@ module torus_router_tb;
       partner[p].corrupt_forward_in = 0;
       partner[p].corrupt_reverse_in = 0;
     end
+    progress("random error injection stopped");
+    wait_cycles(300);
+    nak_probe_phase(replay_timeout);
     stop_traffic();
-    progress("error injection stopped");
+    progress("NAK probes done");
     drain(5000);
     replay_checked = 0;
     for (int p = 0; p < 6; p++) begin
