@@ -19,6 +19,10 @@ package link_partner_pkg;
     int port;
     link_state_t state;
     bit restart_final;
+    bit anchored;
+    bit fresh;
+    int hold_left;
+    int hold_cycles;
     bit peer_synced;
     bit router_reset;
     bit expect_restart;
@@ -120,6 +124,10 @@ package link_partner_pkg;
     function new(int port);
       this.port = port;
       timeout_cycles = 200;
+      hold_cycles = 48;
+      hold_left = hold_cycles;
+      anchored = 1'b0;
+      fresh = 1'b0;
       consume_per_mille = 1000;
       consume_hold = 1'b0;
       vc_low = 0;
@@ -245,6 +253,7 @@ package link_partner_pkg;
       end
       state = LINK_REQUEST;
       restart_final = 1'b1;
+      start_round();
       corrupt_restart_out = corrupt_words;
       corrupt_restart_in = corrupt_words;
       $display("%0.3f ns: %s neighbor restarts its link", $realtime, port_label(port));
@@ -271,6 +280,7 @@ package link_partner_pkg;
           open_packet[v].must_arrive = 1'b0;
         end
       state = LINK_ECHO;
+      start_round();
       clear_transmit();
       clear_receive(1'b0);
       pending = 1'b0;
@@ -280,8 +290,20 @@ package link_partner_pkg;
       restart_final = !pending;
     endfunction
 
-    function void link_up();
+    // every round start clears the anchor and restarts the hold
+    function void start_round();
+      anchored = 1'b0;
+      fresh = 1'b0;
+      hold_left = hold_cycles;
+    endfunction
+
+    function bit final_out();
+      return anchored && restart_final;
+    endfunction
+
+    function void link_up(bit with_counts);
       state = LINK_UP;
+      fresh = with_counts;
       expect_restart = 1'b0;
       last_router_seq_valid = 1'b0;
       nak_armed = 1'b1;
@@ -357,28 +379,43 @@ package link_partner_pkg;
         router_restart_words++;
         if (word[REV_NAK])
           router_final_words++;
+        // drain words reaching an end that is up carry stale counts
+        if (state == LINK_UP && word[REV_ACK])
+          return;
         for (int v = 0; v < NUM_VC; v++) begin
           count = int'(word[REV_COUNT + 8*v +: 8]);
           mirror_reserved[v] = count;
           if (count > router_write_count_max)
             router_write_count_max = count;
         end
-        if (state == LINK_UP)
-          enter_echo();
-        else if (state == LINK_REQUEST && word[REV_NAK])
-          state = LINK_DRAIN;
+        if (state != LINK_UP && hold_left == 0)
+          anchored = 1'b1;
+        case (state)
+          LINK_UP:
+            enter_echo();
+          LINK_REQUEST,
+          LINK_ECHO:
+            if (word[REV_NAK] && final_out())
+              state = LINK_DRAIN;
+          LINK_DRAIN:
+            if (word[REV_ACK] && hold_left == 0)
+              link_up(1'b0);
+            else if (!word[REV_NAK])
+              state = LINK_REQUEST;
+          default: ;
+        endcase
         return;
       end
       for (int v = 0; v < NUM_VC; v++)
         mirror_read[v] = int'(word[REV_COUNT + 8*v +: 8]);
       case (state)
-        LINK_ECHO:
-          if (restart_final)
-            link_up();
         LINK_DRAIN:
-          link_up();
-        LINK_UP:
+          if (hold_left == 0)
+            link_up(1'b1);
+        LINK_UP: begin
+          fresh = 1'b1;
           handle_ack(int'(word[REV_ACK +: SEQ_W]), word[REV_NAK]);
+        end
         default: ;
       endcase
     endfunction
@@ -484,12 +521,7 @@ package link_partner_pkg;
           drop_mode = 1'b1;
         return;
       end
-      if (word[FWD_RESTART]) begin
-        if (state == LINK_UP)
-          enter_echo();
-        return;
-      end
-      if (!word[FWD_VALID] || state != LINK_UP)
+      if (word[FWD_RESTART] || !word[FWD_VALID] || state != LINK_UP)
         return;
       seq = int'(word[FWD_SEQ +: SEQ_W]);
       stored = history_valid[seq];
@@ -653,7 +685,7 @@ package link_partner_pkg;
       forward_word_t word;
       word = '0;
       new_flit_out = 1'b0;
-      if (state == LINK_UP) begin
+      if (state == LINK_UP && fresh) begin
         if (send_seq != next_seq) begin
           word = replay_word[send_seq];
           send_seq = (send_seq + 1) & 127;
@@ -666,7 +698,8 @@ package link_partner_pkg;
       end else if (rogue && rogue_packet != null) begin
         word = rogue_word();
       end else begin
-        word[FWD_RESTART] = state == LINK_ECHO || state == LINK_REQUEST;
+        word[FWD_RESTART] = state != LINK_UP;
+        word[FWD_SEQ +: SEQ_W] = SEQ_W'(send_seq);
       end
       word[FWD_CRC +: 16] = crc16(word[FWD_CRC-1:0]);
       return word;
@@ -675,11 +708,11 @@ package link_partner_pkg;
     function reverse_word_t build_reverse();
       reverse_word_t word;
       bit restart_out;
-      restart_out = state == LINK_ECHO || state == LINK_REQUEST;
+      restart_out = state != LINK_UP;
       word = '0;
       word[REV_VALID] = 1'b1;
-      word[REV_ACK +: SEQ_W] = SEQ_W'(expected_seq);
-      word[REV_NAK] = restart_out ? restart_final : drop_mode;
+      word[REV_ACK +: SEQ_W] = restart_out ? SEQ_W'(state == LINK_DRAIN) : SEQ_W'(expected_seq);
+      word[REV_NAK] = restart_out ? final_out() : drop_mode;
       word[REV_RESTART] = restart_out;
       for (int v = 0; v < NUM_VC; v++)
         word[REV_COUNT + 8*v +: 8] = 8'(restart_out ? write_count[v] : read_count[v]);
@@ -890,6 +923,8 @@ package link_partner_pkg;
         follow_probe_receive();
       if (state == LINK_ECHO && !restart_final)
         complete_open_packets();
+      if (hold_left > 0)
+        hold_left--;
       consume();
 
       // replay timeout

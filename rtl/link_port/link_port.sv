@@ -74,9 +74,10 @@ module link_port
   logic [TIMEOUT_W-1:0]              replay_timeout;
   logic [NUM_LINKS*CONGESTION_W-1:0] congestion;
 
+  logic                              link_up;
   logic                              restart_out;
-  logic                              link_enabled;
-  logic                              restart_seen;
+  logic                              restart_drain;
+  logic                              restart_anchored;
   logic                              completion_done;
 
   logic                              rx_valid;
@@ -143,27 +144,27 @@ module link_port
 
   // receive and check link words
   link_rx u_link_rx (
-    .clk             (clk),
-    .rst_n           (local_rst_n),
-    .scan_en         (scan_en),
-    .link_in_fwd     (link_in_fwd),
-    .link_out_rev    (link_out_rev),
-    .link_up         (cr_link_up),
-    .restart_out     (restart_out),
-    .link_enabled    (link_enabled),
-    .restart_seen    (restart_seen),
-    .completion_done (completion_done),
-    .read_count      (read_count),
-    .write_count     (write_count),
-    .rx_valid        (rx_valid),
-    .rx_vc           (rx_vc),
-    .rx_data         (rx_data),
-    .rx_head         (rx_head),
-    .rx_tail         (rx_tail),
-    .rx_poison       (rx_poison),
-    .rx_early_data   (rx_early_data),
-    .rx_early_vc     (rx_early_vc),
-    .stat_crc_error  (stat_crc_error)
+    .clk              (clk),
+    .rst_n            (local_rst_n),
+    .scan_en          (scan_en),
+    .link_in_fwd      (link_in_fwd),
+    .link_out_rev     (link_out_rev),
+    .link_up          (link_up),
+    .restart_out      (restart_out),
+    .restart_drain    (restart_drain),
+    .restart_anchored (restart_anchored),
+    .completion_done  (completion_done),
+    .read_count       (read_count),
+    .write_count      (write_count),
+    .rx_valid         (rx_valid),
+    .rx_vc            (rx_vc),
+    .rx_data          (rx_data),
+    .rx_head          (rx_head),
+    .rx_tail          (rx_tail),
+    .rx_poison        (rx_poison),
+    .rx_early_data    (rx_early_data),
+    .rx_early_vc      (rx_early_vc),
+    .stat_crc_error   (stat_crc_error)
   );
 
   // compute routes
@@ -264,10 +265,11 @@ module link_port
     .link_in_rev      (link_in_rev),
     .route_enable     (route_enable),
     .replay_timeout   (replay_timeout),
-    .restart_seen     (restart_seen),
     .completion_done  (completion_done),
+    .link_up          (link_up),
     .restart_out      (restart_out),
-    .link_enabled     (link_enabled),
+    .restart_drain    (restart_drain),
+    .restart_anchored (restart_anchored),
     .cr_count         (cr_count),
     .cr_count_valid   (cr_count_valid),
     .cr_count_restart (cr_count_restart),

@@ -14,8 +14,8 @@ module link_rx
   // link state from link_tx
   input  logic                      link_up,
   input  logic                      restart_out,
-  input  logic                      link_enabled,
-  output logic                      restart_seen,
+  input  logic                      restart_drain,
+  input  logic                      restart_anchored,
   output logic                      completion_done,
 
   // input buffer counts
@@ -246,25 +246,21 @@ module link_rx
   always_ff @(posedge data_clk)
     rx_data <= complete_valid ? '0 : in_word[FWD_DATA +: FLIT_W];
 
-  // report restarts and CRC errors
+  // report CRC errors
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      restart_seen <= 1'b0;
+    if (!rst_n)
       stat_crc_error <= 1'b0;
-    end else begin
-      restart_seen <= crc_ok && word_restart;
+    else
       stat_crc_error <= !crc_ok;
-    end
   end
 
   // build the reverse word
-  // Restart words from a disabled link carry final 0, so a neighbor in
-  // REQUEST waits for this side to be enabled instead of entering DRAIN.
+  // In a restart word the NAK bit carries final and ack_seq[0] carries drain.
   always_comb begin
     reverse_body = '0;
     reverse_body[REV_VALID] = 1'b1;
-    reverse_body[REV_ACK +: SEQ_W] = expected_seq;
-    reverse_body[REV_NAK] = restart_out ? link_enabled && completion_done : drop_mode;
+    reverse_body[REV_ACK +: SEQ_W] = restart_out ? SEQ_W'(restart_drain) : expected_seq;
+    reverse_body[REV_NAK] = restart_out ? restart_anchored && completion_done : drop_mode;
     reverse_body[REV_RESTART] = restart_out;
     reverse_body[REV_COUNT +: COUNT_W*NUM_VC] = restart_out ? write_count : read_count;
   end

@@ -24,10 +24,11 @@ module link_tx
   input  logic [TIMEOUT_W-1:0]      replay_timeout,
 
   // link_rx
-  input  logic                      restart_seen,
   input  logic                      completion_done,
+  output logic                      link_up,
   output logic                      restart_out,
-  output logic                      link_enabled,
+  output logic                      restart_drain,
+  output logic                      restart_anchored,
 
   // allocator
   output logic [COUNT_W*NUM_VC-1:0] cr_count,
@@ -93,6 +94,15 @@ module link_tx
   link_state_t             state;
   link_state_t             state_next;
   logic                    leaving;
+  logic                    round_start;
+  logic                    fresh;
+  logic                    fresh_next;
+  logic                    anchored;
+  logic                    anchored_next;
+  logic                    anchor_hit;
+  logic                    final_now;
+  logic [TIMEOUT_W-1:0]    hold_count;
+  logic                    hold_done;
 
   logic                    xin_valid;
   logic                    xin_head;
@@ -108,6 +118,7 @@ module link_tx
   logic [SEQ_W-1:0]        rev_ack;
   logic                    rev_nak;
   logic                    rev_restart;
+  logic                    rev_drain;
   logic                    normal_word;
   logic                    restart_word;
   logic                    count_clk;
@@ -191,6 +202,7 @@ module link_tx
   assign rev_ack = rev_word[REV_ACK +: SEQ_W];
   assign rev_nak = rev_word[REV_NAK];
   assign rev_restart = rev_word[REV_RESTART];
+  assign rev_drain = rev_word[REV_ACK];
   assign normal_word = rev_good && !rev_restart;
   assign restart_word = rev_good && rev_restart;
 
@@ -214,56 +226,87 @@ module link_tx
       cr_count_valid <= 1'b0;
       cr_count_restart <= 1'b0;
     end else begin
-      cr_count_valid <= rev_good;
+      cr_count_valid <= rev_good && !(state == STATE_UP && rev_restart && rev_drain);
       cr_count_restart <= rev_restart;
     end
   end
 
+  // anchor on a restart word after the hold
+  assign anchor_hit = anchored || (restart_word && hold_done && state != STATE_UP);
+  assign anchored_next = anchor_hit && !round_start;
+  assign final_now = anchor_hit && completion_done;
+
   // step the restart state machine
+  // Only reverse words move the state. Drain words keep arriving for a round
+  // trip after DRAIN went up on one, so UP ignores them.
   always_comb begin
     state_next = state;
+    fresh_next = fresh;
     case (state)
       STATE_RESET:
-        if (completion_done)
+        if (route_enable)
           state_next = STATE_REQUEST;
-      STATE_REQUEST:
-        if (restart_word && rev_nak)
-          state_next = STATE_DRAIN;
-      // Return to REQUEST when DRAIN times out. A neighbor that restarted
-      // again after its restart=0 words were lost sits in REQUEST, and
-      // both sides would otherwise wait for each other.
-      STATE_DRAIN:
-        if (normal_word)
-          state_next = STATE_UP;
-        else if (timer_hit)
-          state_next = STATE_REQUEST;
-      STATE_UP:
-        if (restart_seen || restart_word)
-          state_next = STATE_ECHO;
+      STATE_REQUEST,
       STATE_ECHO:
-        if (completion_done && normal_word)
+        if (restart_word && rev_nak && final_now)
+          state_next = STATE_DRAIN;
+      STATE_DRAIN:
+        if ((normal_word || (restart_word && rev_drain)) && hold_done) begin
           state_next = STATE_UP;
+          fresh_next = normal_word;
+        end else if (restart_word && !rev_nak) begin
+          state_next = STATE_REQUEST;
+        end
+      STATE_UP:
+        if (normal_word)
+          fresh_next = 1'b1;
+        else if (restart_word && !rev_drain)
+          state_next = STATE_ECHO;
       default:
         state_next = STATE_RESET;
     endcase
     if (!route_enable)
       state_next = STATE_RESET;
+    if (state_next != STATE_UP)
+      fresh_next = 1'b0;
   end
 
-  assign leaving = cr_link_up && (state_next != STATE_UP);
+  assign leaving = state == STATE_UP && state_next != STATE_UP;
+  assign round_start = leaving || (state != STATE_RESET && state_next == STATE_RESET);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_RESET;
+      fresh <= 1'b0;
+      anchored <= 1'b0;
+      link_up <= 1'b0;
       cr_link_up <= 1'b0;
       restart_out <= 1'b1;
-      link_enabled <= 1'b0;
+      restart_drain <= 1'b0;
+      restart_anchored <= 1'b0;
     end else begin
       state <= state_next;
-      cr_link_up <= state_next == STATE_UP;
-      restart_out <= state_next == STATE_RESET || state_next == STATE_REQUEST
-                     || state_next == STATE_ECHO;
-      link_enabled <= state_next != STATE_RESET;
+      fresh <= fresh_next;
+      anchored <= anchored_next;
+      link_up <= state_next == STATE_UP;
+      cr_link_up <= state_next == STATE_UP && fresh_next;
+      restart_out <= state_next != STATE_UP;
+      restart_drain <= state_next == STATE_DRAIN;
+      restart_anchored <= state_next != STATE_RESET && anchored_next;
+    end
+  end
+
+  // hold the restart
+  // Every round start waits REPLAY_TIMEOUT cycles before anchoring or going
+  // up, so words sent before the neighbor saw the restart and heads granted
+  // before the allocator saw it have all arrived.
+  always_ff @(posedge clk) begin
+    if (!rst_n || round_start) begin
+      hold_count <= '0;
+      hold_done <= 1'b0;
+    end else if (!hold_done) begin
+      hold_count <= hold_count + TIMEOUT_W'(1);
+      hold_done <= hold_count >= timer_limit;
     end
   end
 
@@ -275,7 +318,7 @@ module link_tx
         vc_discarding = discard_packet[v];
   end
 
-  assign arrival_discard = xin_valid && (!cr_link_up || (!xin_head && vc_discarding));
+  assign arrival_discard = xin_valid && (!link_up || (!xin_head && vc_discarding));
   assign arrival_keep = xin_valid && !arrival_discard;
 
   always_comb begin
@@ -285,7 +328,7 @@ module link_tx
       if (xin_valid && xin_vc == VC_W'(v)) begin
         if (xin_head) begin
           in_packet_next[v] = !xin_tail;
-          discard_next[v] = !cr_link_up && !xin_tail;
+          discard_next[v] = !link_up && !xin_tail;
         end else if (xin_tail) begin
           in_packet_next[v] = 1'b0;
           discard_next[v] = 1'b0;
@@ -310,7 +353,7 @@ module link_tx
   assign ack_offset = rev_ack - ack_ptr;
   assign sent_offset = sent_ptr - ack_ptr;
   assign occupancy = write_ptr - ack_ptr;
-  assign ack_in_window = cr_link_up && normal_word && ack_offset <= sent_offset;
+  assign ack_in_window = link_up && normal_word && ack_offset <= sent_offset;
   assign progress = ack_in_window && ack_offset != '0;
   assign unacked = sent_ptr != ack_ptr;
 
@@ -319,7 +362,7 @@ module link_tx
   // because the neighbor has accepted flits since the last rewind.
   assign nak_fire = ack_in_window && rev_nak && (nak_armed || progress) && !leaving;
   assign timer_hit = timer == timer_limit;
-  assign timeout_fire = cr_link_up && unacked && !progress && !nak_fire && timer_hit && !leaving;
+  assign timeout_fire = link_up && unacked && !progress && !nak_fire && timer_hit && !leaving;
 
   // A timeout of 0 wraps the limit to 1023, so it stands for 1024 cycles.
   always_ff @(posedge clk) begin
@@ -329,13 +372,11 @@ module link_tx
       timer_limit <= replay_timeout - TIMEOUT_W'(1);
   end
 
-  // time replays and DRAIN
+  // time replays
   always_ff @(posedge clk) begin
-    if (!rst_n || state_next != state)
+    if (!rst_n || !link_up || leaving)
       timer <= '0;
-    else if (state == STATE_DRAIN)
-      timer <= timer + TIMEOUT_W'(1);
-    else if (state == STATE_UP && unacked && !progress && !nak_fire && !timeout_fire)
+    else if (unacked && !progress && !nak_fire && !timeout_fire)
       timer <= timer + TIMEOUT_W'(1);
     else
       timer <= '0;
@@ -352,7 +393,7 @@ module link_tx
   end
 
   // choose the next flit to send
-  assign read_issue = cr_link_up && send_ptr != write_ptr;
+  assign read_issue = link_up && send_ptr != write_ptr;
   assign bypass = arrival_keep && !pending_valid && send_ptr == write_ptr;
   assign send_advanced = send_ptr + SEQ_W'(read_issue || bypass);
   assign send_offset = send_ptr - ack_ptr;
@@ -487,6 +528,9 @@ module link_tx
     if (rst_n && xin_valid)
       assert (int'(xin_vc) < NUM_VC)
         else $error("link_tx: flit on VC %0d", xin_vc);
+    if (rst_n && link_up && normal_word)
+      assert (ack_offset <= sent_offset)
+        else $error("link_tx: acknowledgement %0d outside the window [%0d, %0d]", rev_ack, ack_ptr, sent_ptr);
   end
 
 endmodule
