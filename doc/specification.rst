@@ -45,7 +45,7 @@ The partition holds everything that belongs to one link: the link receiver and t
      - one register stage for every credit signal from the partitions, congestion figures to every route unit
    * -
      - ``inject_port`` x2
-     - valid/ready injection, 4-flit FIFO, framing, own route unit
+     - valid/ready injection, 6-flit FIFO, framing, own route unit
    * -
      - ``receive_port`` x2
      - 8-flit FIFO, valid/ready reception, error flag, poisoned-packet counter
