@@ -102,6 +102,17 @@ package link_partner_pkg;
     int replay_latency_max;
     int rewind_latency_max;
 
+    // replay timeout probes, acknowledgements withheld after one that moved ack_seq on
+    int timeout_probes;
+    int timeout_expect;
+    int timeout_stage;
+    int timeout_seq;
+    int timeout_wait;
+    longint unsigned timeout_cycle;
+    int timeout_probes_done;
+    int timeout_latency_min;
+    int timeout_latency_max;
+
     // counts
     int injected_forward_out;
     int injected_reverse_out;
@@ -170,6 +181,14 @@ package link_partner_pkg;
       nak_latency_max = 0;
       replay_latency_max = 0;
       rewind_latency_max = 0;
+      timeout_probes = 0;
+      timeout_expect = 0;
+      timeout_stage = 0;
+      timeout_seq = 0;
+      timeout_wait = 0;
+      timeout_probes_done = 0;
+      timeout_latency_min = 1 << 30;
+      timeout_latency_max = 0;
       clear_counts();
       for (int v = 0; v < NUM_VC; v++) begin
         stream_count[v] = 0;
@@ -869,6 +888,59 @@ package link_partner_pkg;
       end
     endfunction
 
+    // Start a timeout probe on a step whose reverse word acknowledged a new flit. The router must then
+    // send the next flit at once, so its timer runs from that acknowledgement with a flit outstanding.
+    function void follow_timeout_probe(forward_word_t router_forward, bit accepted, bit reverse_clean);
+      int latency;
+      latency = int'(cycle - timeout_cycle);
+      case (timeout_stage)
+        0: begin
+          if (timeout_wait > 0)
+            timeout_wait--;
+          else if (timeout_probes > 0 && accepted && reverse_clean && !drop_mode && probe_stage == PROBE_IDLE
+                   && nak_probes == 0 && paired_probes == 0 && blackout_reverse_out == 0) begin
+            timeout_probes--;
+            timeout_stage = 1;
+            timeout_seq = expected_seq;
+            timeout_cycle = cycle;
+            blackout_reverse_out = timeout_expect + 32;
+          end
+        end
+        1: begin
+          if (good_flit(router_forward) && int'(router_forward[FWD_SEQ +: SEQ_W]) == timeout_seq) begin
+            timeout_stage = 2;
+          end else begin
+            timeout_probes++;
+            timeout_stage = 0;
+            timeout_wait = 20;
+            blackout_reverse_out = 0;
+          end
+        end
+        2: begin
+          if (good_flit(router_forward) && int'(router_forward[FWD_SEQ +: SEQ_W]) == timeout_seq) begin
+            if (latency < timeout_latency_min)
+              timeout_latency_min = latency;
+            if (latency > timeout_latency_max)
+              timeout_latency_max = latency;
+            if (latency != timeout_expect)
+              report_error($sformatf("link %s: replay timeout resent seq %0d %0d cycles after the last acknowledgement, expected %0d",
+                                     port_label(port), timeout_seq, latency, timeout_expect));
+            timeout_probes_done++;
+            timeout_stage = 0;
+            timeout_wait = 200;
+            blackout_reverse_out = 0;
+          end else if (latency > timeout_expect + 16) begin
+            report_error($sformatf("link %s: no replay of seq %0d within %0d cycles of the last acknowledgement",
+                                   port_label(port), timeout_seq, latency));
+            timeout_stage = 0;
+            timeout_wait = 200;
+            blackout_reverse_out = 0;
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
     function bit probes_done();
       return nak_probes == 0 && paired_probes == 0 && probe_stage == PROBE_IDLE;
     endfunction
@@ -882,6 +954,9 @@ package link_partner_pkg;
       bit reverse_injected;
       bit restart_in;
       bit live;
+      bit reverse_clean;
+      reverse_word_t reverse_built;
+      int expected_before;
       live = peer_synced && !router_reset;
       if (live)
         watch_probe(router_forward, router_reverse);
@@ -918,6 +993,7 @@ package link_partner_pkg;
 
       // receive
       process_reverse(reverse_seen, reverse_injected);
+      expected_before = expected_seq;
       process_forward(forward_seen, forward_injected, router_forward);
       if (live && state == LINK_UP)
         follow_probe_receive();
@@ -943,6 +1019,7 @@ package link_partner_pkg;
       // transmit
       forward_out = build_forward();
       reverse_out = build_reverse();
+      reverse_built = reverse_out;
       if (live && state == LINK_UP)
         follow_probe_replay(forward_out);
 
@@ -964,9 +1041,12 @@ package link_partner_pkg;
           injected_reverse_out++;
         end
       end
+      reverse_clean = !suppress_reverse && blackout_reverse_out == 0 && reverse_out == reverse_built;
       suppress_reverse = 1'b0;
       if (blackout_reverse_out > 0)
         blackout_reverse_out--;
+      if (live && state == LINK_UP && (timeout_stage != 0 || timeout_probes > 0))
+        follow_timeout_probe(router_forward, expected_seq != expected_before, reverse_clean);
     endfunction
 
     function int open_transmit_flits();

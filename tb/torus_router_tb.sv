@@ -21,6 +21,11 @@ module torus_router_tb;
   localparam int REG_RECEIVE_POISON = 'h18;
   localparam logic [31:0] ID_VALUE = 32'h5254_0001;
 
+  // The last good acknowledgement reaches the router's reverse input register and its
+  // acknowledgement stage before the timer starts, and the resent flit leaves through the
+  // replay buffer read and the link output register.
+  localparam int TIMEOUT_LOOP = 4;
+
   // traffic patterns
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_WORKLOAD = 1;
@@ -1098,6 +1103,33 @@ module torus_router_tb;
     end
   endtask
 
+  // acknowledgements withheld on every link until the router's replay timeout rewinds it
+  task automatic timeout_probe_phase(int replay_timeout);
+    int waited;
+    bit done;
+    for (int p = 0; p < 6; p++) begin
+      partner[p].timeout_probes = 2;
+      partner[p].timeout_expect = replay_timeout + TIMEOUT_LOOP;
+    end
+    waited = 0;
+    do begin
+      wait_cycles(8);
+      waited += 8;
+      done = 1'b1;
+      for (int p = 0; p < 6; p++)
+        if (partner[p].timeout_probes != 0 || partner[p].timeout_stage != 0)
+          done = 1'b0;
+    end while (!done && waited < 3000);
+    for (int p = 0; p < 6; p++) begin
+      $display("link %s: %0d timeout probes, resend %0d to %0d cycles after the last acknowledgement",
+               port_label(p), partner[p].timeout_probes_done, partner[p].timeout_latency_min,
+               partner[p].timeout_latency_max);
+      if (partner[p].timeout_probes_done < 2)
+        report_error($sformatf("link %s: only %0d timeout probes finished", port_label(p),
+                               partner[p].timeout_probes_done));
+    end
+  endtask
+
   task automatic run_crc();
     int replay_checked;
     int replay_timeout;
@@ -1149,8 +1181,10 @@ module torus_router_tb;
     progress("random error injection stopped");
     wait_cycles(300);
     nak_probe_phase(replay_timeout);
-    stop_traffic();
     progress("NAK probes done");
+    timeout_probe_phase(replay_timeout);
+    stop_traffic();
+    progress("timeout probes done");
     drain(5000);
     replay_checked = 0;
     for (int p = 0; p < 6; p++) begin
@@ -1200,6 +1234,7 @@ module torus_router_tb;
   endtask
 
   task automatic run_restart();
+    real rate;
     configure_node(4, 4, 4, 8, 8, 8, 2, 2, 2);
     wait_links_up();
     for (int p = 0; p < 6; p++)
@@ -1227,6 +1262,28 @@ module torus_router_tb;
       if (partner[p].restarts_seen != 0)
         report_error($sformatf("link %s restarted from the router side %0d times", port_label(p),
                                partner[p].restarts_seen));
+
+    // Withhold zn acknowledgements for 40 cycles of a full-rate stream, twice. Each run of them
+    // frees more than 32 transmit entries at once, and zn must still stream at one flit per cycle.
+    stream_source = 4;
+    stream_target = 5;
+    stream_length = 7;
+    stream_vc = 0;
+    queue_limit = 4;
+    tie_per_mille = 0;
+    start_traffic(TRAFFIC_STREAM, 100000);
+    wait_cycles(200);
+    for (int i = 0; i < 2; i++) begin
+      partner[5].blackout_reverse_out = 40;
+      wait_cycles(160);
+    end
+    measure_window(300);
+    stop_traffic();
+    rate = real'(partner[5].window_received) / 300;
+    $display("stream zp to zn after withheld acknowledgements: %0.4f flits per cycle out", rate);
+    if (rate < 1.0)
+      report_error($sformatf("zn streams %0.4f flits per cycle after long acknowledgement runs", rate));
+    drain(3000);
     check_error_counters(1'b0);
   endtask
 
@@ -1402,9 +1459,56 @@ module torus_router_tb;
     check_error_counters(1'b1);
   endtask
 
+  function automatic bit mapped_address(int address);
+    return address <= 'h05 || address == 'h08 || address == 'h09 || (address >= 'h10 && address <= 'h15)
+           || address == 'h18 || address == 'h19;
+  endfunction
+
+  // scan mode takes the core clock from ref_clk, and the PLL clock returns after it
+  task automatic test_mode_clock_check();
+    int edges;
+    int mismatches;
+    @(negedge ref_clk);
+    test_mode = 1'b1;
+    repeat (2) @(negedge ref_clk);
+    edges = host_clock_edges;
+    mismatches = 0;
+    for (int i = 0; i < 20; i++) begin
+      @(posedge ref_clk);
+      #(ref_period / 4.0);
+      if (clk_core_host !== 1'b1)
+        mismatches++;
+      @(negedge ref_clk);
+      #(ref_period / 4.0);
+      if (clk_core_host !== 1'b0)
+        mismatches++;
+    end
+    edges = host_clock_edges - edges;
+    $display("%0.3f ns: test mode, clk_core_host has %0d edges in 20 ref_clk periods, %0d samples differ",
+             $realtime, edges, mismatches);
+    if (edges != 20 || mismatches != 0)
+      report_error($sformatf("clk_core_host does not follow ref_clk in test mode: %0d edges, %0d samples differ",
+                             edges, mismatches));
+    @(negedge ref_clk);
+    test_mode = 1'b0;
+    repeat (2) @(negedge ref_clk);
+    edges = host_clock_edges;
+    repeat (20) @(negedge ref_clk);
+    edges = host_clock_edges - edges;
+    $display("%0.3f ns: test mode off, clk_core_host has %0d edges in 20 ref_clk periods", $realtime, edges);
+    if (edges < 168 || edges > 172)
+      report_error($sformatf("clk_core_host has %0d edges in 20 ref_clk periods after test mode, expected 170",
+                             edges));
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
+    bit error_flag;
+    bit completed;
     int unmapped [12];
+    int neighbors;
+    int address;
+    bit tried [256];
 
     // identity and reset values
     check_register(REG_ID, ID_VALUE);
@@ -1470,12 +1574,48 @@ module torus_router_tb;
     check_register(REG_REPLAY_TIMEOUT, 32'h155, 32'h3ff);
     check_register(REG_CONTROL, 32'h0, 32'h1);
     check_register(REG_PLL_CONFIG, 32'h111, 32'hfff);
+
+    // every unmapped address one bit away from a register
+    neighbors = 0;
+    foreach (tried[i])
+      tried[i] = 1'b0;
+    for (int a = 0; a < 256; a++) begin
+      if (!mapped_address(a))
+        continue;
+      for (int b = 0; b < 8; b++) begin
+        address = a ^ (1 << b);
+        if (mapped_address(address) || tried[address])
+          continue;
+        tried[address] = 1'b1;
+        write_register(address, 32'hffff_ffff, 1'b1);
+        read_register(address, value, 1'b1);
+        if (value !== 32'h0)
+          report_error($sformatf("unmapped address %02h reads %h", address, value));
+        neighbors++;
+      end
+    end
+    $display("%0d accesses to unmapped neighbors of registers", neighbors);
+    check_register(REG_COORD, 32'h0015_2a15, 32'h003f3f3f);
+    check_register(REG_RING_SIZE, 32'h002a_152a, 32'h003f3f3f);
+    check_register(REG_DATELINE, 32'h0001_3f20, 32'h003f3f3f);
+    check_register(REG_REPLAY_TIMEOUT, 32'h155, 32'h3ff);
+    check_register(REG_CONTROL, 32'h0, 32'h1);
+    check_register(REG_PLL_CONFIG, 32'h111, 32'hfff);
     progress("register map checked");
 
-    // a write while the core is in reset changes nothing
+    // a read begun with the core reset pin sees PLL_CONFIG at its reset value
+    write_register(REG_PLL_CONFIG, 32'h112);
+    note_core_reset();
+    check_register(REG_PLL_CONFIG, 32'h112, 32'hfff);
     @(negedge ref_clk);
     core_rst_n = 1'b0;
-    note_core_reset();
+    register_access(1'b0, REG_PLL_CONFIG, '0, 1'b1, value, error_flag, completed);
+    if (!completed || error_flag || value[11:0] !== 12'h111)
+      report_error($sformatf("PLL_CONFIG read with the core reset reads %h, reg_error %0d, expected 111", value,
+                             error_flag));
+    test_mode_clock_check();
+
+    // a write while the core is in reset changes nothing
     repeat (10) @(negedge ref_clk);
     check_register(REG_STATUS, 32'h3, 32'h3);
     write_register(REG_COORD, pack_xyz(1, 2, 3), 1'b1);
