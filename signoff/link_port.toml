@@ -28,6 +28,8 @@ model = ["models/fakeregfile_64x64.v"]
 # the PLL, only in the router around the partition
 [[macro]]
 name = "core_pll"
+lef = "views/core_pll/core_pll.lef"
+lib = { slow = "views/core_pll/core_pll_ss.lib", typical = "views/core_pll/core_pll_tt.lib", fast = "views/core_pll/core_pll_ff.lib" }
 model = ["models/core_pll.sv"]
 
 # link ports, the same budget as at the top

@@ -23,6 +23,15 @@ module input_buffer
   output logic [COUNT_W*NUM_VC-1:0] write_count
 );
 
+  // Checks start once reset has been applied, because gate-level runs start from random states.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+
   localparam int ENTRY_W = $clog2(BUFFER_DEPTH);
   localparam int HALF_W = FLIT_W / 2;
 
@@ -245,7 +254,7 @@ module input_buffer
 
   // assertions
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(write_valid && (free_entries == '0)))
         else $error("input buffer overflow on VC %0d", write_vc);
       assert (!(read_valid && !read_occupied))

@@ -37,6 +37,15 @@ module link_rx
   output logic                      stat_crc_error
 );
 
+  // Checks start once reset has been applied, because gate-level runs start from random states.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+
   localparam logic [16*FWD_CRC-1:0] CRC16_MASK = crc16_masks();
   localparam logic [15:0]           CRC16_INIT = crc16('0);
   localparam logic [8*REV_CRC-1:0]  CRC8_MASK = crc8_masks();
@@ -286,10 +295,10 @@ module link_rx
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && accept)
+    if (checks_armed && rst_n && accept)
       assert (int'(word_vc) < NUM_VC)
         else $error("link_rx: accepted flit on VC %0d", word_vc);
-    if (rst_n && accept && !word_head)
+    if (checks_armed && rst_n && accept && !word_head)
       assert (vc_open)
         else $error("link_rx: body flit on VC %0d without an open packet", word_vc);
   end

@@ -40,6 +40,15 @@ module link_tx
   output logic                      stat_replay
 );
 
+  // Checks start once reset has been applied, because gate-level runs start from random states.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+
   localparam logic [16*FWD_CRC-1:0] CRC16_MASK = crc16_masks();
   localparam logic [15:0]           CRC16_INIT = crc16('0);
   localparam logic [8*REV_CRC-1:0]  CRC8_MASK = crc8_masks();
@@ -522,13 +531,13 @@ module link_tx
 
   // assertions
   always_ff @(posedge clk) begin
-    if (rst_n && arrival_keep)
+    if (checks_armed && rst_n && arrival_keep)
       assert (!occupancy[SEQ_W-1])
         else $error("link_tx: flit arrived with the replay buffer full");
-    if (rst_n && xin_valid)
+    if (checks_armed && rst_n && xin_valid)
       assert (int'(xin_vc) < NUM_VC)
         else $error("link_tx: flit on VC %0d", xin_vc);
-    if (rst_n && link_up && normal_word)
+    if (checks_armed && rst_n && link_up && normal_word)
       assert (ack_offset <= sent_offset)
         else $error("link_tx: acknowledgement %0d outside the window [%0d, %0d]", rev_ack, ack_ptr, sent_ptr);
   end

@@ -43,6 +43,15 @@ module vc_request
   output logic                xbar_out_poison
 );
 
+  // Checks start once reset has been applied, because gate-level runs start from random states.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+
   localparam int STORE_DEPTH = 64;
   localparam int STORE_W = $clog2(STORE_DEPTH);
   localparam int DESC_W = LENGTH_W + 2 * PORT_W + 4;
@@ -338,7 +347,7 @@ module vc_request
 
   // assertions
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(store_append && (free_entries == '0)))
         else $error("descriptor store overflow on VC %0d", flit_vc);
       assert (!(flit_valid && (flit_vc >= VC_W'(NUM_VC))))

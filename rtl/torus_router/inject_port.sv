@@ -46,6 +46,15 @@ module inject_port
   input  logic [NUM_LINKS*CONGESTION_W-1:0] congestion
 );
 
+  // Checks start once reset has been applied, because gate-level runs start from random states.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+
   localparam int POINTER_W = $clog2(FIFO_DEPTH);
   localparam int COUNT_FIFO_W = $clog2(FIFO_DEPTH + 1);
   localparam int OCCUPANCY_W = $clog2(FIFO_DEPTH + 4);
@@ -361,7 +370,7 @@ module inject_port
 
   // assertions
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(accept && !read_q && fifo_count == COUNT_FIFO_W'(FIFO_DEPTH)))
         else $error("inject_port: FIFO overflow");
       assert (!(read_q && fifo_count == '0))

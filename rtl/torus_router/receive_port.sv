@@ -28,6 +28,15 @@ module receive_port
   output logic              poison_packet
 );
 
+  // Checks start once reset has been applied, because gate-level runs start from random states.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+
   localparam int DEPTH = RECEIVE_FIFO_DEPTH;
   localparam int POINTER_W = $clog2(DEPTH);
   localparam int COUNT_W_FIFO = $clog2(DEPTH + 1);
@@ -197,7 +206,7 @@ module receive_port
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(push && !pop && fifo_count == COUNT_W_FIFO'(DEPTH)))
         else $error("receive_port: FIFO overflow");
       assert (!(in_valid && in_head == in_packet))

@@ -47,6 +47,15 @@ module switch_alloc
   output logic [47:0]           free_adaptive
 );
 
+  // Checks start once reset has been applied, because gate-level runs start from random states.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+
   localparam int PORTS = NUM_PORTS;
   localparam int LINKS = NUM_LINKS;
   localparam int RECEIVERS = NUM_PORTS - NUM_LINKS;
@@ -347,7 +356,7 @@ module switch_alloc
 
           // assertions
           always_ff @(posedge clk) begin
-            if (rst_n) begin
+            if (checks_armed && rst_n) begin
               assert (!flit_valid[i] || flit_vc[3*i +: 3] == '0)
                 else $error("switch_alloc: flit event on VC %0d of input %0d", flit_vc[3*i +: 3], i);
               assert (!desc_valid[i] || desc_vc[3*i +: 3] == '0)
@@ -516,7 +525,7 @@ module switch_alloc
 
         // assertions
         always_ff @(posedge clk) begin
-          if (rst_n) begin
+          if (checks_armed && rst_n) begin
             assert (!granted || count_q != '0)
               else $error("switch_alloc: grant without an announced flit, input %0d vc %0d", i, v);
             assert (!granted_head || queue_count_q != '0)
@@ -829,7 +838,7 @@ module switch_alloc
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_armed && rst_n) begin
         if (link_ready) begin
           assert (total_use <= (OCC_W+4)'(BUFFER_DEPTH))
             else $error("switch_alloc: downstream overfill on output %0d (%0d entries)", o, total_use);
@@ -880,7 +889,7 @@ module switch_alloc
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_armed && rst_n) begin
         assert (!select_valid_q[LINKS + r] || fifo_space_q[r] != '0 || receive_release[r])
           else $error("switch_alloc: reception FIFO space negative on port %0d", LINKS + r);
         assert ({1'b0, fifo_space_q[r]} + (FIFO_W+1)'(receive_release[r]) <= (FIFO_W+1)'(RECEIVE_FIFO_DEPTH))
@@ -891,7 +900,7 @@ module switch_alloc
 
   // grant register assertions
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       for (int i = 0; i < PORTS; i++) begin
         automatic int hits = 0;
         for (int o = 0; o < PORTS; o++)

@@ -29,6 +29,15 @@ module xbar
   output logic [NUM_PORTS*3-1:0]      out_vc
 );
 
+  // Checks start once reset has been applied, because gate-level runs start from random states.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+
   localparam int PORTS = NUM_PORTS;
   localparam int WORD_W = FLIT_W + 3;
 
@@ -154,7 +163,7 @@ module xbar
 
     // assertions
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_armed && rst_n) begin
         assert (!route_valid_q[o] || (route_onehot_q[o] & in_valid_q) != '0)
           else $error("xbar: output %0d selects an empty input register", o);
       end
