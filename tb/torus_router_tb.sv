@@ -183,7 +183,8 @@ module torus_router_tb;
   // register port checks
   bit reg_req_seen;
   bit reg_ack_seen;
-  int mgmt_reset_edges;
+  int mgmt_reset_edges = 0;
+  bit mgmt_reset_acted = 1'b0;
   int register_accesses;
 
   // reset configuration
@@ -244,8 +245,12 @@ module torus_router_tb;
   end
 
   // register handshake monitor
+  // Nothing is judged before the first management reset has acted, since gate-level runs
+  // start from arbitrary register states.
   always @(negedge ref_clk) begin
-    if (reg_ack === 1'b1 && !reg_ack_seen && !reg_req_seen)
+    if (!mgmt_rst_n && mgmt_reset_edges >= 2)
+      mgmt_reset_acted = 1'b1;
+    if (mgmt_reset_acted && reg_ack === 1'b1 && !reg_ack_seen && !reg_req_seen)
       report_error("register port raised reg_ack with no request");
     if (!mgmt_rst_n) begin
       mgmt_reset_edges++;
