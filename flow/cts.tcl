@@ -24,6 +24,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Free the scan enable, which both modes hold by case analysis, so that repair sees the slew on its tree
+unset_case_analysis [get_ports scan_en]
+source $::env(FLOW_DIR)/hold_budget.tcl
+
 # Repair setup, then hold with a margin for the flat timing of both levels
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -27,14 +27,18 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
 
-# Report timing at the slow corner with extracted wires
+# Report timing at each repair corner with extracted wires
+# Both corners share the session, so the summary lines give the worse of the two; the end
+# reports are split by corner.
 report_clock_skew > $reports/6_final_timing.rpt
 report_worst_slack -max >> $reports/6_final_timing.rpt
 report_tns >> $reports/6_final_timing.rpt
 report_worst_slack -min >> $reports/6_final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/6_final_timing.rpt
-report_checks -path_delay max -group_path_count 20 -format end >> $reports/6_final_timing.rpt
-report_checks -path_delay min -group_path_count 20 -format end >> $reports/6_final_timing.rpt
+foreach corner_name $corners {
+  report_checks -corner $corner_name -path_delay max -group_path_count 20 -format end >> $reports/6_final_timing.rpt
+  report_checks -corner $corner_name -path_delay min -group_path_count 20 -format end >> $reports/6_final_timing.rpt
+}
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $reports/6_final_timing.rpt
 report_design_area >> $reports/6_final_timing.rpt
 report_worst_slack -max

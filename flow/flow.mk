@@ -51,13 +51,14 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-# Stream a final DEF with the kit's cell layouts: $(1) DEF, $(2) GDS, $(3) macro LEFs
+# Stream a final DEF with the kit's cell layouts: $(1) DEF, $(2) GDS, $(3) macro LEFs, $(4) macro GDS
 define stream
 	@echo "flow: stream $(2)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) \
 	CELL_LEFS="$(CELL_LEFS)" \
 	CELL_GDS="$(CELL_GDS)" \
 	MACRO_LEFS="$(3)" \
+	MACRO_GDS="$(4)" \
 	FINAL_DEF=$(abspath $(1)) \
 	FINAL_GDS=$(abspath $(2)) \
 	$(KLAYOUT) -zz -r flow/merge_gds.py > $(2:.gds=_gds.log) 2>&1 || { tail -5 $(2:.gds=_gds.log); exit 1; }
@@ -101,12 +102,12 @@ $(LP)/3_2_place.key: $(LP)/3_1_global_place.odb flow/place.tcl $(LP_TIMED) FORCE
 $(LP)/3_2_place.odb: $(LP)/3_2_place.key
 	$(call run_stage,link_port,flow/place.tcl,3_2_place)
 
-$(LP)/4_cts.key: $(LP)/3_2_place.odb flow/cts.tcl $(LP_TIMED) FORCE
+$(LP)/4_cts.key: $(LP)/3_2_place.odb flow/cts.tcl flow/hold_budget.tcl $(LP_TIMED) FORCE
 	$(stamp)
 $(LP)/4_cts.odb: $(LP)/4_cts.key
 	$(call run_stage,link_port,flow/cts.tcl,4_cts)
 
-$(LP)/5_route.key: $(LP)/4_cts.odb flow/route.tcl $(LP_TIMED) FORCE
+$(LP)/5_route.key: $(LP)/4_cts.odb flow/route.tcl flow/hold_budget.tcl $(LP_TIMED) FORCE
 	$(stamp)
 $(LP)/5_route.odb: $(LP)/5_route.key
 	$(call run_stage,link_port,flow/route.tcl,5_route)
@@ -144,15 +145,18 @@ PARTITION_LIB ?= $(LP)/views/link_port_SS.lib
 PLL_LEF := views/core_pll/core_pll.lef
 PLL_LIB := views/core_pll/core_pll_ss.lib
 torus_router_ENV = PARTITION_LEF=$(abspath $(PARTITION_LEF)) PARTITION_LIB=$(abspath $(PARTITION_LIB)) \
-  PLL_LEF=$(abspath $(PLL_LEF)) PLL_LIB=$(abspath $(PLL_LIB))
+  PLL_LEF=$(abspath $(PLL_LEF)) PLL_LIB=$(abspath $(PLL_LIB)) SCAN_SDC_FILE=$(abspath $(TR)/1_synth_scan.sdc)
 TR_SETTINGS := flow/torus_router/settings.tcl flow/libraries.tcl
 TR_TIMED := $(torus_router_SDC) $(PARTITION_LIB) flow/timing.tcl $(TR_SETTINGS)
 
-.PHONY: floorplan-torus_router gpl-torus_router place-torus_router check-floorplan-torus_router
+.PHONY: floorplan-torus_router gpl-torus_router place-torus_router cts-torus_router route-torus_router finish-torus_router check-floorplan-torus_router
 
 floorplan-torus_router: $(TR)/2_1_floorplan.odb $(TR)/reports/2_1_floorplan.png
 gpl-torus_router: $(TR)/3_1_global_place.odb
 place-torus_router: $(TR)/3_2_place.odb $(TR)/reports/3_2_place.png
+cts-torus_router: $(TR)/4_cts.odb
+route-torus_router: $(TR)/5_route.odb $(TR)/reports/5_route.png
+finish-torus_router: $(TR)/6_final.odb $(TR)/6_final.gds
 
 # Hold the placed top to its floorplan and scan targets
 check-floorplan-torus_router: $(TR)/3_2_place.odb
@@ -182,7 +186,65 @@ $(TR)/3_2_place.key: $(TR)/3_1_global_place.odb flow/torus_router/place.tcl flow
 $(TR)/3_2_place.odb: $(TR)/3_2_place.key
 	$(call run_stage,torus_router,flow/torus_router/place.tcl,3_2_place)
 
+# From the tree on, each repair corner reads its own views of the partition and the PLL.
+TR_CORNER_VIEWS := $(LP)/views/link_port_FF.lib views/core_pll/core_pll_ff.lib
+TR_REPAIRED := $(TR_TIMED) $(TR)/1_synth_scan.sdc $(TR_CORNER_VIEWS) flow/torus_router/regions.tcl flow/torus_router/repair_scope.tcl
+
+$(TR)/4_cts.key: $(TR)/3_2_place.odb flow/torus_router/cts.tcl $(TR_REPAIRED) FORCE
+	$(stamp)
+$(TR)/4_cts.odb: $(TR)/4_cts.key
+	$(call run_stage,torus_router,flow/torus_router/cts.tcl,4_cts)
+
+$(TR)/5_route.key: $(TR)/4_cts.odb flow/torus_router/route.tcl $(TR_REPAIRED) FORCE
+	$(stamp)
+$(TR)/5_route.odb: $(TR)/5_route.key
+	$(call run_stage,torus_router,flow/torus_router/route.tcl,5_route)
+
+$(TR)/6_final.key: $(TR)/5_route.odb flow/torus_router/finish.tcl $(TR_REPAIRED) FORCE
+	$(stamp)
+$(TR)/6_final.odb: $(TR)/6_final.key
+	$(call run_stage,torus_router,flow/torus_router/finish.tcl,6_final)
+
+# The top's layout takes in the routed partition's, with the PLL left as a black box.
+$(TR)/6_final.gds: $(TR)/6_final.odb $(LP)/6_final.gds flow/merge_gds.py
+	$(call stream,$(TR)/6_final.def,$@,$(abspath $(PARTITION_LEF) $(PLL_LEF)),$(abspath $(LP)/6_final.gds))
+
 $(TR)/reports/%.png: $(TR)/%.odb flow/picture.tcl
 	$(call draw,$(TR)/$*.def,$@,$(abspath $(PARTITION_LEF) $(PLL_LEF)),0.25)
 
 .PRECIOUS: $(LP)/%.key $(LP)/%.odb $(TR)/%.key $(TR)/%.odb
+
+# Flat timing of both levels
+# Each mode and corner is timed in a session of its own, the two corners of a mode side by side.
+FLAT := $(BUILD)/flat
+FLAT_SDC_func ?= $(torus_router_SDC)
+FLAT_SDC_scan ?= $(TR)/1_synth_scan.sdc
+FLAT_MODES := func scan
+FLAT_CORNERS := SS FF
+
+.PHONY: flat-timing
+
+flat-timing: $(TR)/6_final.odb $(LP)/6_final.odb flow/flat_timing.tcl flow/libraries.tcl
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/*.summary
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  sdc=$(abspath $(FLAT_SDC_func)); \
+	  [ $$mode = scan ] && sdc=$(abspath $(FLAT_SDC_scan)); \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "flat: $$mode $$corner with $$sdc"; \
+	    FLAT_MODE=$$mode LIB_CORNER=$$corner FLAT_SDC=$$sdc \
+	    FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(abspath $(FLAT)) THREADS=$(THREADS) \
+	    PLL_VIEWS=$(abspath views/core_pll) \
+	    TOP_NETLIST=$(abspath $(TR)/6_final.v) TOP_SPEF=$(abspath $(TR)/6_final.spef) \
+	    PARTITION_NETLIST=$(abspath $(LP)/6_final.v) PARTITION_SPEF=$(abspath $(LP)/6_final.spef) \
+	    $(pnr) -exit -no_init -threads $(THREADS) -log $(FLAT)/flat_$${mode}_$$corner.log flow/flat_timing.tcl \
+	      > $(FLAT)/flat_$${mode}_$$corner.out 2>&1 & \
+	  done; \
+	  for corner in $(FLAT_CORNERS); do wait -n || status=1; done; \
+	done; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  cat $(FLAT)/flat_$${mode}_$$corner.summary 2>/dev/null || { echo "flat_timing: ERROR $$mode $$corner, see $(FLAT)/flat_$${mode}_$$corner.out"; status=1; }; \
+	done; done; \
+	echo "flat_timing: $$( [ $$status = 0 ] && echo PASS || echo FAIL ) over modes $(FLAT_MODES) at corners $(FLAT_CORNERS)"; \
+	exit $$status

@@ -28,7 +28,11 @@ foreach library_corner $corners {
   }
 
   # Read the cells first, since the first library sets the time unit.
-  foreach lib [concat $liberty_files $macro_libs] {
+  set corner_libs $macro_libs
+  if {[info exists corner_macro_libs]} {
+    set corner_libs [dict get $corner_macro_libs $library_corner]
+  }
+  foreach lib [concat $liberty_files $corner_libs] {
     read_liberty {*}$corner_option $lib
   }
 }

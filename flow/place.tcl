@@ -8,9 +8,13 @@ set reports $::env(REPORTS_DIR)
 read_db $results/3_1_global_place.odb
 source $::env(FLOW_DIR)/timing.tcl
 
+# Buffer the ports, so that each pin of the partition sees one known cell
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout, the scan enable's tree among them
+# The scan enable is held by case analysis in both modes, so its net is repaired only on request.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # Legalize
 set_placement_padding -global -left $place_padding -right $place_padding

@@ -11,6 +11,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 set_propagated_clock [all_clocks]
 
+# Free the scan enable, which both modes hold by case analysis, so that repair sees the slew on its tree
+unset_case_analysis [get_ports scan_en]
+source $::env(FLOW_DIR)/hold_budget.tcl
+
 # Route globally, leaving room on every layer for the detailed router
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -congestion_report_file $reports/5_1_congestion.rpt
@@ -22,7 +26,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -congestion_report_file $reports/5_1_congestion.rpt
+global_route -verbose -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -58,7 +58,15 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* *DFFHQx4* *DFFL
 set repair_corners {SS FF}
 set clock_wire_layer M5
 set clock_max_skew 25
-set hold_margin 6
+# Hold is repaired 10 ps past zero: extraction took about 2 ps of it, and flat timing of both
+# levels takes 4 to 6 ps more inside the partition.
+set hold_margin 10
+set link_clock clk_core
+set link_inputs {link_in_fwd* link_in_rev*}
+set link_outputs {link_out_fwd* link_out_rev*}
+# Link inputs get less margin than outputs, since each ps of hold at FF costs about two of setup
+# at SS, and the inputs' setup is already shared with the 640 ps outside.
+set link_hold_margins {30 60}
 
 # scan
 set scan_chains 8

@@ -39,8 +39,24 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 
+# Find the steps that keep the blocks' pins on the top's tracks
+# The partitions' pins lie on M5 tracks and the PLL's on M4 tracks, both 48 nm apart, so each
+# block moves in steps that are whole sites or rows and whole tracks alike.
+proc common_step {a b} {
+  set x [expr {round($a * 1000)}]
+  set y [expr {round($b * 1000)}]
+  set product [expr {$x * $y}]
+  while {$y} {
+    lassign [list $y [expr {$x % $y}]] x y
+  }
+  expr {$product / $x / 1000.0}
+}
+set block_step_x [common_step $site_width $track_pitch]
+set block_step_y [common_step $row_height $track_pitch]
+
 # Lay out the L: partitions along the south edge, the strip above them, the arm at the east end
-set pitch [snap [expr {$partition_width + $channel_width}] $site_width]
+# The channel is rounded up to the next step, so that it never comes out narrower than set.
+set pitch [expr {ceil(($partition_width + $channel_width) / $block_step_x - 1e-6) * $block_step_x}]
 set partitions_right [expr {5 * $pitch + $partition_width}]
 set arm_left [snap [expr {$partitions_right + $channel_width}] $site_width]
 set width [snap [expr {$arm_left + $arm_width}] $site_width]
@@ -93,7 +109,7 @@ foreach inst [$block getInsts] {
   }
 }
 set pll_x [expr {$width - $pll_width}]
-set pll_y [snap [expr {$bar_height + ($height - $bar_height - $pll_height) / 2}] $row_height]
+set pll_y [snap [expr {$bar_height + ($height - $bar_height - $pll_height) / 2}] $block_step_y]
 place_block $pll_inst $pll_x $pll_y
 set halo_box [list [expr {$pll_x - $pll_halo}] [expr {$pll_y - $pll_halo}] $width [expr {$pll_y + $pll_height + $pll_halo}]]
 create_blockage -region $halo_box

@@ -12,11 +12,20 @@ if {[info exists ::env(PARTITION_LIB)]} {
   lappend macro_libs $::env(PARTITION_LIB)
 }
 
+# Each corner reads its own views of the PLL and the partition, which lie beside the slow ones.
+set corner_macro_libs [dict create]
+foreach {corner_name suffix} {SS ss TT tt FF ff} {
+  dict set corner_macro_libs $corner_name [lmap lib $macro_libs {
+    string map [list _SS.lib _$corner_name.lib _ss.lib _$suffix.lib] $lib
+  }]
+}
+
 # floorplan
 set site asap7sc7p5t
 set core_margin 1.08
 set partition_order {u_port_xp u_port_xn u_port_yp u_port_yn u_port_zp u_port_zn}
 set channel_width 6.0
+set track_pitch 0.048
 set strip_height 55.0
 set arm_width 70.0
 set arm_rise 80.0
@@ -56,11 +65,37 @@ set m8_m9_cut_pitch 0.114
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+set routing_adjustment 0.25
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # placement
 set place_density 0.60
 set place_padding 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* *DFFHQx4* *DFFL*}
+
+# clock tree
+set repair_corners {SS FF}
+set clock_wire_layer M5
+# No skew on purpose, so that repair keeps the tree and the partitions' taps stay balanced against it
+set clock_max_skew 0
+set hold_margin 10
+
+# partition clock spine
+set clock_mux u_clock_reset.u_test_mux.u_mux
+set spine_cell BUFx16f_ASAP7_75t_R
+set tap_cell BUFx12f_ASAP7_75t_R
+set spine_delay_cell BUFx2_ASAP7_75t_R
+set spine_step 60.0
+set spine_y 122.5
+set spine_delay_step 10.0
+set root_delay_cell BUFx4_ASAP7_75t_R
+set root_delay_step 20.0
+set spine_delay_limit 20
 
 # scan
 # Synchronizer first stages stay out of the chains. The reset synchronizers have asynchronous

@@ -1,0 +1,63 @@
+# Top clock tree and timing repair
+
+source $::env(FLOW_DIR)/torus_router/settings.tcl
+set corners $repair_corners
+source $::env(FLOW_DIR)/libraries.tcl
+set_thread_count $::env(THREADS)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+read_db $results/3_2_place.odb
+source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/torus_router/regions.tcl
+
+# Price clock wires on the layer the tree is routed on
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Build the trees below the PLL root buffer and the test clock mux, and below ref_clk
+# The partitions' clock pins wait for a spine of their own.
+source $::env(FLOW_DIR)/torus_router/partition_clock.tcl
+detach_partition_clocks
+clock_tree_synthesis -max_skew $clock_max_skew
+repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Read the constraints again against the built tree, so that port delays follow the mean arrival
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Feed the partitions' clock pins, each delayed to even the hold slack of its link ports
+build_partition_clocks
+source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
+
+# Repair setup, then hold with a margin for the flat timing of both levels
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+repair_scan_hold
+
+# Legalize, with the new cells in their regions
+settle_regions
+detailed_placement
+check_placement -verbose
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
+
+# Report the trees and the timing
+estimate_parasitics -placement
+report_clock_skew > $reports/4_cts_timing.rpt
+report_clock_latency >> $reports/4_cts_timing.rpt
+report_worst_slack -max >> $reports/4_cts_timing.rpt
+report_tns >> $reports/4_cts_timing.rpt
+report_worst_slack -min >> $reports/4_cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/4_cts_timing.rpt
+foreach corner_name $corners {
+  report_checks -corner $corner_name -path_delay max -group_path_count 20 -format end >> $reports/4_cts_timing.rpt
+  report_checks -corner $corner_name -path_delay min -group_path_count 20 -format end >> $reports/4_cts_timing.rpt
+}
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $reports/4_cts_timing.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
