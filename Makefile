@@ -41,7 +41,7 @@ lock:
 bench-check:
 	@for level in $(LEVELS); do \
 	  echo "bench-check: $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$$level.bench; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$$level.bench; \
 	done
 
 # constraints and taps of each level before routing
@@ -58,6 +58,11 @@ signoff: finish-link_port views-link_port finish-torus_router
 	done; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
+
+# the README's picture, drawn from the routed partition at a quarter micron a pixel
+runs/link_port_route.png: $(BUILD)/link_port/6_final.odb flow/picture.tcl
+	$(call draw,$(BUILD)/link_port/6_final.def,$@,$(SRAM_LEFS),0.25)
+	@mv $(@:.png=.log) $(BUILD)/link_port/reports/readme_picture.log
 
 clean:
 	rm -rf $(BUILD)/*

@@ -69,3 +69,10 @@ reason = "the layout swaps in scan flops and stitches the chains, which the RTL 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition declares test_mode beside its scan ports, and no logic inside needs it"
+
+# each scan chain ends in a lockup latch, so that the next partition's chain takes the bit
+# half a period later whatever the skew between the two trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the scan chain outputs, open while the clock is low"

@@ -98,3 +98,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the chains, which the RTL only declares"
+
+# the top's scan lanes end in lockup latches where a chain passes from the management clock to
+# the core clock and from the top to the first partition
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan lanes of different clocks and before each partition, open while the clock is low"
