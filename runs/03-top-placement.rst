@@ -34,3 +34,10 @@ floorplan now gives each such cell the region of the register it feeds or is fed
 Utilization is 44.8% of the core with the partitions, and 23.7% of the rows. Hold is
 unrepaired before the clock tree (-6.7 ps on host and register inputs with zero minimum
 input delay). Not run at this stage: the clock tree, routing and scan-mode timing.
+
+After the allocator was made smaller and the scan outputs were constrained by mode, the top
+placed 40,681 cells with a WNS of +90 ps and no failing endpoint (commit ``719b387``'s flow).
+After the clock tree, balanced against the partitions' insertion delay from their views, setup
+missed by 609 ps (TNS -2.40 ns, hold -15 ps) before repair, and global routing reported
+horizontal congestion in the hub (35 tracks used of 25 at the worst spot near x = 186 um). The
+cause and the repair are the next work; detailed routing of that database was not judged.

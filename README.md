@@ -16,7 +16,7 @@ Figures come from the runs named in the last column, each recorded under [runs/]
 |---|---|---|---|
 | partition setup at SS with 5% OCV | 0 ps at 1.176 ns | +55 ps (TT +137, FF +184) | sign-off run |
 | partition hold at SS and FF | 0 ps | +17.7 ps SS, +7.6 ps FF | sign-off run |
-| top setup at SS | 0 ps at 1.176 ns | placed: +131 ps without the scan outputs, -277 ps with them before their constraint fix | 03-top-placement |
+| top setup at SS | 0 ps at 1.176 ns | placed: +90 ps, 40,681 cells; after the clock tree: -609 ps, not yet repaired | 03-top-placement |
 | flat timing across both levels | 0 ps | not run | |
 | port throughput, every port and direction | 1 flit a cycle (109 Gb/s) | 1.000 flit a cycle (108.8 Gb/s) | bench, workload |
 | header latency without contention | 13 cycles | 12 cycles | bench, latency |
