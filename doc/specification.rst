@@ -591,7 +591,7 @@ The reference for every check is this specification and the interface document. 
    * - ``crc``
      - CRC errors and lost words on both link directions while the port runs at full rate, replay timeout, replayed head, tail and VC bits (R9, R14)
    * - ``restart``
-     - partner restarts in mid-packet in each direction, restarts whose first words are corrupted, and the protocol model's counterexamples (R6, R7, M1 to M4)
+     - partner restarts in mid-packet in each direction and restarts whose first words are corrupted (R6, R7); the protocol model's counterexamples (M1 to M4) have no bench test yet
    * - ``core_reset``
      - core reset alone in mid-traffic, with a register access in the first cycle after it ends (R8)
    * - ``mgmt_reset``
