@@ -1,7 +1,7 @@
 Pampas-RTR design review
 ========================
 
-The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the plan. Each fault below was shown with a failing case and has been fixed in the plan. A second review of the fixed plan found cases C1 to C5, and model checking of the link protocol and the allocator pipeline found M1 to M4. Each row names the testbench run, model or check that covers it. The testbench runs are described in the specification's verification plan.
+The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the plan. Each fault below was shown with a failing case and has been fixed in the plan. A second review of the fixed plan found cases C1 to C5, and model checking of the link protocol and the allocator pipeline found M1 to M4. Each row names the testbench run, model or check that covers it, or says that none does yet. The testbench runs are described in the specification's verification plan.
 
 Severity is *serious* when the fault loses or corrupts data, deadlocks, or misses a target, and *minor* when it costs performance or area only.
 

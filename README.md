@@ -6,7 +6,7 @@ Pampas-RTR is the router of one node of a 3-D torus. It links the node to its si
 
 The picture shows one `link_port` partition after routing (`make runs/link_port_route.png` draws it): the input buffer's register files in the northern half, the replay buffer's in the southern half, link pins on the south edge.
 
-**The design is not signed off.** The partition has had a whole sign-off run that failed only gate-level simulation, on a bench monitor since corrected; the top is placed and its clock tree built, but it has not been routed or signed off.
+**The design is not signed off.** The partition has had a whole sign-off run that failed only gate-level simulation, on a bench monitor, and the structure check, on unlisted scan lockup latches, both since corrected; the top is placed and its clock tree built, but it has not been routed or signed off.
 
 ## Targets and results
 
