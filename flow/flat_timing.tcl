@@ -73,13 +73,18 @@ if {[llength [get_clocks -quiet clk_mgmt]] > 0} {
 
 # Sum up: worst and total slack, the worst path of each kind, and the PLL's own paths
 proc worst_path {args} {
-  set path [lindex [find_timing_paths {*}$args -group_path_count 1] 0]
-  if {$path eq ""} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
     return [list "" ""]
   }
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
-  return [list [format %.1f [get_property $path slack]] "$start -> $end"]
+  set start [get_full_name [get_property $worst startpoint]]
+  set end [get_full_name [get_property $worst endpoint]]
+  return [list [format %.1f [get_property $worst slack]] "$start -> $end"]
 }
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]

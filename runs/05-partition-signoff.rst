@@ -39,3 +39,13 @@ SRAMs; the figure above counts scan flops, the tree, repair buffers, taps and fi
 The IR drop rests on the kit's typical-only register-file views and the specification's
 SRAM power estimates, so it is an estimate. Hold at FF has 7.6 ps, and blocks lose 4 to 6 ps
 of hold in flat timing, which has not been run yet.
+
+A second whole run on commit ``bd9b49c`` (the same layout, with the latches allowed and the
+bench monitor corrected) passed every check::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS link_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures equal the first run's, so ``runs/signoff.csv`` was not rewritten. The partition
+is signed off at its own level. The top, which holds the six copies, is not.

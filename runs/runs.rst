@@ -19,3 +19,4 @@ without taps and macros. Each record has the paths, the cause and the fix.
    ea5c894, link_port, sign-off run, +0.055 (SS), 0, +0.008 (FF), 0, 0, "19,647", "3,150", 05-partition-signoff.rst
    719b387, torus_router, placement, +0.090, 0, -0.007, , , "40,681", "6,967", 03-top-placement.rst
    719b387, torus_router, clock tree, -0.609, -2.40, -0.015, congested, , , , 03-top-placement.rst
+   bd9b49c, link_port, sign-off run (PASS), +0.055 (SS), 0, +0.008 (FF), 0, 0, "19,647", "3,150", 05-partition-signoff.rst

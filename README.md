@@ -6,11 +6,11 @@ Pampas-RTR is the router of one node of a 3-D torus. It links the node to its si
 
 The picture shows one `link_port` partition after routing (`make runs/link_port_route.png` draws it): the input buffer's register files in the northern half, the replay buffer's in the southern half, link pins on the south edge.
 
-**The design is not signed off.** The partition has had a whole sign-off run that failed only gate-level simulation, on a bench monitor, and the structure check, on unlisted scan lockup latches, both since corrected; the top is placed and its clock tree built, but it has not been routed or signed off.
+**The design is not signed off.** The `link_port` partition is: its whole sign-off run on commit `bd9b49c` gave SIGNOFF PASS. The top is placed and its clock tree built, but it has not been routed or signed off.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, each recorded under [runs/](runs/runs.rst) with the commit it ran on. "sign-off run" is the partition's whole `signoff run` of commit `ea5c894` (runs/05-partition-signoff.rst).
+Figures come from the runs named in the last column, each recorded under [runs/](runs/runs.rst) with the commit it ran on. "sign-off run" is the partition's whole `signoff run`, SIGNOFF PASS on commit `bd9b49c` (runs/05-partition-signoff.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Figures come from the runs named in the last column, each recorded under [runs/]
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit; the link protocol and the allocator pipeline model-checked; the self-checking bench (12 runs, all passing); synthesis and equivalence of the partition (placed and scan-stitched netlist proved equal to the RTL); the partition routed to GDS with zero DRC markers and router violations, its timing met at every corner and mode, and its IR drop within its share; the top placed with its scan chains.
+Closed: the RTL of every unit; the link protocol and the allocator pipeline model-checked; the self-checking bench (12 runs, all passing); the `link_port` partition signed off (SIGNOFF PASS: timing at every corner and mode, zero DRC markers and router violations, IR drop within its 1% share, gate-level simulation, equivalence, coverage and mutants); the top placed with its scan chains.
 
 Open, each listed with its figure in [signoff/pending](signoff/pending):
 - the top's routing, GDS and whole sign-off run, and flat timing of both levels;
