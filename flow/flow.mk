@@ -190,7 +190,7 @@ $(TR)/3_2_place.odb: $(TR)/3_2_place.key
 TR_CORNER_VIEWS := $(LP)/views/link_port_FF.lib views/core_pll/core_pll_ff.lib
 TR_REPAIRED := $(TR_TIMED) $(TR)/1_synth_scan.sdc $(TR_CORNER_VIEWS) flow/torus_router/regions.tcl flow/torus_router/repair_scope.tcl
 
-$(TR)/4_cts.key: $(TR)/3_2_place.odb flow/torus_router/cts.tcl $(TR_REPAIRED) FORCE
+$(TR)/4_cts.key: $(TR)/3_2_place.odb flow/torus_router/cts.tcl flow/torus_router/partition_clock.tcl $(TR_REPAIRED) FORCE
 	$(stamp)
 $(TR)/4_cts.odb: $(TR)/4_cts.key
 	$(call run_stage,torus_router,flow/torus_router/cts.tcl,4_cts)
@@ -219,6 +219,8 @@ $(TR)/reports/%.png: $(TR)/%.odb flow/picture.tcl
 FLAT := $(BUILD)/flat
 FLAT_SDC_func ?= $(torus_router_SDC)
 FLAT_SDC_scan ?= $(TR)/1_synth_scan.sdc
+FLAT_TOP_NETLIST ?= $(TR)/6_final.v
+FLAT_TOP_SPEF ?= $(TR)/6_final.spef
 FLAT_MODES := func scan
 FLAT_CORNERS := SS FF
 
@@ -236,7 +238,7 @@ flat-timing: $(TR)/6_final.odb $(LP)/6_final.odb flow/flat_timing.tcl flow/libra
 	    FLAT_MODE=$$mode LIB_CORNER=$$corner FLAT_SDC=$$sdc \
 	    FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(abspath $(FLAT)) THREADS=$(THREADS) \
 	    PLL_VIEWS=$(abspath views/core_pll) \
-	    TOP_NETLIST=$(abspath $(TR)/6_final.v) TOP_SPEF=$(abspath $(TR)/6_final.spef) \
+	    TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
 	    PARTITION_NETLIST=$(abspath $(LP)/6_final.v) PARTITION_SPEF=$(abspath $(LP)/6_final.spef) \
 	    $(pnr) -exit -no_init -threads $(THREADS) -log $(FLAT)/flat_$${mode}_$$corner.log flow/flat_timing.tcl \
 	      > $(FLAT)/flat_$${mode}_$$corner.out 2>&1 & \

@@ -20,3 +20,4 @@ without taps and macros. Each record has the paths, the cause and the fix.
    719b387, torus_router, placement, +0.090, 0, -0.007, , , "40,681", "6,967", 03-top-placement.rst
    719b387, torus_router, clock tree, -0.609, -2.40, -0.015, congested, , , , 03-top-placement.rst
    bd9b49c, link_port, sign-off run (PASS), +0.055 (SS), 0, +0.008 (FF), 0, 0, "19,647", "3,150", 05-partition-signoff.rst
+   d1a74de, torus_router, detailed route, not extracted, , , "22,013 tracks", "14,348", , , 06-top-routing.rst

@@ -35,7 +35,7 @@ Figures come from the runs named in the last column, each recorded under [runs/]
 Closed: the RTL of every unit; the link protocol and the allocator pipeline model-checked; the self-checking bench (12 runs, all passing); the `link_port` partition signed off (SIGNOFF PASS: timing at every corner and mode, zero DRC markers and router violations, IR drop within its 1% share, gate-level simulation, equivalence, coverage and mutants); the top placed with its scan chains.
 
 Open, each listed with its figure in [signoff/pending](signoff/pending):
-- the top's routing, GDS and whole sign-off run, and flat timing of both levels;
+- the top's routing (global routing overflows by 22,013 tracks in the hub, so the north strip needs to be taller or the hub wider), GDS and whole sign-off run, and flat timing of both levels;
 - the top's IR drop and the PLL supply check, which need that run's voltage files;
 - a check that the forwarded core clocks leave within the tree's skew of the port registers;
 - the cell count, about 23% below the planned 174,000 at every NUM_VC within the top's ceiling;
