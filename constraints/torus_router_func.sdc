@@ -44,3 +44,7 @@ set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 # The chain outputs carry no functional data, and a tester reads them only in shift mode. They
 # leave from the last partition's lockup latches, which open half a period late.
 set_false_path -to [get_ports scan_out*]
+
+# Shift data pins carry nothing in functional mode, where the scan enable is held low: the
+# netlists are proved equal to the RTL with it low. The pins only exist once scan is inserted.
+set_false_path -to [concat [get_pins -quiet */SI] [get_pins -quiet u_port_*/scan_in*] [get_pins -quiet scan_lockup_*/D]]

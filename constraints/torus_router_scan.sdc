@@ -26,7 +26,9 @@ set scan_output_delay 4000
 
 source [file join [file dirname [info script]] torus_router_common.sdc]
 
-# In test mode the reset synchronizers pass their pins straight through, so the tester drives both resets like data.
 set reset_inputs [get_ports {core_rst_n mgmt_rst_n}]
+# The tester holds both resets high through the shift. In test mode the reset synchronizers
+# pass their pins straight through, so a reset that moved would clear the chains as they shift.
+set_case_analysis 1 $reset_inputs
 set_input_delay {*}$outside -max 5000 $reset_inputs
 set_input_delay {*}$outside -min 0 $reset_inputs
