@@ -7,6 +7,10 @@ KLAYOUT ?= klayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 
+# Each level runs at a thread count of its own, since the router's results follow the count.
+link_port_THREADS ?= 4
+torus_router_THREADS ?= 8
+
 pnr = $(or $(PNR),$(error PNR names no place-and-route tool, and tools/tools.mk should set it))
 
 # Rewrite a stage's key only when the content of its inputs changes, so that a new date alone
@@ -28,9 +32,9 @@ define run_stage
 	REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
 	NETLIST=$(abspath $($(1)_NETLIST)) \
 	SDC_FILE=$(abspath $($(1)_SDC)) \
-	THREADS=$(THREADS) \
+	THREADS=$($(1)_THREADS) \
 	$($(1)_ENV) $(4) \
-	$(pnr) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/logs/$(3).log $(2) \
+	$(pnr) -exit -no_init -threads $($(1)_THREADS) -log $(BUILD)/$(1)/logs/$(3).log $(2) \
 	  > $(BUILD)/$(1)/logs/$(3).out 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).out; exit 1; }
 	@grep -E '^(floorplan|scan_swap|scan_stitch|global_place|views|check_floorplan|worst slack|tns)' $(BUILD)/$(1)/logs/$(3).out || true
 endef
@@ -149,13 +153,15 @@ torus_router_ENV = PARTITION_LEF=$(abspath $(PARTITION_LEF)) PARTITION_LIB=$(abs
 TR_SETTINGS := flow/torus_router/settings.tcl flow/libraries.tcl
 TR_TIMED := $(torus_router_SDC) $(PARTITION_LIB) flow/timing.tcl $(TR_SETTINGS)
 
-.PHONY: floorplan-torus_router gpl-torus_router place-torus_router cts-torus_router route-torus_router finish-torus_router check-floorplan-torus_router
+.PHONY: floorplan-torus_router gpl-torus_router place-torus_router cts-torus_router grt-torus_router route-torus_router eco-torus_router finish-torus_router check-floorplan-torus_router
 
 floorplan-torus_router: $(TR)/2_1_floorplan.odb $(TR)/reports/2_1_floorplan.png
 gpl-torus_router: $(TR)/3_1_global_place.odb
 place-torus_router: $(TR)/3_2_place.odb $(TR)/reports/3_2_place.png
 cts-torus_router: $(TR)/4_cts.odb
+grt-torus_router: $(TR)/5_1_global_route.odb
 route-torus_router: $(TR)/5_route.odb $(TR)/reports/5_route.png
+eco-torus_router: $(TR)/5_3_eco.odb
 finish-torus_router: $(TR)/6_final.odb $(TR)/6_final.gds
 
 # Hold the placed top to its floorplan and scan targets
@@ -195,12 +201,22 @@ $(TR)/4_cts.key: $(TR)/3_2_place.odb flow/torus_router/cts.tcl flow/torus_router
 $(TR)/4_cts.odb: $(TR)/4_cts.key
 	$(call run_stage,torus_router,flow/torus_router/cts.tcl,4_cts)
 
-$(TR)/5_route.key: $(TR)/4_cts.odb flow/torus_router/route.tcl $(TR_REPAIRED) FORCE
+$(TR)/5_1_global_route.key: $(TR)/4_cts.odb flow/torus_router/global_route.tcl $(TR_REPAIRED) FORCE
+	$(stamp)
+$(TR)/5_1_global_route.odb: $(TR)/5_1_global_route.key
+	$(call run_stage,torus_router,flow/torus_router/global_route.tcl,5_1_global_route)
+
+$(TR)/5_route.key: $(TR)/5_1_global_route.odb flow/torus_router/route.tcl $(TR_REPAIRED) FORCE
 	$(stamp)
 $(TR)/5_route.odb: $(TR)/5_route.key
 	$(call run_stage,torus_router,flow/torus_router/route.tcl,5_route)
 
-$(TR)/6_final.key: $(TR)/5_route.odb flow/torus_router/finish.tcl $(TR_REPAIRED) FORCE
+$(TR)/5_3_eco.key: $(TR)/5_route.odb flow/torus_router/eco.tcl $(TR_REPAIRED) FORCE
+	$(stamp)
+$(TR)/5_3_eco.odb: $(TR)/5_3_eco.key
+	$(call run_stage,torus_router,flow/torus_router/eco.tcl,5_3_eco)
+
+$(TR)/6_final.key: $(TR)/5_3_eco.odb flow/torus_router/finish.tcl $(TR_REPAIRED) FORCE
 	$(stamp)
 $(TR)/6_final.odb: $(TR)/6_final.key
 	$(call run_stage,torus_router,flow/torus_router/finish.tcl,6_final)

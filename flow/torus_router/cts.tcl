@@ -7,8 +7,10 @@ set_thread_count $::env(THREADS)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 read_db $results/3_2_place.odb
+set_mode func
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/torus_router/regions.tcl
+release_regions
 
 # Price clock wires on the layer the tree is routed on
 set_wire_rc -clock -layer $clock_wire_layer
@@ -17,6 +19,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The partitions' clock pins wait for a spine of their own.
 source $::env(FLOW_DIR)/torus_router/partition_clock.tcl
 detach_partition_clocks
+detach_forwarded_clocks
 clock_tree_synthesis -max_skew $clock_max_skew
 repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -30,12 +33,14 @@ estimate_parasitics -placement
 
 # Feed the partitions' clock pins, each delayed to even the hold slack of its link ports
 build_partition_clocks
+balance_management_tree
+build_forwarded_clocks
 source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
+add_scan_mode
 
 # Repair setup, then hold with a margin for the flat timing of both levels
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-repair_scan_hold
 
 # Legalize, with the new cells in their regions
 settle_regions
@@ -53,9 +58,10 @@ report_worst_slack -max >> $reports/4_cts_timing.rpt
 report_tns >> $reports/4_cts_timing.rpt
 report_worst_slack -min >> $reports/4_cts_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/4_cts_timing.rpt
-foreach corner_name $corners {
-  report_checks -corner $corner_name -path_delay max -group_path_count 20 -format end >> $reports/4_cts_timing.rpt
-  report_checks -corner $corner_name -path_delay min -group_path_count 20 -format end >> $reports/4_cts_timing.rpt
+foreach scene [concat $corners [lmap corner_name $corners {string cat scan_ $corner_name}]] {
+  puts [format "scene %s: worst setup slack %.2f, worst hold slack %.2f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  report_checks -scenes $scene -path_delay max -group_path_count 20 -format end >> $reports/4_cts_timing.rpt
+  report_checks -scenes $scene -path_delay min -group_path_count 20 -format end >> $reports/4_cts_timing.rpt
 }
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $reports/4_cts_timing.rpt
 report_worst_slack -max

@@ -120,7 +120,7 @@ proc build_partition_clocks {} {
       lassign [link_balance $name] losing gaining
       set latest [expr {min($latest, $losing - $gaining)}]
     }
-    if {$latest > -$::root_delay_step} {
+    if {$latest > -$::root_delay_step / 2} {
       break
     }
     set delay [odb::dbInst_create $block $root_delay_master partition_clock_root_delay_$root_delays]
@@ -144,7 +144,7 @@ proc build_partition_clocks {} {
   dict for {name tap} $taps {
     set added 0
     lassign [link_balance $name] losing gaining
-    while {$losing - $gaining > 2 * $::spine_delay_step && $added < $::spine_delay_limit} {
+    while {$losing - $gaining > $::spine_delay_step && $added < $::spine_delay_limit} {
       set input [[$tap findITerm A] getNet]
       lassign [$tap getLocation] tap_x tap_y
       set delay [odb::dbInst_create $block $delay_master partition_clock_delay_${name}_$added]
@@ -168,6 +168,293 @@ proc build_partition_clocks {} {
       $inst setDoNotTouch 1
     }
   }
+  uplevel #0 {
+    settle_regions
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# Management tree delay for scan shift
+# Shift clocks both domains from ref_clk: the core registers through the test clock mux and the
+# core tree, the management registers through their own much shorter tree. Left so, hold repair
+# in shift pads every core-to-management path by the difference, and those paths are crossings
+# with a bound of one core period in functional mode. So the management tree is delayed at its
+# root until its registers are clocked with the core registers in shift. Functional mode loses
+# nothing by it, since its crossings ignore clock latency and the register port has 4 ns.
+
+# Whether the tree below a pin reaches the given pin, through buffers and inverters
+proc clock_branch_reaches {iterm target} {
+  if {$iterm eq $target} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![string match *BUF* [[$inst getMaster] getName]] && ![string match *INV* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      foreach sink [[$output getNet] getITerms] {
+        if {[$sink isInputSignal] && [clock_branch_reaches $sink $target]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc balance_management_tree {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set delay_master [$db findMaster $::root_delay_cell]
+
+  # Find the mux inputs fed by ref_clk and by the PLL
+  set mux [$block findInst $::clock_mux]
+  set reference_pin ""
+  set pll_pin ""
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin [$mux getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "balance_management_tree: no timing pin for [$mux getName]/[[$iterm getMTerm] getName]"
+    }
+    set clock_names [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {"clk_mgmt" in $clock_names} {
+      set reference_pin $iterm
+      set reference_arrival [get_property $pin arrival_max_rise]
+    } elseif {"clk_core" in $clock_names} {
+      set pll_arrival [get_property $pin arrival_max_rise]
+      set pll_pin $iterm
+    }
+  }
+  if {$reference_pin eq "" || $pll_pin eq ""} {
+    error "balance_management_tree: no ref_clk or PLL input found on [$mux getName]"
+  }
+
+  # Walk down from ref_clk to the first net where the management tree leaves the mux's branch
+  set net [[$block findBTerm ref_clk] getNet]
+  while {1} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] != 1} {
+      break
+    }
+    set inst [[lindex $sinks 0] getInst]
+    if {$inst eq $mux} {
+      break
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  set management_sinks {}
+  foreach sink $sinks {
+    if {![clock_branch_reaches $sink $reference_pin]} {
+      lappend management_sinks $sink
+    }
+  }
+  if {[llength $management_sinks] == 0} {
+    error "balance_management_tree: the management tree does not leave the mux's branch at [$net getName]"
+  }
+
+  # Delay the management branch until its mean arrival matches the core registers' in shift
+  set target [expr {[mean_clock_arrival clk_core SS] + $reference_arrival - $pll_arrival}]
+  lassign [[[lindex $management_sinks 0] getInst] getLocation] at_x at_y
+  set added 0
+  set feed $net
+  while {[mean_clock_arrival clk_mgmt SS] < $target - $::root_delay_step / 2 && $added < 2 * $::spine_delay_limit} {
+    set delay [odb::dbInst_create $block $delay_master management_clock_delay_$added]
+    set delayed [odb::dbNet_create $block management_clock_delay_${added}_clk]
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delayed
+    foreach sink $management_sinks {
+      $sink disconnect
+      $sink connect $delayed
+    }
+    $delay setLocation $at_x $at_y
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+    set feed $delayed
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "partition_clock: management tree delayed by %d cells, mean arrival %.1f ps against %.1f ps for the core registers in shift" \
+    $added [mean_clock_arrival clk_mgmt SS] $target]
+  uplevel #0 {
+    settle_regions
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# Forwarded clocks
+# clk_core_host and clk_core_link_<p> leave through buffers of their own at the die edge. As
+# sinks of the core tree they would reach their ports a buffer and a long wire after the
+# registers that their interfaces are timed against. So each buffer is held out of the tree and
+# fed afterwards: a link clock from its partition's tap, the host clock from the core tree's
+# root, each delayed until it leaves with its registers.
+
+# Buffers that drive the forwarded clock ports
+proc forwarded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set buffers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match clk_core_* $name]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set buffers $name [$iterm getInst]
+      }
+    }
+  }
+  return $buffers
+}
+
+# Take the forwarding buffers off the core clock net, ahead of the tree
+proc detach_forwarded_clocks {} {
+  dict for {port buffer} [forwarded_clock_buffers] {
+    [$buffer findITerm A] disconnect
+  }
+  puts "partition_clock: [dict size [forwarded_clock_buffers]] forwarded clock buffers held out of the tree"
+}
+
+# Mean late rising arrival at a list of pins
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > -1e9} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "partition_clock: no arrival at [llength $pins] pins"
+  }
+  expr {$total / $count}
+}
+
+# Clock pins of the top registers on the host port paths
+proc host_register_clock_pins {} {
+  set ends [concat [get_fanout -from [get_ports -filter "direction == input" host_*] -endpoints_only] \
+    [get_fanin -to [get_ports -filter "direction == output" host_*] -startpoints_only]]
+  set clock_pins {}
+  foreach pin $ends {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      lappend clock_pins $clock_pin
+    }
+  }
+  lsort -unique $clock_pins
+}
+
+# Feed one forwarding buffer from a net, with a buffer every spine step on the way and delay
+# cells beside it until the port's arrival, less the reference, reaches the target
+proc feed_forwarded_clock {port buffer feed reference_script target} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set spine_master [$db findMaster $::spine_cell]
+  set delay_master [$db findMaster $::root_delay_cell]
+
+  # Move the buffer beside its port, at the nearest row
+  set bterm [$block findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set row_y [expr {round(($port_y > $::partition_height_um * $dbu ? $port_y - 2.0 * $dbu : ($::partition_height_um + $::macro_row_halo + 0.5) * $dbu))}]
+  $buffer setLocation $port_x $row_y
+  $buffer setPlacementStatus PLACED
+
+  # Run from the feed's driver to the buffer, along y first
+  set driver ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] from_x from_y
+  lassign [$buffer getLocation] to_x to_y
+  set from_x [expr {double($from_x) / $dbu}]
+  set from_y [expr {double($from_y) / $dbu}]
+  set to_x [expr {double($to_x) / $dbu}]
+  set to_y [expr {double($to_y) / $dbu}]
+  set points {}
+  set step [expr {$to_y > $from_y ? $::spine_step : -$::spine_step}]
+  for {set index 1} {$index <= int(abs($to_y - $from_y) / $::spine_step)} {incr index} {
+    lappend points [list $from_x [expr {$from_y + $index * $step}]]
+  }
+  set step [expr {$to_x > $from_x ? $::spine_step : -$::spine_step}]
+  for {set index 1} {$index <= int(abs($to_x - $from_x) / $::spine_step)} {incr index} {
+    lappend points [list [expr {$from_x + $index * $step}] $to_y]
+  }
+  set net $feed
+  set index 0
+  foreach point $points {
+    set inst [spine_buffer $block $spine_master forwarded_clock_${port}_$index $net {*}$point]
+    $inst setDoNotTouch 1
+    set net [[$inst findITerm Y] getNet]
+    incr index
+  }
+  [$buffer findITerm A] connect $net
+  estimate_parasitics -placement
+
+  # Delay the buffer's input until the port leaves late enough
+  set added 0
+  set offset [expr {[get_property [get_ports $port] arrival_max_rise] - [uplevel #0 $reference_script]}]
+  while {$offset < $target - $::root_delay_step / 2 && $added < 2 * $::spine_delay_limit} {
+    set delay [odb::dbInst_create $block $delay_master forwarded_clock_delay_${port}_$added]
+    set delayed [odb::dbNet_create $block forwarded_clock_delay_${port}_${added}_clk]
+    [$buffer findITerm A] disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed
+    [$buffer findITerm A] connect $delayed
+    $delay setLocation [expr {round($to_x * $dbu)}] [expr {round($to_y * $dbu)}]
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+    set net $delayed
+    incr added
+    estimate_parasitics -placement
+    set offset [expr {[get_property [get_ports $port] arrival_max_rise] - [uplevel #0 $reference_script]}]
+  }
+  $buffer setDoNotTouch 1
+  puts [format "partition_clock: %s fed through %d buffers and %d delay cells, %.1f ps after its reference, aiming at %.1f ps" \
+    $port [llength $points] $added $offset $target]
+}
+
+proc build_forwarded_clocks {} {
+  set block [ord::get_db_block]
+  set buffers [forwarded_clock_buffers]
+  set partition [[$block findInst [lindex $::partition_order 0]] getMaster]
+  set ::partition_height_um [expr {double([$partition getHeight]) / [$block getDbUnitsPerMicron]}]
+
+  # Link clocks from their partitions' taps, a partition's insertion delay after its pin
+  foreach name $::partition_order {
+    set port clk_core_link_[string range $name end-1 end]
+    set tap [$block findInst partition_clock_tap_$name]
+    feed_forwarded_clock $port [dict get $buffers $port] [[$tap findITerm A] getNet] \
+      [list get_property [get_pins $name/clk] arrival_max_rise] $::partition_insertion
+  }
+
+  # Host clock from the core tree's root, level with the host registers
+  set ::host_clock_pins [host_register_clock_pins]
+  set root [[[$block findInst $::clock_mux] findITerm Y] getNet]
+  feed_forwarded_clock clk_core_host [dict get $buffers clk_core_host] $root {mean_arrival $::host_clock_pins} 0.0
+
   uplevel #0 {
     settle_regions
     detailed_placement

@@ -59,3 +59,24 @@ proc settle_regions {} {
     puts "regions: $count cells go to $target"
   }
 }
+
+# Drop the regions once the cells are placed
+# They keep the hub and the arm together in placement. Later, a repair buffer that lands outside
+# its driver's region is pushed out of every other one by the legalizer, up to 160 um from its
+# net, so the tree and the repairs work without them.
+proc release_regions {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+      odb::dbRegion_destroy $region
+    }
+    incr count
+  }
+  puts "regions: $count regions released"
+}

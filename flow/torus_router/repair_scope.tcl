@@ -10,19 +10,23 @@ set link_nets [get_nets -of_objects [get_ports link_*]]
 set_dont_touch $link_nets
 puts "repair_scope: [llength $link_nets] link nets kept as they are"
 
-# Repair hold in scan shift with the same margin, then return to the functional mode
+# Time scan shift beside the functional mode, so that every repair sees both
 # Shift clocks the management and core registers on ref_clk through two trees that part at the
-# port, and drives the reset pins as data. The functional constraints time neither.
-proc repair_scan_hold {} {
+# port, and drives the reset pins as data. The functional constraints time neither, and a hold
+# repair in shift alone pads paths past their functional bounds, the crossings among them.
+proc add_scan_mode {} {
   set_mode scan
+  foreach corner_name $::corners {
+    set liberty_files {}
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        lappend liberty_files [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_2*.lib*]] 0]
+      }
+    }
+    define_scene scan_$corner_name -mode scan -liberty [concat $liberty_files [dict get $::corner_macro_libs $corner_name]]
+  }
   read_sdc $::env(SCAN_SDC_FILE)
   set_propagated_clock [all_clocks]
-  puts "repair_scope: hold repair in scan shift"
-  repair_timing -hold -hold_margin $::hold_margin
   set_mode func
-  uplevel #0 {
-    source $::env(FLOW_DIR)/timing.tcl
-    set_propagated_clock [all_clocks]
-    unset_case_analysis [get_ports scan_en]
-  }
+  puts "repair_scope: scan shift timed beside the functional mode at [join $::corners {, }]"
 }

@@ -1,4 +1,4 @@
-# Top global and detailed routing
+# Top detailed routing
 
 source $::env(FLOW_DIR)/torus_router/settings.tcl
 set corners $repair_corners
@@ -6,32 +6,15 @@ source $::env(FLOW_DIR)/libraries.tcl
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-read_db $results/4_cts.odb
+read_db $results/5_1_global_route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/torus_router/regions.tcl
-source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
 
-# Route globally up to M7, over the partitions and around the PLL, whose abstracts block the layers below
+# Route the saved placement globally again, which gives the same guides, then in detail
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -congestion_report_file $reports/5_1_congestion.rpt
+global_route -congestion_report_file $reports/5_2_congestion.rpt
 
-# Repair against the global routes, then route them again where cells moved
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-repair_scan_hold
-settle_regions
-detailed_placement
-check_placement -verbose
-global_route -verbose -congestion_report_file $reports/5_1_congestion.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-# Route in detail
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
   -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer \

@@ -26,7 +26,9 @@ set core_margin 1.08
 set partition_order {u_port_xp u_port_xn u_port_yp u_port_yn u_port_zp u_port_zn}
 set channel_width 6.0
 set track_pitch 0.048
-set strip_height 55.0
+# The hub's crossbar and broadcast wiring runs along the strip on M2, M4 and M6 alone, since M7 is
+# vertical; at 55 um it overflowed global routing by 40% in the hub's centre.
+set strip_height 90.0
 set arm_width 70.0
 set arm_rise 80.0
 set pll_halo 5.0
@@ -36,7 +38,7 @@ set macro_row_halo 5.0
 
 # placement regions
 set hub_modules {u_xbar u_switch_alloc u_credit_bcast u_inject0 u_inject1 u_receive0 u_receive1}
-set hub_density 0.45
+set hub_density 0.28
 set arm_modules {u_reg_port u_core_regs u_clock_reset}
 
 # pins
@@ -96,6 +98,8 @@ set spine_delay_step 10.0
 set root_delay_cell BUFx4_ASAP7_75t_R
 set root_delay_step 20.0
 set spine_delay_limit 20
+# partition insertion delay at SS, the mean of the slow view's shortest and longest clock tree paths
+set partition_insertion 220.0
 
 # scan
 # Synchronizer first stages stay out of the chains. The reset synchronizers have asynchronous

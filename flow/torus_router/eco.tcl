@@ -1,0 +1,48 @@
+# Top timing ECO on the routed layout
+
+source $::env(FLOW_DIR)/torus_router/settings.tcl
+set corners $repair_corners
+source $::env(FLOW_DIR)/libraries.tcl
+set_thread_count $::env(THREADS)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+read_db $results/5_route.odb
+set_mode func
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/torus_router/regions.tcl
+source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
+add_scan_mode
+
+# Time the routed wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach scene [concat $corners [lmap corner_name $corners {string cat scan_ $corner_name}]] {
+  puts [format "eco: before, scene %s: worst setup slack %.2f, worst hold slack %.2f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+
+# Repair what the routed wires miss, then route the changed nets again
+# Fill leaves the rows first, and comes back once the cells have moved.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -verbose 0
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $results/5_3_eco.odb
+write_def $results/5_3_eco.def
+
+# Time the repaired wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach scene [concat $corners [lmap corner_name $corners {string cat scan_ $corner_name}]] {
+  puts [format "eco: after, scene %s: worst setup slack %.2f, worst hold slack %.2f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
