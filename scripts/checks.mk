@@ -17,12 +17,13 @@ CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 
 .PHONY: project-checks check-slvt check-channels check-pll check-pll-placed check-vdda \
-  check-clock-tree check-clock-tree-link_port check-clock-tree-torus_router check-reset-outputs check-scan-link_port \
-  checks-selftest selftest-slvt selftest-channels selftest-pll selftest-vdda selftest-clock-tree \
-  selftest-reset-outputs selftest-scan
+  check-clock-tree check-clock-tree-link_port check-clock-tree-torus_router check-forwarded-clocks check-reset-outputs \
+  check-scan-link_port checks-selftest selftest-slvt selftest-channels selftest-pll selftest-vdda selftest-clock-tree \
+  selftest-forwarded-clocks selftest-reset-outputs selftest-scan
 
 # checks of the routed levels and the sign-off run, for make signoff
-project-checks: check-slvt check-channels check-pll check-vdda check-clock-tree check-scan-link_port check-reset-outputs
+project-checks: check-slvt check-channels check-pll check-vdda check-clock-tree check-forwarded-clocks check-scan-link_port \
+  check-reset-outputs
 	@echo "checks: all passed"
 
 check-slvt:
@@ -70,6 +71,35 @@ check-clock-tree-link_port:
 check-clock-tree-torus_router:
 	$(call clock_tree_check,torus_router,$(torus_router_ENV))
 
+# Time the forwarded clocks of the routed top against their interfaces' registers, one corner a session.
+# CHECK_DB and CHECK_SPEF name another layout, FORWARDED_CLOCKS_HOOK a test's change of it.
+FORWARDED_CLOCKS_CORNERS ?= SS FF
+FORWARDED_CLOCKS_SDC ?= $(BUILD)/torus_router/1_synth.sdc
+
+check-forwarded-clocks:
+	@mkdir -p $(CHECKS_DIR)/torus_router
+	@echo "checks: forwarded clocks of torus_router"
+	@status=0; \
+	for corner in $(FORWARDED_CLOCKS_CORNERS); do \
+	  out=$(CHECKS_DIR)/torus_router/check_forwarded_clocks_$$corner.out; \
+	  DESIGN=torus_router \
+	  FLOW_DIR=$(CURDIR)/flow \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  RESULTS_DIR=$(abspath $(BUILD)/torus_router) \
+	  SDC_FILE=$(abspath $(FORWARDED_CLOCKS_SDC)) \
+	  LIB_CORNER=$$corner \
+	  THREADS=$(CHECK_THREADS) \
+	  $(if $(CHECK_DB),CHECK_DB=$(abspath $(CHECK_DB))) \
+	  $(if $(CHECK_SPEF),CHECK_SPEF=$(abspath $(CHECK_SPEF))) \
+	  $(if $(FORWARDED_CLOCKS_HOOK),CHECK_HOOK=$(abspath $(FORWARDED_CLOCKS_HOOK))) \
+	  $(torus_router_ENV) \
+	  $(PNR) -exit -no_init -threads $(CHECK_THREADS) -log $(CHECKS_DIR)/torus_router/check_forwarded_clocks_$$corner.log \
+	    scripts/check_forwarded_clocks.tcl > $$out 2>&1 || status=1; \
+	  grep '^check_forwarded_clocks' $$out || tail -5 $$out; \
+	done; \
+	echo "check_forwarded_clocks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) torus_router at $(FORWARDED_CLOCKS_CORNERS)"; \
+	exit $$status
+
 check-reset-outputs:
 	python3 scripts/check_reset_outputs.py --model models/core_pll.sv $(addprefix --model ,$(MACRO_MODELS)) \
 	  $(addprefix --extra ,$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(RESET_OUTPUTS_EXTRA)) \
@@ -96,7 +126,8 @@ define expect_failure
 	fi
 endef
 
-checks-selftest: selftest-slvt selftest-channels selftest-pll selftest-vdda selftest-reset-outputs selftest-scan
+checks-selftest: selftest-slvt selftest-channels selftest-pll selftest-vdda selftest-forwarded-clocks selftest-reset-outputs \
+  selftest-scan
 	@echo "selftest: every check failed on its bad input"
 
 selftest-slvt:
@@ -117,6 +148,33 @@ selftest-vdda:
 selftest-clock-tree:
 	$(call expect_failure,check_clock_tree,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree-link_port \
 	  CHECKS_DIR=$(CHECKS_DIR)/selftest CLOCK_TREE_HOOK=tests/cases/clock_tree_late_register.tcl,FAIL link_port skew)
+
+# A small top with a stand-in partition view, which passes as built and fails with its host
+# clock delayed. It needs no layout of the flow, so that it runs wherever the others do.
+FORWARDED_CLOCKS_CASE = $(CHECKS_DIR)/selftest/forwarded_clocks
+FORWARDED_CLOCKS_CASE_INPUTS = CHECKS_DIR=$(CHECKS_DIR)/selftest FORWARDED_CLOCKS_CORNERS=SS \
+  CHECK_DB=$(FORWARDED_CLOCKS_CASE)/case.odb CHECK_SPEF=tests/cases/forwarded_clocks_case.spef \
+  FORWARDED_CLOCKS_SDC=tests/cases/forwarded_clocks_case.sdc PARTITION_LEF=tests/cases/forwarded_clocks_link_port.lef \
+  PARTITION_LIB=tests/cases/forwarded_clocks_link_port_SS.lib
+
+selftest-forwarded-clocks:
+	@mkdir -p $(FORWARDED_CLOCKS_CASE)
+	@echo "selftest: forwarded clock case"
+	@DESIGN=torus_router \
+	FLOW_DIR=$(CURDIR)/flow \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	LIB_CORNER=SS \
+	CASE_NETLIST=$(abspath tests/cases/forwarded_clocks_case.v) \
+	CASE_DB=$(abspath $(FORWARDED_CLOCKS_CASE)/case.odb) \
+	PARTITION_LEF=$(abspath tests/cases/forwarded_clocks_link_port.lef) \
+	PARTITION_LIB=$(abspath tests/cases/forwarded_clocks_link_port_SS.lib) \
+	PLL_LEF=$(abspath $(PLL_LEF)) PLL_LIB=$(abspath $(PLL_LIB)) \
+	$(PNR) -exit -no_init -threads $(CHECK_THREADS) tests/cases/forwarded_clocks_case.tcl \
+	  > $(FORWARDED_CLOCKS_CASE)/case.out 2>&1 || { tail -5 $(FORWARDED_CLOCKS_CASE)/case.out; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-forwarded-clocks $(FORWARDED_CLOCKS_CASE_INPUTS) \
+	  || { echo "selftest: FAIL check_forwarded_clocks refused the case as built"; exit 1; }
+	$(call expect_failure,check_forwarded_clocks,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-forwarded-clocks \
+	  $(FORWARDED_CLOCKS_CASE_INPUTS) FORWARDED_CLOCKS_HOOK=tests/cases/forwarded_clocks_late_host.tcl,FAIL torus_router SS clk_core_host)
 
 selftest-reset-outputs:
 	$(call expect_failure,check_reset_outputs,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-outputs \
