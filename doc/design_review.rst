@@ -43,7 +43,7 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
      - A neighbor resets after 6 flits of a 16-flit packet. Output VCs wait for a tail that never comes, and restarting at full credit overfills a VC that still holds older flits.
      - serious
      - Restart closes open packets (poisoned completion, discard), reception ports drop and count poisoned packets, and the restarting side takes its credit from the neighbor's counts.
-     - ``link_protocol`` model; the bench test is not written yet
+     - ``restart`` (case L4), ``link_protocol`` model
    * - R7
      - A restart flag sent in one reverse word is lost with one bad CRC-8, and the link never recovers.
      - serious
@@ -118,19 +118,19 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
      - Both nodes leave reset and one is enabled later. The first takes the other's RESET words (final=1) as its echo, moves to DRAIN, and ignores the restart words that the second sends once enabled. The link never comes up.
      - serious
      - RESET sends final=0. DRAIN sends restart words with drain=1, which a waiting end accepts, and returns to REQUEST on a restart word with final=0.
-     - ``restart``, ``core_reset``, ``link_protocol`` model
+     - ``restart`` (case L1), ``core_reset``, ``link_protocol`` model
    * - M2
      - A node resets during the handshake. It takes the neighbor's words of the old handshake as the answer to its new one, goes up, and has a flit accepted that its mirror then forgets.
      - serious
      - Final waits for an anchor received after the restart hold, and the counts of drain words received in UP are not passed to the allocator.
-     - ``link_protocol`` model; the bench test is not written yet
+     - ``restart`` (cases L2, L6), ``link_protocol`` model
    * - M3
      - A head granted in the cycles before the allocator sees the link leave UP reaches ``link_tx`` after a short handshake. It is sent, and the reloaded mirror does not count it.
      - serious
      - Restart hold of ``REPLAY_TIMEOUT`` cycles after every round start, which covers the allocator lag and the grant-to-``link_tx`` latency.
-     - ``link_protocol`` model; the bench test is not written yet
+     - ``restart`` (case L3), ``link_protocol`` model
    * - M4
      - Software clears ``route_enable`` while a packet is half received. RESET sends final=1 before poisoned completion ends, and the neighbor's mirror misses the poisoned flits.
      - serious
      - Final waits for poisoned completion in every state.
-     - ``link_protocol`` model; the bench test is not written yet
+     - ``restart`` (case L4), ``link_protocol`` model

@@ -583,7 +583,7 @@ The reference for every check is this specification and the interface document. 
    * - ``latency``
      - uncontended head latency, prints ``FIGURE header_cycles_max`` (12, at most 13)
    * - ``stream``
-     - single-VC streams of 2-flit and 16-flit packets at full rate, back-to-back 2- and 3-flit packets on one VC (R1, R2, R3)
+     - single-VC streams of 2-flit and 16-flit packets at full rate, back-to-back 2- and 3-flit packets on one VC (R1, R2, R3), then the allocator model's counterexamples as cases A1 to A4: adjacent head grants into a nearly full pool (second review, case 4), back-to-back short packets (R1), transmit space with acks withheld (R9) and tail-to-head gaps (R2)
    * - ``adaptive``
      - adaptive choice by congestion, ties in rings of 2, 4 and 64 (R4)
    * - ``dateline``
@@ -591,7 +591,7 @@ The reference for every check is this specification and the interface document. 
    * - ``crc``
      - CRC errors and lost words on both link directions while the port runs at full rate, replay timeout, replayed head, tail and VC bits (R9, R14)
    * - ``restart``
-     - partner restarts in mid-packet in each direction and restarts whose first words are corrupted (R6, R7); the protocol model's counterexamples (M1 to M4) have no bench test yet
+     - partner restarts in mid-packet in each direction and restarts whose first words are corrupted (R6, R7), then the link model's counterexamples as cases L1 to L8: staggered enables (M1), a reset in the handshake (M2), a head granted in the allocator's lag with no PHY delay (M3), routing disabled in mid-packet (M4), stale read counts, drain words in UP, restarts with flits in flight, and lost reverse words
    * - ``core_reset``
      - core reset alone in mid-traffic, with a register access in the first cycle after it ends (R8)
    * - ``mgmt_reset``

@@ -13,7 +13,8 @@ package bench_pkg;
     LINK_UP,
     LINK_ECHO,
     LINK_REQUEST,
-    LINK_DRAIN
+    LINK_DRAIN,
+    LINK_RESET
   } link_state_t;
 
   localparam int HOST_FIRST = 6;

@@ -132,6 +132,40 @@ package link_partner_pkg;
     int router_final_words;
     int router_write_count_max;
 
+    // PHY latency, restart pacing, reader and injected faults
+    int phy_latency;
+    forward_word_t forward_line_in [$];
+    reverse_word_t reverse_line_in [$];
+    forward_word_t forward_line_out [$];
+    reverse_word_t reverse_line_out [$];
+    int drain_linger;
+    int drain_wait;
+    int consume_level;
+    int release_flits;
+    int pause_at;
+    int corrupt_flits_in;
+
+    // router link state seen on its reverse words
+    bit router_down;
+    bit router_gone;
+    bit first_flit_due;
+    longint unsigned router_down_cycle;
+    int router_downs;
+    int router_ups;
+    int router_hold_min;
+    int router_led;
+    int router_drain_words;
+    int router_normal_words;
+    bit router_drain_seen;
+    int drain_into_up;
+    int forward_jumps;
+    int tail_gaps;
+    bit last_was_tail;
+    longint unsigned last_flit_cycle;
+    bit final_counts_armed;
+    int final_check_count [NUM_VC];
+    int final_check_words;
+
     function new(int port);
       this.port = port;
       timeout_cycles = 200;
@@ -189,6 +223,21 @@ package link_partner_pkg;
       timeout_probes_done = 0;
       timeout_latency_min = 1 << 30;
       timeout_latency_max = 0;
+      phy_latency = 0;
+      drain_linger = 0;
+      drain_wait = 0;
+      consume_level = -1;
+      release_flits = 0;
+      pause_at = -1;
+      corrupt_flits_in = 0;
+      router_down = 1'b1;
+      router_gone = 1'b0;
+      first_flit_due = 1'b0;
+      router_down_cycle = 0;
+      final_counts_armed = 1'b0;
+      last_was_tail = 1'b0;
+      last_flit_cycle = 0;
+      clear_observation();
       clear_counts();
       for (int v = 0; v < NUM_VC; v++) begin
         stream_count[v] = 0;
@@ -221,6 +270,22 @@ package link_partner_pkg;
       router_restart_words = 0;
       router_final_words = 0;
       router_write_count_max = 0;
+    endfunction
+
+    // per-case view of the router's restart words
+    function void clear_observation();
+      router_downs = 0;
+      router_ups = 0;
+      router_hold_min = 1 << 30;
+      router_led = 0;
+      router_drain_words = 0;
+      router_normal_words = 0;
+      router_restart_words = 0;
+      router_final_words = 0;
+      router_drain_seen = 1'b0;
+      drain_into_up = 0;
+      forward_jumps = 0;
+      tail_gaps = 0;
     endfunction
 
     // drop the transmit state, as on entering a restart
@@ -278,16 +343,50 @@ package link_partner_pkg;
       $display("%0.3f ns: %s neighbor restarts its link", $realtime, port_label(port));
     endfunction
 
-    // restart started by the router
-    function void enter_echo();
-      bit pending;
-      if (!expect_restart) begin
-        report_error($sformatf("router restarted link %s with no reset or restart to cause it", port_label(port)));
-        board.mark_link_restart(port);
-      end
-      restarts_seen++;
+    // neighbor reset that leaves its route_enable clear, so its link stays in RESET
+    function void reset_link();
+      restart_link(0);
+      state = LINK_RESET;
+      expect_restart = 1'b1;
+    endfunction
 
-      // what the router held of our packets is gone
+    // software at the neighbor clears route_enable, its input buffer stays
+    function void disable_link();
+      if (state == LINK_UP) begin
+        board.mark_link_restart(port);
+        abandon_transmit();
+        clear_transmit();
+        clear_receive(1'b0);
+        restart_final = !completion_pending();
+      end
+      if (state != LINK_RESET)
+        start_round();
+      state = LINK_RESET;
+      expect_restart = 1'b1;
+      $display("%0.3f ns: %s neighbor clears route_enable", $realtime, port_label(port));
+    endfunction
+
+    function void enable_link();
+      if (state == LINK_RESET)
+        state = LINK_REQUEST;
+      $display("%0.3f ns: %s neighbor sets route_enable", $realtime, port_label(port));
+    endfunction
+
+    // the same replay timeout and restart hold as a router
+    function void set_replay_timeout(int cycles);
+      hold_cycles = cycles;
+      timeout_cycles = cycles;
+    endfunction
+
+    function bit completion_pending();
+      for (int v = 0; v < NUM_VC; v++)
+        if (completion_left[v] > 0)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // what the router held of our packets is gone
+    function void abandon_transmit();
       for (int s = 0; s < 128; s++)
         if (replay_owner[s] != null && replay_owner[s].deliveries == 0) begin
           replay_owner[s].at_risk = 1'b1;
@@ -298,15 +397,21 @@ package link_partner_pkg;
           open_packet[v].at_risk = 1'b1;
           open_packet[v].must_arrive = 1'b0;
         end
+    endfunction
+
+    // restart started by the router
+    function void enter_echo();
+      if (!expect_restart && !router_reset) begin
+        report_error($sformatf("router restarted link %s with no reset or restart to cause it", port_label(port)));
+        board.mark_link_restart(port);
+      end
+      restarts_seen++;
+      abandon_transmit();
       state = LINK_ECHO;
       start_round();
       clear_transmit();
       clear_receive(1'b0);
-      pending = 1'b0;
-      for (int v = 0; v < NUM_VC; v++)
-        if (completion_left[v] > 0)
-          pending = 1'b1;
-      restart_final = !pending;
+      restart_final = !completion_pending();
     endfunction
 
     // every round start clears the anchor and restarts the hold
@@ -314,14 +419,16 @@ package link_partner_pkg;
       anchored = 1'b0;
       fresh = 1'b0;
       hold_left = hold_cycles;
+      drain_wait = -1;
     endfunction
 
     function bit final_out();
-      return anchored && restart_final;
+      return state != LINK_RESET && anchored && restart_final;
     endfunction
 
     function void link_up(bit with_counts);
       state = LINK_UP;
+      router_gone = 1'b0;
       fresh = with_counts;
       expect_restart = 1'b0;
       last_router_seq_valid = 1'b0;
@@ -378,6 +485,58 @@ package link_partner_pkg;
       end
     endfunction
 
+    // expect every final word to count all that we reserved, cut packets included
+    function void expect_final_counts();
+      final_counts_armed = 1'b1;
+      final_check_words = 0;
+      for (int v = 0; v < NUM_VC; v++)
+        final_check_count[v] = mirror_reserved[v];
+    endfunction
+
+    // stay in DRAIN for drain_linger cycles after the router's first drain word
+    function bit drain_done();
+      return drain_linger == 0 || drain_wait == 0;
+    endfunction
+
+    // follow the router's restart state on its good reverse words
+    function void observe_router(reverse_word_t word);
+      int held;
+      if (word[REV_RESTART] && !router_down) begin
+        router_down = 1'b1;
+        router_gone = 1'b1;
+        router_downs++;
+        router_down_cycle = cycle;
+      end else if (!word[REV_RESTART] && router_down) begin
+        router_down = 1'b0;
+        router_ups++;
+        held = int'(cycle - router_down_cycle);
+        if (held < router_hold_min)
+          router_hold_min = held;
+        if (state != LINK_UP)
+          router_led++;
+        first_flit_due = 1'b1;
+      end
+      if (!word[REV_RESTART])
+        router_normal_words++;
+      if (word[REV_RESTART] && word[REV_ACK]) begin
+        router_drain_words++;
+        router_drain_seen = 1'b1;
+        if (state != LINK_UP && drain_wait < 0)
+          drain_wait = drain_linger;
+      end
+
+      // final restart words must carry the whole of every packet that was open
+      if (word[REV_RESTART] && word[REV_NAK] && final_counts_armed) begin
+        final_check_words++;
+        for (int v = 0; v < NUM_VC; v++)
+          if (int'(word[REV_COUNT + 8*v +: 8]) != final_check_count[v]) begin
+            report_error($sformatf("link %s: router sent final=1 with write_count[%0d] %0d, expected %0d",
+                                   port_label(port), v, int'(word[REV_COUNT + 8*v +: 8]), final_check_count[v]));
+            final_counts_armed = 1'b0;
+          end
+      end
+    endfunction
+
     // reverse word from the router about our transmissions
     function void process_reverse(reverse_word_t word, bit injected);
       bit good;
@@ -394,6 +553,7 @@ package link_partner_pkg;
       end
       if (!router_reset)
         peer_synced = 1'b1;
+      observe_router(word);
       if (word[REV_RESTART]) begin
         router_restart_words++;
         if (word[REV_NAK])
@@ -417,7 +577,7 @@ package link_partner_pkg;
             if (word[REV_NAK] && final_out())
               state = LINK_DRAIN;
           LINK_DRAIN:
-            if (word[REV_ACK] && hold_left == 0)
+            if (word[REV_ACK] && hold_left == 0 && drain_done())
               link_up(1'b0);
             else if (!word[REV_NAK])
               state = LINK_REQUEST;
@@ -429,7 +589,7 @@ package link_partner_pkg;
         mirror_read[v] = int'(word[REV_COUNT + 8*v +: 8]);
       case (state)
         LINK_DRAIN:
-          if (hold_left == 0)
+          if (hold_left == 0 && drain_done())
             link_up(1'b1);
         LINK_UP: begin
           fresh = 1'b1;
@@ -508,6 +668,18 @@ package link_partner_pkg;
       end
     endfunction
 
+    // A router sends flits only once it has a restart=0 word of ours, and its first flit
+    // after a restart is a head with sequence 0.
+    function void check_restart_flit(forward_word_t word);
+      if (router_gone)
+        report_error($sformatf("link %s: router sent flit seq %0d before this neighbor sent a restart=0 word",
+                               port_label(port), int'(word[FWD_SEQ +: SEQ_W])));
+      if (first_flit_due && (word[FWD_SEQ +: SEQ_W] != '0 || !word[FWD_HEAD]))
+        report_error($sformatf("link %s: first flit after the router came up has seq %0d head %0d, expected seq 0 and a head",
+                               port_label(port), int'(word[FWD_SEQ +: SEQ_W]), word[FWD_HEAD]));
+      first_flit_due = 1'b0;
+    endfunction
+
     // forward word from the router
     function void process_forward(forward_word_t word, bit injected, forward_word_t original);
       bit good;
@@ -517,12 +689,16 @@ package link_partner_pkg;
       int vc;
       int step;
       original_good = !$isunknown(original) && original[FWD_CRC +: 16] == crc16(original[FWD_CRC-1:0]);
+      if (original_good && original[FWD_VALID] && !original[FWD_RESTART])
+        check_restart_flit(original);
       if (original_good && original[FWD_VALID] && !original[FWD_RESTART] && state == LINK_UP) begin
         seq = int'(original[FWD_SEQ +: SEQ_W]);
         if (last_router_seq_valid) begin
           step = (seq - last_router_seq) & 127;
           if (step == 0 || step >= 64)
             rewinds_seen++;
+          else if (step > 1)
+            forward_jumps++;
         end
         last_router_seq = seq;
         last_router_seq_valid = 1'b1;
@@ -558,8 +734,13 @@ package link_partner_pkg;
         history_valid[(seq + 64) & 127] = 1'b0;
         expected_seq = (expected_seq + 1) & 127;
         received_flits++;
-        if (measuring)
+        if (measuring) begin
           window_received++;
+          if (last_was_tail && word[FWD_HEAD] && cycle != last_flit_cycle + 1)
+            tail_gaps++;
+        end
+        last_was_tail = word[FWD_TAIL];
+        last_flit_cycle = cycle;
         vc = int'(word[FWD_VC +: 3]);
         if (vc >= NUM_VC) begin
           report_error($sformatf("link %s: flit on vc %0d", port_label(port), vc));
@@ -598,7 +779,15 @@ package link_partner_pkg;
     // read one flit out of the input buffer
     function void consume();
       int vc;
-      if (consume_hold || buffer_vc.size() == 0 || !chance(consume_per_mille))
+      if (consume_hold && release_flits == 0)
+        return;
+      if (buffer_vc.size() == 0)
+        return;
+      if (consume_hold)
+        release_flits--;
+      else if (consume_level >= 0 && occupancy[buffer_vc[0]] <= consume_level)
+        return;
+      else if (consume_level < 0 && !chance(consume_per_mille))
         return;
       vc = buffer_vc.pop_front();
       read_count[vc] = (read_count[vc] + 1) & 255;
@@ -637,7 +826,7 @@ package link_partner_pkg;
       packet item;
       word = '0;
       for (int v = 0; v < NUM_VC; v++)
-        if (open_packet[v] != null)
+        if (open_packet[v] != null && open_next[v] != pause_at)
           open_vcs.push_back(v);
       start_new = open_vcs.size() == 0 || (interleave && open_vcs.size() < NUM_VC && chance(300));
       vc = -1;
@@ -946,8 +1135,10 @@ package link_partner_pkg;
     endfunction
 
     // one core cycle: words from the router in, words to the router out
-    function void step(input forward_word_t router_forward, input reverse_word_t router_reverse,
+    function void step(input forward_word_t forward_pins, input reverse_word_t reverse_pins,
                        output forward_word_t forward_out, output reverse_word_t reverse_out);
+      forward_word_t router_forward;
+      reverse_word_t router_reverse;
       forward_word_t forward_seen;
       reverse_word_t reverse_seen;
       bit forward_injected;
@@ -957,6 +1148,14 @@ package link_partner_pkg;
       bit reverse_clean;
       reverse_word_t reverse_built;
       int expected_before;
+
+      // words from the router through the PHY
+      forward_line_in.push_back(forward_pins);
+      reverse_line_in.push_back(reverse_pins);
+      fit_line_forward(forward_line_in);
+      fit_line_reverse(reverse_line_in);
+      router_forward = forward_line_in.pop_front();
+      router_reverse = reverse_line_in.pop_front();
       live = peer_synced && !router_reset;
       if (live)
         watch_probe(router_forward, router_reverse);
@@ -978,7 +1177,7 @@ package link_partner_pkg;
         corrupt_restart_in--;
       end
       if (live && state == LINK_UP && !forward_injected
-          && (probe_incoming(router_forward) || chance(corrupt_forward_in))) begin
+          && (probe_incoming(router_forward) || flit_fault(router_forward) || chance(corrupt_forward_in))) begin
         forward_seen = flip_forward(forward_seen);
         forward_injected = 1'b1;
         injected_forward_in++;
@@ -997,10 +1196,12 @@ package link_partner_pkg;
       process_forward(forward_seen, forward_injected, router_forward);
       if (live && state == LINK_UP)
         follow_probe_receive();
-      if (state == LINK_ECHO && !restart_final)
+      if (state != LINK_UP && !restart_final)
         complete_open_packets();
       if (hold_left > 0)
         hold_left--;
+      if (drain_wait > 0)
+        drain_wait--;
       consume();
 
       // replay timeout
@@ -1047,6 +1248,45 @@ package link_partner_pkg;
         blackout_reverse_out--;
       if (live && state == LINK_UP && (timeout_stage != 0 || timeout_probes > 0))
         follow_timeout_probe(router_forward, expected_seq != expected_before, reverse_clean);
+
+      // words to the router through the PHY
+      forward_line_out.push_back(forward_out);
+      reverse_line_out.push_back(reverse_out);
+      fit_line_forward(forward_line_out);
+      fit_line_reverse(reverse_line_out);
+      forward_out = forward_line_out.pop_front();
+      reverse_out = reverse_line_out.pop_front();
+
+      // our drain words reaching a router that is already up
+      if (reverse_pins[REV_VALID] === 1'b1 && reverse_pins[REV_RESTART] === 1'b0 && reverse_out[REV_RESTART]
+          && reverse_out[REV_ACK])
+        drain_into_up++;
+    endfunction
+
+    // Keep phy_latency words in a PHY line. A new latency repeats or drops words, so it is
+    // set while the link restarts, where both kinds of word repeat anyway.
+    function void fit_line_forward(ref forward_word_t line [$]);
+      while (line.size() < phy_latency + 1)
+        line.push_front(line[0]);
+      while (line.size() > phy_latency + 1)
+        void'(line.pop_front());
+    endfunction
+
+    function void fit_line_reverse(ref reverse_word_t line [$]);
+      while (line.size() < phy_latency + 1)
+        line.push_front(line[0]);
+      while (line.size() > phy_latency + 1)
+        void'(line.pop_front());
+    endfunction
+
+    // corrupt the next flits that we would accept
+    function bit flit_fault(forward_word_t router_forward);
+      if (corrupt_flits_in == 0)
+        return 1'b0;
+      if (!good_flit(router_forward) || int'(router_forward[FWD_SEQ +: SEQ_W]) != expected_seq || drop_mode)
+        return 1'b0;
+      corrupt_flits_in--;
+      return 1'b1;
     endfunction
 
     function int open_transmit_flits();

@@ -160,6 +160,7 @@ module torus_router_tb;
   logic [7:0] target_mask;
   int workload_target [8];
   int stream_source;
+  int stream_second_source;
   int stream_target;
   int stream_length;
   int stream_vc;
@@ -398,7 +399,7 @@ module torus_router_tb;
     if (traffic_mode == TRAFFIC_NONE || traffic_budget <= 0)
       return;
     for (int source = 0; source < 8; source++) begin
-      if (traffic_mode == TRAFFIC_STREAM && source != stream_source)
+      if (traffic_mode == TRAFFIC_STREAM && source != stream_source && source != stream_second_source)
         continue;
       while (queued(source) < queue_limit && traffic_budget > 0) begin
         case (traffic_mode)
@@ -917,6 +918,7 @@ module torus_router_tb;
     held_output_phase(0, 1, 0);
     progress("held output released");
     check_error_counters(1'b1);
+    allocator_cases();
   endtask
 
   // output port that the congestion figures select for a lone packet
@@ -1290,6 +1292,7 @@ module torus_router_tb;
       report_error($sformatf("zn streams %0.4f flits per cycle after long acknowledgement runs", rate));
     drain(3000);
     check_error_counters(1'b0);
+    restart_cases();
   endtask
 
   task automatic run_core_reset();
@@ -1785,6 +1788,738 @@ module torus_router_tb;
     check_error_counters(1'b1);
   endtask
 
+  // directed cases from the protocol and allocator models
+  string case_label;
+  int case_errors;
+  int cases_run;
+  int cases_passed;
+  string cases_failed;
+
+  task automatic case_begin(string label, string summary);
+    case_label = label;
+    case_errors = error_count;
+    cases_run++;
+    for (int p = 0; p < 6; p++)
+      partner[p].clear_observation();
+    $display("%0.3f ns cycle %0d: case %s started: %s", $realtime, cycle, label, summary);
+  endtask
+
+  task automatic case_end();
+    if (error_count == case_errors) begin
+      cases_passed++;
+      $display("%0.3f ns cycle %0d: case %s passed", $realtime, cycle, case_label);
+    end else begin
+      cases_failed = {cases_failed, " ", case_label};
+      $display("%0.3f ns cycle %0d: case %s failed with %0d errors", $realtime, cycle, case_label,
+               error_count - case_errors);
+    end
+  endtask
+
+  task automatic case_summary(string group);
+    if (cases_failed.len() == 0)
+      $display("%s: %0d of %0d cases passed", group, cases_passed, cases_run);
+    else
+      $display("%s: %0d of %0d cases passed, failed:%s", group, cases_passed, cases_run, cases_failed);
+  endtask
+
+  // a link must come up within REPLAY_TIMEOUT and eight round trips of both ends being enabled
+  function automatic int up_limit(int port, int replay_timeout);
+    return replay_timeout + 8 * (6 + 2 * partner[port].phy_latency);
+  endfunction
+
+  task automatic wait_link(int port, longint unsigned since, int limit, string event_name);
+    int waited;
+    waited = int'(cycle - since);
+    while (waited < limit && !(partner[port].is_up() && !partner[port].router_down)) begin
+      wait_cycles(1);
+      waited = int'(cycle - since);
+    end
+    if (!(partner[port].is_up() && !partner[port].router_down))
+      report_error($sformatf("link %s not up %0d cycles after %s (neighbor %s, router restart words %0d, final %0d, drain %0d)",
+                             port_label(port), waited, event_name, partner[port].state.name(),
+                             partner[port].router_restart_words, partner[port].router_final_words,
+                             partner[port].router_drain_words));
+    else
+      $display("%0.3f ns: link %s up %0d cycles after %s (limit %0d)", $realtime, port_label(port), waited,
+               event_name, limit);
+  endtask
+
+  task automatic wait_router_drain(int port);
+    int waited;
+    waited = 0;
+    while (waited < 2000 && !partner[port].router_drain_seen) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!partner[port].router_drain_seen)
+      report_error($sformatf("link %s: router never sent a drain word", port_label(port)));
+  endtask
+
+  task automatic pulse_core_reset(int cycles, bit enable);
+    stop_traffic();
+    core_rst_n = 1'b0;
+    note_core_reset();
+    wait_cycles(cycles);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    configure_node(4, 4, 4, 8, 8, 8, 2, 2, 2, enable);
+  endtask
+
+  // The flag for the host models drops only once the write is done, because injection
+  // stays ready until the core has taken it.
+  task automatic disable_routing();
+    for (int p = 0; p < 6; p++)
+      partner[p].expect_restart = 1'b1;
+    write_register(REG_CONTROL, 32'h0);
+    route_enable_requested = 1'b0;
+    $display("%0.3f ns: routing disabled", $realtime);
+  endtask
+
+  task automatic set_replay_timeout(int cycles);
+    write_register(REG_REPLAY_TIMEOUT, cycles);
+    check_register(REG_REPLAY_TIMEOUT, cycles, 32'h3ff);
+  endtask
+
+  // packets of one length both ways on a link, on an escape and an adaptive vc
+  task automatic exchange_packets(int port, int length_code, int count);
+    packet item;
+    for (int i = 0; i < count; i++) begin
+      item = make_packet(port, HOST_FIRST + i % 2, length_code, 1'b0);
+      item.vc = i % 2 == 0 ? 0 : ADAPTIVE_FIRST;
+      send(item);
+      item = make_packet(HOST_FIRST + i % 2, port, length_code, i % 2 == 1);
+      send(item);
+    end
+    drain(4000);
+  endtask
+
+  // With acknowledgements withheld the router sends exactly REPLAY_DEPTH new flits
+  // toward a link, and then waits. Both injection ports feed it.
+  task automatic check_transmit_space(int port, int length_code);
+    packet item;
+    int base;
+    int last;
+    int quiet;
+    int waited;
+    int flits;
+    int count;
+    quiesce();
+    base = partner[port].received_flits;
+    partner[port].blackout_reverse_out = 1 << 20;
+    flits = 0;
+    for (int i = 0; flits < REPLAY_DEPTH + 32; i++) begin
+      item = make_packet(HOST_FIRST + i % 2, port, length_code, 1'b0);
+      send(item);
+      flits += item.flits;
+    end
+    last = base;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 64 && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+      if (partner[port].received_flits != last) begin
+        last = partner[port].received_flits;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    count = last - base;
+    $display("%0.3f ns: link %s took %0d new flits of %0d-flit packets with acknowledgements withheld", $realtime,
+             port_label(port), count, 2 * (length_code + 1));
+    if (count != REPLAY_DEPTH)
+      report_error($sformatf("link %s: router sent %0d flits with acknowledgements withheld, expected %0d",
+                             port_label(port), count, REPLAY_DEPTH));
+    partner[port].blackout_reverse_out = 0;
+    drain(4000);
+  endtask
+
+  // once traffic has drained, the neighbor's mirror of the router is empty and transmit space is whole
+  task automatic settle_link(int port);
+    int occupancy;
+    drain(4000);
+    wait_cycles(20);
+    for (int v = 0; v < NUM_VC; v++) begin
+      occupancy = (partner[port].mirror_reserved[v] - partner[port].mirror_read[v]) & 255;
+      if (occupancy != 0)
+        report_error($sformatf("link %s: neighbor's mirror shows %0d entries in router vc %0d with the router idle",
+                               port_label(port), occupancy, v));
+    end
+    check_transmit_space(port, 7);
+  endtask
+
+  task automatic case_staggered_enable();
+    longint unsigned start;
+    int port;
+    port = 0;
+    case_begin("L1", "finding M1, start-up with staggered route enable");
+
+    // router enabled first, neighbor held in RESET
+    partner[port].reset_link();
+    pulse_core_reset(20, 1'b1);
+    partner[port].clear_observation();
+    wait_cycles(300);
+    $display("%0.3f ns: neighbor in RESET, router sent %0d restart words (%0d final, %0d drain) and %0d restart=0 words",
+             $realtime, partner[port].router_restart_words, partner[port].router_final_words,
+             partner[port].router_drain_words, partner[port].router_normal_words);
+    if (partner[port].router_normal_words != 0 || partner[port].router_drain_words != 0
+        || partner[port].router_restart_words < 290)
+      report_error($sformatf("link %s: router left REQUEST while the neighbor was in RESET (%0d restart, %0d drain, %0d restart=0 words)",
+                             port_label(port), partner[port].router_restart_words, partner[port].router_drain_words,
+                             partner[port].router_normal_words));
+    start = cycle;
+    partner[port].enable_link();
+    wait_link(port, start, up_limit(port, 128), "the neighbor was enabled");
+    wait_links_up();
+
+    // neighbor enabled first, router 300 cycles later
+    partner[port].restart_link(0);
+    pulse_core_reset(20, 1'b0);
+    partner[port].clear_observation();
+    wait_cycles(300);
+    $display("%0.3f ns: router in RESET, neighbor in %s, router sent %0d restart words (%0d final, %0d drain)",
+             $realtime, partner[port].state.name(), partner[port].router_restart_words,
+             partner[port].router_final_words, partner[port].router_drain_words);
+    if (partner[port].state != LINK_REQUEST)
+      report_error($sformatf("link %s: neighbor left REQUEST (now %s) while the router was in RESET", port_label(port),
+                             partner[port].state.name()));
+    if (partner[port].router_final_words != 0 || partner[port].router_drain_words != 0
+        || partner[port].router_normal_words != 0)
+      report_error($sformatf("link %s: router in RESET sent %0d final, %0d drain and %0d restart=0 words",
+                             port_label(port), partner[port].router_final_words, partner[port].router_drain_words,
+                             partner[port].router_normal_words));
+    start = cycle;
+    enable_routing();
+    wait_link(port, start, up_limit(port, 128), "the start of the write that enabled routing");
+    wait_links_up();
+
+    // 16-flit packets on vc 0 and vc 2
+    exchange_packets(port, 7, 4);
+    settle_link(port);
+    case_end();
+  endtask
+
+  // A router may still go up on the old handshake before a reset reaches its link, so
+  // it comes up at most twice, and once up with traffic flowing it stays up.
+  task automatic check_one_handshake(int port, string reset_name);
+    int downs;
+    downs = partner[port].router_downs;
+    exchange_packets(port, 7, 2);
+    $display("%0.3f ns: link %s came up %0d times after %s", $realtime, port_label(port), partner[port].router_ups,
+             reset_name);
+    if (partner[port].router_ups > 2)
+      report_error($sformatf("link %s: router came up %0d times after %s", port_label(port), partner[port].router_ups,
+                             reset_name));
+    if (partner[port].router_downs != downs)
+      report_error($sformatf("link %s: router left UP again after %s", port_label(port), reset_name));
+  endtask
+
+  task automatic case_reset_in_drain();
+    longint unsigned start;
+    int port;
+    int router_delays [2];
+    int neighbor_delays [4];
+    port = 2;
+    router_delays = '{0, 5};
+    neighbor_delays = '{0, 1, 2, 5};
+    case_begin("L2", "finding M2, reset of either end as the router's link enters DRAIN");
+
+    // router core reset
+    foreach (router_delays[i]) begin
+      partner[port].router_drain_seen = 1'b0;
+      partner[port].restart_link(0);
+      wait_router_drain(port);
+      wait_cycles(router_delays[i]);
+      $display("%0.3f ns: router core reset %0d cycles after link %s entered DRAIN (neighbor in %s)", $realtime,
+               router_delays[i], port_label(port), partner[port].state.name());
+      partner[port].clear_observation();
+      pulse_core_reset(20, 1'b0);
+      start = cycle;
+      enable_routing();
+      wait_link(port, start, up_limit(port, 128), "the start of the write that enabled routing");
+      wait_links_up();
+      check_one_handshake(port, "its core reset");
+    end
+
+    // neighbor reset
+    foreach (neighbor_delays[i]) begin
+      partner[port].router_drain_seen = 1'b0;
+      partner[port].restart_link(0);
+      wait_router_drain(port);
+      wait_cycles(neighbor_delays[i]);
+      $display("%0.3f ns: neighbor reset %0d cycles after link %s entered DRAIN (neighbor was in %s)", $realtime,
+               neighbor_delays[i], port_label(port), partner[port].state.name());
+      partner[port].clear_observation();
+      start = cycle;
+      partner[port].restart_link(0);
+      wait_link(port, start, up_limit(port, 128), "the neighbor reset");
+      check_one_handshake(port, "the neighbor reset");
+    end
+    settle_link(port);
+    case_end();
+  endtask
+
+  task automatic case_allocator_lag();
+    longint unsigned start;
+    int port;
+    int restarts;
+    port = 1;
+    restarts = 8;
+    case_begin("L3", "finding M3, one-cycle neighbor restarts under load with REPLAY_TIMEOUT 16");
+    set_replay_timeout(16);
+    partner[port].set_replay_timeout(16);
+
+    // two injection ports stream 2-flit packets to a nearly full vc
+    partner[port].consume_level = VC_RESERVE + POOL_SIZE - 2;
+    stream_source = HOST_FIRST;
+    stream_second_source = HOST_FIRST + 1;
+    stream_target = port;
+    stream_length = 0;
+    stream_vc = 0;
+    queue_limit = 4;
+    tie_per_mille = 0;
+    start_traffic(TRAFFIC_STREAM, 100000);
+    wait_cycles(300);
+    $display("%0.3f ns: neighbor %s holds %0d flits on vc 0", $realtime, port_label(port),
+             partner[port].occupancy[0]);
+
+    // Neighbor route_enable cleared for one cycle, at several phases of the stream. Its first
+    // 8 restart words are lost, so its own hold runs out first and the router's hold sets the pace.
+    for (int i = 0; i < restarts; i++) begin
+      wait_cycles(random_range(3, 30));
+      partner[port].corrupt_restart_out = 8;
+      partner[port].disable_link();
+      wait_cycles(1);
+      start = cycle;
+      partner[port].enable_link();
+      wait_link(port, start, up_limit(port, 16), "a one-cycle restart");
+      wait_cycles(random_range(20, 60));
+    end
+    stop_traffic();
+    stream_second_source = -1;
+    partner[port].consume_level = -1;
+    $display("%0.3f ns: %0d restarts, router held its link out of UP for at least %0d cycles, %0d flits received",
+             $realtime, partner[port].router_ups, partner[port].router_hold_min, partner[port].received_flits);
+    if (partner[port].router_ups != restarts)
+      report_error($sformatf("link %s: router came up %0d times for %0d restarts", port_label(port),
+                             partner[port].router_ups, restarts));
+    if (partner[port].router_hold_min < 16)
+      report_error($sformatf("link %s: router left UP for only %0d cycles with REPLAY_TIMEOUT 16", port_label(port),
+                             partner[port].router_hold_min));
+    drain(4000);
+    set_replay_timeout(128);
+    partner[port].hold_cycles = 48;
+    partner[port].timeout_cycles = 200;
+    settle_link(port);
+    case_end();
+  endtask
+
+  task automatic case_enable_cleared_mid_packet();
+    longint unsigned start;
+    packet cut [NUM_VC];
+    int port;
+    int waited;
+    int poisoned_before;
+    logic [31:0] value;
+    packet item;
+    port = 4;
+    case_begin("L4", "finding M4, route_enable cleared with 6 flits of a 16-flit packet received");
+    quiesce();
+    partner[port].pause_at = 6;
+    item = make_packet(port, HOST_FIRST, 7, 1'b0);
+    item.vc = 1;
+    send(item);
+    waited = 0;
+    while (waited < 400 && !(item.sent_flits == 6 && partner[port].oldest_seq == partner[port].next_seq)) begin
+      wait_cycles(1);
+      waited++;
+    end
+    $display("%0.3f ns: %s paused after %0d flits, all acknowledged", $realtime, item.describe(), item.sent_flits);
+
+    // the router's final restart words must count the 10 poisoned flits
+    partner[port].expect_final_counts();
+    poisoned_before = receiver[0].poisoned_packets;
+    item.poison_from = 6;
+    disable_routing();
+    wait_cycles(100);
+    enable_routing();
+    wait_links_up();
+    partner[port].pause_at = -1;
+    waited = 0;
+    while (waited < 1000 && item.deliveries == 0) begin
+      wait_cycles(1);
+      waited++;
+    end
+    $display("%0.3f ns: router sent %0d final restart words on %s, write_count[1] expected %0d", $realtime,
+             partner[port].final_check_words, port_label(port), partner[port].final_check_count[1]);
+    if (partner[port].final_check_words == 0)
+      report_error($sformatf("link %s: router sent no final restart word", port_label(port)));
+    partner[port].final_counts_armed = 1'b0;
+    if (item.deliveries == 0 || !item.delivered_poisoned)
+      report_error($sformatf("%s did not reach the host with a poisoned remainder (deliveries %0d)", item.describe(),
+                             item.deliveries));
+    if (receiver[0].poisoned_packets != poisoned_before + 1)
+      report_error($sformatf("reception port 0 saw %0d poisoned packets, expected %0d", receiver[0].poisoned_packets,
+                             poisoned_before + 1));
+    read_register(REG_RECEIVE_POISON, value);
+    if (int'(value[15:0]) != receiver[0].poisoned_packets)
+      report_error($sformatf("RECEIVE_POISON 0 is %0d, the host saw %0d poisoned packets", value[15:0],
+                             receiver[0].poisoned_packets));
+    drain(4000);
+
+    // Four packets cut at once take 56 cycles of poisoned completion, longer than a
+    // restart hold of 16, so final must wait for the completion itself.
+    set_replay_timeout(16);
+    quiesce();
+    partner[port].pause_at = 2;
+    for (int v = 0; v < NUM_VC; v++) begin
+      cut[v] = make_packet(port, HOST_FIRST + v % 2, 7, 1'b0);
+      cut[v].vc = v;
+      send(cut[v]);
+    end
+    waited = 0;
+    while (waited < 400 && !(cut[NUM_VC-1].sent_flits == 2 && partner[port].oldest_seq == partner[port].next_seq)) begin
+      wait_cycles(1);
+      waited++;
+    end
+    partner[port].expect_final_counts();
+    partner[port].restart_link(0);
+    partner[port].pause_at = -1;
+    wait_cycles(10);
+    start = cycle;
+    wait_link(port, start, up_limit(port, 48), "the neighbor reset with four packets open");
+    $display("%0.3f ns: router sent %0d final restart words on %s after four packets were cut", $realtime,
+             partner[port].final_check_words, port_label(port));
+    if (partner[port].final_check_words == 0)
+      report_error($sformatf("link %s: router sent no final restart word", port_label(port)));
+    partner[port].final_counts_armed = 1'b0;
+    drain(4000);
+    foreach (cut[v])
+      if (cut[v].deliveries != 1 || !cut[v].delivered_poisoned)
+        report_error($sformatf("%s cut after 2 flits arrived %0d times, poisoned %0d", cut[v].describe(),
+                               cut[v].deliveries, cut[v].delivered_poisoned));
+    set_replay_timeout(128);
+    settle_link(port);
+    case_end();
+  endtask
+
+  task automatic case_stale_read_count();
+    longint unsigned start;
+    int port;
+    int waited;
+    port = 0;
+    case_begin("L5", "cr_link_up waits for restart=0, neighbor reset at read_count 200 and slow to leave DRAIN");
+    quiesce();
+
+    // both injection ports stream 2-flit packets to the link until its read count on vc 0 is 200
+    stream_source = HOST_FIRST;
+    stream_second_source = HOST_FIRST + 1;
+    stream_target = port;
+    stream_length = 0;
+    stream_vc = 0;
+    queue_limit = 4;
+    start_traffic(TRAFFIC_STREAM, 100000);
+    waited = 0;
+    while (waited < 1000 && !(waited > 40 && partner[port].read_count[0] == 200)) begin
+      wait_cycles(1);
+      waited++;
+    end
+    $display("%0.3f ns: neighbor %s resets at read_count[0] %0d", $realtime, port_label(port),
+             partner[port].read_count[0]);
+    if (partner[port].read_count[0] != 200)
+      report_error($sformatf("link %s: neighbor read_count[0] is %0d, not 200", port_label(port),
+                             partner[port].read_count[0]));
+
+    // the router goes up on the neighbor's drain words and must wait for its restart=0 word
+    partner[port].drain_linger = 50;
+    start = cycle;
+    partner[port].restart_link(0);
+    wait_link(port, start, up_limit(port, 128) + 50, "the neighbor reset");
+    partner[port].drain_linger = 0;
+    wait_cycles(100);
+    stop_traffic();
+    stream_second_source = -1;
+    drain(4000);
+    $display("%0.3f ns: router went up %0d times while the neighbor was still in DRAIN", $realtime,
+             partner[port].router_led);
+    if (partner[port].router_led == 0)
+      report_error($sformatf("link %s: router never went up ahead of the neighbor", port_label(port)));
+    stream_phase(3, port, 7, 0, 400);
+    settle_link(port);
+    case_end();
+  endtask
+
+  task automatic case_drain_words_in_up();
+    longint unsigned start;
+    int port;
+    logic [31:0] counters_before;
+    logic [31:0] counters_after;
+    port = 3;
+    case_begin("L6", "UP ignores drain words, neighbor restart with a PHY latency of 4 cycles");
+    quiesce();
+    read_register(REG_LINK_ERRORS + port, counters_before);
+
+    // The router's hold ends before the neighbor's, so the router reaches DRAIN first, goes up
+    // on the neighbor's first drain word and receives drain words for a round trip.
+    set_replay_timeout(32);
+    partner[port].phy_latency = 4;
+    start = cycle;
+    partner[port].restart_link(0);
+    wait_link(port, start, up_limit(port, 48), "the neighbor restarted");
+    exchange_packets(port, 3, 4);
+    wait_cycles(200);
+    read_register(REG_LINK_ERRORS + port, counters_after);
+    $display("%0.3f ns: router left UP %0d times and came up %0d times, %0d drain words reached it while up, replays %0d then %0d",
+             $realtime, partner[port].router_downs, partner[port].router_ups, partner[port].drain_into_up,
+             counters_before[31:16], counters_after[31:16]);
+    if (partner[port].router_downs != 1 || partner[port].router_ups != 1)
+      report_error($sformatf("link %s: router left UP %0d times and came up %0d times for one neighbor restart",
+                             port_label(port), partner[port].router_downs, partner[port].router_ups));
+    if (partner[port].drain_into_up == 0)
+      report_error($sformatf("link %s: no drain word reached the router while it was up", port_label(port)));
+    if (counters_after[31:16] != counters_before[31:16])
+      report_error($sformatf("LINK_ERRORS %s replays went from %0d to %0d across the restart", port_label(port),
+                             counters_before[31:16], counters_after[31:16]));
+
+    // back to no PHY latency through one more restart
+    set_replay_timeout(128);
+    partner[port].phy_latency = 0;
+    start = cycle;
+    partner[port].restart_link(0);
+    wait_link(port, start, up_limit(port, 128), "the neighbor restarted");
+    settle_link(port);
+    case_end();
+  endtask
+
+  task automatic case_space_across_restart();
+    longint unsigned start;
+    int port;
+    int base;
+    int waited;
+    packet item;
+    port = 5;
+    case_begin("L7", "transmit space kept across a restart with flits on their way to link_tx");
+    quiesce();
+    base = partner[port].received_flits;
+    partner[port].blackout_reverse_out = 1 << 20;
+    for (int i = 0; i < 6; i++) begin
+      item = make_packet(HOST_FIRST + i % 2, port, 7, 1'b0);
+      send(item);
+    end
+    waited = 0;
+    while (waited < 400 && partner[port].received_flits - base < REPLAY_DEPTH - 8) begin
+      wait_cycles(1);
+      waited++;
+    end
+    $display("%0.3f ns: neighbor restarts with %0d flits received and no acknowledgement sent", $realtime,
+             partner[port].received_flits - base);
+    partner[port].blackout_reverse_out = 0;
+    start = cycle;
+    partner[port].restart_link(0);
+    wait_link(port, start, up_limit(port, 128), "the neighbor restarted");
+    settle_link(port);
+    case_end();
+  endtask
+
+  task automatic case_ack_beyond_send();
+    int port;
+    int jumps;
+    logic [31:0] counters_before;
+    logic [31:0] counters_after;
+    port = 0;
+    case_begin("L8", "acknowledgements ahead of the rewound send pointer");
+    quiesce();
+    stream_source = HOST_FIRST;
+    stream_second_source = HOST_FIRST + 1;
+    stream_target = port;
+    stream_length = 7;
+    stream_vc = 0;
+    queue_limit = 4;
+    tie_per_mille = 0;
+    start_traffic(TRAFFIC_STREAM, 100000);
+
+    // one NAK after 10 lost reverse words
+    read_register(REG_LINK_ERRORS + port, counters_before);
+    partner[port].blackout_reverse_out = 10;
+    wait_cycles(10);
+    partner[port].corrupt_flits_in = 1;
+    wait_cycles(150);
+    read_register(REG_LINK_ERRORS + port, counters_after);
+    $display("%0.3f ns: one NAK, replays %0d then %0d", $realtime, counters_before[31:16], counters_after[31:16]);
+    if (int'(counters_after[31:16]) - int'(counters_before[31:16]) != 1)
+      report_error($sformatf("LINK_ERRORS %s counts %0d replays for one NAK", port_label(port),
+                             int'(counters_after[31:16]) - int'(counters_before[31:16])));
+
+    // a replay timeout, then a NAK whose acknowledgement is ahead of the replay
+    set_replay_timeout(48);
+    jumps = partner[port].forward_jumps;
+    read_register(REG_LINK_ERRORS + port, counters_before);
+    partner[port].blackout_reverse_out = 70;
+    wait_cycles(300);
+    read_register(REG_LINK_ERRORS + port, counters_after);
+    stop_traffic();
+    stream_second_source = -1;
+    $display("%0.3f ns: timeout and NAK, replays %0d then %0d, send pointer moved forward %0d times", $realtime,
+             counters_before[31:16], counters_after[31:16], partner[port].forward_jumps - jumps);
+    if (int'(counters_after[31:16]) - int'(counters_before[31:16]) != 2)
+      report_error($sformatf("LINK_ERRORS %s counts %0d replays for one timeout and one NAK", port_label(port),
+                             int'(counters_after[31:16]) - int'(counters_before[31:16])));
+    if (partner[port].forward_jumps == jumps)
+      report_error($sformatf("link %s: router never skipped ahead to an acknowledgement beyond its send pointer",
+                             port_label(port)));
+    drain(4000);
+    set_replay_timeout(128);
+    settle_link(port);
+    case_end();
+  endtask
+
+  // Every case starts from plain models. No tie distances are drawn, because escape
+  // takes + at a tie and such packets would leave a minus target by the plus port.
+  task automatic plain_models();
+    tie_per_mille = 0;
+    for (int p = 0; p < 6; p++) begin
+      partner[p].interleave = 1'b0;
+      partner[p].consume_per_mille = 1000;
+    end
+    for (int k = 0; k < 2; k++) begin
+      injector[k].idle_per_mille = 0;
+      receiver[k].ready_per_mille = 1000;
+    end
+  endtask
+
+  task automatic restart_cases();
+    plain_models();
+    case_staggered_enable();
+    case_reset_in_drain();
+    case_allocator_lag();
+    case_enable_cleared_mid_packet();
+    case_stale_read_count();
+    case_drain_words_in_up();
+    case_space_across_restart();
+    case_ack_beyond_send();
+    case_summary("restart cases");
+    check_error_counters(1'b0);
+  endtask
+
+  task automatic case_back_to_back_heads();
+    int port;
+    int granted;
+    int fill_codes [3];
+    int waited;
+    packet item;
+    packet first;
+    packet second;
+    port = 5;
+    case_begin("A1", "second review case 4, heads for one output on vc 0 and vc 1 with 16 pool entries free");
+    quiesce();
+    partner[port].consume_hold = 1'b1;
+
+    // vc 0 to 42 entries from injection port 0, then vc 1 to 40 from link zp
+    fill_codes = '{7, 7, 4};
+    foreach (fill_codes[i]) begin
+      item = make_packet(HOST_FIRST, port, fill_codes[i], 1'b0);
+      send_and_wait(item, 400);
+    end
+    fill_codes = '{7, 7, 3};
+    foreach (fill_codes[i]) begin
+      item = make_packet(PORT_ZP, port, fill_codes[i], 1'b0);
+      item.vc = 1;
+      send_and_wait(item, 400);
+    end
+    $display("%0.3f ns: neighbor %s holds %0d flits on vc 0 and %0d on vc 1", $realtime, port_label(port),
+             partner[port].occupancy[0], partner[port].occupancy[1]);
+    if (partner[port].occupancy[0] != 42 || partner[port].occupancy[1] != 40)
+      report_error($sformatf("link %s: neighbor holds %0d and %0d flits on vc 0 and 1, expected 42 and 40",
+                             port_label(port), partner[port].occupancy[0], partner[port].occupancy[1]));
+
+    // two 16-flit heads wait for entries
+    first = make_packet(HOST_FIRST, port, 7, 1'b0);
+    second = make_packet(PORT_ZP, port, 7, 1'b0);
+    second.vc = 1;
+    send(first);
+    send(second);
+    waited = 0;
+    while (waited < 400 && !(second.sent_flits == 16 && first.sent_flits > 0
+                             && partner[PORT_ZP].oldest_seq == partner[PORT_ZP].next_seq)) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(60);
+    if (first.output_port >= 0 || second.output_port >= 0)
+      report_error($sformatf("link %s: a 16-flit head left with 14 pool entries free", port_label(port)));
+
+    // two entries read free the pool for exactly one of them
+    partner[port].release_flits = 2;
+    wait_cycles(150);
+    granted = int'(first.output_port >= 0) + int'(second.output_port >= 0);
+    $display("%0.3f ns: %0d of the two heads left after two entries were read (injection port %0d, zp %0d)",
+             $realtime, granted, first.output_port >= 0, second.output_port >= 0);
+    if (granted != 1)
+      report_error($sformatf("link %s: %0d of two 16-flit heads granted with 16 pool entries free", port_label(port),
+                             granted));
+    partner[port].consume_hold = 1'b0;
+    drain(4000);
+    settle_link(port);
+    case_end();
+  endtask
+
+  // a 2-flit packet, a 6-flit packet right behind it, then 2-flit packets back to back
+  function automatic void queue_burst(int source, int target, int vc, ref packet burst [$]);
+    packet item;
+    for (int i = 0; i < 10; i++) begin
+      item = make_packet(source, target, i == 1 ? 2 : 0, 1'b0);
+      item.vc = vc;
+      burst.push_back(item);
+      send(item);
+    end
+  endfunction
+
+  task automatic case_stale_request();
+    packet burst [$];
+    case_begin("A2", "R1, 2-flit, 6-flit and 2-flit packets back to back into empty vcs");
+    quiesce();
+    queue_burst(PORT_YN, PORT_YP, 0, burst);
+    queue_burst(PORT_XN, HOST_FIRST + 1, ADAPTIVE_FIRST, burst);
+    queue_burst(HOST_FIRST, PORT_ZN, 0, burst);
+    queue_burst(HOST_FIRST + 1, HOST_FIRST, 0, burst);
+    drain(3000);
+    foreach (burst[i])
+      if (burst[i].deliveries != 1) begin
+        report_error($sformatf("%s delivered %0d times", burst[i].describe(), burst[i].deliveries));
+        break;
+      end
+    $display("%0.3f ns: %0d packets of four back-to-back bursts delivered", $realtime, burst.size());
+    case_end();
+  endtask
+
+  task automatic case_last_transmit_entry();
+    case_begin("A3", "R9, two inputs for one link while its transmit space runs out");
+    check_transmit_space(PORT_XN, 0);
+    check_transmit_space(PORT_YP, 7);
+    case_end();
+  endtask
+
+  task automatic case_head_behind_tail();
+    case_begin("A4", "R2, 2-flit packets from one input on one output vc");
+    stream_phase(PORT_YN, PORT_YP, 0, 0, 600);
+    $display("%0.3f ns: %0d idle cycles between a tail and the next head on yp", $realtime,
+             partner[PORT_YP].tail_gaps);
+    if (partner[PORT_YP].tail_gaps != 0)
+      report_error($sformatf("link yp: %0d idle cycles between a tail and the next head", partner[PORT_YP].tail_gaps));
+    case_end();
+  endtask
+
+  task automatic allocator_cases();
+    plain_models();
+    case_back_to_back_heads();
+    case_stale_request();
+    case_last_transmit_entry();
+    case_head_behind_tail();
+    case_summary("allocator cases");
+    check_error_counters(1'b0);
+  endtask
+
   // end of run
   task automatic finish_run();
     int unsent;
@@ -1836,12 +2571,15 @@ module torus_router_tb;
       $display("reference clock period %0.3f ns", ref_period);
     random_seed(seed);
     watchdog_ns = 30000.0;
+    if (test_name == "restart" || test_name == "stream")
+      watchdog_ns = 60000.0;
     expected_core_period = 1.0 / 0.85;
     core_period_min = 1.0e9;
     core_period_max = 0.0;
     reset_period_min = 1.0e9;
     reset_period_max = 0.0;
     target_mask = 8'hff;
+    stream_second_source = -1;
     queue_limit = 2;
     length_low = 0;
     length_high = 7;
