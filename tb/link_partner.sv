@@ -669,8 +669,14 @@ package link_partner_pkg;
     endfunction
 
     // A router sends flits only once it has a restart=0 word of ours, and its first flit
-    // after a restart is a head with sequence 0.
+    // after a restart is a head with sequence 0. Words from a router in reset are not judged,
+    // since a netlist starts from any state.
     function void check_restart_flit(forward_word_t word);
+      if (router_reset) begin
+        router_gone = 1'b0;
+        first_flit_due = 1'b0;
+        return;
+      end
       if (router_gone)
         report_error($sformatf("link %s: router sent flit seq %0d before this neighbor sent a restart=0 word",
                                port_label(port), int'(word[FWD_SEQ +: SEQ_W])));
