@@ -25,6 +25,8 @@ foreach scene [concat $corners [lmap corner_name $corners {string cat scan_ $cor
 # Fill leaves the rows first, and comes back once the cells have moved.
 remove_fillers
 global_route -start_incremental
+source $::env(FLOW_DIR)/torus_router/partition_clock.tcl
+rebalance_partition_taps
 repair_timing -setup
 repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
 detailed_placement

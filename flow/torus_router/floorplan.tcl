@@ -60,7 +60,7 @@ set pitch [expr {ceil(($partition_width + $channel_width) / $block_step_x - 1e-6
 set partitions_right [expr {5 * $pitch + $partition_width}]
 set arm_left [snap [expr {$partitions_right + $channel_width}] $site_width]
 set width [snap [expr {$arm_left + $arm_width}] $site_width]
-set bar_height [snap [expr {$partition_height + $strip_height}] $row_height]
+set bar_height [snap [expr {$port_strip + $partition_height + $strip_height}] $row_height]
 set height [snap [expr {$bar_height + $arm_rise}] $row_height]
 set m $core_margin
 set die [list 0 0 $width 0 $width $height $arm_left $height $arm_left $bar_height 0 $bar_height]
@@ -76,7 +76,7 @@ puts [format "floorplan: partition %.2f x %.2f um, bar %.2f x %.2f um, arm %.2f 
 initialize_floorplan -site $site -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
 
-# Place the partitions west to east, abutting the south edge
+# Place the partitions west to east, over the port strip along the south edge
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition} {
@@ -98,7 +98,7 @@ proc place_block {inst x y} {
 }
 set index 0
 foreach name $partition_order {
-  place_block [$block findInst $name] [expr {$index * $pitch}] 0
+  place_block [$block findInst $name] [expr {$index * $pitch}] $port_strip
   incr index
 }
 
@@ -191,7 +191,7 @@ foreach inst $hub_cells {
   set master [$inst getMaster]
   set hub_area [expr {$hub_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set hub_bottom [expr {$partition_height + $macro_row_halo}]
+set hub_bottom [expr {$port_strip + $partition_height + $macro_row_halo}]
 set hub_top [expr {$bar_height - $m}]
 set hub_width [expr {$hub_area / $hub_density / ($hub_top - $hub_bottom)}]
 set yp_right [expr {2 * $pitch + $partition_width}]
@@ -251,9 +251,11 @@ foreach net_name {VDDA VSSA} {
   $bpin setPlacementStatus FIRM
 }
 
-# Place the link pins straight on the partitions' south pins
+# Place the link pins on the die's south edge, straight below the partitions' south pins
+# Each port gets a buffer in the port strip between the two.
 set tech [ord::get_db_tech]
 set placed [dict create]
+set partition_bottom [expr {round($port_strip * $dbu)}]
 foreach name $partition_order {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -261,18 +263,18 @@ foreach name $partition_order {
       continue
     }
     set box [$iterm getBBox]
-    if {[$box yMin] != 0} {
+    if {[$box yMin] != $partition_bottom} {
       continue
     }
     set port [[lindex [$net getBTerms] 0] getName]
     set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
     place_pin -pin_name $port -layer [$layer getName] \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box dy] / 2.0 / $dbu}]] \
       -pin_size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
     dict set placed $port 1
   }
 }
-puts "floorplan: [dict size $placed] link pins on the partitions' south pins"
+puts "floorplan: [dict size $placed] link pins below the partitions' south pins"
 
 # Place a row of pins along one edge, evenly spread over a span and on the layer's tracks
 proc place_pin_row {names layer edge fixed from to} {
@@ -373,7 +375,8 @@ set report [open $reports/2_1_floorplan.rpt w]
 puts $report [format "die_polygon_um %s" $die]
 puts $report [format "partition_um %.3f %.3f" $partition_width $partition_height]
 puts $report [format "channel_um %.3f" [expr {$pitch - $partition_width}]]
-puts $report [format "strip_height_um %.3f" [expr {$bar_height - $partition_height}]]
+puts $report [format "strip_height_um %.3f" [expr {$bar_height - $port_strip - $partition_height}]]
+puts $report [format "port_strip_um %.3f" $port_strip]
 puts $report [format "arm_um %.3f %.3f" [expr {$width - $arm_left}] [expr {$height - $bar_height}]]
 puts $report [format "pll_um %.3f %.3f halo %.1f" $pll_x $pll_y $pll_halo]
 puts $report [format "hub_box_um %.3f %.3f %.3f %.3f" {*}$hub_box]

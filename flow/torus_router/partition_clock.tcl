@@ -66,13 +66,15 @@ proc build_partition_clocks {} {
   set y [expr {double($mux_y) / $dbu}]
 
   # Run down the arm, then west along the foot of the strip, with a buffer every step
+  set partition_top [[[$block findInst [lindex $::partition_order 0]] getBBox] yMax]
+  set spine_y [expr {double($partition_top) / $dbu + $::spine_rise}]
   set points {}
-  for {set at [expr {$y - $::spine_step}]} {$at > $::spine_y} {set at [expr {$at - $::spine_step}]} {
+  for {set at [expr {$y - $::spine_step}]} {$at > $spine_y} {set at [expr {$at - $::spine_step}]} {
     lappend points [list $x $at]
   }
   set west_end [expr {[[[[$block findInst [lindex $::partition_order 0]] findITerm clk] getBBox] xMin] / double($dbu)}]
   for {set at $x} {$at > $west_end + $::spine_step / 2} {set at [expr {$at - $::spine_step}]} {
-    lappend points [list $at $::spine_y]
+    lappend points [list $at $spine_y]
   }
   set net $root
   set stages {}
@@ -97,7 +99,7 @@ proc build_partition_clocks {} {
         set feed $stage_net
       }
     }
-    set tap [spine_buffer $block $tap_master partition_clock_tap_$name $feed $pin_x $::spine_y]
+    set tap [spine_buffer $block $tap_master partition_clock_tap_$name $feed $pin_x $spine_y]
     $pin connect [[$tap findITerm Y] getNet]
     dict set taps $name $tap
   }
@@ -376,7 +378,7 @@ proc feed_forwarded_clock {port buffer feed reference_script target} {
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set row_y [expr {round(($port_y > $::partition_height_um * $dbu ? $port_y - 2.0 * $dbu : ($::partition_height_um + $::macro_row_halo + 0.5) * $dbu))}]
+  set row_y [expr {round($port_y > $::partition_top_um * $dbu ? $port_y - 2.0 * $dbu : ($::partition_top_um + $::macro_row_halo + 0.5) * $dbu)}]
   $buffer setLocation $port_x $row_y
   $buffer setPlacementStatus PLACED
 
@@ -439,8 +441,8 @@ proc feed_forwarded_clock {port buffer feed reference_script target} {
 proc build_forwarded_clocks {} {
   set block [ord::get_db_block]
   set buffers [forwarded_clock_buffers]
-  set partition [[$block findInst [lindex $::partition_order 0]] getMaster]
-  set ::partition_height_um [expr {double([$partition getHeight]) / [$block getDbUnitsPerMicron]}]
+  set partition_top [[[$block findInst [lindex $::partition_order 0]] getBBox] yMax]
+  set ::partition_top_um [expr {double($partition_top) / [$block getDbUnitsPerMicron]}]
 
   # Link clocks from their partitions' taps, a partition's insertion delay after its pin
   foreach name $::partition_order {
@@ -459,5 +461,47 @@ proc build_forwarded_clocks {} {
     settle_regions
     detailed_placement
     estimate_parasitics -placement
+  }
+}
+
+# Partition clock taps on the routed layout
+# Extraction moves the link ports' hold by up to 40 ps from the estimate that the taps were
+# balanced on, and the link nets take no repair. So, once routed, a tap whose link inputs miss
+# hold and whose other side has room loses delay cells from its end. A removed cell's loads go
+# to its input, the forwarded link clock among them, and the nets are routed again.
+proc rebalance_partition_taps {} {
+  set block [ord::get_db_block]
+  foreach name $::partition_order {
+    set removed 0
+    set index 0
+    while {[$block findInst partition_clock_delay_${name}_$index] ne "NULL"} {
+      incr index
+    }
+    lassign [link_balance $name] losing gaining
+    while {$index > 0 && $losing < $::hold_margin && $gaining > $losing + 2 * $::spine_delay_step} {
+      incr index -1
+      set delay [$block findInst partition_clock_delay_${name}_$index]
+      set input [[$delay findITerm A] getNet]
+      set output [[$delay findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          set sink [$iterm getInst]
+          set kept [$sink isDoNotTouch]
+          $sink setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $input
+          $sink setDoNotTouch $kept
+        }
+      }
+      $delay setDoNotTouch 0
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+      if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+      }
+      incr removed
+      lassign [link_balance $name] losing gaining
+    }
+    puts [format "partition_clock: %s tap lost %d delay cells, link slack %.1f ps and %.1f ps either side" $name $removed $losing $gaining]
   }
 }

@@ -9,6 +9,14 @@ read_db $results/3_1_global_place.odb
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/torus_router/regions.tcl
 
+# Buffer every port, the link ports in the port strip, and give the buffers to their regions
+# The forwarded clocks leave through buffers of their own, which the clock stage feeds.
+set forwarded_clock_nets [get_nets -of_objects [get_ports clk_core_*]]
+set_dont_touch $forwarded_clock_nets
+buffer_ports -inputs -outputs
+unset_dont_touch $forwarded_clock_nets
+settle_regions
+
 # Repair slew, capacitance and fanout, the scan enable's tree among them
 estimate_parasitics -placement
 repair_design

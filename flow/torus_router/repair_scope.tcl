@@ -3,17 +3,10 @@
 # Free the scan enable, which both modes hold by case analysis, so that repair sees the slew on its tree
 unset_case_analysis [get_ports scan_en]
 
-# Keep repair off the link nets
-# Each link port lies on its partition's own pin at the die edge, so no cell can be placed on the
-# net between them. The partitions repair hold on these pins with a margin for the top's tree.
-set link_nets [get_nets -of_objects [get_ports link_*]]
-set_dont_touch $link_nets
-puts "repair_scope: [llength $link_nets] link nets kept as they are"
-
 # Time scan shift beside the functional mode, so that every repair sees both
 # Shift clocks the management and core registers on ref_clk through two trees that part at the
-# port, and drives the reset pins as data. The functional constraints time neither, and a hold
-# repair in shift alone pads paths past their functional bounds, the crossings among them.
+# port, which the functional constraints do not time. A hold repair in shift alone pads paths
+# past their functional bounds, the crossings among them.
 proc add_scan_mode {} {
   set_mode scan
   foreach corner_name $::corners {

@@ -29,6 +29,9 @@ set track_pitch 0.048
 # The hub's crossbar and broadcast wiring runs along the strip on M2, M4 and M6 alone, since M7 is
 # vertical; at 55 um it overflowed global routing by 40% in the hub's centre.
 set strip_height 90.0
+# Rows under the partitions for the link ports' buffers, below the partitions' row halo; a
+# whole number of the steps that keep the partitions' pins on track
+set port_strip 10.8
 set arm_width 70.0
 set arm_rise 80.0
 set pll_halo 5.0
@@ -55,11 +58,14 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set m7_strap {-width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0}
-set m8_strap {-width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0}
+# The partitions draw about 31 mW each from their M6 pins, four times the top's own density, so
+# M7 comes every 5.4 um and M8 every 8.32 um at its widest. At half these densities the top's
+# drop was 6.6% at the centre of u_port_xp.
+set m7_strap {-width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0}
+set m8_strap {-width 2.0 -spacing 2.16 -pitch 8.32 -offset 5.0}
 set bump_pitch 50.0
 set bump_size 16.0
-set m9_strap [list -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 24.2]
+set m9_strap [list -width 2.0 -spacing [expr {$bump_pitch / 2 - 2.0}] -pitch $bump_pitch -offset 24.0]
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
@@ -93,7 +99,8 @@ set spine_cell BUFx16f_ASAP7_75t_R
 set tap_cell BUFx12f_ASAP7_75t_R
 set spine_delay_cell BUFx2_ASAP7_75t_R
 set spine_step 60.0
-set spine_y 122.5
+# height of the spine above the partitions' top edge
+set spine_rise 5.86
 set spine_delay_step 10.0
 set root_delay_cell BUFx4_ASAP7_75t_R
 set root_delay_step 20.0

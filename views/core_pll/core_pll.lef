@@ -154,23 +154,23 @@ MACRO core_pll
     LAYER M3 ;
       RECT 0.000 0.000 40.000 48.000 ;
     LAYER M4 ;
-      RECT 0.528 0.000 40.000 48.000 ;
-      RECT 0.000 0.000 0.528 21.084 ;
-      RECT 0.000 21.180 0.528 22.044 ;
-      RECT 0.000 22.140 0.528 22.524 ;
-      RECT 0.000 22.620 0.528 23.004 ;
-      RECT 0.000 23.100 0.528 23.484 ;
-      RECT 0.000 23.580 0.528 23.964 ;
-      RECT 0.000 24.060 0.528 24.444 ;
-      RECT 0.000 24.540 0.528 24.924 ;
-      RECT 0.000 25.020 0.528 25.404 ;
-      RECT 0.000 25.500 0.528 25.884 ;
-      RECT 0.000 25.980 0.528 26.364 ;
-      RECT 0.000 26.460 0.528 26.844 ;
-      RECT 0.000 26.940 0.528 27.324 ;
-      RECT 0.000 27.420 0.528 27.804 ;
-      RECT 0.000 27.900 0.528 28.284 ;
-      RECT 0.000 28.380 0.528 48.000 ;
+      RECT 0.480 0.000 40.000 48.000 ;
+      RECT 0.000 0.000 0.480 21.024 ;
+      RECT 0.000 21.240 0.480 21.984 ;
+      RECT 0.000 22.200 0.480 22.464 ;
+      RECT 0.000 22.680 0.480 22.944 ;
+      RECT 0.000 23.160 0.480 23.424 ;
+      RECT 0.000 23.640 0.480 23.904 ;
+      RECT 0.000 24.120 0.480 24.384 ;
+      RECT 0.000 24.600 0.480 24.864 ;
+      RECT 0.000 25.080 0.480 25.344 ;
+      RECT 0.000 25.560 0.480 25.824 ;
+      RECT 0.000 26.040 0.480 26.304 ;
+      RECT 0.000 26.520 0.480 26.784 ;
+      RECT 0.000 27.000 0.480 27.264 ;
+      RECT 0.000 27.480 0.480 27.744 ;
+      RECT 0.000 27.960 0.480 28.224 ;
+      RECT 0.000 28.440 0.480 48.000 ;
     LAYER M5 ;
       RECT 0.000 0.000 40.000 48.000 ;
     LAYER M6 ;
