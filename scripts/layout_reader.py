@@ -95,7 +95,8 @@ class Library:
             macro.width, macro.height = float(size.group(1)), float(size.group(2))
             kind = re.search(r"^\s*CLASS\s+([^;]+);", body, re.M)
             macro.macro_class = kind.group(1).strip() if kind else ""
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+            # The name may end in a bracket, after which \b never holds.
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
                 shapes = []
                 layer = None
                 for line in pin.group(2).splitlines():
