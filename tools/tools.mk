@@ -31,7 +31,7 @@ design_files = $(shell python3 -c 'import glob, json, sys; \
 cell_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
 .PRECIOUS: $(BUILD)/%/synth.key $(BUILD)/%/1_synth.v $(BUILD)/%/1_synth.sdc $(BUILD)/%/1_synth_scan.sdc
-.PHONY: synth synth-link_port synth-torus_router equiv-link_port FORCE
+.PHONY: synth synth-link_port synth-torus_router equiv-link_port equiv-torus_router FORCE
 
 synth: synth-link_port synth-torus_router
 
@@ -82,5 +82,34 @@ equiv-link_port: $(EQUIV_NETLIST) $(BUILD)/link_port/1_synth.v
 	{ cat tools/equiv_link_port.yaml; echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(cell_libs) $(SRAM_LIBS)))]"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; \
 	  echo "equiv: link_port exit $$status"; exit $$status
+
+# Equivalence of the top netlist with its RTL, with the partitions and the PLL as boxes
+# compared at their pins, as the top is synthesized. The netlist is copied first, because a
+# layout run may rewrite the routed one. Both designs take the PLL output from a new input,
+# since only inputs can be named as clocks. The partitions' scan inputs are left unconnected
+# on both sides: the stitched chains drive them from the top's own flip-flops, which the RTL
+# does not, and a partition reads them only while the scan enable is high.
+EQUIV_TOP_NETLIST ?= $(BUILD)/torus_router/1_synth.v
+EQUIV_TOP_CUTS := --cut u_pll.clk_out=pll_clk_out $(foreach link,xp xn yp yn zp zn,--cut u_port_$(link).scan_in)
+
+equiv-torus_router: $(EQUIV_TOP_NETLIST) $(BUILD)/torus_router/1_synth.v
+	@echo "equiv: $(EQUIV_TOP_NETLIST) against the RTL of torus_router"
+	$(eval EQUIV_TOP_DIR := $(realpath $(BUILD))/torus_router/equiv)
+	@rm -rf $(EQUIV_TOP_DIR) && mkdir -p $(EQUIV_TOP_DIR)/in
+	cp $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_DIR)/in/source.v
+	@tail -1 $(EQUIV_TOP_DIR)/in/source.v | grep -qx 'endmodule' || { echo "equiv: $(EQUIV_TOP_NETLIST) is incomplete"; exit 1; }
+	$(GATESYN) ref --top torus_router $(addprefix --lib ,$(cell_libs) $(torus_router_MACRO_LIBS)) \
+	  $(addprefix --blackbox ,$(torus_router_BLACK_BOXES)) --ignore-assertions --threads 4 \
+	  --remove-port scan_out --findings $(EQUIV_TOP_DIR)/in/rtl.findings -o $(EQUIV_TOP_DIR)/in/rtl.v $(call design_files,torus_router) \
+	  > $(EQUIV_TOP_DIR)/ref.log 2>&1
+	python3 tools/drop_ports.py $(EQUIV_TOP_CUTS) < $(EQUIV_TOP_DIR)/in/rtl.v > $(EQUIV_TOP_DIR)/in/ref.v
+	python3 tools/drop_ports.py scan_out $(EQUIV_TOP_CUTS) < $(EQUIV_TOP_DIR)/in/source.v > $(EQUIV_TOP_DIR)/in/net.v
+	cp -r $(BUILD)/torus_router/stages $(EQUIV_TOP_DIR)/in/stages
+	for stage in $(notdir $(wildcard $(BUILD)/torus_router/stages/*.v)); do \
+	  python3 tools/drop_ports.py $(EQUIV_TOP_CUTS) < $(BUILD)/torus_router/stages/$$stage > $(EQUIV_TOP_DIR)/in/stages/$$stage; \
+	done
+	{ cat tools/equiv_torus_router.yaml; echo "liberty_files: [$(subst $(space),$(comma)$(space),$(abspath $(cell_libs) $(torus_router_MACRO_LIBS)))]"; } > $(EQUIV_TOP_DIR)/job.yaml
+	@cd $(EQUIV_TOP_DIR); status=0; $(EQCHECK) --config job.yaml > equiv.log 2>&1 || status=$$?; tail -5 equiv.log; \
+	  echo "equiv: torus_router exit $$status"; exit $$status
 
 FORCE:
