@@ -95,6 +95,27 @@ lassign [worst_path -path_delay min] hold_slack hold_path
 lassign [worst_path -path_delay max -to [get_pins u_pll/setting*]] pll_setup -
 lassign [worst_path -path_delay min -to [get_pins u_pll/setting*]] pll_hold -
 lassign [worst_path -path_delay max -from [get_pins u_pll/lock]] lock_setup -
+# Compare the port budgets' reference, the mean over every register of the flat design, with
+# the mean over the top's own registers, which the top's sign-off and its forwarded clocks use
+set core_clock [lindex [get_clocks -quiet {clk_core clk_scan}] 0]
+set top_arrivals {}
+set all_arrivals {}
+foreach pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival < -1e9} {
+    continue
+  }
+  lappend all_arrivals $arrival
+  if {![string match u_port_* [get_full_name $pin]]} {
+    lappend top_arrivals $arrival
+  }
+}
+if {[llength $top_arrivals] == 0 || [llength $all_arrivals] == 0} {
+  puts "flat_timing: ERROR no register arrivals of [get_name $core_clock]"
+  exit 2
+}
+set mean_all [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+set mean_top [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
 set failed [expr {$setup_wns < 0 || $hold_wns < 0}]
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
 
@@ -103,7 +124,9 @@ foreach line [list \
     [format "flat_timing: %s %s %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $verdict $mode [lindex $corners 0] $setup_wns $setup_tns $hold_wns $hold_tns] \
     "flat_timing:   worst setup $setup_slack $setup_path" \
     "flat_timing:   worst hold $hold_slack $hold_path" \
-    "flat_timing:   PLL configuration setup $pll_setup hold $pll_hold, lock setup $lock_setup"] {
+    "flat_timing:   PLL configuration setup $pll_setup hold $pll_hold, lock setup $lock_setup" \
+    [format "flat_timing:   late clock arrival at %d registers %.1f ps on average, at the top's own %d %.1f ps" \
+      [llength $all_arrivals] $mean_all [llength $top_arrivals] $mean_top]] {
   puts $line
   puts $summary $line
 }

@@ -211,7 +211,7 @@ $(TR)/5_route.key: $(TR)/5_1_global_route.odb flow/torus_router/route.tcl $(TR_R
 $(TR)/5_route.odb: $(TR)/5_route.key
 	$(call run_stage,torus_router,flow/torus_router/route.tcl,5_route)
 
-$(TR)/5_3_eco.key: $(TR)/5_route.odb flow/torus_router/eco.tcl $(TR_REPAIRED) FORCE
+$(TR)/5_3_eco.key: $(TR)/5_route.odb flow/torus_router/eco.tcl flow/torus_router/partition_clock.tcl $(TR_REPAIRED) FORCE
 	$(stamp)
 $(TR)/5_3_eco.odb: $(TR)/5_3_eco.key
 	$(call run_stage,torus_router,flow/torus_router/eco.tcl,5_3_eco)

@@ -27,6 +27,7 @@ remove_fillers
 global_route -start_incremental
 source $::env(FLOW_DIR)/torus_router/partition_clock.tcl
 rebalance_partition_taps
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
 detailed_placement

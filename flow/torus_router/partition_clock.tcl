@@ -465,43 +465,69 @@ proc build_forwarded_clocks {} {
 }
 
 # Partition clock taps on the routed layout
-# Extraction moves the link ports' hold by up to 40 ps from the estimate that the taps were
-# balanced on, and the link nets take no repair. So, once routed, a tap whose link inputs miss
-# hold and whose other side has room loses delay cells from its end. A removed cell's loads go
-# to its input, the forwarded link clock among them, and the nets are routed again.
-proc rebalance_partition_taps {} {
+# Extraction moves the link ports' slack by up to 40 ps from the estimate that the taps were
+# balanced on, and sign-off's own extraction by some 35 ps more. So, once routed, a tap whose
+# link ports miss on one side while the other has room gains or loses delay cells at its end,
+# until both sides keep the tap margin or the two are even. A cell's loads move with it, the
+# forwarded link clock among them, and the changed nets are routed again.
+proc move_loads {from to} {
+  foreach iterm [$from getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sink [$iterm getInst]
+      set kept [$sink isDoNotTouch]
+      $sink setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $to
+      $sink setDoNotTouch $kept
+    }
+  }
+  foreach net [list $from $to] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc rebalance_partition_taps {{tap_margin 40.0}} {
   set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster $::spine_delay_cell]
   foreach name $::partition_order {
-    set removed 0
+    set changed 0
     set index 0
     while {[$block findInst partition_clock_delay_${name}_$index] ne "NULL"} {
       incr index
     }
     lassign [link_balance $name] losing gaining
-    while {$index > 0 && $losing < $::hold_margin && $gaining > $losing + 2 * $::spine_delay_step} {
-      incr index -1
-      set delay [$block findInst partition_clock_delay_${name}_$index]
-      set input [[$delay findITerm A] getNet]
-      set output [[$delay findITerm Y] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-          set sink [$iterm getInst]
-          set kept [$sink isDoNotTouch]
-          $sink setDoNotTouch 0
-          $iterm disconnect
-          $iterm connect $input
-          $sink setDoNotTouch $kept
-        }
+    while {abs($changed) < $::spine_delay_limit} {
+      set tap [$block findInst partition_clock_tap_$name]
+      if {$losing < $tap_margin && $gaining > $losing + 2 * $::spine_delay_step && $index > 0} {
+        # Take the last delay cell out
+        incr index -1
+        set delay [$block findInst partition_clock_delay_${name}_$index]
+        set output [[$delay findITerm Y] getNet]
+        move_loads $output [[$delay findITerm A] getNet]
+        $delay setDoNotTouch 0
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        incr changed -1
+      } elseif {$gaining < $tap_margin && $losing > $gaining + 2 * $::spine_delay_step} {
+        # Put a delay cell in front of the tap and its neighbours on the same net
+        set input [[$tap findITerm A] getNet]
+        set delay [odb::dbInst_create $block $delay_master partition_clock_delay_${name}_$index]
+        set output [odb::dbNet_create $block partition_clock_delay_${name}_${index}_clk]
+        move_loads $input $output
+        [$delay findITerm A] connect $input
+        [$delay findITerm Y] connect $output
+        $delay setLocation {*}[$tap getLocation]
+        $delay setPlacementStatus PLACED
+        $delay setDoNotTouch 1
+        incr index
+        incr changed
+      } else {
+        break
       }
-      $delay setDoNotTouch 0
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $output
-      if {[$input getWire] ne "NULL"} {
-        odb::dbWire_destroy [$input getWire]
-      }
-      incr removed
       lassign [link_balance $name] losing gaining
     }
-    puts [format "partition_clock: %s tap lost %d delay cells, link slack %.1f ps and %.1f ps either side" $name $removed $losing $gaining]
+    puts [format "partition_clock: %s tap changed by %+d delay cells, link slack %.1f ps and %.1f ps either side" $name $changed $losing $gaining]
   }
 }
