@@ -85,19 +85,12 @@ from = ["u_clock_reset.u_lock_sync.sync_out"]
 modes = ["func"]
 reason = "the synchronized lock joins the core reset pin ahead of the core reset synchronizer"
 
-# In scan mode the reset synchronizers pass the pins straight through to the logic.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "mgmt_rst_n"]
-modes = ["scan"]
-reason = "in test mode the tester drives both resets as data on the scan clock, bypassing the synchronizers"
-
 # scan flops are swapped in after the floorplan and stitched after global placement
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_port_xp/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps in scan flops and stitches the chains, which the RTL only declares"
+reason = "the layout swaps in scan flops and stitches the chains through the top's own segments into the first partition, whose scan inputs the RTL wires straight from the scan_in ports; with the scan enable low no partition reads them, as its own equivalence run shows"
 
 # the top's scan lanes end in lockup latches where a chain passes from the management clock to
 # the core clock and from the top to the first partition
@@ -105,3 +98,9 @@ reason = "the layout swaps in scan flops and stitches the chains, which the RTL 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between scan lanes of different clocks and before each partition, open while the clock is low"
+
+# register write data above the widest writable field
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field lies in bits 14, 15 or 22 to 31 (interface, register map), so no register takes them"
