@@ -26,12 +26,9 @@ foreach scene [concat $corners [lmap corner_name $corners {string cat scan_ $cor
 remove_fillers
 global_route -start_incremental
 source $::env(FLOW_DIR)/torus_router/partition_clock.tcl
+rebalance_partition_taps
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
-
-# Balance the taps once hold repair has padded the link inputs, then repair hold again
-rebalance_partition_taps
 repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
 detailed_placement
 check_placement -verbose
