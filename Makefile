@@ -64,9 +64,10 @@ runs/link_port_route.png: $(BUILD)/link_port/6_final.odb flow/picture.tcl
 	$(call draw,$(BUILD)/link_port/6_final.def,$@,$(SRAM_LEFS),0.25)
 	@mv $(@:.png=.log) $(BUILD)/link_port/reports/readme_picture.log
 
-# the top's picture, drawn from its routed layout at a third of a micron a pixel
+# the top's picture, drawn from its routed layout at a quarter micron a pixel; at a third the
+# viewer leaves the cells out
 runs/torus_router_route.png: $(BUILD)/torus_router/6_final.odb flow/picture.tcl
-	$(call draw,$(BUILD)/torus_router/6_final.def,$@,$(abspath $(PARTITION_LEF) $(PLL_LEF)),0.33)
+	$(call draw,$(BUILD)/torus_router/6_final.def,$@,$(abspath $(PARTITION_LEF) $(PLL_LEF)),0.25)
 	@mv $(@:.png=.log) $(BUILD)/torus_router/reports/readme_picture.log
 
 clean:

@@ -21,3 +21,8 @@ without taps and macros. Each record has the paths, the cause and the fix.
    719b387, torus_router, clock tree, -0.609, -2.40, -0.015, congested, , , , 03-top-placement.rst
    bd9b49c, link_port, sign-off run (PASS), +0.055 (SS), 0, +0.008 (FF), 0, 0, "19,647", "3,150", 05-partition-signoff.rst
    d1a74de, torus_router, detailed route, not extracted, , , "22,013 tracks", "14,348", , , 06-top-routing.rst
+   3de925c, torus_router, global route, +0.007 (SS), 0, -0.009 (scan FF), 19 tracks, , , , 07-top-layout.rst
+   778d990, torus_router, sign-off run, -0.013 (SS), , +0.005 (scan FF), 0, 0, "63,077", , 07-top-layout.rst
+   aa89a7b, torus_router, sign-off checks, -0.029 (SS), -3.09, +0.006 (scan FF), 0, not run, "61,844", "8,640", 07-top-layout.rst
+   aa89a7b, both, flat timing, -0.038 (func SS), -0.11, -0.008 (scan SS), , , , , 07-top-layout.rst
+   e52ded4, link_port, sign-off run (PASS), +0.055 (SS), 0, +0.008 (FF), 0, 0, "19,647", "3,150", 05-partition-signoff.rst

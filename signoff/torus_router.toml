@@ -2,6 +2,10 @@
 include = "signoff/torus_router.limits.toml"
 design = "designs/torus_router.json"
 
+# The constraint audit walks each of the top's 3,114 ports in every mode, and at the default
+# patience of 3 it was stopped after 60 minutes, early in its second pass over them.
+patience = 10
+
 # where the partition's views are read from
 [vars]
 partition_views = "build/link_port/views"
