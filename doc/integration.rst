@@ -39,12 +39,14 @@ Placement in the chip
 ---------------------
 
 The block is an L: a bar along the chip's south edge and an arm up its east edge, around the
-host-interface block in the notch. Link pins leave on the south edge of each partition, which
-abuts the die edge, so the PHY adapters sit directly below them. Host pins face the notch on
+host-interface block in the notch. Link pins leave on the die's south edge, straight below
+each partition's own pins, through a buffer each in a 10.8 um strip under the partitions, so
+the PHY adapters sit directly below them. Host pins face the notch on
 the north edge of the bar's strip, above the hub. Register, scan, test and reset pins are on
 the arm's west edge, and ``ref_clk`` enters beside the PLL, whose VDDA and VSSA come from
 dedicated bumps above it. The top routes up to M7. M8 and M9 carry the core grid, which
-expects bumps on a regular pitch over the whole outline.
+expects VDD and VSS bumps on a 50 um pitch over the whole outline, on the M9 straps. The
+bounding box is 456.14 x 297.27 um.
 
 Clocks
 ------

@@ -479,7 +479,7 @@ The south edge carries the link ports (159 + 50 bits in, 159 + 50 bits out at ``
 Top
 ~~~
 
-The top outline is an L drawn as a polygon die: a bar along the chip's south edge and an arm up its east edge, around the host-interface block in the notch. Its corners are (0, 0), (490, 0), (490, 265), (420, 265), (420, 185) and (0, 185) um.
+The top outline is an L drawn as a polygon die: a bar along the chip's south edge and an arm up its east edge, around the host-interface block in the notch. As built, its corners are (0, 0), (456.14, 0), (456.14, 297.27), (386.15, 297.27), (386.15, 217.35) and (0, 217.35) um.
 
 .. list-table:: Top regions
    :header-rows: 1
@@ -489,24 +489,24 @@ The top outline is an L drawn as a polygon die: a bar along the chip's south edg
      - x (um)
      - y (um)
      - contents
+   * - port strip
+     - 0 to 386
+     - 0 to 10.8
+     - a buffer for each link port, on the die's south edge below its partition pin
    * - partitions
-     - 0 to 420
-     - 0 to 130
-     - ``u_port_xp`` to ``u_port_zn`` west to east, 65 um each with 6 um channels, abutting the south edge
+     - 0 to 380
+     - 10.8 to 127.4
+     - ``u_port_xp`` to ``u_port_zn`` west to east, 58.32 x 116.64 um each with 6.048 um channels
    * - north strip
-     - 0 to 490
-     - 130 to 185
-     - top logic and buses, the hub (crossbar, allocator, credit broadcast, host ports) between ``u_port_yp`` and ``u_port_yn``
-   * - east block
-     - 420 to 490
-     - 0 to 130
-     - clock and reset control, reset fan-out
+     - 0 to 386
+     - 127.4 to 217.4
+     - top logic and buses, the hub (crossbar, allocator, credit broadcast, host ports) from x = 78.5 to 301.6 um
    * - arm
-     - 420 to 490
-     - 185 to 265
-     - PLL (40 x 48 um) against the east edge with a 5 um cell-free halo, register port, core registers
+     - 386 to 456
+     - 0 to 297.3
+     - clock and reset control, register port and core registers at its foot; PLL (40 x 48 um) against the east edge at y = 233.3 um with a 5 um cell-free halo
 
-Six partitions with five 6 um channels take 420 um (channels stay within the 12 um limit and carry only straps and fill, because no partition has pins on its west or east edge). The hub centre at x = 210 um keeps the longest flit bus, to ``u_port_xp``, near 220 um. The congestion broadcast from the arm to ``u_port_xp`` spans about 430 um. Host pins sit on the strip's north edge above the hub, register and scan pins on the arm's west edge, and ``ref_clk`` beside the PLL. M7 runs vertically, so the top's horizontal buses stay in the north strip.
+Six partitions with five 6.048 um channels take 380 um (channels stay within the 12 um limit and carry only straps and fill, because no partition has pins on its west or east edge). The strip is 90 um tall, since the hub's horizontal wiring has only M2, M4 and M6, and at 55 um it overflowed global routing. The congestion broadcast from the arm to ``u_port_xp`` spans about 400 um. Host pins sit on the strip's north edge above the hub, register and scan pins on the arm's west edge, and ``ref_clk`` beside the PLL. M7 runs vertically, so the top's horizontal buses stay in the north strip.
 
 The PLL's abstract has obstructions on every layer over its outline with only its own pins cut out, so no signal wire can cross it. The grid script keeps VDD and VSS straps off it, VDDA and VSSA drop from the bumps above straight to its pins, and the halo is a placement blockage (R13).
 
