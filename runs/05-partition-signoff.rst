@@ -49,3 +49,9 @@ bench monitor corrected) passed every check::
 
 Its figures equal the first run's, so ``runs/signoff.csv`` was not rewritten. The partition
 is signed off at its own level. The top, which holds the six copies, is not.
+
+The partition's whole run was repeated with the bench that tests the models' counterexamples
+and leaves the link partner's checks idle while the router is in reset (commit ``e52ded4``,
+the same layout and views). It passed again, 28 checks, with the same timing and IR figures;
+coverage rose to 99.4% of lines and 99.1% of branches, and every mutant was caught (100%, and
+100% in control).
