@@ -37,3 +37,10 @@ uncertainty_ns = [0.008, 0.040]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.040]
+
+# the partition outline fixed at RTL freeze: 58.32 x 116.64 um, twice as tall as wide,
+# 52% utilized by the synthesized cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+min = 6802.0
+max = 6803.0
