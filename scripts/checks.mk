@@ -18,12 +18,12 @@ MACRO_MODELS = models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 
 .PHONY: project-checks check-slvt check-channels check-pll check-pll-placed check-vdda \
   check-clock-tree check-clock-tree-link_port check-clock-tree-torus_router check-forwarded-clocks check-reset-outputs \
-  check-scan-link_port checks-selftest selftest-slvt selftest-channels selftest-pll selftest-vdda selftest-clock-tree \
-  selftest-forwarded-clocks selftest-reset-outputs selftest-scan
+  check-scan-link_port check-scan-torus_router checks-selftest selftest-slvt selftest-channels selftest-pll selftest-vdda \
+  selftest-clock-tree selftest-forwarded-clocks selftest-reset-outputs selftest-scan selftest-scan-top
 
 # checks of the routed levels and the sign-off run, for make signoff
 project-checks: check-slvt check-channels check-pll check-vdda check-clock-tree check-forwarded-clocks check-scan-link_port \
-  check-reset-outputs
+  check-scan-torus_router check-reset-outputs
 	@echo "checks: all passed"
 
 check-slvt:
@@ -111,6 +111,17 @@ check-scan-link_port:
 	python3 scripts/check_scan.py $(SCAN_NETLIST) --top link_port $(addprefix --model ,$(MACRO_MODELS)) \
 	  --work $(CHECKS_DIR)/link_port/scan --simulator "env THREADS=$(CHECK_THREADS) $(FOUR_STATE_SIM)"
 
+SCAN_TOP_NETLIST ?= $(BUILD)/torus_router/6_final.v
+
+# Shift every chain of the top through its six partitions, as scan mode sets it up: ref_clk
+# through the test clock mux and both resets held high.
+# The PLL's outputs are driven unknown, because its setting registers shift too and its model
+# hangs the simulator on a partly unknown setting. The test clock mux must keep them out.
+check-scan-torus_router:
+	python3 scripts/check_scan.py $(SCAN_TOP_NETLIST) --top torus_router --partition $(SCAN_NETLIST) --clock ref_clk \
+	  --hold core_rst_n=1 --hold mgmt_rst_n=1 --unknown models/core_pll.sv $(addprefix --model ,$(MACRO_MODELS)) \
+	  --work $(CHECKS_DIR)/torus_router/scan --simulator "env THREADS=$(CHECK_THREADS) $(FOUR_STATE_SIM)"
+
 # Run a check on a bad input, which passes only when the check fails on the expected item:
 # $(1) name, $(2) command, $(3) pattern of the expected failure
 define expect_failure
@@ -127,7 +138,7 @@ define expect_failure
 endef
 
 checks-selftest: selftest-slvt selftest-channels selftest-pll selftest-vdda selftest-forwarded-clocks selftest-reset-outputs \
-  selftest-scan
+  selftest-scan selftest-scan-top
 	@echo "selftest: every check failed on its bad input"
 
 selftest-slvt:
@@ -183,3 +194,9 @@ selftest-reset-outputs:
 selftest-scan:
 	$(call expect_failure,check_scan,python3 scripts/check_scan.py tests/cases/scan_enable_tied_low.v --top scan_case \
 	  --work $(CHECKS_DIR)/selftest/scan --simulator "env THREADS=$(CHECK_THREADS) $(FOUR_STATE_SIM)",FAIL chain 1:)
+
+# A small top whose chain 1 is cut between its two partitions
+selftest-scan-top:
+	$(call expect_failure,check_scan_top,python3 scripts/check_scan.py tests/cases/scan_chain_cut.v --top scan_top_case \
+	  --partition tests/cases/scan_chain_cut_partition.v --work $(CHECKS_DIR)/selftest/scan_top \
+	  --simulator "env THREADS=$(CHECK_THREADS) $(FOUR_STATE_SIM)",FAIL scan_top_case chain 1: after 3 flops)
