@@ -15,11 +15,12 @@ release_regions
 # Price clock wires on the layer the tree is routed on
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Build the trees below the PLL root buffer and the test clock mux, and below ref_clk
-# The partitions' clock pins wait for a spine of their own.
+# Build the trees below the trunk's end and below ref_clk
+# The partitions' clock pins wait for branches of their own.
 source $::env(FLOW_DIR)/torus_router/partition_clock.tcl
 detach_partition_clocks
 detach_forwarded_clocks
+build_clock_trunk
 clock_tree_synthesis -max_skew $clock_max_skew
 repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -35,6 +36,7 @@ estimate_parasitics -placement
 build_partition_clocks
 balance_management_tree
 build_forwarded_clocks
+protect_clock_nets
 source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
 add_scan_mode
 

@@ -16,7 +16,11 @@ source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
 add_scan_mode
 
 # Time the routed wires
+# The extraction alone leaves the timer's wires unannotated once several scenes are defined,
+# so it is written out and read back.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
 foreach scene [concat $corners [lmap corner_name $corners {string cat scan_ $corner_name}]] {
   puts [format "eco: before, scene %s: worst setup slack %.2f, worst hold slack %.2f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
@@ -46,6 +50,8 @@ write_def $results/5_3_eco.def
 
 # Time the repaired wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/5_3_eco.spef
+read_spef $results/5_3_eco.spef
 foreach scene [concat $corners [lmap corner_name $corners {string cat scan_ $corner_name}]] {
   puts [format "eco: after, scene %s: worst setup slack %.2f, worst hold slack %.2f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }

@@ -1,11 +1,10 @@
-# Partition clock spine
+# Core clock trunk and partition branches
 
-# The tree builder reaches the six partitions' clock pins up to 190 ps apart, although their views
-# give each the same insertion delay, and the link ports, which run from the die edge straight
-# onto the partitions' pins, leave the top no room to mend that with delay cells. So the pins are
-# held out of the tree and fed after it by a spine of their own: it leaves the test clock mux,
-# runs down the arm and west along the foot of the strip, and each partition's tap is delayed
-# until the slack of its link ports is even on both sides.
+# The PLL sits in the arm, and the farthest partition pin lies some 475 um from it. One trunk
+# carries the core clock from the test clock mux down the arm and west along the foot of the
+# strip to the middle of the partition row. The top's own tree starts there, and two branches
+# run on west and east to the partitions' taps. Paths between the hub and a partition then
+# share the trunk, and common path pessimism removal takes back its derate.
 
 # Take the partitions' clock pins off the core clock net, ahead of the tree
 proc detach_partition_clocks {} {
@@ -17,7 +16,7 @@ proc detach_partition_clocks {} {
   puts "partition_clock: [llength $::partition_order] partition clock pins held out of the tree"
 }
 
-# Place a new buffer between a net and a new output net, fixed where it is put
+# Place a new buffer between a net and a new output net, kept from later repairs
 proc spine_buffer {block master name input x y} {
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block $master $name]
@@ -26,86 +25,223 @@ proc spine_buffer {block master name input x y} {
   [$inst findITerm Y] connect $output
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  $output setSigType CLOCK
   return $inst
 }
 
-# Slack that a later partition clock loses and slack that it gains, over the loaded corners
-# A later clock costs the link inputs hold and the link outputs setup, and gives the inputs setup
-# and the outputs hold. The clock is in the middle when the worst of each pair is equal.
-proc link_balance {name} {
-  set port [string range $name end-1 end]
-  set inputs [get_pins $name/link_in_*]
-  set outputs [get_ports link_${port}_out_*]
-  set slacks {}
-  foreach {pins side} [list $inputs min $outputs max $inputs max $outputs min] {
-    set worst 1e9
-    foreach path [find_timing_paths -to $pins -path_delay $side -group_path_count 1] {
-      set worst [expr {min($worst, [get_property $path slack])}]
+# Keep repairs off the nets of the trunk, the branches and the forwarded clocks
+# Left open, the slew repair buffered a branch net as if it carried data.
+proc protect_clock_nets {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_trunk_* [$inst getName]] || [string match partition_clock_* [$inst getName]] || [string match forwarded_clock_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+        incr count
+      }
     }
-    lappend slacks $worst
   }
-  lassign $slacks input_hold output_setup input_setup output_hold
-  list [expr {min($input_hold, $output_setup)}] [expr {min($input_setup, $output_hold)}]
+  puts "partition_clock: $count clock nets kept from repair"
 }
 
-# Build the spine from the mux output, then delay each tap until its link slack is even
-proc build_partition_clocks {} {
+# Chain buffers from a net through a list of points, and return the last net
+proc spine_chain {block master prefix input points} {
+  set net $input
+  set index 0
+  foreach point $points {
+    set inst [spine_buffer $block $master ${prefix}_$index $net {*}$point]
+    set net [[$inst findITerm Y] getNet]
+    incr index
+  }
+  return $net
+}
+
+# Centre of a partition's clock pin in microns
+proc partition_pin_x {block name} {
+  set box [[[$block findInst $name] findITerm clk] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}
+}
+
+# Run the trunk from the mux to the split point, and hang the core clock's sinks on its end
+proc build_clock_trunk {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
-  set spine_master [$db findMaster $::spine_cell]
-  set tap_master [$db findMaster $::tap_cell]
-  set delay_master [$db findMaster $::spine_delay_cell]
-  set root_delay_master [$db findMaster $::root_delay_cell]
+  set trunk_master [$db findMaster $::trunk_cell]
 
-  # Start at the mux, the root of the core tree
+  # Start beside the mux, whose own drive is weak
   set mux [$block findInst $::clock_mux]
   set root [[$mux findITerm Y] getNet]
   lassign [$mux getLocation] mux_x mux_y
   set x [expr {double($mux_x) / $dbu}]
   set y [expr {double($mux_y) / $dbu}]
-
-  # Run down the arm, then west along the foot of the strip, with a buffer every step
   set partition_top [[[$block findInst [lindex $::partition_order 0]] getBBox] yMax]
-  set spine_y [expr {double($partition_top) / $dbu + $::spine_rise}]
-  set points {}
-  for {set at [expr {$y - $::spine_step}]} {$at > $spine_y} {set at [expr {$at - $::spine_step}]} {
+  set ::spine_y [expr {double($partition_top) / $dbu + $::spine_rise}]
+  set pin_xs [lmap name $::partition_order {partition_pin_x $block $name}]
+  set ::split_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2.0}]
+
+  # Walk down the arm, then west along the foot of the strip
+  set points [list [list $x $y]]
+  for {set at [expr {$y - $::trunk_step}]} {$at > $::spine_y + $::trunk_step / 2} {set at [expr {$at - $::trunk_step}]} {
     lappend points [list $x $at]
   }
-  set west_end [expr {[[[[$block findInst [lindex $::partition_order 0]] findITerm clk] getBBox] xMin] / double($dbu)}]
-  for {set at $x} {$at > $west_end + $::spine_step / 2} {set at [expr {$at - $::spine_step}]} {
-    lappend points [list $at $spine_y]
+  for {set at $x} {$at > $::split_x + $::trunk_step / 2} {set at [expr {$at - $::trunk_step}]} {
+    lappend points [list $at $::spine_y]
   }
-  set net $root
-  set stages {}
+  lappend points [list $::split_x $::spine_y]
+
+  # Move the core tree's sinks from the mux to the trunk's end
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set trunk_end [spine_chain $block $trunk_master clock_trunk $root $points]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $trunk_end
+  }
+  set ::trunk_end_name [$trunk_end getName]
+  set length [expr {abs($y - $::spine_y) + abs($x - $::split_x)}]
+  puts [format "partition_clock: trunk of %d buffers over %.0f um from %s to (%.1f, %.1f), %d sinks moved to its end" \
+    [llength $points] $length [$mux getName] $::split_x $::spine_y [llength $sinks]]
+}
+
+# Latency figures of the built tree at the loaded slow corner
+proc core_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > -1e9 && $arrival < 1e9} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  expr {$total / $count}
+}
+
+proc partition_pin_latency {name} {
+  get_property [get_pins $name/clk] arrival_max_rise
+}
+
+# Put a delay cell ahead of every input on a net, and return the delayed net
+proc delay_net {block master name net x y} {
+  set delay [odb::dbInst_create $block $master $name]
+  set delayed [odb::dbNet_create $block ${name}_clk]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sink [$iterm getInst]
+      set kept [$sink isDoNotTouch]
+      $sink setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $delayed
+      $sink setDoNotTouch $kept
+    }
+  }
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $delayed
+  $delay setLocation [expr {round($x)}] [expr {round($y)}]
+  $delay setPlacementStatus PLACED
+  $delay setDoNotTouch 1
+  $delayed setSigType CLOCK
+  return $delayed
+}
+
+# Size a cell from a list, keeping the size that brings a partition's pin nearest the target
+proc size_for_pin {inst sizes name target} {
+  set db [ord::get_db]
+  set best [[$inst getMaster] getName]
+  estimate_parasitics -placement
+  set best_error [expr {abs([partition_pin_latency $name] - $target)}]
+  $inst setDoNotTouch 0
+  foreach master_name $sizes {
+    $inst swapMaster [$db findMaster $master_name]
+    estimate_parasitics -placement
+    set error [expr {abs([partition_pin_latency $name] - $target)}]
+    if {$error < $best_error} {
+      set best $master_name
+      set best_error $error
+    }
+  }
+  $inst swapMaster [$db findMaster $best]
+  $inst setDoNotTouch 1
+  estimate_parasitics -placement
+}
+
+# Trim a tap: size its last delay cell, then the tap itself
+proc trim_tap {tap name target} {
+  set block [ord::get_db_block]
   set index 0
-  foreach point $points {
-    set inst [spine_buffer $block $spine_master partition_clock_spine_$index $net {*}$point]
-    set net [[$inst findITerm Y] getNet]
-    lappend stages [list [lindex $point 0] $net]
+  while {[$block findInst partition_clock_delay_${name}_$index] ne "NULL"} {
     incr index
   }
+  if {$index > 0} {
+    size_for_pin [$block findInst partition_clock_delay_${name}_[expr {$index - 1}]] $::delay_sizes $name $target
+  }
+  size_for_pin $tap $::tap_sizes $name $target
+}
 
-  # Tap each partition from the last spine stage east of its pin
+# Run the branches from the split point to the taps, then line the partitions' registers up with the top's
+proc build_partition_clocks {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set branch_master [$db findMaster $::trunk_cell]
+  set tap_master [$db findMaster $::tap_cell]
+  set delay_master [$db findMaster $::spine_delay_cell]
+  set root_delay_master [$db findMaster $::root_delay_cell]
+  set trunk_end [$block findNet $::trunk_end_name]
+
+  # Branch head beside the split point, so that the top's tree and the branches part at one buffer
+  set head [spine_buffer $block $branch_master partition_clock_head $trunk_end $::split_x $::spine_y]
+  set head_net [[$head findITerm Y] getNet]
+
+  # One branch a side, a buffer every step, with a tap from the stage nearest each pin
   set taps {}
-  foreach name $::partition_order {
-    set pin [[$block findInst $name] findITerm clk]
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set feed $root
-    foreach stage $stages {
-      lassign $stage stage_x stage_net
-      if {$stage_x >= $pin_x} {
-        set feed $stage_net
+  foreach side {west east} {
+    set names {}
+    foreach name $::partition_order {
+      set pin_x [partition_pin_x $block $name]
+      if {($side eq "west") == ($pin_x < $::split_x)} {
+        lappend names $name
       }
     }
-    set tap [spine_buffer $block $tap_master partition_clock_tap_$name $feed $pin_x $spine_y]
-    $pin connect [[$tap findITerm Y] getNet]
-    dict set taps $name $tap
+    set pin_xs [lmap name $names {partition_pin_x $block $name}]
+    set far [expr {$side eq "west" ? [tcl::mathfunc::min {*}$pin_xs] : [tcl::mathfunc::max {*}$pin_xs]}]
+    set direction [expr {$side eq "west" ? -1 : 1}]
+    set stages [list [list $::split_x $head_net]]
+    set net $head_net
+    set index 0
+    for {set at [expr {$::split_x + $direction * $::trunk_step}]} {$direction * ($far - $at) > 0} {set at [expr {$at + $direction * $::trunk_step}]} {
+      set inst [spine_buffer $block $branch_master partition_clock_${side}_$index $net $at $::spine_y]
+      set net [[$inst findITerm Y] getNet]
+      lappend stages [list $at $net]
+      incr index
+    }
+    foreach name $names {
+      set pin_x [partition_pin_x $block $name]
+      set feed $head_net
+      set best 1e9
+      foreach stage $stages {
+        lassign $stage stage_x stage_net
+        if {$direction * ($pin_x - $stage_x) >= 0 && $direction * ($pin_x - $stage_x) < $best} {
+          set best [expr {$direction * ($pin_x - $stage_x)}]
+          set feed $stage_net
+        }
+      }
+      set tap [spine_buffer $block $tap_master partition_clock_tap_$name $feed $pin_x $::spine_y]
+      [[$block findInst $name] findITerm clk] connect [[$tap findITerm Y] getNet]
+      dict set taps $name $tap
+    }
+    puts "partition_clock: $side branch of $index buffers, taps for [join $names {, }]"
   }
-  puts "partition_clock: spine of [llength $stages] buffers from [$mux getName], taps for [dict size $taps] partitions"
-
-  # Legalize the spine, then time it
   uplevel #0 {
     settle_regions
     detailed_placement
@@ -113,60 +249,112 @@ proc build_partition_clocks {} {
     estimate_parasitics -placement
   }
 
-  # Delay the core tree behind the mux until the latest partition's link slack is even
-  # The spine cannot reach the far partitions early enough for a tree as fast as the top's own.
-  set root_delays 0
-  while {$root_delays < $::spine_delay_limit} {
-    set latest 1e9
-    dict for {name tap} $taps {
-      lassign [link_balance $name] losing gaining
-      set latest [expr {min($latest, $losing - $gaining)}]
-    }
-    if {$latest > -$::root_delay_step / 2} {
-      break
-    }
-    set delay [odb::dbInst_create $block $root_delay_master partition_clock_root_delay_$root_delays]
-    set delayed [odb::dbNet_create $block partition_clock_root_delay_${root_delays}_clk]
-    foreach iterm [$root getITerms] {
-      if {[$iterm isInputSignal] && ![string match partition_clock_spine_* [[$iterm getInst] getName]]} {
+  # Report the trunk's delay per 100 um
+  set trunk_start [get_property [get_pins clock_trunk_0/A] arrival_max_rise]
+  set trunk_arrival [get_property [get_pins partition_clock_head/A] arrival_max_rise]
+  set mux_box [[$block findInst $::clock_mux] getBBox]
+  set length [expr {abs([$mux_box yMin] / double($dbu) - $::spine_y) + abs([$mux_box xMin] / double($dbu) - $::split_x)}]
+  puts [format "partition_clock: trunk %.1f ps over %.0f um, %.1f ps per 100 um at SS" \
+    [expr {$trunk_arrival - $trunk_start}] $length [expr {100.0 * ($trunk_arrival - $trunk_start) / $length}]]
+
+  # Delay the top's tree, or the branches, until the top's registers sit a partition's insertion after the latest pin
+  set latest [tcl::mathfunc::max {*}[lmap name $::partition_order {partition_pin_latency $name}]]
+  set top_mean [core_register_mean]
+  lassign [$head getLocation] head_x head_y
+  set added 0
+  if {$top_mean < $latest + $::partition_insertion} {
+    while {[core_register_mean] < $latest + $::partition_insertion - $::root_delay_step / 2 && $added < $::spine_delay_limit} {
+      set moved {}
+      foreach iterm [$trunk_end getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $head} {
+          lappend moved $iterm
+        }
+      }
+      set delay [odb::dbInst_create $block $root_delay_master partition_clock_root_delay_$added]
+      set delayed [odb::dbNet_create $block partition_clock_root_delay_${added}_clk]
+      foreach iterm $moved {
         $iterm disconnect
         $iterm connect $delayed
       }
+      [$delay findITerm A] connect $trunk_end
+      [$delay findITerm Y] connect $delayed
+      $delay setLocation $head_x $head_y
+      $delay setPlacementStatus PLACED
+      $delay setDoNotTouch 1
+      $delayed setSigType CLOCK
+      set trunk_end $delayed
+      incr added
+      estimate_parasitics -placement
     }
-    [$delay findITerm A] connect $root
-    [$delay findITerm Y] connect $delayed
-    $delay setLocation $mux_x $mux_y
-    $delay setPlacementStatus PLACED
-    incr root_delays
-    estimate_parasitics -placement
+    # Size the last delay cell for the least mean that still reaches the goal
+    if {$added > 0} {
+      set goal [expr {$latest + $::partition_insertion}]
+      set last [$block findInst partition_clock_root_delay_[expr {$added - 1}]]
+      set best ""
+      set best_mean 1e9
+      set latest_size ""
+      set latest_mean -1e9
+      $last setDoNotTouch 0
+      foreach master_name $::root_delay_sizes {
+        $last swapMaster [$db findMaster $master_name]
+        estimate_parasitics -placement
+        set mean [core_register_mean]
+        if {$mean >= $goal - $::root_delay_step / 4 && $mean < $best_mean} {
+          set best $master_name
+          set best_mean $mean
+        }
+        if {$mean > $latest_mean} {
+          set latest_size $master_name
+          set latest_mean $mean
+        }
+      }
+      $last swapMaster [$db findMaster [expr {$best ne "" ? $best : $latest_size}]]
+      $last setDoNotTouch 1
+      estimate_parasitics -placement
+    }
+    puts [format "partition_clock: top tree delayed by %d cells, register mean %.1f ps, latest partition pin %.1f ps" \
+      $added [core_register_mean] $latest]
+  } else {
+    while {[tcl::mathfunc::max {*}[lmap name $::partition_order {partition_pin_latency $name}]] + $::partition_insertion < $top_mean - $::root_delay_step / 2 && $added < $::spine_delay_limit} {
+      set head_net [delay_net $block $root_delay_master partition_clock_branch_delay_$added $head_net $head_x $head_y]
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "partition_clock: branches delayed by %d cells, latest partition pin %.1f ps against %.1f ps for the top's registers" \
+      $added [tcl::mathfunc::max {*}[lmap name $::partition_order {partition_pin_latency $name}]] $top_mean]
   }
-  puts "partition_clock: core tree delayed by $root_delays cells behind the mux"
 
-  # Delay each tap until the slack of its link ports is even
+  # Delay each tap, then size it, until its pin sits a partition's insertion before the top's registers
+  set target [expr {[core_register_mean] - $::partition_insertion}]
   dict for {name tap} $taps {
     set added 0
-    lassign [link_balance $name] losing gaining
-    while {$losing - $gaining > $::spine_delay_step && $added < $::spine_delay_limit} {
-      set input [[$tap findITerm A] getNet]
+    while {$target - [partition_pin_latency $name] > $::spine_delay_step / 2 && $added < $::spine_delay_limit} {
       lassign [$tap getLocation] tap_x tap_y
+      set input [[$tap findITerm A] getNet]
       set delay [odb::dbInst_create $block $delay_master partition_clock_delay_${name}_$added]
       set delayed [odb::dbNet_create $block partition_clock_delay_${name}_${added}_clk]
       [$delay findITerm A] connect $input
       [$delay findITerm Y] connect $delayed
+      $tap setDoNotTouch 0
       [$tap findITerm A] disconnect
       [$tap findITerm A] connect $delayed
+      $tap setDoNotTouch 1
       $delay setLocation $tap_x $tap_y
       $delay setPlacementStatus PLACED
+      $delay setDoNotTouch 1
       incr added
       estimate_parasitics -placement
-      lassign [link_balance $name] losing gaining
     }
-    puts [format "partition_clock: %s tap delayed by %d cells, link slack %.1f ps and %.1f ps either side" $name $added $losing $gaining]
+    trim_tap $tap $name $target
+    puts [format "partition_clock: %s tap delayed by %d cells, %s, pin at %.1f ps against %.1f ps" \
+      $name $added [[$tap getMaster] getName] [partition_pin_latency $name] $target]
   }
+
+  set ::core_root_name [$trunk_end getName]
 
   # Keep later repairs off the spine
   foreach inst [$block getInsts] {
-    if {[string match partition_clock_* [$inst getName]]} {
+    if {[string match partition_clock_* [$inst getName]] || [string match clock_trunk_* [$inst getName]]} {
       $inst setDoNotTouch 1
     }
   }
@@ -454,7 +642,7 @@ proc build_forwarded_clocks {} {
 
   # Host clock from the core tree's root, level with the host registers
   set ::host_clock_pins [host_register_clock_pins]
-  set root [[[$block findInst $::clock_mux] findITerm Y] getNet]
+  set root [$block findNet $::core_root_name]
   feed_forwarded_clock clk_core_host [dict get $buffers clk_core_host] $root {mean_arrival $::host_clock_pins} 0.0
 
   uplevel #0 {
@@ -471,6 +659,8 @@ proc build_forwarded_clocks {} {
 # until both sides keep the tap margin or the two are even. A cell's loads move with it, the
 # forwarded link clock among them, and the changed nets are routed again.
 proc move_loads {from to} {
+  $from setDoNotTouch 0
+  $to setDoNotTouch 0
   foreach iterm [$from getITerms] {
     if {[$iterm isInputSignal]} {
       set sink [$iterm getInst]
@@ -485,39 +675,49 @@ proc move_loads {from to} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    $net setDoNotTouch 1
   }
 }
 
-proc rebalance_partition_taps {{tap_margin 40.0}} {
+proc rebalance_partition_taps {} {
   set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster $::spine_delay_cell]
+  set target [expr {[core_register_mean] - $::partition_insertion}]
   foreach name $::partition_order {
     set changed 0
     set index 0
     while {[$block findInst partition_clock_delay_${name}_$index] ne "NULL"} {
       incr index
     }
-    lassign [link_balance $name] losing gaining
     while {abs($changed) < $::spine_delay_limit} {
       set tap [$block findInst partition_clock_tap_$name]
-      if {$losing < $tap_margin && $gaining > $losing + 2 * $::spine_delay_step && $index > 0} {
+      set latency [partition_pin_latency $name]
+      if {$latency > $target + $::spine_delay_step && $index > 0} {
         # Take the last delay cell out
         incr index -1
         set delay [$block findInst partition_clock_delay_${name}_$index]
         set output [[$delay findITerm Y] getNet]
-        move_loads $output [[$delay findITerm A] getNet]
+        set input [[$delay findITerm A] getNet]
+        move_loads $output $input
         $delay setDoNotTouch 0
+        $input setDoNotTouch 0
+        $output setDoNotTouch 0
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $output
+        $input setDoNotTouch 1
         incr changed -1
-      } elseif {$gaining < $tap_margin && $losing > $gaining + 2 * $::spine_delay_step} {
+      } elseif {$latency < $target - $::spine_delay_step} {
         # Put a delay cell in front of the tap and its neighbours on the same net
         set input [[$tap findITerm A] getNet]
         set delay [odb::dbInst_create $block $delay_master partition_clock_delay_${name}_$index]
         set output [odb::dbNet_create $block partition_clock_delay_${name}_${index}_clk]
         move_loads $input $output
+        $input setDoNotTouch 0
+        $output setDoNotTouch 0
         [$delay findITerm A] connect $input
         [$delay findITerm Y] connect $output
+        $input setDoNotTouch 1
+        $output setDoNotTouch 1
         $delay setLocation {*}[$tap getLocation]
         $delay setPlacementStatus PLACED
         $delay setDoNotTouch 1
@@ -526,8 +726,7 @@ proc rebalance_partition_taps {{tap_margin 40.0}} {
       } else {
         break
       }
-      lassign [link_balance $name] losing gaining
     }
-    puts [format "partition_clock: %s tap changed by %+d delay cells, link slack %.1f ps and %.1f ps either side" $name $changed $losing $gaining]
+    puts [format "partition_clock: %s tap changed by %+d delay cells, pin at %.1f ps against %.1f ps" $name $changed [partition_pin_latency $name] $target]
   }
 }

@@ -94,17 +94,22 @@ set clock_wire_layer M5
 set clock_max_skew 0
 set hold_margin 10
 
-# partition clock spine
+# core clock trunk and partition branches
 set clock_mux u_clock_reset.u_test_mux.u_mux
-set spine_cell BUFx16f_ASAP7_75t_R
+set trunk_cell BUFx16f_ASAP7_75t_R
+set trunk_step 90.0
+set spine_cell $trunk_cell
 set tap_cell BUFx12f_ASAP7_75t_R
-set spine_delay_cell BUFx2_ASAP7_75t_R
+set tap_sizes {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set spine_delay_cell BUFx4_ASAP7_75t_R
+set delay_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set spine_step 60.0
 # height of the spine above the partitions' top edge
 set spine_rise 5.86
-set spine_delay_step 10.0
+set spine_delay_step 40.0
 set root_delay_cell BUFx4_ASAP7_75t_R
 set root_delay_step 20.0
+set root_delay_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set spine_delay_limit 20
 # partition insertion delay at SS, the mean of the slow view's shortest and longest clock tree paths
 set partition_insertion 220.0
