@@ -15,13 +15,21 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 # electrical limits
 set_max_transition 200 [current_design]
 
-# link ports, PHY adapters at the die edge
-set link_inputs [get_ports {link_in_fwd* link_in_rev*}]
-set link_outputs [get_ports {link_out_fwd* link_out_rev*}]
-
-# ports toward the top
-set top_inputs [get_ports {rst_n xbar_in_* sa_grant_* cr_congestion* cfg_*}]
-set top_outputs [get_ports {xbar_out_* sa_desc_* sa_flit_* cr_count* cr_link_up cr_tx_release* stat_*}]
+# port groups
+set port_groups [dict create \
+  link_in [get_ports {link_in_fwd* link_in_rev*}] \
+  link_out [get_ports {link_out_fwd* link_out_rev*}] \
+  xbar_in [get_ports xbar_in_*] \
+  xbar_out [get_ports xbar_out_*] \
+  sa_grant [get_ports sa_grant_*] \
+  sa_out [get_ports {sa_desc_* sa_flit_*}] \
+  cr_in [get_ports cr_congestion*] \
+  cr_out [get_ports {cr_count* cr_link_up cr_tx_release*}] \
+  cfg [get_ports cfg_*] \
+  stat [get_ports stat_*] \
+  rst [get_ports rst_n]]
+set link_outputs [dict get $port_groups link_out]
+set top_outputs [concat {*}[lmap group {xbar_out sa_out cr_out stat} {dict get $port_groups $group}]]
 
 # scan chain ports
 set scan_inputs [get_ports scan_in*]
@@ -36,17 +44,21 @@ set_load 5 [concat $top_outputs $scan_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $core_clock]
 
-# link interface
-set_input_delay {*}$outside -max $link_delay $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
-set_output_delay {*}$outside -max $link_delay $link_outputs
-set_output_delay {*}$outside -min 0 $link_outputs
+# port budgets of each group, latest and earliest
+dict for {group ports} $port_groups {
+  lassign [dict get $port_budgets $group] latest earliest
+  if {[get_property [lindex $ports 0] direction] eq "input"} {
+    set_input_delay {*}$outside -max $latest $ports
+    set_input_delay {*}$outside -min $earliest $ports
+  } else {
+    set_output_delay {*}$outside -max $latest $ports
+    set_output_delay {*}$outside -min $earliest $ports
+  }
+}
 
-# top interface, about 30% of the period inside the partition
-set_input_delay {*}$outside -max $top_delay [concat $top_inputs $scan_inputs]
-set_input_delay {*}$outside -min 0 [concat $top_inputs $scan_inputs]
-set_output_delay {*}$outside -max $top_delay $top_outputs
-set_output_delay {*}$outside -min 0 $top_outputs
+# scan chain inputs
+set_input_delay {*}$outside -max $scan_input_delay $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 
 # scan chain outputs, launched by the lockup latches
 set_output_delay {*}$outside -max $scan_output_delay $scan_outputs

@@ -32,13 +32,105 @@ lef = "views/core_pll/core_pll.lef"
 lib = { slow = "views/core_pll/core_pll_ss.lib", typical = "views/core_pll/core_pll_tt.lib", fast = "views/core_pll/core_pll_ff.lib" }
 model = ["models/core_pll.sv"]
 
-# link ports, the same budget as at the top
+# Functional budgets of each port group, as the partition's constraints give them: the top's
+# share of the period measured on the routed top, with the margins kept for setup and hold
 [[timing.port]]
-name = "link_*"
+name = "link_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.640]
-output_ns = [0.0, 0.640]
+input_ns = [-0.010, 0.820]
+output_ns = [-0.010, 0.820]
 load_ff = 10
+
+[[timing.port]]
+name = "link_out_*"
+modes = ["func"]
+input_ns = [-0.010, 0.740]
+output_ns = [-0.010, 0.740]
+load_ff = 10
+
+[[timing.port]]
+name = "xbar_in_*"
+modes = ["func"]
+input_ns = [0.100, 0.590]
+output_ns = [0.100, 0.590]
+load_ff = 5
+
+[[timing.port]]
+name = "xbar_out_*"
+modes = ["func"]
+input_ns = [-0.010, 0.530]
+output_ns = [-0.010, 0.530]
+load_ff = 5
+
+[[timing.port]]
+name = "sa_grant_*"
+modes = ["func"]
+input_ns = [0.100, 0.460]
+output_ns = [0.100, 0.460]
+load_ff = 5
+
+[[timing.port]]
+name = "sa_desc_*"
+modes = ["func"]
+input_ns = [-0.010, 0.800]
+output_ns = [-0.010, 0.800]
+load_ff = 5
+
+[[timing.port]]
+name = "sa_flit_*"
+modes = ["func"]
+input_ns = [-0.010, 0.800]
+output_ns = [-0.010, 0.800]
+load_ff = 5
+
+[[timing.port]]
+name = "cr_congestion*"
+modes = ["func"]
+input_ns = [0.120, 0.810]
+output_ns = [0.120, 0.810]
+load_ff = 5
+
+[[timing.port]]
+name = "cr_count*"
+modes = ["func"]
+input_ns = [-0.030, 0.340]
+output_ns = [-0.030, 0.340]
+load_ff = 5
+
+[[timing.port]]
+name = "cr_link_up"
+modes = ["func"]
+input_ns = [-0.030, 0.340]
+output_ns = [-0.030, 0.340]
+load_ff = 5
+
+[[timing.port]]
+name = "cr_tx_release*"
+modes = ["func"]
+input_ns = [-0.030, 0.340]
+output_ns = [-0.030, 0.340]
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.130, 0.780]
+output_ns = [0.130, 0.780]
+load_ff = 5
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+input_ns = [0.020, 0.720]
+output_ns = [0.020, 0.720]
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.160, 0.830]
+output_ns = [0.160, 0.830]
+load_ff = 5
 
 # chain outputs in shift: the lockup latch launches them half a period late
 [[timing.port]]
@@ -49,7 +141,7 @@ input_pct = [0, 70]
 load_ff = 5
 driver = "BUFx4_ASAP7_75t_R"
 
-# ports toward the top: about 30% of the period inside the partition
+# scan and test ports, and every port in shift
 [[timing.port]]
 name = "*"
 input_pct = [0, 70]
