@@ -49,8 +49,8 @@ early-check: gpl-link_port synth-torus_router
 	signoff run signoff/link_port.toml --early $(BUILD)/link_port/3_1_global_place.def --out $(BUILD)/signoff/link_port.early
 	signoff run signoff/torus_router.toml --early $(BUILD)/torus_router/1_synth.v --out $(BUILD)/signoff/torus_router.early
 
-# every level from a clean checkout to GDS, then the whole sign-off and the project's checks
-signoff: finish-link_port views-link_port finish-torus_router
+# every level from a clean checkout to GDS and its hand-off views, then the whole sign-off and the project's checks
+signoff: finish-link_port views-link_port finish-torus_router handoff
 	@status=0; \
 	for level in $(LEVELS); do \
 	  echo "signoff: $$level"; \

@@ -9,31 +9,83 @@ sizes are in the specification.
 Hand-off views
 --------------
 
-``make signoff`` rebuilds both levels from a clean checkout and leaves these in ``build/``:
+``make handoff`` writes the views of both levels into ``build/handoff/link_port`` and
+``build/handoff/torus_router``, and ``make signoff`` runs it before the sign-off itself. Every
+view is taken from the routed layout of its level (``build/LEVEL/6_final.odb``) and its
+extraction, which are read and never written. Set ``HANDOFF_DIR`` to write the views to another
+folder. Each corner's model and each mode's constraints are written in a router session of their
+own, and the working files and logs go to ``work`` beside the two level folders.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 26 30 30
 
    * - view
-     - file
+     - file in ``build/handoff/LEVEL``
+     - written by
+     - left out or estimated
    * - layout
-     - ``torus_router/6_final.gds`` (the partitions merged in), ``link_port/6_final.gds``
+     - ``LEVEL.gds``
+     - the flow's stream ``build/LEVEL/6_final.gds`` (``make finish-LEVEL``), copied
+     - The top has the six partitions merged in. ``core_pll``, ``fakeregfile_128x64`` and
+       ``fakeregfile_64x64`` are empty cells, because the project holds no layout of them.
    * - abstract
-     - ``link_port/views/link_port.lef``; the top has no abstract of its own yet
+     - ``LEVEL.lef``
+     - ``write_abstract_lef`` in the slow session of ``flow/handoff.tcl``
+     - Every layer in use is blocked over the whole outline. No antenna figures.
    * - timing
-     - ``link_port/views/link_port_{SS,TT,FF}.lib``, each corner written in a session of its own
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``write_timing_model`` in ``flow/handoff.tcl``, one session for each corner
+     - Functional mode only, and exceptions with ``-through`` or ``-to`` are left out. Each
+       file says in its second line where it is an estimate.
    * - netlist
-     - ``link_port/6_final.v``, ``torus_router/6_final.v``
+     - ``LEVEL.v``
+     - ``write_verilog`` in the slow session of ``flow/handoff.tcl``
+     - No supply connections. The top holds ``link_port`` and ``core_pll`` as instances only.
    * - parasitics
-     - ``link_port/6_final.spef``, ``torus_router/6_final.spef``
+     - ``LEVEL.spef``
+     - the flow's extraction ``build/LEVEL/6_final.spef``, copied
+     - One file for every corner, because the kit's extraction rules hold a single process
+       model.
    * - constraints
-     - ``constraints/torus_router_func.sdc`` and ``torus_router_scan.sdc`` with their common file
+     - ``LEVEL_func.sdc``, ``LEVEL_scan.sdc``
+     - ``write_sdc`` in ``flow/handoff_constraints.tcl``, one session for each mode
+     - Nothing is sourced. The port delays need the routed netlist (see below).
    * - PLL
-     - ``views/core_pll/core_pll.lef``, ``core_pll_{ss,tt,ff}.lib``, ``rtl/torus_router/core_pll.sv`` (stub), ``models/core_pll.sv`` (model)
+     - ``views/core_pll/core_pll.lef``, ``core_pll_{ss,tt,ff}.lib``, ``rtl/torus_router/core_pll.sv``
+       (stub), ``models/core_pll.sv`` (model)
+     - the PLL's datasheet
+     - Every figure is an estimate.
 
-The PLL views carry only the datasheet's figures, and the register files have a typical
-view only. Timing that rests on them is an estimate.
+The abstracts give each signal pin on its own layer and edge, as placed. The partition's VDD
+and VSS pins are its M6 straps. The top's VDD and VSS pins are the M9 straps under the bump
+sites, and VDDA and VSSA are two M9 straps each over the PLL. Because the top is an L, its
+obstructions follow the outline and leave the notch open, while its ``SIZE`` is the bounding
+box. The slow session of either level fails if a supply shape of the layout is missing from
+the abstract.
+
+Both levels' models are timed from the extracted layout with the constraints' derates at that
+corner, and without the driving cell on the inputs, which would count into every arc. They are
+estimates in two ways. The register files have a typical view only, which the partition's
+constraints derate by 10% at every corner, and the PLL has one datasheet figure for every
+corner. The top's model at each corner reads the partition's model and the PLL's view of the
+same corner.
+
+The top's model holds arcs for the ``ref_clk`` interfaces only: the register port, the resets
+and the scan inputs. The core clock starts at the PLL's output inside the block, so the model
+has no clock port to relate the link and host ports to, and they appear as pins without arcs.
+Time those interfaces against the forwarded clocks with the netlists, the parasitics and the
+constraints, and read the partition's netlist and parasitics for each of the six instances
+(``read_spef -path u_port_xp`` and so on).
+
+The constraints are written by the timer after the mode's own constraints are read against the
+built trees with propagated clocks. The port budgets then refer to the register nearest the
+mean clock arrival at the slow corner, named by ``-reference_pin``, with every delay as a
+number. They keep the driving cells and loads of the mode.
+
+``make handoff`` passes only when every view exists and is not empty, every model has its
+estimate note, each abstract has its supply pins, and no constraint file has a ``source`` line
+or names a path under ``/opt``. ``make check-handoff`` runs the same check alone.
 
 Placement in the chip
 ---------------------

@@ -230,6 +230,114 @@ $(TR)/reports/%.png: $(TR)/%.odb flow/picture.tcl
 
 .PRECIOUS: $(LP)/%.key $(LP)/%.odb $(TR)/%.key $(TR)/%.odb
 
+# Hand-off views of both levels
+# They are written from the routed layouts and their extraction, which are read and never
+# written. Each corner's model and each mode's constraints come from a session of their own.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func scan
+link_port_func_SDC := $(link_port_SDC)
+link_port_scan_SDC := $(LP)/1_synth_scan.sdc
+torus_router_func_SDC := $(torus_router_SDC)
+torus_router_scan_SDC := $(TR)/1_synth_scan.sdc
+link_port_SUPPLIES := VDD VSS
+torus_router_SUPPLIES := VDD VSS VDDA VSSA
+PLL_LIBS := $(foreach corner,ss tt ff,views/core_pll/core_pll_$(corner).lib)
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_VIEWS = $(call handoff_views,link_port) $(call handoff_views,torus_router)
+
+# Run a hand-off script on a routed level: $(1) level, $(2) script, $(3) log name, $(4) further environment
+define run_handoff
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	@echo "handoff: $(1) $(3)"
+	@DESIGN=$(1) \
+	FLOW_DIR=$(CURDIR)/flow \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	RESULTS_DIR=$(abspath $(BUILD)/$(1)) \
+	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) \
+	THREADS=$(THREADS) \
+	$($(1)_ENV) $(4) \
+	$(pnr) -exit -no_init -threads $(THREADS) -log $(HANDOFF_WORK)/$(1)/$(3).log $(2) \
+	  > $(HANDOFF_WORK)/$(1)/$(3).out 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/$(3).out; exit 1; }
+	@grep -E '^(handoff|timing)' $(HANDOFF_WORK)/$(1)/$(3).out || true
+endef
+
+.PHONY: handoff check-handoff
+
+handoff: $(HANDOFF_VIEWS)
+	@$(MAKE) --no-print-directory check-handoff
+
+# Copy the layout streams and the extraction as the flow wrote them
+$(LP)/6_final.spef: $(LP)/6_final.odb ;
+$(TR)/6_final.spef: $(TR)/6_final.odb ;
+$(HANDOFF_DIR)/link_port/link_port.gds: $(LP)/6_final.gds
+$(HANDOFF_DIR)/link_port/link_port.spef: $(LP)/6_final.spef
+$(HANDOFF_DIR)/torus_router/torus_router.gds: $(TR)/6_final.gds
+$(HANDOFF_DIR)/torus_router/torus_router.spef: $(TR)/6_final.spef
+
+$(HANDOFF_DIR)/%.gds:
+	@mkdir -p $(@D)
+	cp $^ $@
+
+$(HANDOFF_DIR)/%.spef:
+	@mkdir -p $(@D)
+	cp $^ $@
+
+# Time the models without the driving cell on the inputs, as the partition's views are timed
+$(HANDOFF_WORK)/link_port/model.sdc: $(link_port_SDC)
+$(HANDOFF_WORK)/torus_router/model.sdc: $(torus_router_SDC)
+$(HANDOFF_WORK)/%/model.sdc: constraints/%_common.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $(@D)/common.sdc
+	sed 's|^source .*$*_common.sdc.*|source $(abspath $(@D))/common.sdc|' $($*_SDC) > $@
+	@grep -q '^source $(abspath $(@D))/common.sdc' $@ || { echo "handoff: $($*_SDC) does not source $*_common.sdc"; exit 1; }
+
+# Models, with the abstract and the netlist from the slow session
+$(HANDOFF_DIR)/link_port/link_port_%.lib: $(LP)/6_final.odb $(LP)/6_final.spef $(HANDOFF_WORK)/link_port/model.sdc \
+  flow/handoff.tcl flow/timing.tcl $(LP_SETTINGS)
+	$(call run_handoff,link_port,flow/handoff.tcl,model_$*,LIB_CORNER=$* SDC_FILE=$(abspath $(HANDOFF_WORK)/link_port/model.sdc))
+
+# The top reads the partition's model and the PLL's view of its own corner.
+$(HANDOFF_DIR)/torus_router/torus_router_%.lib: $(TR)/6_final.odb $(TR)/6_final.spef $(HANDOFF_WORK)/torus_router/model.sdc \
+  $(HANDOFF_DIR)/link_port/link_port_%.lib $(PLL_LIBS) flow/handoff.tcl flow/timing.tcl $(TR_SETTINGS)
+	$(call run_handoff,torus_router,flow/handoff.tcl,model_$*,LIB_CORNER=$* SDC_FILE=$(abspath $(HANDOFF_WORK)/torus_router/model.sdc) \
+	  PARTITION_LIB=$(abspath $(HANDOFF_DIR)/link_port/link_port_SS.lib))
+
+$(HANDOFF_DIR)/link_port/link_port.lef $(HANDOFF_DIR)/link_port/link_port.v: $(HANDOFF_DIR)/link_port/link_port_SS.lib ;
+$(HANDOFF_DIR)/torus_router/torus_router.lef $(HANDOFF_DIR)/torus_router/torus_router.v: $(HANDOFF_DIR)/torus_router/torus_router_SS.lib ;
+
+# Constraints of each mode, as the timer holds them against the built trees
+$(HANDOFF_DIR)/link_port/link_port_%.sdc: $(LP)/6_final.odb $(LP)/6_final.spef $(link_port_func_SDC) $(link_port_scan_SDC) \
+  constraints/link_port_common.sdc flow/handoff_constraints.tcl flow/timing.tcl $(LP_SETTINGS)
+	$(call run_handoff,link_port,flow/handoff_constraints.tcl,constraints_$*,HANDOFF_MODE=$* SDC_FILE=$(abspath $(link_port_$*_SDC)))
+
+$(HANDOFF_DIR)/torus_router/torus_router_%.sdc: $(TR)/6_final.odb $(TR)/6_final.spef $(torus_router_func_SDC) $(torus_router_scan_SDC) \
+  constraints/torus_router_common.sdc $(HANDOFF_DIR)/link_port/link_port_SS.lib flow/handoff_constraints.tcl flow/timing.tcl $(TR_SETTINGS)
+	$(call run_handoff,torus_router,flow/handoff_constraints.tcl,constraints_$*,HANDOFF_MODE=$* SDC_FILE=$(abspath $(torus_router_$*_SDC)) \
+	  PARTITION_LIB=$(abspath $(HANDOFF_DIR)/link_port/link_port_SS.lib))
+
+# Refuse a hand-off with a view missing or empty, a model without its note, an abstract without
+# its supply pins, or constraints that lean on a file outside them
+check-handoff:
+	@status=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  [ -s $$view ] || { echo "handoff: FAIL $$view is missing or empty"; status=1; }; \
+	done; \
+	for model in $(filter %.lib,$(HANDOFF_VIEWS)); do \
+	  grep -q '^/\* Estimate: ' $$model 2>/dev/null || { echo "handoff: FAIL $$model has no estimate note"; status=1; }; \
+	done; \
+	$(foreach level,link_port torus_router,$(foreach supply,$($(level)_SUPPLIES), \
+	  grep -q '^  PIN $(supply)$$' $(HANDOFF_DIR)/$(level)/$(level).lef 2>/dev/null \
+	    || { echo "handoff: FAIL $(HANDOFF_DIR)/$(level)/$(level).lef has no pin $(supply)"; status=1; };)) \
+	for constraints in $(filter %.sdc,$(HANDOFF_VIEWS)); do \
+	  if grep -nE '^[[:space:]]*source([[:space:]]|$$)|/opt/' $$constraints 2>/dev/null; then \
+	    echo "handoff: FAIL $$constraints sources a file or names /opt"; status=1; \
+	  fi; \
+	done; \
+	echo "handoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"; \
+	exit $$status
+
 # Flat timing of both levels
 # Each mode and corner is timed in a session of its own, the two corners of a mode side by side.
 FLAT := $(BUILD)/flat

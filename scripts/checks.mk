@@ -19,7 +19,8 @@ MACRO_MODELS = models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 .PHONY: project-checks check-slvt check-channels check-pll check-pll-placed check-vdda \
   check-clock-tree check-clock-tree-link_port check-clock-tree-torus_router check-forwarded-clocks check-reset-outputs \
   check-scan-link_port check-scan-torus_router checks-selftest selftest-slvt selftest-channels selftest-pll selftest-vdda \
-  selftest-clock-tree selftest-forwarded-clocks selftest-reset-outputs selftest-scan selftest-scan-top
+  selftest-clock-tree selftest-forwarded-clocks selftest-reset-outputs selftest-scan selftest-scan-top \
+  selftest-handoff
 
 # checks of the routed levels and the sign-off run, for make signoff
 project-checks: check-slvt check-channels check-pll check-vdda check-clock-tree check-forwarded-clocks check-scan-link_port \
@@ -138,7 +139,7 @@ define expect_failure
 endef
 
 checks-selftest: selftest-slvt selftest-channels selftest-pll selftest-vdda selftest-forwarded-clocks selftest-reset-outputs \
-  selftest-scan selftest-scan-top
+  selftest-scan selftest-scan-top selftest-handoff
 	@echo "selftest: every check failed on its bad input"
 
 selftest-slvt:
@@ -200,3 +201,21 @@ selftest-scan-top:
 	$(call expect_failure,check_scan_top,python3 scripts/check_scan.py tests/cases/scan_chain_cut.v --top scan_top_case \
 	  --partition tests/cases/scan_chain_cut_partition.v --work $(CHECKS_DIR)/selftest/scan_top \
 	  --simulator "env THREADS=$(CHECK_THREADS) $(FOUR_STATE_SIM)",FAIL scan_top_case chain 1: after 3 flops)
+
+# Stand-ins for every hand-off view, which pass as written and fail with an empty abstract and
+# constraints that source the sign-off helper. They need no layout.
+HANDOFF_CASE = $(CHECKS_DIR)/selftest/handoff
+HANDOFF_CASE_CHECK = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handoff HANDOFF_DIR=$(HANDOFF_CASE)
+
+selftest-handoff:
+	@rm -rf $(HANDOFF_CASE)
+	@echo "selftest: hand-off case"
+	@for view in $(patsubst $(HANDOFF_DIR)/%,$(HANDOFF_CASE)/%,$(HANDOFF_VIEWS)); do \
+	  mkdir -p $$(dirname $$view); \
+	  printf '/* Estimate: stand-in */\n  PIN VDD\n  PIN VSS\n  PIN VDDA\n  PIN VSSA\n' > $$view; \
+	done
+	@$(HANDOFF_CASE_CHECK) || { echo "selftest: FAIL check-handoff refused the stand-ins"; exit 1; }
+	@: > $(HANDOFF_CASE)/link_port/link_port.lef
+	@echo 'source /opt/signoff/sdc.tcl' >> $(HANDOFF_CASE)/torus_router/torus_router_scan.sdc
+	$(call expect_failure,check_handoff_empty,$(HANDOFF_CASE_CHECK),FAIL $(HANDOFF_CASE)/link_port/link_port.lef is missing or empty)
+	$(call expect_failure,check_handoff_source,$(HANDOFF_CASE_CHECK),FAIL $(HANDOFF_CASE)/torus_router/torus_router_scan.sdc sources)

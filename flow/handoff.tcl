@@ -1,0 +1,125 @@
+# Hand-off models, abstract and netlist
+
+source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
+source $::env(FLOW_DIR)/libraries.tcl
+set_thread_count $::env(THREADS)
+set results $::env(RESULTS_DIR)
+set handoff $::env(HANDOFF_DIR)
+file mkdir $handoff
+read_db $results/6_final.odb
+read_spef $results/6_final.spef
+
+# Time the level at this corner alone, from constraints without a driving cell
+# A driving cell on the clock port would count into every arc of the model.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+set_propagated_clock [all_clocks]
+
+# Write the model
+set model $handoff/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $model
+
+# Mark the model as an estimate where it rests on views that are not characterized per corner
+set estimate [dict get {
+  link_port "Estimate: the register files fakeregfile_128x64 and fakeregfile_64x64 have a typical view only, timed here with 10% derate at every corner."
+  torus_router "Estimate: core_pll is timed from its datasheet, which gives one figure for every corner, and each link_port model rests on the register files' typical-only view."
+} $design]
+set file [open $model]
+set text [read $file]
+close $file
+set file [open $model w]
+puts -nonewline $file [regsub {\n} $text "\n/* $estimate */\n"]
+close $file
+puts "handoff: wrote $model"
+
+# The abstract and the netlist need no corner, so the slow session writes them.
+if {$corner ne "SS"} {
+  exit
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} {
+  regsub {\.?0+$} [format %.3f [expr {double($value) / $::dbu}]] {} value
+  return $value
+}
+set abstract $handoff/$design.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+write_verilog $handoff/$design.v
+puts "handoff: wrote $handoff/$design.v"
+
+# Read the abstract back for its outline and supply pins
+set file [open $abstract]
+set text [read $file]
+close $file
+
+# Cut the obstructions to the die outline where it is not a rectangle
+# The abstract blocks every layer over the bounding box, which would close the top's notch to
+# the block that sits in it.
+set outline {}
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lappend outline {*}[lmap value $point {microns $value}]
+}
+if {[lrange $outline 0 1] eq [lrange $outline end-1 end]} {
+  set outline [lrange $outline 0 end-2]
+}
+if {[llength $outline] > 8} {
+  set die [$block getDieArea]
+  set box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {microns $value}]
+  set count [regsub -all "RECT  $box ;" $text "POLYGON $outline ;" text]
+  if {$count == 0} {
+    puts "handoff: ERROR $design.lef has no obstruction over the box $box"
+    file delete $abstract
+    exit 1
+  }
+  puts "handoff: $design.lef obstructions on $count layers cut to the outline $outline"
+}
+
+# Check that every supply shape of the layout is a pin shape of the abstract
+set missing 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    set name [$bterm getName]
+    if {![regexp "\n  PIN $name\n(.*?)\n  END $name\n" $text -> pin]} {
+      set pin ""
+    }
+    set shapes {}
+    set layer ""
+    foreach line [split $pin \n] {
+      if {[regexp {LAYER (\S+) ;} $line -> layer]} {
+        continue
+      }
+      if {[regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+        lappend shapes [format "%s %.3f %.3f %.3f %.3f" $layer $x1 $y1 $x2 $y2]
+      }
+    }
+    set total 0
+    set found 0
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        incr total
+        set coordinates [lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {microns $value}]
+        if {[format "%s %.3f %.3f %.3f %.3f" [[$shape getTechLayer] getName] {*}$coordinates] in $shapes} {
+          incr found
+        }
+      }
+    }
+    puts "handoff: $design.lef $name has $found of $total supply shapes"
+    if {$found < $total} {
+      incr missing [expr {$total - $found}]
+    }
+  }
+}
+if {$missing > 0} {
+  puts "handoff: ERROR $design.lef misses $missing of the layout's supply shapes"
+  file delete $abstract
+  exit 1
+}
+
+# Save the abstract
+set file [open $abstract w]
+puts -nonewline $file $text
+close $file
+puts "handoff: wrote $abstract"
