@@ -19,7 +19,7 @@ MACRO_MODELS = models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 .PHONY: project-checks check-slvt check-channels check-pll check-pll-placed check-vdda \
   check-clock-tree check-clock-tree-link_port check-clock-tree-torus_router check-forwarded-clocks check-reset-outputs \
   check-scan-link_port check-scan-torus_router checks-selftest selftest-slvt selftest-channels selftest-pll selftest-vdda \
-  selftest-clock-tree selftest-forwarded-clocks selftest-reset-outputs selftest-scan selftest-scan-top \
+  selftest-vdda-net selftest-clock-tree selftest-forwarded-clocks selftest-reset-outputs selftest-scan selftest-scan-top \
   selftest-handoff
 
 # checks of the routed levels and the sign-off run, for make signoff
@@ -41,9 +41,15 @@ check-pll-placed:
 	python3 scripts/check_pll.py $(BUILD)/torus_router/3_2_place.def $(CHECK_TOP_LEFS) --placed
 
 VDDA_VOLTAGE_FILE ?= $(BUILD)/signoff/torus_router/ir/VDDA.voltage.csv
+VDDA_DEF ?= $(BUILD)/torus_router/6_final.def
 
+# The sign-off's analysis of the net must draw the PLL's current, and the drop is also
+# computed here from the routed net. Both run, so that one failure does not hide the other.
 check-vdda:
-	python3 scripts/check_vdda.py $(VDDA_VOLTAGE_FILE)
+	@status=0; \
+	python3 scripts/check_vdda.py $(VDDA_VOLTAGE_FILE) --def $(VDDA_DEF) --lef $(CHECK_PLL_LEF) || status=1; \
+	python3 scripts/check_vdda_net.py $(VDDA_DEF) --lef $(CHECK_TECH_LEF) --lef $(CHECK_PLL_LEF) || status=1; \
+	exit $$status
 
 check-clock-tree: check-clock-tree-link_port check-clock-tree-torus_router
 
@@ -138,8 +144,8 @@ define expect_failure
 	fi
 endef
 
-checks-selftest: selftest-slvt selftest-channels selftest-pll selftest-vdda selftest-forwarded-clocks selftest-reset-outputs \
-  selftest-scan selftest-scan-top selftest-handoff
+checks-selftest: selftest-slvt selftest-channels selftest-pll selftest-vdda selftest-vdda-net selftest-forwarded-clocks \
+  selftest-reset-outputs selftest-scan selftest-scan-top selftest-handoff
 	@echo "selftest: every check failed on its bad input"
 
 selftest-slvt:
@@ -154,7 +160,17 @@ selftest-pll:
 	  $(addprefix --lef ,$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_PLL_LEF)),FAIL (3 failed))
 
 selftest-vdda:
-	$(call expect_failure,check_vdda,python3 scripts/check_vdda.py tests/cases/vdda_drop.voltage.csv,FAIL drop: 7.520 mV)
+	$(call expect_failure,check_vdda,python3 scripts/check_vdda.py tests/cases/vdda_drop.voltage.csv \
+	  --def tests/cases/vdda_pll.def --lef $(CHECK_PLL_LEF),FAIL drop: 7.520 mV)
+	$(call expect_failure,check_vdda_current,python3 scripts/check_vdda.py tests/cases/vdda_no_current.voltage.csv \
+	  --def tests/cases/vdda_pll.def --lef $(CHECK_PLL_LEF),FAIL current: 0.000 mA)
+
+# a bump fed over long thin straps, and bump pins drawn over the PLL's own
+selftest-vdda-net:
+	$(call expect_failure,check_vdda_net,python3 scripts/check_vdda_net.py tests/cases/vdda_long_strap.def \
+	  --lef $(CHECK_TECH_LEF) --lef $(CHECK_PLL_LEF),FAIL drop: 35.944 mV)
+	$(call expect_failure,check_vdda_net_on_pins,python3 scripts/check_vdda_net.py tests/cases/vdda_pll.def \
+	  --lef $(CHECK_TECH_LEF) --lef $(CHECK_PLL_LEF),FAIL current: 0.000 mA)
 
 # This one needs the routed partition.
 selftest-clock-tree:

@@ -4,6 +4,18 @@ import re
 
 ORIENT_SWAPS = {"E", "W", "FE", "FW"}
 
+# DEF pin orientations, turning a shape about the pin's placement point
+PIN_ORIENTS = {
+    "N": lambda x, y: (x, y),
+    "W": lambda x, y: (-y, x),
+    "S": lambda x, y: (-x, -y),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FW": lambda x, y: (-y, -x),
+    "FS": lambda x, y: (x, -y),
+    "FE": lambda x, y: (y, x),
+}
+
 
 class LayoutError(Exception):
     pass
@@ -55,6 +67,8 @@ class Library:
     def __init__(self):
         self.macros = {}
         self.layer_widths = {}
+        self.layers = []
+        self.cut_layers = set()
         self.vias = {}
 
     def read(self, path):
@@ -68,6 +82,11 @@ class Library:
 
     def _read_layers(self, text):
         for match in re.finditer(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+            kind = re.search(r"^\s*TYPE\s+(\w+)", match.group(2), re.M)
+            if kind and kind.group(1) in ("ROUTING", "CUT") and match.group(1) not in self.layers:
+                self.layers.append(match.group(1))
+                if kind.group(1) == "CUT":
+                    self.cut_layers.add(match.group(1))
             width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", match.group(2), re.M)
             if width and re.search(r"TYPE\s+ROUTING", match.group(2)):
                 self.layer_widths[match.group(1)] = float(width.group(1))
@@ -162,7 +181,9 @@ class Design:
         self.components = []
         self.nets = {}
         self.special_nets = {}
+        self.pins = {}
         self.vias = {}
+        self.via_cuts = {}
         self.sections_seen = set()
         self._read(sections, optional)
 
@@ -240,11 +261,12 @@ class Design:
                 shapes.append((match.group(1), Rectangle(*map(int, match.group(2, 3, 4, 5)))))
             rule = re.search(r"\+\s*VIARULE", text)
             if rule:
+                self.via_cuts[name] = shapes + self._generated_via(text, each_cut=True)
                 shapes.extend(self._generated_via(text))
             self.vias[name] = shapes
 
     @staticmethod
-    def _generated_via(text):
+    def _generated_via(text, each_cut=False):
         def numbers(key, count):
             match = re.search(r"\+\s*" + key + r"\s+" + r"\s+".join([r"(-?\d+)"] * count), text)
             return [int(value) for value in match.groups()] if match else [0] * count
@@ -259,11 +281,18 @@ class Design:
         width = columns * cut_x + (columns - 1) * space_x
         height = rows * cut_y + (rows - 1) * space_y
         cuts = Rectangle(-width / 2, -height / 2, width / 2, height / 2).shifted(origin_x, origin_y)
-        return [
+        shapes = [
             (layers[0], Rectangle(cuts.x0 - bottom_x, cuts.y0 - bottom_y, cuts.x1 + bottom_x, cuts.y1 + bottom_y).shifted(bottom_dx, bottom_dy)),
-            (layers[1], cuts),
             (layers[2], Rectangle(cuts.x0 - top_x, cuts.y0 - top_y, cuts.x1 + top_x, cuts.y1 + top_y).shifted(top_dx, top_dy)),
         ]
+        if not each_cut:
+            return shapes + [(layers[1], cuts)]
+        for row in range(rows):
+            for column in range(columns):
+                x = cuts.x0 + column * (cut_x + space_x)
+                y = cuts.y0 + row * (cut_y + space_y)
+                shapes.append((layers[1], Rectangle(x, y, x + cut_x, y + cut_y)))
+        return shapes
 
     def _read_nets(self, statements):
         for words in statements:
@@ -274,6 +303,11 @@ class Design:
         for words in statements:
             if words[0] == "-":
                 self.special_nets[words[1]] = words
+
+    def _read_pins(self, statements):
+        for words in statements:
+            if words[0] == "-":
+                self.pins[words[1]] = words
 
 
 def connections(words):
@@ -286,14 +320,35 @@ def connections(words):
     return pairs
 
 
+def block_pin_shapes(words):
+    """The shapes of a block pin statement, each port moved to its placement, as (layer, rectangle)."""
+    shapes = []
+    ports = " ".join(words).split("+ PORT")
+    for port in ports[1:] if len(ports) > 1 else ports:
+        place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", port)
+        if place is None:
+            continue
+        x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+        if orient not in PIN_ORIENTS:
+            raise LayoutError(f"pin orientation {orient} is not handled")
+        turn = PIN_ORIENTS[orient]
+        for match in re.finditer(r"\+\s*LAYER\s+(\S+)(?:\s+(?:MASK|SPACING|DESIGNRULEWIDTH)\s+\d+)?\s*"
+                                 r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+            x0, y0, x1, y1 = map(int, match.group(2, 3, 4, 5))
+            corners = [turn(x0, y0), turn(x1, y1)]
+            shapes.append((match.group(1), Rectangle(corners[0][0] + x, corners[0][1] + y, corners[1][0] + x, corners[1][1] + y)))
+    return shapes
+
+
 def is_routed(words):
     return any(word in ("ROUTED", "FIXED", "COVER", "NOSHIELD") for word in words)
 
 
-def wire_shapes(words, special, design, library):
+def wire_shapes(words, special, design, library, each_cut=False):
     """Every wire, patch and via shape of a net statement, as (layer, rectangle) in database units.
 
     Regular wires extend half their width past each end point, as DEF defines; special wires end flush.
+    A generated via's cuts come as one array unless each_cut is set.
     """
     units = design.units
     shapes = []
@@ -359,14 +414,16 @@ def wire_shapes(words, special, design, library):
                 index += 2
                 continue
             if point is not None:
-                shapes.extend(via_shapes(word, point, design, library))
+                shapes.extend(via_shapes(word, point, design, library, each_cut))
             index += 1
             if words[index - 1].endswith(";"):
                 break
     return shapes
 
 
-def via_shapes(name, point, design, library):
+def via_shapes(name, point, design, library, each_cut=False):
+    if each_cut and name in design.via_cuts:
+        return [(layer, shape.shifted(*point)) for layer, shape in design.via_cuts[name]]
     if name in design.vias:
         return [(layer, shape.shifted(*point)) for layer, shape in design.vias[name]]
     if name in library.vias:
