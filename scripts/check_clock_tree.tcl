@@ -17,11 +17,13 @@ proc finish {} {
 
 # Limits, as shares of the core period.
 # Switch allocation leaves about 80 ps at SS (1,000 ps of logic in 1,080), so skew may take 5% of
-# the period (59 ps). With 5% OCV a wholly uncommon launch and capture tree costs a tenth of its
-# insertion delay, so insertion is held to 30% of the period (353 ps), which bounds that cost to 3%.
+# the period (59 ps). A partition's tree is held to 30% of the period (353 ps), which bounds the
+# derate on a wholly uncommon tree to 3%. The top's insertion, from the PLL through a partition's
+# own tree, is given as CLOCK_INSERTION_SHARE: the specification derives it from the route to the
+# farthest partition pin.
 set clock_name clk_core
 set skew_share 0.05
-set insertion_share 0.30
+set insertion_share [expr {[info exists ::env(CLOCK_INSERTION_SHARE)] ? $::env(CLOCK_INSERTION_SHARE) : 0.30}]
 
 # Refuse to judge without the routed layout and its parasitics
 set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(RESULTS_DIR)/6_final.odb"}]
@@ -67,10 +69,15 @@ set insertion_limit [expr {$insertion_share * $period}]
 sta::redirect_string_begin
 report_clock_latency -clock $clock_name -include_internal_latency -digits 2
 set latency_report [sta::redirect_string_end]
+# Every register here is clocked on the rising edge, so the fall section is left out.
 set latest {}
 set earliest {}
+set section ""
 foreach line [split $latency_report "\n"] {
-  if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> low high]} {
+  if {[regexp {^(rise|fall) -> (rise|fall)} $line -> from to]} {
+    set section $from
+  }
+  if {$section eq "rise" && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> low high]} {
     lappend earliest $low
     lappend latest $high
   }

@@ -75,8 +75,9 @@ endef
 check-clock-tree-link_port:
 	$(call clock_tree_check,link_port,)
 
+# The top's insertion runs from the PLL through a partition's own tree.
 check-clock-tree-torus_router:
-	$(call clock_tree_check,torus_router,$(torus_router_ENV))
+	$(call clock_tree_check,torus_router,$(torus_router_ENV) CLOCK_INSERTION_SHARE=0.55)
 
 # Time the forwarded clocks of the routed top against their interfaces' registers, one corner a session.
 # CHECK_DB and CHECK_SPEF name another layout, FORWARDED_CLOCKS_HOOK a test's change of it.
