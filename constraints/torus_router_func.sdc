@@ -47,4 +47,6 @@ set_false_path -to [get_ports scan_out*]
 
 # Shift data pins carry nothing in functional mode, where the scan enable is held low: the
 # netlists are proved equal to the RTL with it low. The pins only exist once scan is inserted.
-set_false_path -to [concat [get_pins -quiet */SI] [get_pins -quiet u_port_*/scan_in*] [get_pins -quiet scan_lockup_*/D]]
+# -hierarchical reaches the partitions' own shift data pins too, when both levels are timed
+# flat: there a partition's chain passes from one partition's last flop to the next one's SI.
+set_false_path -to [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet u_port_*/scan_in*] [get_pins -quiet -hierarchical scan_lockup_*/D]]
