@@ -9,21 +9,23 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Port budgets outside the partition, latest and earliest, in ps
-# Each is the time the top takes on its side: the die edge's 640 ps or the hub's register, the
-# top's wire and buffers, and its clock's offset from the partition's, measured on the routed
-# top, with 20 ps kept for setup and 10 ps for hold. The integration notes give the derivation.
+# Each is the time the top takes on its side, measured port by port on the routed top at SS,
+# and at SS and FF for the earliest: the die edge's 640 ps or the hub's register, the top's
+# buffers and wire, and its clock's offset from the partition's. Setup keeps 20 ps and hold
+# 10 ps, but the link inputs 4 ps and 8 ps, since their window inside the partition allows no
+# more. The specification gives the derivation.
 set port_budgets [dict create \
-  link_in {820 -10} \
-  link_out {740 -10} \
-  xbar_in {590 100} \
-  xbar_out {530 -10} \
-  sa_grant {460 100} \
-  sa_out {800 -10} \
-  cr_in {810 120} \
-  cr_out {340 -30} \
-  cfg {780 130} \
-  stat {720 20} \
-  rst {830 160}]
+  link_in {870 -30} \
+  link_out {740 -20} \
+  xbar_in {680 20} \
+  xbar_out {560 -40} \
+  sa_grant {430 30} \
+  sa_out {950 -10} \
+  cr_in {880 60} \
+  cr_out {330 -40} \
+  cfg {870 50} \
+  stat {700 10} \
+  rst {740 90}]
 set scan_input_delay [expr {0.7 * 1176}]
 set scan_output_delay [expr {0.7 * 1176}]
 

@@ -26,7 +26,6 @@ estimate_parasitics -placement
 
 # Free the scan enable, which both modes hold by case analysis, so that repair sees the slew on its tree
 unset_case_analysis [get_ports scan_en]
-source $::env(FLOW_DIR)/hold_budget.tcl
 
 # Repair setup, then hold with a margin for the flat timing of both levels
 repair_timing -setup

@@ -106,12 +106,12 @@ $(LP)/3_2_place.key: $(LP)/3_1_global_place.odb flow/place.tcl $(LP_TIMED) FORCE
 $(LP)/3_2_place.odb: $(LP)/3_2_place.key
 	$(call run_stage,link_port,flow/place.tcl,3_2_place)
 
-$(LP)/4_cts.key: $(LP)/3_2_place.odb flow/cts.tcl flow/hold_budget.tcl $(LP_TIMED) FORCE
+$(LP)/4_cts.key: $(LP)/3_2_place.odb flow/cts.tcl $(LP_TIMED) FORCE
 	$(stamp)
 $(LP)/4_cts.odb: $(LP)/4_cts.key
 	$(call run_stage,link_port,flow/cts.tcl,4_cts)
 
-$(LP)/5_route.key: $(LP)/4_cts.odb flow/route.tcl flow/hold_budget.tcl $(LP_TIMED) FORCE
+$(LP)/5_route.key: $(LP)/4_cts.odb flow/route.tcl $(LP_TIMED) FORCE
 	$(stamp)
 $(LP)/5_route.odb: $(LP)/5_route.key
 	$(call run_stage,link_port,flow/route.tcl,5_route)

@@ -13,7 +13,6 @@ set_propagated_clock [all_clocks]
 
 # Free the scan enable, which both modes hold by case analysis, so that repair sees the slew on its tree
 unset_case_analysis [get_ports scan_en]
-source $::env(FLOW_DIR)/hold_budget.tcl
 
 # Route globally, leaving room on every layer for the detailed router
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment

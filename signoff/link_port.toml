@@ -37,99 +37,99 @@ model = ["models/core_pll.sv"]
 [[timing.port]]
 name = "link_in_*"
 modes = ["func"]
-input_ns = [-0.010, 0.820]
-output_ns = [-0.010, 0.820]
+input_ns = [-0.030, 0.870]
+output_ns = [-0.030, 0.870]
 load_ff = 10
 
 [[timing.port]]
 name = "link_out_*"
 modes = ["func"]
-input_ns = [-0.010, 0.740]
-output_ns = [-0.010, 0.740]
+input_ns = [-0.020, 0.740]
+output_ns = [-0.020, 0.740]
 load_ff = 10
 
 [[timing.port]]
 name = "xbar_in_*"
 modes = ["func"]
-input_ns = [0.100, 0.590]
-output_ns = [0.100, 0.590]
+input_ns = [0.020, 0.680]
+output_ns = [0.020, 0.680]
 load_ff = 5
 
 [[timing.port]]
 name = "xbar_out_*"
 modes = ["func"]
-input_ns = [-0.010, 0.530]
-output_ns = [-0.010, 0.530]
+input_ns = [-0.040, 0.560]
+output_ns = [-0.040, 0.560]
 load_ff = 5
 
 [[timing.port]]
 name = "sa_grant_*"
 modes = ["func"]
-input_ns = [0.100, 0.460]
-output_ns = [0.100, 0.460]
+input_ns = [0.030, 0.430]
+output_ns = [0.030, 0.430]
 load_ff = 5
 
 [[timing.port]]
 name = "sa_desc_*"
 modes = ["func"]
-input_ns = [-0.010, 0.800]
-output_ns = [-0.010, 0.800]
+input_ns = [-0.010, 0.950]
+output_ns = [-0.010, 0.950]
 load_ff = 5
 
 [[timing.port]]
 name = "sa_flit_*"
 modes = ["func"]
-input_ns = [-0.010, 0.800]
-output_ns = [-0.010, 0.800]
+input_ns = [-0.010, 0.950]
+output_ns = [-0.010, 0.950]
 load_ff = 5
 
 [[timing.port]]
 name = "cr_congestion*"
 modes = ["func"]
-input_ns = [0.120, 0.810]
-output_ns = [0.120, 0.810]
+input_ns = [0.060, 0.880]
+output_ns = [0.060, 0.880]
 load_ff = 5
 
 [[timing.port]]
 name = "cr_count*"
 modes = ["func"]
-input_ns = [-0.030, 0.340]
-output_ns = [-0.030, 0.340]
+input_ns = [-0.040, 0.330]
+output_ns = [-0.040, 0.330]
 load_ff = 5
 
 [[timing.port]]
 name = "cr_link_up"
 modes = ["func"]
-input_ns = [-0.030, 0.340]
-output_ns = [-0.030, 0.340]
+input_ns = [-0.040, 0.330]
+output_ns = [-0.040, 0.330]
 load_ff = 5
 
 [[timing.port]]
 name = "cr_tx_release*"
 modes = ["func"]
-input_ns = [-0.030, 0.340]
-output_ns = [-0.030, 0.340]
+input_ns = [-0.040, 0.330]
+output_ns = [-0.040, 0.330]
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.130, 0.780]
-output_ns = [0.130, 0.780]
+input_ns = [0.050, 0.870]
+output_ns = [0.050, 0.870]
 load_ff = 5
 
 [[timing.port]]
 name = "stat_*"
 modes = ["func"]
-input_ns = [0.020, 0.720]
-output_ns = [0.020, 0.720]
+input_ns = [0.010, 0.700]
+output_ns = [0.010, 0.700]
 load_ff = 5
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.160, 0.830]
-output_ns = [0.160, 0.830]
+input_ns = [0.090, 0.740]
+output_ns = [0.090, 0.740]
 load_ff = 5
 
 # chain outputs in shift: the lockup latch launches them half a period late

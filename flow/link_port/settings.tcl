@@ -61,12 +61,6 @@ set clock_max_skew 25
 # Hold is repaired 10 ps past zero: extraction took about 2 ps of it, and flat timing of both
 # levels takes 4 to 6 ps more inside the partition.
 set hold_margin 10
-set link_clock clk_core
-set link_inputs {link_in_fwd* link_in_rev*}
-set link_outputs {link_out_fwd* link_out_rev*}
-# Link inputs get less margin than outputs, since each ps of hold at FF costs about two of setup
-# at SS, and the inputs' setup is already shared with the 640 ps outside.
-set link_hold_margins {30 60}
 
 # scan
 set scan_chains 8
