@@ -38,11 +38,17 @@ balance_management_tree
 build_forwarded_clocks
 protect_clock_nets
 source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
-add_scan_mode
 
-# Repair setup, then hold with a margin for the flat timing of both levels
+# Repair the functional mode, with a hold margin for the flat timing of both levels
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Add scan shift and repair what it misses
+# Its chain paths stay inside the top, so the flat timing margin would only pad them.
+add_scan_mode
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $scan_hold_margin
 
 # Legalize, with the new cells in their regions
 settle_regions

@@ -13,7 +13,6 @@ source $::env(FLOW_DIR)/timing.tcl
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/torus_router/regions.tcl
 source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
-add_scan_mode
 
 # Route globally up to M7, over the partitions and around the PLL, whose abstracts block the layers below
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -24,6 +23,10 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+add_scan_mode
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $scan_hold_margin
 settle_regions
 detailed_placement
 check_placement -verbose

@@ -262,8 +262,8 @@ proc build_partition_clocks {} {
   set top_mean [core_register_mean]
   lassign [$head getLocation] head_x head_y
   set added 0
-  if {$top_mean < $latest + $::partition_insertion} {
-    while {[core_register_mean] < $latest + $::partition_insertion - $::root_delay_step / 2 && $added < $::spine_delay_limit} {
+  if {$top_mean < $latest + $::partition_insertion * $::late_derate} {
+    while {[core_register_mean] < $latest + $::partition_insertion * $::late_derate - $::root_delay_step / 2 && $added < $::spine_delay_limit} {
       set moved {}
       foreach iterm [$trunk_end getITerms] {
         if {[$iterm isInputSignal] && [$iterm getInst] ne $head} {
@@ -288,7 +288,7 @@ proc build_partition_clocks {} {
     }
     # Size the last delay cell for the least mean that still reaches the goal
     if {$added > 0} {
-      set goal [expr {$latest + $::partition_insertion}]
+      set goal [expr {$latest + $::partition_insertion * $::late_derate}]
       set last [$block findInst partition_clock_root_delay_[expr {$added - 1}]]
       set best ""
       set best_mean 1e9
@@ -315,7 +315,7 @@ proc build_partition_clocks {} {
     puts [format "partition_clock: top tree delayed by %d cells, register mean %.1f ps, latest partition pin %.1f ps" \
       $added [core_register_mean] $latest]
   } else {
-    while {[tcl::mathfunc::max {*}[lmap name $::partition_order {partition_pin_latency $name}]] + $::partition_insertion < $top_mean - $::root_delay_step / 2 && $added < $::spine_delay_limit} {
+    while {[tcl::mathfunc::max {*}[lmap name $::partition_order {partition_pin_latency $name}]] + $::partition_insertion * $::late_derate < $top_mean - $::root_delay_step / 2 && $added < $::spine_delay_limit} {
       set head_net [delay_net $block $root_delay_master partition_clock_branch_delay_$added $head_net $head_x $head_y]
       incr added
       estimate_parasitics -placement
@@ -325,7 +325,7 @@ proc build_partition_clocks {} {
   }
 
   # Delay each tap, then size it, until its pin sits a partition's insertion before the top's registers
-  set target [expr {[core_register_mean] - $::partition_insertion}]
+  set target [expr {[core_register_mean] - $::partition_insertion * $::late_derate}]
   dict for {name tap} $taps {
     set added 0
     while {$target - [partition_pin_latency $name] > $::spine_delay_step / 2 && $added < $::spine_delay_limit} {
@@ -653,11 +653,10 @@ proc build_forwarded_clocks {} {
 }
 
 # Partition clock taps on the routed layout
-# Extraction moves the link ports' slack by up to 40 ps from the estimate that the taps were
-# balanced on, and sign-off's own extraction by some 35 ps more. So, once routed, a tap whose
-# link ports miss on one side while the other has room gains or loses delay cells at its end,
-# until both sides keep the tap margin or the two are even. A cell's loads move with it, the
-# forwarded link clock among them, and the changed nets are routed again.
+# Extraction moves a partition pin by up to 50 ps from the estimate that its tap was trimmed
+# on. So, once routed, a tap whose pin lies more than half a delay cell from its target gains
+# or loses delay cells at its end. A cell's loads move with it, the forwarded link clock among
+# them, and the changed nets are routed again.
 proc move_loads {from to} {
   $from setDoNotTouch 0
   $to setDoNotTouch 0
@@ -682,7 +681,7 @@ proc move_loads {from to} {
 proc rebalance_partition_taps {} {
   set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster $::spine_delay_cell]
-  set target [expr {[core_register_mean] - $::partition_insertion}]
+  set target [expr {[core_register_mean] - $::partition_insertion * $::late_derate}]
   foreach name $::partition_order {
     set changed 0
     set index 0
@@ -692,7 +691,7 @@ proc rebalance_partition_taps {} {
     while {abs($changed) < $::spine_delay_limit} {
       set tap [$block findInst partition_clock_tap_$name]
       set latency [partition_pin_latency $name]
-      if {$latency > $target + $::spine_delay_step && $index > 0} {
+      if {$latency > $target + $::spine_delay_step / 2 && $index > 0} {
         # Take the last delay cell out
         incr index -1
         set delay [$block findInst partition_clock_delay_${name}_$index]
@@ -706,7 +705,7 @@ proc rebalance_partition_taps {} {
         odb::dbNet_destroy $output
         $input setDoNotTouch 1
         incr changed -1
-      } elseif {$latency < $target - $::spine_delay_step} {
+      } elseif {$latency < $target - $::spine_delay_step / 2} {
         # Put a delay cell in front of the tap and its neighbours on the same net
         set input [[$tap findITerm A] getNet]
         set delay [odb::dbInst_create $block $delay_master partition_clock_delay_${name}_$index]

@@ -93,6 +93,7 @@ set clock_wire_layer M5
 # No skew on purpose, so that repair keeps the tree and the partitions' taps stay balanced against it
 set clock_max_skew 0
 set hold_margin 10
+set scan_hold_margin 3
 
 # core clock trunk and partition branches
 set clock_mux u_clock_reset.u_test_mux.u_mux
@@ -100,9 +101,14 @@ set trunk_cell BUFx16f_ASAP7_75t_R
 set trunk_step 90.0
 set spine_cell $trunk_cell
 set tap_cell BUFx12f_ASAP7_75t_R
-set tap_sizes {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# Weak cells ahead of a tap came out up to 50 ps later routed than estimated, so they are left out.
+set tap_sizes {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set spine_delay_cell BUFx4_ASAP7_75t_R
-set delay_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set delay_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+# The taps are trimmed on late arrivals, which carry the constraints' 5% derate, against the
+# partition's insertion without it. That leaves the partitions' registers about 10 ps after
+# the top's, which the link inputs, the tightest group, keep as setup slack.
+set late_derate 1.0
 set spine_step 60.0
 # height of the spine above the partitions' top edge
 set spine_rise 5.86
