@@ -45,8 +45,18 @@ set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 # leave from the last partition's lockup latches, which open half a period late.
 set_false_path -to [get_ports scan_out*]
 
-# Shift data pins carry nothing in functional mode, where the scan enable is held low: the
-# netlists are proved equal to the RTL with it low. The pins only exist once scan is inserted.
-# -hierarchical reaches the partitions' own shift data pins too, when both levels are timed
-# flat: there a partition's chain passes from one partition's last flop to the next one's SI.
-set_false_path -to [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet u_port_*/scan_in*] [get_pins -quiet -hierarchical scan_lockup_*/D]]
+# Shift data pins carry nothing in functional mode, where the scan enable is held low. The
+# proof is sign-off's equivalence of the routed netlist with the RTL, with scan_en held at 0,
+# in which no shift data pin reaches any register or output. The pins only exist once scan is
+# inserted. The false path is taken within each clock only, so that chain hops between the
+# two clocks keep the crossings' bound. -hierarchical reaches the partitions' own shift data
+# pins too, when both levels are timed flat.
+set shift_data [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet u_port_*/scan_in*] [get_pins -quiet -hierarchical scan_lockup_*/D]]
+foreach clock [list $core_clock $mgmt_clock] {
+  set_false_path -from [get_clocks $clock] -through $shift_data -to [get_clocks $clock]
+}
+
+# Chain hops between the two clocks carry nothing in functional mode either, but as crossings
+# they keep a bound: one period of ref_clk, which shifts them.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks $core_clock] -through $shift_data -to [get_clocks $mgmt_clock]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks $mgmt_clock] -through $shift_data -to [get_clocks $core_clock]
