@@ -230,6 +230,15 @@ $(TR)/reports/%.png: $(TR)/%.odb flow/picture.tcl
 
 .PRECIOUS: $(LP)/%.key $(LP)/%.odb $(TR)/%.key $(TR)/%.odb
 
+# The top's placed cells by kind at each stage from placement on
+CELL_KIND_STAGES := 3_2_place 4_cts 5_1_global_route 6_final
+
+.PHONY: cell-kinds
+cell-kinds: $(TR)/6_final.odb
+	@for stage in $(CELL_KIND_STAGES); do \
+	  CHECK_STAGE=$$stage RESULTS_DIR=$(abspath $(TR)) $(pnr) -exit -no_init -threads 1 scripts/cell_kinds.tcl | grep '^cell_kinds'; \
+	done
+
 # Hand-off views of both levels
 # They are written from the routed layouts and their extraction, which are read and never
 # written. Each corner's model and each mode's constraints come from a session of their own.
