@@ -64,11 +64,12 @@ runs/link_port_route.png: $(BUILD)/link_port/6_final.odb flow/picture.tcl
 	$(call draw,$(BUILD)/link_port/6_final.def,$@,$(SRAM_LEFS),0.25)
 	@mv $(@:.png=.log) $(BUILD)/link_port/reports/readme_picture.log
 
-# the top's picture, drawn from its routed layout at a quarter micron a pixel; at a third the
-# viewer leaves the cells out
-runs/torus_router_route.png: $(BUILD)/torus_router/6_final.odb flow/picture.tcl
-	$(call draw,$(BUILD)/torus_router/6_final.def,$@,$(abspath $(PARTITION_LEF) $(PLL_LEF)),0.25)
-	@mv $(@:.png=.log) $(BUILD)/torus_router/reports/readme_picture.log
+# the top's picture, drawn from its merged stream on M4, M6 and the cell outlines, so that the
+# partitions' insides and the PLL show; a few tens of kilobytes
+PYTHON_EXE ?= python3
+runs/torus_router_route.png: $(BUILD)/torus_router/6_final.gds flow/picture_gds.py
+	$(PYTHON_EXE) flow/picture_gds.py $< $@ > $(BUILD)/torus_router/reports/readme_picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/torus_router/reports/readme_picture.log; exit 1; }
 
 clean:
 	rm -rf $(BUILD)/*
