@@ -160,7 +160,7 @@ module switch_alloc
   logic [OCC_W-1:0]   occupancy    [LINKS][NUM_VC];
   logic               busy_q       [LINKS][NUM_VC];
   logic               busy_next    [LINKS][NUM_VC];
-  logic               escape_open_q [PORTS][2];
+  logic               escape_open_q [PORTS][1:0];
   logic [HALF_W-1:0]  half_avail_q [LINKS][NUM_VC];
   logic [SPACE_W-1:0] space_q      [LINKS];
   logic               space_ge1_q  [LINKS];
