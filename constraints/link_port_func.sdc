@@ -11,11 +11,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Port budgets outside the partition, latest and earliest, in ps
 # Each is the time the top takes on its side, measured port by port on the routed top at SS,
 # and at SS and FF for the earliest: the die edge's 640 ps or the hub's register, the top's
-# buffers and wire, and its clock's offset from the partition's. Setup keeps 20 ps and hold
-# 10 ps, but the link inputs 4 ps and 8 ps, since their window inside the partition allows no
-# more. The specification gives the derivation.
+# buffers and wire, and its clock's offset from the partition's. Setup keeps at least 20 ps
+# and hold 10 ps, but the link inputs 8 ps of hold, since their window inside the partition
+# allows no more. The specification gives the derivation.
 set port_budgets [dict create \
-  link_in {870 -30} \
+  link_in {850 -20} \
   link_out {740 -20} \
   xbar_in {680 20} \
   xbar_out {560 -40} \

@@ -8,10 +8,13 @@ set core_clock clk_scan
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# port budgets outside the partition, 70% of the shift period on every group
-set port_budgets [dict create]
-foreach group {link_in link_out xbar_in xbar_out sa_grant sa_out cr_in cr_out cfg stat rst} {
-  dict set port_budgets $group [list [expr {0.7 * 10000}] 0]
+# Port budgets outside the partition: 70% of the shift period on every group, and the
+# functional mode's earliest delays, since shift clocks both levels through the same trees
+set port_budgets [dict create \
+  link_in -20 link_out -20 xbar_in 20 xbar_out -40 sa_grant 30 sa_out -10 \
+  cr_in 60 cr_out -40 cfg 50 stat 10 rst 90]
+dict for {group earliest} $port_budgets {
+  dict set port_budgets $group [list [expr {0.7 * 10000}] $earliest]
 }
 set scan_input_delay [expr {0.7 * 10000}]
 

@@ -37,8 +37,8 @@ model = ["models/core_pll.sv"]
 [[timing.port]]
 name = "link_in_*"
 modes = ["func"]
-input_ns = [-0.030, 0.870]
-output_ns = [-0.030, 0.870]
+input_ns = [-0.020, 0.850]
+output_ns = [-0.020, 0.850]
 load_ff = 10
 
 [[timing.port]]
@@ -130,6 +130,50 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.090, 0.740]
 output_ns = [0.090, 0.740]
+load_ff = 5
+
+# In shift the groups that the top reaches later than the partition's mean keep their
+# functional earliest delays, with 70% of the shift period as the latest
+[[timing.port]]
+name = "xbar_in_*"
+modes = ["scan"]
+input_ns = [0.020, 7.000]
+output_ns = [0.020, 7.000]
+load_ff = 5
+
+[[timing.port]]
+name = "sa_grant_*"
+modes = ["scan"]
+input_ns = [0.030, 7.000]
+output_ns = [0.030, 7.000]
+load_ff = 5
+
+[[timing.port]]
+name = "cr_congestion*"
+modes = ["scan"]
+input_ns = [0.060, 7.000]
+output_ns = [0.060, 7.000]
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["scan"]
+input_ns = [0.050, 7.000]
+output_ns = [0.050, 7.000]
+load_ff = 5
+
+[[timing.port]]
+name = "stat_*"
+modes = ["scan"]
+input_ns = [0.010, 7.000]
+output_ns = [0.010, 7.000]
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+modes = ["scan"]
+input_ns = [0.090, 7.000]
+output_ns = [0.090, 7.000]
 load_ff = 5
 
 # chain outputs in shift: the lockup latch launches them half a period late
