@@ -48,15 +48,24 @@ set_false_path -to [get_ports scan_out*]
 # Shift data pins carry nothing in functional mode, where the scan enable is held low. The
 # proof is sign-off's equivalence of the routed netlist with the RTL, with scan_en held at 0,
 # in which no shift data pin reaches any register or output. The pins only exist once scan is
-# inserted. The false path is taken within each clock only, so that chain hops between the
-# two clocks keep the crossings' bound. -hierarchical reaches the partitions' own shift data
-# pins too, when both levels are timed flat.
-set shift_data [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet u_port_*/scan_in*] [get_pins -quiet -hierarchical scan_lockup_*/D]]
-foreach clock [list $core_clock $mgmt_clock] {
-  set_false_path -from [get_clocks $clock] -through $shift_data -to [get_clocks $clock]
+# inserted, and they are taken by the clock of their register: the chain inputs of the
+# partitions and the lockup latches ahead of them belong to the core clock. All registers of
+# the design count, so that the partitions' own pins are reached when both levels are timed
+# flat.
+set core_shift_data [concat [get_pins -quiet u_port_*/scan_in*] [get_pins -quiet -hierarchical scan_lockup_*/D]]
+set mgmt_shift_data {}
+foreach shift_pin [get_pins -quiet -hierarchical */SI] {
+  set clock_pin [get_pins -of_objects [get_cells -of_objects $shift_pin] -filter "is_clock"]
+  if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $clock}] $mgmt_clock] >= 0} {
+    lappend mgmt_shift_data $shift_pin
+  } else {
+    lappend core_shift_data $shift_pin
+  }
 }
+set_false_path -from [get_clocks $core_clock] -to $core_shift_data
+set_false_path -from [get_clocks $mgmt_clock] -to $mgmt_shift_data
 
 # Chain hops between the two clocks carry nothing in functional mode either, but as crossings
 # they keep a bound: one period of ref_clk, which shifts them.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks $core_clock] -through $shift_data -to [get_clocks $mgmt_clock]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks $mgmt_clock] -through $shift_data -to [get_clocks $core_clock]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks $core_clock] -to $mgmt_shift_data
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks $mgmt_clock] -to $core_shift_data
