@@ -328,7 +328,7 @@ proc build_partition_clocks {} {
   set target [expr {[core_register_mean] - $::partition_insertion * $::late_derate}]
   dict for {name tap} $taps {
     set added 0
-    while {$target - [partition_pin_latency $name] > $::spine_delay_step / 2 && $added < $::spine_delay_limit} {
+    while {$target - $::delay_cell_route_bias * ($added + 1) - [partition_pin_latency $name] > $::spine_delay_step / 2 && $added < $::spine_delay_limit} {
       lassign [$tap getLocation] tap_x tap_y
       set input [[$tap findITerm A] getNet]
       set delay [odb::dbInst_create $block $delay_master partition_clock_delay_${name}_$added]
@@ -345,9 +345,10 @@ proc build_partition_clocks {} {
       incr added
       estimate_parasitics -placement
     }
-    trim_tap $tap $name $target
+    set aim [expr {$target - $::delay_cell_route_bias * $added}]
+    trim_tap $tap $name $aim
     puts [format "partition_clock: %s tap delayed by %d cells, %s, pin at %.1f ps against %.1f ps" \
-      $name $added [[$tap getMaster] getName] [partition_pin_latency $name] $target]
+      $name $added [[$tap getMaster] getName] [partition_pin_latency $name] $aim]
   }
 
   set ::core_root_name [$trunk_end getName]

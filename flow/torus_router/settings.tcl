@@ -109,6 +109,9 @@ set delay_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 # partition's insertion without it. That leaves the partitions' registers about 10 ps after
 # the top's, which the link inputs, the tightest group, keep as setup slack.
 set late_derate 1.0
+# Routed, each delay cell ahead of a tap came out about 14 ps later than the estimate that the
+# tap is trimmed on (three routed tops), so a tap aims that much early for each.
+set delay_cell_route_bias 14.0
 set spine_step 60.0
 # height of the spine above the partitions' top edge
 set spine_rise 5.86
