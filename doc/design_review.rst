@@ -1,7 +1,7 @@
 Pampas-RTR design review
 ========================
 
-The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the plan. Each fault below was shown with a failing case and has been fixed in the plan. A second review of the fixed plan found cases C1 to C5, and model checking of the link protocol and the allocator pipeline found M1 to M4. Each row names the testbench run, model or check that covers it, or says that none does yet. The testbench runs are described in the specification's verification plan.
+The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the plan. Each fault below was shown with a failing case and has been fixed in the plan. A second review of the fixed plan found cases C1 to C5, and model checking of the link protocol and the allocator pipeline found M1 to M4. The change of the top's clock tree to a shared trunk, and the partition's per-group port budgets, were reviewed in the same way and gave K1 to K10. Each row names the testbench run, model or check that covers it, or says that none does yet. The testbench runs are described in the specification's verification plan.
 
 Severity is *serious* when the fault loses or corrupts data, deadlocks, or misses a target, and *minor* when it costs performance or area only.
 
@@ -134,3 +134,53 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
      - serious
      - Final waits for poisoned completion in every state.
      - ``restart`` (case L4), ``link_protocol`` model
+   * - K1
+     - The plan's least insertion (about 610 ps) does not follow from its own rate: at 59 ps per 100 um the route gives 576 ps. The branches run at 90 ps per 100 um with their head buffer and taps, so the built tree is slower than the derivation, and a late far pin cannot be pulled back by the tap trim.
+     - serious
+     - The derivation now counts the built branch and tap. Open: a branch at the trunk's rate.
+     - ``check-clock-tree`` (insertion)
+   * - K2
+     - The skew target of 59 ps over both levels cannot be met: one partition's own tree spans 48 ps, the six pins spread 15 ps around their target, and the top's own tree adds its spread (measured 103.8 ps).
+     - serious
+     - None yet. The miss stays listed with its figure.
+     - ``check-clock-tree`` (skew)
+   * - K3
+     - The skew target leaves out clock derate: hub register pairs that part near the root of the top's tree carry 30 to 37 ps of uncommon derate, so 59 ps of skew leaves switch allocation short by 9 to 16 ps as budgeted.
+     - serious as budgeted
+     - None yet. Sign-off times the allocator with its real pair skew and derate, and passes.
+     - sign-off ``slack``
+   * - K4
+     - The taps are trimmed on derated arrivals against the partition's insertion without derate, which leaves the partitions' registers about 10 ps after the top's.
+     - minor
+     - Kept on purpose and stated in the settings: the link inputs, the tightest group, keep the 10 ps as setup slack, and the budgets were measured with it.
+     - per-port budget derivation (specification, Timing plan)
+   * - K5
+     - The tap ECO tolerated pins 40 ps from their target, more than the budgets' margins of 20 ps for setup and 10 ps for hold.
+     - serious
+     - The ECO now moves a delay cell once a pin is half a delay cell (20 ps) from its target. Open: trimming by size in the ECO, which would bring it under 10 ps.
+     - ``eco-torus_router`` log, sign-off ``slack``
+   * - K6
+     - The link ports are timed from the top's mean clock arrival, while the PHY sees the forwarded clock, which its feed leaves up to 23 ps from its partition's registers (18.1 ps on the final layout at SS).
+     - serious
+     - None yet. ``check-forwarded-clocks`` bounds the error to 5% of the period.
+     - ``check-forwarded-clocks``
+   * - K7
+     - The management tree is delayed by about 640 ps at SS to meet the core tree in shift, in functional mode too, and the register port's budget counts from that delayed mean with an earliest delay of 0. A master on the reference clock with little clock-to-output can change its outputs before the capture edge.
+     - serious
+     - None yet. Open: count ``reg_*`` from ``ref_clk`` at its port, or move the shift alignment to lockup latches.
+     - none
+   * - K8
+     - The earliest budgets named no corner, and ASAP7 cells at FF run at about half their SS delay.
+     - serious
+     - The earliest budgets are now taken at SS and at FF and the least is kept.
+     - per-port budget derivation (specification, Timing plan)
+   * - K9
+     - The budget formula was applied per group with group-worst slacks, which can leave one port's top side uncovered.
+     - serious
+     - Applied per port and per instance, largest latest and least earliest kept.
+     - per-port budget derivation (specification, Timing plan)
+   * - K10
+     - The specification gave the scan outputs 70% in both modes, named a budget table that the integration notes did not have, and gave the split point as built with older figures.
+     - minor
+     - Corrected.
+     - documents

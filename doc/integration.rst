@@ -111,6 +111,133 @@ within the core tree's skew of the mean arrival at the port registers, which is 
 reference that the port budgets use (640 ps on links, 470 ps on host ports). The register
 port is timed on ``ref_clk`` with a 4 ns budget.
 
+Partition budgets
+-----------------
+
+Each port group of ``link_port`` has a budget outside the partition: the latest and earliest
+delay at its pins, counted from the mean clock arrival at the partition's registers. The
+partition's functional constraints hold exactly these numbers, and its sign-off configuration
+the same. Each was derived port by port from the routed top and the routed partition, as the
+specification's timing plan gives it, with a margin kept for the top. The slack columns give
+the least over the six partitions, read through the partition pins in the flow's timing of
+the routed top of commit ``a6d29ba`` (setup at SS, hold at SS and FF).
+
+.. list-table:: Partition budgets, func mode (ps)
+   :header-rows: 1
+   :widths: 14 20 8 8 22 8 7 7 7
+
+   * - group
+     - ports
+     - latest
+     - earliest
+     - outside the partition
+     - margin setup / hold
+     - top setup SS
+     - top hold SS
+     - top hold FF
+   * - link inputs
+     - ``link_in_*``
+     - 850
+     - -20
+     - 640 ps at the die edge, port buffer, wire, clock offset
+     - 22 / 8
+     - 95.9
+     - 75.5
+     - 14.6
+   * - link outputs
+     - ``link_out_*``
+     - 740
+     - -20
+     - 640 ps at the die edge, port buffer, wire, clock offset
+     - 20 / 10
+     - 157.0
+     - 132.9
+     - 71.9
+   * - crossbar inputs
+     - ``xbar_in_*``
+     - 680
+     - 20
+     - hub register, crossbar wire
+     - 20 / 10
+     - 379.5
+     - 86.1
+     - 32.1
+   * - crossbar outputs
+     - ``xbar_out_*``
+     - 560
+     - -40
+     - crossbar wire, hub register
+     - 20 / 10
+     - 377.6
+     - 122.6
+     - 56.2
+   * - allocator grants
+     - ``sa_grant_*``
+     - 430
+     - 30
+     - allocator register, wire
+     - 20 / 10
+     - 440.6
+     - 107.7
+     - 28.9
+   * - allocator requests
+     - ``sa_desc_*``, ``sa_flit_*``
+     - 950
+     - -10
+     - wire, allocator register
+     - 20 / 10
+     - 65.2
+     - 84.1
+     - 57.6
+   * - congestion inputs
+     - ``cr_congestion*``
+     - 880
+     - 60
+     - credit broadcast register, wire
+     - 20 / 10
+     - 146.3
+     - 115.0
+     - 32.0
+   * - credit outputs
+     - ``cr_count*``, ``cr_link_up``, ``cr_tx_release*``
+     - 330
+     - -40
+     - wire, credit register
+     - 20 / 10
+     - 487.2
+     - 176.6
+     - 84.1
+   * - configuration
+     - ``cfg_*``
+     - 870
+     - 50
+     - core register, wire
+     - 20 / 10
+     - 200.8
+     - 117.2
+     - 31.9
+   * - status
+     - ``stat_*``
+     - 700
+     - 10
+     - wire, core register
+     - 20 / 10
+     - 312.1
+     - 216.0
+     - 111.7
+   * - reset
+     - ``rst_n``
+     - 740
+     - 90
+     - reset fan-out register, wire
+     - 20 / 10
+     - 223.0
+     - 128.7
+     - 39.6
+In scan mode every group has 70% of the 10 ns shift period outside and keeps its functional earliest delay.
+A top that changes its side of a group, or moves a partition's clock pin by more than the
+margin, needs the budgets derived again.
+
 Resets and bring-up
 -------------------
 

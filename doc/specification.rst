@@ -409,6 +409,44 @@ Clocks
 
 Every port timed on the PLL's clock gets that clock at the boundary. The top forwards ``clk_core`` through a clock buffer to each link's PHY adapter (``clk_core_link_<p>``) and to the host interface (``clk_core_host``), so both sides of those ports time against the same clock (second review, case 2). Wide holding registers are clock-gated through ``clock_gate``, because the kit has no load-enable flop.
 
+Clock tree
+----------
+
+The PLL drives one root buffer, and the test clock mux sits beside it at the foot of the arm. From the mux a trunk of ``BUFx16f`` buffers, one every 90 um, runs down the arm and west along the foot of the north strip to the middle of the partition row (x = 191.7 um, y = 133.3 um, where the legalizer places the last buffer at x = 189.5 um). It splits there. The top's own tree starts at the split, and one branch runs west and one east, with a tap buffer above each partition's clock pin. Paths between the hub and a partition therefore share the PLL, the mux and the trunk, and common path pessimism removal takes back the derate on them. Only the part below the split is uncommon.
+
+The partitions' pins are held out of the tree builder, which had reached them up to 190 ps apart. Each tap gets delay cells of ``BUFx4`` or larger and then a buffer size that brings its pin a partition's insertion (220 ps, the mean of the slow view's shortest and longest tree path) ahead of the mean arrival at the top's registers. The arrivals are read with the constraints' late derate and the insertion without it, which leaves the partitions' registers about 10 ps after the top's. The link inputs, the tightest group, keep that as setup slack, and the port budgets were measured with it. The top's tree gets delay cells at its root until its registers are that late. So the partitions' registers and the top's meet at one mean, and the port budgets of both levels count from it. After routing, a scripted ECO adds or removes a tap's delay cell where extraction has moved its pin by more than half a cell (20 ps) from that target.
+
+The least insertion follows from the distance. The farthest partition pin (``u_port_xp``) lies 475 um of route from the mux. Measured on the routed top at SS without derate:
+
+.. list-table:: Insertion to the farthest partition's registers
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - segment
+     - length
+     - delay
+     - arrival
+   * - PLL output, root buffer and test clock mux
+     -
+     - 52 ps
+     - 52 ps
+   * - trunk from the mux to the split (59 ps per 100 um)
+     - 316 um
+     - 185 ps
+     - 237 ps
+   * - head buffer, west branch and tap to the pin (92 ps per 100 um)
+     - 161 um
+     - 148 ps
+     - 385 ps
+   * - the partition's own tree, latest register
+     -
+     - 226 ps
+     - 611 ps
+
+A buffered clock route on this kit takes 59 ps per 100 um at SS with ``BUFx16f`` every 90 um on M4 to M7, and 67 ps every 60 um, where the cells take nearly all of it. Over the 475 um at the trunk's rate, with the PLL and the mux ahead and the partition's own tree behind, no tree reaches the farthest partition's registers in less than about 560 ps. The 30% of the period (353 ps) that the plan first set for insertion lies below the route and the partition's own tree together. The insertion target of the top is therefore 55% of the period (647 ps), measured from the PLL through the partitions' trees. It leaves about 90 ps over the least for the head buffer, the taps, which must delay the nearer partitions to the farthest one, and their trim. The partition keeps its own 30%. What insertion costs is the uncommon part below the split, about 400 ps, whose 5% derate on each side takes 40 ps (3.4% of the period).
+
+The skew target stays at 5% of the period (59 ps) over every register of both levels, because switch allocation leaves about 80 ps at SS. It is not met: one partition's own tree spans about 48 ps, the six pins spread about 30 ps around their target once routed, and the top's own tree adds its spread, so the routed top reads about 93 ps. Sign-off's ``clocks`` check holds the registers on port paths to within 5% of the period, or 30 ps, of their mean.
+
 Resets
 ------
 
@@ -543,27 +581,69 @@ Timing plan
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 40 ps setup uncertainty (which includes the PLL's 15 ps cycle jitter) and 8 ps hold uncertainty. Switch allocation is the tightest path, about 1,000 ps of logic against the 1,136 ps left of the period after uncertainty, so its eligibility terms come from registers.
 
-Every partition port is registered inside the partition. A partition keeps 30% of the period on its side of each top-facing port (353 ps from register to pin or from pin to register), and the top gets the other 823 ps for its own register stage and wire. The link ports of a partition run straight to the die's south edge, so they take the top's budget less the short top wire.
+Every partition port is registered inside the partition. The top's own ports take the specification's budgets outside: 640 ps on ``link_*``, 470 ps on ``host_*`` and 4 ns on ``reg_*``. A partition's budget on each of its port groups is the time that the top takes on its side of the pin: the die edge's 640 ps or the hub's register, the top's buffers and wire, and the offset between the two levels' clocks, all measured on the routed top. For every port ``p`` of a group and every partition instance ``i``, with slacks read in the flow's timing of the routed partition and of the routed top (through the pin):
 
-.. list-table:: Port budgets
+::
+
+   latest(p, i)   = latest budget   + partition setup slack(p) - top setup slack(p, i) + 20 ps
+   earliest(p, i) = earliest budget + top hold slack(p, i)     - partition hold slack(p) - 10 ps
+
+The setup terms are taken at SS and the hold terms at SS and at FF. A group's latest budget is the largest over its ports and instances and its earliest budget the least, each rounded outward to 10 ps. A partition that closes at these budgets then leaves the top 20 ps of setup and 10 ps of hold on every port, as long as the top's side stays as measured, which includes the alignment of the partitions' pins (see Clock tree). The link inputs are the exception. Their registers sit about 40 ps ahead of the partition's mean clock arrival, and a hold buffer costs about 15 ps at FF and 29 ps at SS, so their window inside the partition is narrow: at 880 ps and -30 ps the partition missed setup by 2 ps, and at 890 ps and -40 ps it missed hold at FF by 13 ps. Measured on the routed top of the new tree, the top needs about 828 ps latest and -12 ps earliest there, and the link inputs keep 22 ps of setup margin and 8 ps of hold margin at 850 ps and -20 ps.
+
+.. list-table:: Port budgets of the partition, func mode (ps)
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 34 22 22 22
 
-   * - port
-     - budget outside
-     - inside
-   * - top ``link_*``
-     - 640 ps
-     - 536 ps, of which the partition keeps 496 ps and the top wire 40 ps
-   * - top ``host_*``
-     - 470 ps
-     - 706 ps
-   * - top ``reg_*`` (``clk_mgmt``)
-     - 4 ns
-     - 6 ns
-   * - partition top-facing ports
-     - 823 ps
-     - 353 ps
+   * - group
+     - ports
+     - latest
+     - earliest
+   * - link inputs
+     - ``link_in_*``
+     - 850
+     - -20
+   * - link outputs
+     - ``link_out_*``
+     - 740
+     - -20
+   * - crossbar inputs
+     - ``xbar_in_*``
+     - 680
+     - 20
+   * - crossbar outputs
+     - ``xbar_out_*``
+     - 560
+     - -40
+   * - allocator grants
+     - ``sa_grant_*``
+     - 430
+     - 30
+   * - allocator requests
+     - ``sa_desc_*``, ``sa_flit_*``
+     - 950
+     - -10
+   * - congestion inputs
+     - ``cr_congestion*``
+     - 880
+     - 60
+   * - credit outputs
+     - ``cr_count*``, ``cr_link_up``, ``cr_tx_release*``
+     - 330
+     - -40
+   * - configuration
+     - ``cfg_*``
+     - 870
+     - 50
+   * - status
+     - ``stat_*``
+     - 700
+     - 10
+   * - reset
+     - ``rst_n``
+     - 740
+     - 90
+
+In scan mode every group has 70% of the 10 ns shift period outside and keeps its functional earliest budget, because shift clocks both levels through the same trees. The scan inputs keep 70% of the period in both modes, and the scan outputs 70% in func mode and 40% in scan mode, because the lockup latch that ends each chain launches half a period late. The integration notes list the slack that the routed top keeps on each group.
 
 Partitions route to M6 and the top to M7. Flat timing of both levels with extracted parasitics is a project script, and it includes the PLL and ``clk_mgmt`` paths.
 

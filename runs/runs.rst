@@ -26,3 +26,8 @@ without taps and macros. Each record has the paths, the cause and the fix.
    aa89a7b, torus_router, sign-off checks, -0.029 (SS), -3.09, +0.006 (scan FF), 0, not run, "61,844", "8,640", 07-top-layout.rst
    aa89a7b, both, flat timing, -0.038 (func SS), -0.11, -0.008 (scan SS), , , , , 07-top-layout.rst
    e52ded4, link_port, sign-off run (PASS), +0.055 (SS), 0, +0.008 (FF), 0, 0, "19,647", "3,150", 05-partition-signoff.rst
+   95b4a6f, torus_router, sign-off checks (trunk), +0.030 (SS), 0, +0.010 (scan FF), 0, not run, "66,013", , 08-clock-tree-and-budgets.rst
+   bd59b33, link_port, sign-off run, -0.002 (SS), -0.009, -0.013 (scan FF), 0, 0, "19,101", , 08-clock-tree-and-budgets.rst
+   1d7fe8d, link_port, sign-off run (PASS), +0.013 (SS), 0, +0.009 (FF), 0, 0, "19,127", "3,091", 08-clock-tree-and-budgets.rst
+   a6d29ba, torus_router, route and ECO (flow timing), +0.049 (SS), 0, +0.010 (scan FF), 0, , "62,985", , 08-clock-tree-and-budgets.rst
+   a6d29ba, both, flat timing, +0.031 (func SS), 0, +0.010 (scan FF), , , , , 08-clock-tree-and-budgets.rst
