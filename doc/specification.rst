@@ -409,6 +409,42 @@ Clocks
 
 Every port timed on the PLL's clock gets that clock at the boundary. The top forwards ``clk_core`` through a clock buffer to each link's PHY adapter (``clk_core_link_<p>``) and to the host interface (``clk_core_host``), so both sides of those ports time against the same clock (second review, case 2). Wide holding registers are clock-gated through ``clock_gate``, because the kit has no load-enable flop.
 
+PLL views
+---------
+
+The clock team's datasheet gives the PLL as a black box, so its abstract (``views/core_pll/core_pll.lef``), its three timing models (``core_pll_ss.lib``, ``core_pll_tt.lib``, ``core_pll_ff.lib``), its stub and its behavioral model are written from these figures alone.
+
+.. list-table:: PLL views from the datasheet
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - datasheet
+     - figure
+     - in the views
+   * - size
+     - 40 x 48 um
+     - ``SIZE 40.000 BY 48.000``, ``area : 1920``
+   * - halo free of cells
+     - 5 um
+     - a placement blockage around the instance, set by the floorplan, not in the abstract
+   * - no signal wire or core strap over it, on any layer
+     -
+     - obstructions over the whole outline on M1 to M9, cut back only where its own pins are
+   * - analog supply
+     - 0.7 V, 4 mA
+     - ``VDDA`` and ``VSSA``, two M9 strips each, as ``pg_pin`` in Liberty; sign-off's power setup gives the PLL 2.8 mW
+   * - configuration setup and hold on the reference clock
+     - 150 ps, 60 ps
+     - ``setup_rising`` and ``hold_rising`` on ``setting[11:0]`` against ``ref_clk``
+   * - lock valid after that edge
+     - 400 ps
+     - ``rising_edge`` arc from ``ref_clk`` to ``lock``, 400 ps
+   * - output load
+     - 15 fF at most
+     - ``max_capacitance : 15`` on ``clk_out``
+
+Every figure is the same at SS, TT and FF, because the datasheet gives one value, so the three models differ only in their corner names. They leave out the output clock's delay from ``ref_clk`` (the core clock is created at ``clk_out``), jitter beyond the 15 ps that the setup uncertainty holds, the input pins' capacitance (1 fF and 0.5 fF, assumed), leakage and internal power, and the lock time after a change of configuration, which only the behavioral model gives (16 ``ref_clk`` cycles, assumed). Timing through the PLL is therefore an estimate. On the routed top of ``a6d29ba``, ``check-pll`` finds no cell within the 5 um halo, no core strap and none of the 67,668 routed nets over the PLL, and the finish stage's grid check finds VDDA and VSSA connected to its pins. The drop on VDDA is not measured yet, because the bump pins are drawn on the PLL's own pins.
+
 Clock tree
 ----------
 
