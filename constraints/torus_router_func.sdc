@@ -63,9 +63,14 @@ foreach shift_pin [get_pins -quiet -hierarchical */SI] {
   }
 }
 set_false_path -from [get_clocks $core_clock] -to $core_shift_data
-set_false_path -from [get_clocks $mgmt_clock] -to $mgmt_shift_data
+if {[llength $mgmt_shift_data] > 0} {
+  set_false_path -from [get_clocks $mgmt_clock] -to $mgmt_shift_data
+}
 
 # Chain hops between the two clocks carry nothing in functional mode either, but as crossings
-# they keep a bound: one period of ref_clk, which shifts them.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks $core_clock] -to $mgmt_shift_data
+# they keep a bound: one period of ref_clk, which shifts them. Before the scan swap there is
+# no shift data pin on the management clock.
+if {[llength $mgmt_shift_data] > 0} {
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks $core_clock] -to $mgmt_shift_data
+}
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks $mgmt_clock] -to $core_shift_data
