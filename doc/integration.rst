@@ -272,4 +272,5 @@ Power
 
 The core supply is VDD and VSS at 0.7 V, and the PLL has its own VDDA and VSSA (4 mA at
 0.7 V). The static drop allowed per core rail is 3%, shared as 1% inside a partition and 2%
-at the top, and VDDA may drop 1% on its own net.
+at the top, and VDDA may drop 1% on its own net. That drop is not measured yet, because the
+layout draws the VDDA bump pins on the PLL's own pins: land the VDDA and VSSA bumps there.

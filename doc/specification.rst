@@ -589,7 +589,7 @@ Power
 
 The core supply is VDD and VSS at 0.7 V. Partitions have M1 and M2 rails and M5 and M6 straps with pins on M6. The top adds M8 and M9 straps fed from bumps on a regular pitch, which sign-off takes as power sources, and drops to the partitions' M6 pins through M7. The PLL has its own VDDA and VSSA from dedicated bumps.
 
-The 3% static drop allowed per core rail is shared as 1% (7 mV) inside a partition and 2% (14 mV) at the top, because the drops of the two levels add and the long supply paths are at the top (R11). VDDA has its own 1% limit on its own net, which a project script checks on the sign-off run's VDDA voltage file. The power figures below rest on the kit's SRAM views and the PLL datasheet, so they are estimates.
+The 3% static drop allowed per core rail is shared as 1% (7 mV) inside a partition and 2% (14 mV) at the top, because the drops of the two levels add and the long supply paths are at the top (R11). VDDA has its own 1% limit on its own net. A project script checks the sign-off run's VDDA files, and refuses them unless the PLL's 4 mA reaches its pins, and a second one computes the drop from the routed net itself. Both fail on the current layout: its VDDA bump pins are drawn exactly over the PLL's own M9 pins, so no current runs through the net's metal and the drop is not measured. The power figures below rest on the kit's SRAM views and the PLL datasheet, so they are estimates.
 
 .. list-table:: Power estimates
    :header-rows: 1
