@@ -82,8 +82,8 @@ flow's; insertion and skew are ``check-clock-tree`` on the rising edge.
 ==========================================  ==================  ==================  ==================
 figure                                      old                 trunk               final
 ==========================================  ==================  ==================  ==================
-top setup, func SS                          -28.6 ps            +30.4 ps            TOPSETUP
-top hold, worst mode and corner             +5.6 ps (scan FF)   +10.4 ps (scan FF)  TOPHOLD
+top setup, func SS                          -28.6 ps            +30.4 ps            +57.7 ps
+top hold, worst mode and corner             +5.6 ps (scan FF)   +10.4 ps (scan FF)  +9.7 ps (scan FF)
 link inputs, flow's timing at SS            -26.8 ps            +42.0 ps            +95.9 ps
 insertion to the latest register            913.5 ps            685.4 ps (fall)     650.8 ps
 skew over both levels                       282.5 ps            138.5 ps (fall)     95.8 ps
@@ -135,3 +135,31 @@ What failed or was not checked
   target beyond any tree of this floorplan.
 - The partition's link inputs keep 8 ps of hold margin at the top instead of 10 ps.
 - The tap ECO still moves whole delay cells, so a pin may sit up to 20 ps from its target.
+
+Whole runs
+----------
+
+The partition's whole run at its new budgets (layout of ``1d7fe8d``) gave SIGNOFF PASS, 28
+checks: setup +13.0 ps at SS, hold +18.2 ps at SS and +9.4 ps at FF, IR drop 0.91%, DRC 0,
+LVS, coverage 99.4% / 99.1%, mutants 100% / 100%. Its first run at 870 ps and -30 ps on the
+link inputs (``bd59b33``) had missed setup by 1.6 ps and hold in shift by 12.9 ps.
+
+The top's whole run on the layout of ``a6d29ba``:
+
+- passed: lock, size, structure, placement, design, bench, crossings, equivalence with the
+  synthesized netlist, coverage, grid, macros, gate-level simulation (24 runs), the register
+  check (all registers proved), LVS, power, routing, IR drop (VDD 0.40%) and mutants
+  (96.7% / 90%);
+- failed: DRC, 161 markers of M7.W.2 (maximum M7 width 640 nm) on the 0.8 um M7 straps that
+  ``aa89a7b`` brought in, which no DRC run had seen since;
+- not finished: slack, electrical, clocks, sdc, constrained and exceptions. Each timing session
+  had written its reports within 8 minutes and was still writing its per-endpoint record after
+  70. Before ``21cb0e3`` the functional constraints named the shift data pins with ``-to`` alone,
+  and the same sessions took 9 minutes, so the lists by clock are the likely cause; that is
+  not yet tried again. The reports read, for clk_core: setup +57.7 ps at SS,
+  +241.6 ps at TT, +317.2 ps at FF; hold +40.0 ps at SS and +14.9 ps at FF; shift hold +29.3 ps
+  at SS and +9.7 ps at FF.
+
+A rebuild of both levels from ``4dd41cc`` in a fresh build folder gave the same routed
+layouts, byte for byte, as those of the runs above.
+

@@ -31,3 +31,4 @@ without taps and macros. Each record has the paths, the cause and the fix.
    1d7fe8d, link_port, sign-off run (PASS), +0.013 (SS), 0, +0.009 (FF), 0, 0, "19,127", "3,091", 08-clock-tree-and-budgets.rst
    a6d29ba, torus_router, route and ECO (flow timing), +0.049 (SS), 0, +0.010 (scan FF), 0, , "62,985", , 08-clock-tree-and-budgets.rst
    a6d29ba, both, flat timing, +0.031 (func SS), 0, +0.010 (scan FF), , , , , 08-clock-tree-and-budgets.rst
+   a6d29ba, torus_router, sign-off run (DRC fail; timing not finished), +0.058 (SS report), , +0.010 (scan FF report), 0, 161, "62,985", , 08-clock-tree-and-budgets.rst

@@ -2,59 +2,65 @@
 
 Pampas-RTR is the router of one node of a 3-D torus. It links the node to its six neighbors (+X, -X, +Y, -Y, +Z, -Z) in rings of up to 64 nodes, and to the host through two injection and two reception ports. Packets of 32 to 256 bytes move as 128-bit flits under virtual cut-through, on four virtual channels a link: two adaptive ones and two dimension-order escape channels that change class at each ring's dateline. Every link checks a CRC on each word and replays lost flits (go-back-N). The design is built in ASAP7 at 850 MHz as six hardened `link_port` partitions and the `torus_router` top, which holds the 8x8 crossbar, the switch allocator, the credit and congestion broadcast, the register port and the PLL.
 
-![link_port partition, routed](runs/link_port_route.png)
+![torus_router, routed, partitions merged](runs/torus_router_route.png)
 
-The picture shows one `link_port` partition after routing (`make runs/link_port_route.png` draws it): the input buffer's register files in the northern half, the replay buffer's in the southern half, link pins on the south edge.
+The picture shows the routed router from its merged stream on M4, M6 and the cell outlines (`make runs/torus_router_route.png`): the six partitions along the south edge with their register files, the hub's wiring in the north strip above them, and the PLL in the arm against the east edge.
 
-**The design is not signed off.** The `link_port` partition is: its whole sign-off run gave SIGNOFF PASS on commit `bd9b49c`, and again with the extended bench on commit `e52ded4`. The top is routed, streamed and through a whole sign-off run, which failed: see the table and the open items below.
+**The design is not signed off.** The `link_port` partition is: its whole sign-off run gave SIGNOFF PASS at its per-port budgets (commit `1d7fe8d`, layout unchanged through `a6d29ba`). The top is routed with a new clock tree and meets setup and hold in both modes at SS and FF in its sign-off run's timing reports and in flat timing of both levels, but its whole run failed DRC on its M7 straps and did not finish its timing and constraint checks; see the table and the open items below.
 
-The RTL is frozen at commit `28228d2`. No RTL file has changed since, through the partition's sign-off and the top's full pass. The frozen partition outline is 58.32 x 116.64 um, 52.0% utilized by the synthesized cells and SRAMs, twice as tall as wide.
-
-![torus_router top, routed](runs/torus_router_route.png)
-
-The picture shows the routed top (`make runs/torus_router_route.png`): the six partitions over the port strip and its buffers along the south edge, the hub in the north strip with the host pins above it, the register and clock logic at the foot of the arm, and the PLL against the east edge.
+The RTL was frozen at commit `28228d2`. One declaration has changed since, at `93e59d8`: `escape_open_q` in the switch allocator takes a descending inner range (`[PORTS][1:0]` for `[PORTS][2]`), with the same element names and logic, because sign-off's register check crossed the bits of the ascending one (`runs/08-clock-tree-and-budgets.rst`). The frozen partition outline is 58.32 x 116.64 um, 52.0% utilized by the synthesized cells and SRAMs, twice as tall as wide.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, each recorded under [runs/](runs/runs.rst) with the commit it ran on:
+Figures come from the runs named in the last column, each recorded under [runs/](runs/runs.rst) with its commit:
 
-- "partition run" is the partition's whole `signoff run` (SIGNOFF PASS, commit `e52ded4`).
-- "top run" is the top's whole run on the layout of commit `778d990` (SIGNOFF FAIL).
-- "final top" is the run of the checks named in `runs/07-top-layout.rst` on the layout of commit `aa89a7b`, the flow at the head of this README. DRC, LVS, equivalence, gate-level simulation, crossings, coverage and mutants were not run again on that layout.
+- "partition run" is the partition's whole `signoff run` (SIGNOFF PASS) on the layout of `1d7fe8d`.
+- "top run" is the top's whole `signoff run` on the layout of `a6d29ba` (SIGNOFF FAIL: DRC, with the timing and constraint checks not finished in the session).
+- "final top" is the flow's own timing and the project's checks on that same layout of `a6d29ba`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup at SS with 5% OCV | 0 ps at 1.176 ns | +55 ps (TT +137, FF +184) | partition run |
-| partition hold at SS and FF | 0 ps | +17.7 ps SS, +7.6 ps FF | partition run |
-| top setup at SS | 0 ps at 1.176 ns | -28.6 ps, 333 link inputs of `u_port_xp`, `u_port_zp` and `u_port_zn` | final top |
-| top hold at SS and FF, both modes | 0 ps | +5.6 ps (scan FF), func +11.5 ps FF, +16.3 ps SS | final top |
-| flat timing across both levels | 0 ps | setup -37.8 ps (func SS), hold -8.3 ps (scan SS), all on host port paths | flat-timing, final top |
+| partition setup at SS with 5% OCV | 0 ps at 1.176 ns | +13.0 ps (TT +102.6, FF +124.2) | partition run |
+| partition hold at SS and FF | 0 ps | +18.2 ps SS, +9.4 ps FF | partition run |
+| top setup at SS | 0 ps at 1.176 ns | +57.7 ps (TT +241.6, FF +317.2), read from the run's timing reports; the check itself had not finished | top run |
+| top hold at SS and FF, both modes | 0 ps | func +40.0 ps SS, +14.9 ps FF; scan +29.3 ps SS, +9.7 ps FF, read from the same reports | top run |
+| flat timing across both levels, PLL and management paths included | 0 ps | func setup +31.1 ps, hold +41.1 ps at SS and +13.7 ps at FF; scan hold +27.3 ps SS, +9.6 ps FF; PLL configuration hold +19.5 ps at FF, lock setup 9.5 ns | flat-timing, final top |
+| partition port budgets | per group, with margin | eleven groups, 330 to 950 ps latest; every group keeps at least 65.2 ps of setup and 14.6 ps of hold at FF on the routed top | integration notes, final top |
 | port throughput, every port and direction | 1 flit a cycle (109 Gb/s) | 1.000 flit a cycle (108.8 Gb/s) | bench, workload |
 | header latency without contention | 13 cycles | 12 cycles | bench, latency |
-| SLVT share of cells | 28% | partition 0.1%, top 3.7%, all levels 1.3% | check-slvt, final top |
+| SLVT share of cells | 28% | partition 0.1%, top 3.1%, all levels 1.2% | check-slvt, final top |
 | partition utilization, outline 2:1 | 52% | 52.0% of the synthesized cells and SRAMs in 58.32 x 116.64 um | floorplan check |
 | channels between partitions | 12 um | 6.048 um | check-channels |
 | static IR drop, partition's share | 1% | 0.91% (6.4 mV), an estimate on the SRAM power figures | partition run |
-| static IR drop, top's share | 2% | 1.72% (12.0 mV) at VDD | final top |
-| PLL supply drop | 1% | 0.000% (VDDA fed straight from its bumps) | check-vdda, final top |
+| static IR drop, top's share | 2% | 0.40% (2.8 mV) at VDD | top run |
+| PLL supply drop | 1% | not measured: the VDDA bump pins lie on the PLL's own pins, so no current runs through the net's metal (check-vdda fails) | check-vdda, final top |
 | PLL halo and keep-out | no cell within 5 um, nothing routed over it | met | check-pll, final top |
-| forwarded clocks against their registers | 58.8 ps | host +45.7 ps, links within 25.3 ps at SS; within 23.1 ps at FF | check-forwarded-clocks, final top |
-| core tree insertion and skew | 352.8 ps, 58.8 ps | partition 251.7 / 49.7 ps; top 913.5 / 282.5 ps | check-clock-tree, final top |
+| forwarded clocks against their registers | 58.8 ps | host +8.3 ps, links within 18.1 ps at SS; within 9.6 ps at FF | check-forwarded-clocks, final top |
+| top clock insertion, PLL to the latest register | 646.8 ps (55% of the period, derived in the specification) | 650.8 ps | check-clock-tree, final top |
+| clock skew over both levels | 58.8 ps | partition alone 38.2 ps (insertion 260.3 ps); both levels 95.8 ps | check-clock-tree, final top |
+| scan shift through every chain | 8 chains | partition 8 chains of 561 to 562 flops, top 8 chains of 4,669 to 4,674 flops, no wrong bit | check-scan, final top |
 | coverage, lines and branches | 90% | partition 99.4% / 99.1%, top 98.8% / 98.1% | partition run, top run |
 | mutants caught | 85%, 70% in control | partition 100% / 100%, top 96.7% / 90% | partition run, top run |
-| cells, all levels | about 174,000 | 179,726 placed (61,844 at the top, 19,647 in each partition), without fill and taps | check-slvt, final top |
-| top's own cells | 36,000 ceiling (18,000 planned) | 33,584 synthesized | top run |
+| cells, all levels | about 174,000 | 177,747 placed (62,985 at the top, 19,127 in each partition), without fill and taps | check-slvt, final top |
+| top's own cells | 36,000 ceiling (18,000 planned) | 33,654 synthesized | top run |
 | top die | L-shaped | 456.14 x 297.27 um bounding box, 135,600 um2 | top run |
+| DRC | no class beyond a stock block's | partition 0; top: 161 markers of M7.W.2 (maximum M7 width 640 nm) on its 0.8 um M7 straps | partition run, top run |
+| LVS, routing | clean | partition and top clean | partition run, top run |
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit, frozen; the link protocol and the allocator pipeline model-checked, with the models' counterexamples as bench cases; the self-checking bench (12 runs, all passing); the `link_port` partition signed off; the top routed to GDS. On the top run's layout sign-off found zero DRC markers, a clean LVS, zero router markers, the routed netlist equal to the synthesized one, and passing gate-level simulation, crossings, coverage and mutants; on the final layout zero router markers, IR drop within the top's share and every electrical limit met. DRC, LVS and equivalence were not run again on the final layout.
+Closed: the RTL of every unit; the link protocol and the allocator pipeline model-checked, with the models' counterexamples as bench cases; the self-checking bench (12 runs, all passing); the `link_port` partition signed off at its per-port budgets; the top's clock carried on a shared trunk, its setup and hold met in both modes at SS and FF, flat timing of both levels met, the constraint audit run to its end (87.5 minutes), the register check and the full equivalence proof of the top passing, scan shift simulated through all eight chains of both levels, and the hand-off views of both levels built (`make handoff`, listed in the integration notes).
 
 Open, each listed with its figure in [signoff/pending](signoff/pending):
-- setup at SS on 333 link inputs of `u_port_xp`, `u_port_zp` and `u_port_zn`, by up to 28.6 ps: the ECO balances the partition taps before its hold repair, which then pads these inputs, and balancing after the repair did not finish;
-- the constraint audit of the top (checks sdc, constrained, exceptions and clocks), stopped after 60 minutes at the default patience; the configuration now allows ten times the base time-out;
-- the register check of the synthesized top against its RTL reads 370 allocator registers as different, and a full equivalence proof of the top has not reached an answer;
-- flat timing fails on the host ports, whose budgets the flat run counts from the mean over every register, and the top's tree misses the project's insertion and skew targets.
+- DRC at the top: the M7 power straps are 0.8 um wide against the deck's 0.64 um maximum (rule M7.W.2);
+- the top's slack, electrical, clocks, sdc, constrained and exceptions checks did not finish in its whole run, whose timing sessions most likely slowed on the functional constraints' lists of shift data pins by clock;
+- the top's clock insertion misses its target by 4.0 ps (650.8 ps against 646.8 ps; one routed top met it at 639.2 ps), and the skew over both levels is 95.8 ps against 58.8 ps, which the review of the plan finds beyond any tree of this floorplan;
+- the drop on the PLL's supply is not measured: the VDDA bump pins are drawn on the PLL's own pins, so no current runs through the net's metal;
+- the review of the changed plan left open the register port's budget against the delayed management tree (K7) and the link ports timed from the mean rather than from the forwarded clocks (K6), see the design review;
+- the top's hold buffers (13,129, nearly all on shift paths) and slew repair cells (9,695) are more than a production block would carry;
+- reads past the end of arrays in `inject_port` give x in simulation; the equivalence proof treats them as free values.
+
+The top's whole run on the layout of `a6d29ba` passed lock, size, structure, placement, design, bench, crossings, equivalence with the synthesized netlist, coverage, grid, macros, gate-level simulation (24 runs), the register check against the RTL, LVS, power, routing, IR drop and mutants. DRC failed on the top's M7 power straps, which are 0.8 um wide against the deck's 0.64 um maximum; they need narrowing, and the grid has room (VDD drop 0.40%). Its slack, electrical, clocks, sdc, constrained and exceptions checks had not finished when the session ended: each timing session was still writing its per-endpoint record after 70 minutes, most likely because the functional constraints name about 10,400 shift data pins with `-from` a clock (with `-to` alone, before `21cb0e3`, the same sessions took 9 minutes). The timing figures above are read from the reports that those sessions had written. The constraint audit ran to its end on the layout of `aa89a7b` (87.5 minutes), and its finding is fixed (`runs/08-clock-tree-and-budgets.rst`). These runs were made in a build folder of their own from the committed scripts, not as one `make signoff` from a clean checkout; a rebuild of both levels from the head of this README gave the same layouts, byte for byte.
 
 ## Using it
 
