@@ -69,8 +69,8 @@ if {[llength $mgmt_shift_data] > 0} {
 
 # Chain hops between the two clocks carry nothing in functional mode either, but as crossings
 # they keep a bound: one period of ref_clk, which shifts them. Before the scan swap there is
-# no shift data pin on the management clock.
+# no shift data pin on the management clock, and no hop between the clocks.
 if {[llength $mgmt_shift_data] > 0} {
   set_max_delay 10000 -ignore_clock_latency -from [get_clocks $core_clock] -to $mgmt_shift_data
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks $mgmt_clock] -to $core_shift_data
 }
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks $mgmt_clock] -to $core_shift_data
