@@ -160,6 +160,6 @@ The top's whole run on the layout of ``a6d29ba``:
   +241.6 ps at TT, +317.2 ps at FF; hold +40.0 ps at SS and +14.9 ps at FF; shift hold +29.3 ps
   at SS and +9.7 ps at FF.
 
-A rebuild of both levels from ``4dd41cc`` in a fresh build folder gave the same routed
-layouts, byte for byte, as those of the runs above.
+Rebuilds of both levels from ``4dd41cc`` and from ``1306fee``, each in a fresh build folder,
+gave the same routed layouts, byte for byte, as those of the runs above.
 
