@@ -48,29 +48,84 @@ set_false_path -to [get_ports scan_out*]
 # Shift data pins carry nothing in functional mode, where the scan enable is held low. The
 # proof is sign-off's equivalence of the routed netlist with the RTL, with scan_en held at 0,
 # in which no shift data pin reaches any register or output. The pins only exist once scan is
-# inserted, and they are taken by the clock of their register: the chain inputs of the
-# partitions and the lockup latches ahead of them belong to the core clock. All registers of
-# the design count, so that the partitions' own pins are reached when both levels are timed
-# flat.
-set core_shift_data [concat [get_pins -quiet u_port_*/scan_in*] [get_pins -quiet -hierarchical scan_lockup_*/D]]
-set mgmt_shift_data {}
-foreach shift_pin [get_pins -quiet -hierarchical */SI] {
-  set clock_pin [get_pins -of_objects [get_cells -of_objects $shift_pin] -filter "is_clock"]
-  if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $clock}] $mgmt_clock] >= 0} {
-    lappend mgmt_shift_data $shift_pin
-  } else {
-    lappend core_shift_data $shift_pin
-  }
+# inserted, and they are taken by the clock of their register or lockup latch; the chain
+# inputs of the partitions belong to the core clock. All registers of the design count, so
+# that the partitions' own pins are reached when both levels are timed flat.
+proc clock_names_of {cell} {
+  set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+  return [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
 }
-set_false_path -from [get_clocks $core_clock] -to $core_shift_data
-if {[llength $mgmt_shift_data] > 0} {
-  set_false_path -from [get_clocks $mgmt_clock] -to $mgmt_shift_data
+set shift_clock [dict create]
+set shift_pins [dict create]
+foreach shift_pin [get_pins -quiet u_port_*/scan_in*] {
+  dict set shift_clock [get_full_name $shift_pin] $core_clock
+  dict set shift_pins [get_full_name $shift_pin] $shift_pin
+}
+foreach shift_pin [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet -hierarchical scan_lockup_*/D]] {
+  set clock [expr {[lsearch -exact [clock_names_of [get_cells -of_objects $shift_pin]] $mgmt_clock] >= 0 ? $mgmt_clock : $core_clock}]
+  dict set shift_clock [get_full_name $shift_pin] $clock
+  dict set shift_pins [get_full_name $shift_pin] $shift_pin
 }
 
-# Chain hops between the two clocks carry nothing in functional mode either, but as crossings
-# they keep a bound: one period of ref_clk, which shifts them. Before the scan swap there is
-# no shift data pin on the management clock, and no hop between the clocks.
-if {[llength $mgmt_shift_data] > 0} {
-  set_max_delay 10000 -ignore_clock_latency -from [get_clocks $core_clock] -to $mgmt_shift_data
-  set_max_delay 10000 -ignore_clock_latency -from [get_clocks $mgmt_clock] -to $core_shift_data
+# A chain changes clock only behind a lockup latch or at its input port, whose budget belongs
+# to the core clock. Where the clock changes, the hop keeps a bound as a crossing: one period
+# of ref_clk, which shifts it. Every other shift data pin is driven from its own clock and
+# takes the false path as an endpoint alone, with no clock named, which keeps the timing
+# record of a whole run short.
+proc chain_loads {net shift_clock} {
+  # the shift data pins that a chain net reaches through buffers and delay cells
+  set found {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 64 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {[dict exists $shift_clock [get_full_name $load]]} {
+          lappend found [get_full_name $load]
+        } else {
+          foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction==output"] {
+            lappend next [get_nets -of_objects $output]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+set hops [dict create]
+foreach lockup_output [get_pins -quiet -hierarchical scan_lockup_*/Q] {
+  set source [lindex [clock_names_of [get_cells -of_objects $lockup_output]] 0]
+  set loads [chain_loads [get_nets -of_objects $lockup_output] $shift_clock]
+  if {[llength $loads] == 0} {
+    error "no shift data pin behind [get_full_name $lockup_output]"
+  }
+  foreach name $loads {
+    dict set hops $name $source
+  }
+}
+# A port's net bears the port's name.
+foreach chain_input [get_ports scan_in*] {
+  set loads [chain_loads [get_nets -quiet [get_full_name $chain_input]] $shift_clock]
+  if {[llength $loads] == 0} {
+    error "no shift data pin behind [get_full_name $chain_input]"
+  }
+  foreach name $loads {
+    dict set hops $name $core_clock
+  }
+}
+set same_clock {}
+set crossings [dict create]
+dict for {name clock} $shift_clock {
+  if {[dict exists $hops $name] && [dict get $hops $name] ne $clock} {
+    dict lappend crossings [dict get $hops $name] [dict get $shift_pins $name]
+  } else {
+    lappend same_clock [dict get $shift_pins $name]
+  }
+}
+if {[llength $same_clock] > 0} {
+  set_false_path -to $same_clock
+}
+dict for {source pins} $crossings {
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks $source] -to $pins
 }
