@@ -59,10 +59,11 @@ set rail_pitch 0.54
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 # The partitions draw about 31 mW each from their M6 pins, four times the top's own density, so
-# M7 comes every 5.4 um at 0.8 um and M8 every 6.24 um at its widest. With M7 at 10.8 um and M8
-# at 25 um the top's drop was 6.6% at the centre of u_port_xp, and 2.05% with M7 0.544 um wide
-# and M8 at 8.32 um.
-set m7_strap {-width 0.8 -spacing 1.9 -pitch 5.4 -offset 2.0}
+# M7 comes every 5.4 um and M8 every 6.24 um at its widest. With M7 at 10.8 um and M8 at 25 um
+# the top's drop was 6.6% at the centre of u_port_xp, and 2.05% with M7 0.544 um wide and M8 at
+# 8.32 um. M7 may be 0.64 um wide at most (rule M7.W.2): its straps are 0.544 um wide, centred
+# where the 0.8 um straps of a6d29ba were, which read a drop of 0.40%.
+set m7_strap {-width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.128}
 set m8_strap {-width 2.0 -spacing 1.12 -pitch 6.24 -offset 5.0}
 set bump_pitch 50.0
 set bump_size 16.0
