@@ -232,20 +232,31 @@ define_pdn_grid -name pll -macro -instances ^[$pll_inst getName]\$ -voltage_doma
   -halo [lrepeat 4 $pll_halo]
 pdngen
 
-# Give the PLL's analog supply pins on M9, straight over its own, where its bumps land
+# Give the PLL's analog supply pins where its two bumps land on its own M9 strips: a bump's
+# length of each strip, as the core bumps land on theirs, with the VDDA row a quarter pitch
+# north of the PLL's middle and the VSSA row a quarter pitch south, so that the rows stand half
+# a pitch apart as the core rows do. Current to the rest of each strip then runs through its
+# metal, where the drop can be measured.
 set m9 [[ord::get_db_tech] findLayer M9]
-foreach net_name {VDDA VSSA} {
+set pll_box [$pll_inst getBBox]
+set pll_middle [expr {([$pll_box yMin] + [$pll_box yMax]) / 2}]
+foreach net_name {VDDA VSSA} row [list [expr {$bump_pitch / 4}] [expr {-$bump_pitch / 4}]] {
   set net [$block findNet $net_name]
   $net setSpecial
   set bterm [odb::dbBTerm_create $net $net_name]
   $bterm setIoType INOUT
   $bterm setSigType [$net getSigType]
   set bpin [odb::dbBPin_create $bterm]
+  set y0 [expr {$pll_middle + round(($row - $bump_size / 2) * $dbu)}]
+  set y1 [expr {$pll_middle + round(($row + $bump_size / 2) * $dbu)}]
   foreach mpin [[[$pll_inst getMaster] findMTerm $net_name] getMPins] {
     foreach box [$mpin getGeometry] {
       set pin_box [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       [$pll_inst getTransform] apply $pin_box
-      odb::dbBox_create $bpin $m9 [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]
+      if {$y0 < [$pin_box yMin] || $y1 > [$pin_box yMax]} {
+        error "floorplan: the $net_name bump row leaves the PLL's strip at [$pin_box yMin] to [$pin_box yMax]"
+      }
+      odb::dbBox_create $bpin $m9 [$pin_box xMin] $y0 [$pin_box xMax] $y1
     }
   }
   $bpin setPlacementStatus FIRM
