@@ -679,6 +679,38 @@ proc move_loads {from to} {
   }
 }
 
+# Take the last delay cell out of a partition's tap
+proc remove_tap_delay {block name index} {
+  set delay [$block findInst partition_clock_delay_${name}_$index]
+  set output [[$delay findITerm Y] getNet]
+  set input [[$delay findITerm A] getNet]
+  move_loads $output $input
+  $delay setDoNotTouch 0
+  $input setDoNotTouch 0
+  $output setDoNotTouch 0
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  $input setDoNotTouch 1
+}
+
+# Put a delay cell in front of a partition's tap and its neighbours on the same net
+proc add_tap_delay {block master name index} {
+  set tap [$block findInst partition_clock_tap_$name]
+  set input [[$tap findITerm A] getNet]
+  set delay [odb::dbInst_create $block $master partition_clock_delay_${name}_$index]
+  set output [odb::dbNet_create $block partition_clock_delay_${name}_${index}_clk]
+  move_loads $input $output
+  $input setDoNotTouch 0
+  $output setDoNotTouch 0
+  [$delay findITerm A] connect $input
+  [$delay findITerm Y] connect $output
+  $input setDoNotTouch 1
+  $output setDoNotTouch 1
+  $delay setLocation {*}[$tap getLocation]
+  $delay setPlacementStatus PLACED
+  $delay setDoNotTouch 1
+}
+
 proc rebalance_partition_taps {} {
   set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster $::spine_delay_cell]
@@ -689,38 +721,26 @@ proc rebalance_partition_taps {} {
     while {[$block findInst partition_clock_delay_${name}_$index] ne "NULL"} {
       incr index
     }
+    # Move in one direction only, and keep a move only where it brings the pin nearer its
+    # target: a delay cell that the tap shares with a neighbour moves the pin by more than
+    # the window, and would otherwise swing it across the target for ever.
     while {abs($changed) < $::spine_delay_limit} {
-      set tap [$block findInst partition_clock_tap_$name]
       set latency [partition_pin_latency $name]
-      if {$latency > $target + $::spine_delay_step / 2 && $index > 0} {
-        # Take the last delay cell out
+      if {$latency > $target + $::spine_delay_step / 2 && $index > 0 && $changed <= 0} {
         incr index -1
-        set delay [$block findInst partition_clock_delay_${name}_$index]
-        set output [[$delay findITerm Y] getNet]
-        set input [[$delay findITerm A] getNet]
-        move_loads $output $input
-        $delay setDoNotTouch 0
-        $input setDoNotTouch 0
-        $output setDoNotTouch 0
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $output
-        $input setDoNotTouch 1
+        remove_tap_delay $block $name $index
+        if {abs([partition_pin_latency $name] - $target) > abs($latency - $target)} {
+          add_tap_delay $block $delay_master $name $index
+          incr index
+          break
+        }
         incr changed -1
-      } elseif {$latency < $target - $::spine_delay_step / 2} {
-        # Put a delay cell in front of the tap and its neighbours on the same net
-        set input [[$tap findITerm A] getNet]
-        set delay [odb::dbInst_create $block $delay_master partition_clock_delay_${name}_$index]
-        set output [odb::dbNet_create $block partition_clock_delay_${name}_${index}_clk]
-        move_loads $input $output
-        $input setDoNotTouch 0
-        $output setDoNotTouch 0
-        [$delay findITerm A] connect $input
-        [$delay findITerm Y] connect $output
-        $input setDoNotTouch 1
-        $output setDoNotTouch 1
-        $delay setLocation {*}[$tap getLocation]
-        $delay setPlacementStatus PLACED
-        $delay setDoNotTouch 1
+      } elseif {$latency < $target - $::spine_delay_step / 2 && $changed >= 0} {
+        add_tap_delay $block $delay_master $name $index
+        if {abs([partition_pin_latency $name] - $target) > abs($latency - $target)} {
+          remove_tap_delay $block $name $index
+          break
+        }
         incr index
         incr changed
       } else {
