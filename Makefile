@@ -50,11 +50,13 @@ early-check: gpl-link_port synth-torus_router
 	signoff run signoff/torus_router.toml --early $(BUILD)/torus_router/1_synth.v --out $(BUILD)/signoff/torus_router.early
 
 # every level from a clean checkout to GDS and its hand-off views, then the whole sign-off and the project's checks
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, for a release run.
+SIGNOFF_FLAGS ?=
 signoff: finish-link_port views-link_port finish-torus_router handoff
 	@status=0; \
 	for level in $(LEVELS); do \
 	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
