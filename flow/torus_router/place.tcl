@@ -17,6 +17,29 @@ buffer_ports -inputs -outputs
 unset_dont_touch $forwarded_clock_nets
 settle_regions
 
+# Keep each port's buffer through every later repair: with its net held, a repair may size the
+# buffer but neither take it out nor hang logic on the port's net. Unheld, setup repair took
+# out the buffer of host_in1_valid, and sign-off found the port meeting logic directly.
+# Clock ports, whose nets the clock stage feeds, and ports that buffer_ports left alone
+# (those under case analysis) stay free.
+set held_ports 0
+set free_ports {}
+set clock_port_nets [concat ref_clk [lmap net $forwarded_clock_nets {get_full_name $net}]]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getName] in $clock_port_nets} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr held_ports
+  } else {
+    lappend free_ports [$bterm getName]
+  }
+}
+puts "place: $held_ports port buffers held, [llength $free_ports] ports without one: [lrange $free_ports 0 9]"
+
 # Repair slew, capacitance and fanout, the scan enable's tree among them
 estimate_parasitics -placement
 repair_design
