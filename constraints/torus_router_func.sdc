@@ -94,7 +94,8 @@ proc chain_loads {net shift_clock} {
   return $found
 }
 set hops [dict create]
-foreach lockup_output [get_pins -quiet -hierarchical scan_lockup_*/Q] {
+# The top's own lockup latches alone: a partition's chain keeps the core clock from end to end.
+foreach lockup_output [get_pins -quiet scan_lockup_*/Q] {
   set source [lindex [clock_names_of [get_cells -of_objects $lockup_output]] 0]
   set loads [chain_loads [get_nets -of_objects $lockup_output] $shift_clock]
   if {[llength $loads] == 0} {
