@@ -15,6 +15,8 @@ view is taken from the routed layout of its level (``build/LEVEL/6_final.odb``) 
 extraction, which are read and never written. Set ``HANDOFF_DIR`` to write the views to another
 folder. Each corner's model and each mode's constraints are written in a router session of their
 own, and the working files and logs go to ``work`` beside the two level folders.
+The views in the table were built by the release run of commit ``302bca2`` (the runs'
+release record), whose check of the 18 views passed.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +61,8 @@ own, and the working files and logs go to ``work`` beside the two level folders.
 
 The abstracts give each signal pin on its own layer and edge, as placed. The partition's VDD
 and VSS pins are its M6 straps. The top's VDD and VSS pins are the M9 straps under the bump
-sites, and VDDA and VSSA are two M9 straps each over the PLL. Because the top is an L, its
+sites, and VDDA and VSSA are a bump's length (16 um) of the PLL's two M9 strips each, VDDA
+12.5 um north of the PLL's middle and VSSA 12.5 um south. Because the top is an L, its
 obstructions follow the outline and leave the notch open, while its ``SIZE`` is the bounding
 box. The slow session of either level fails if a supply shape of the layout is missing from
 the abstract.
@@ -120,7 +123,7 @@ partition's functional constraints hold exactly these numbers, and its sign-off 
 the same. Each was derived port by port from the routed top and the routed partition, as the
 specification's timing plan gives it, with a margin kept for the top. The slack columns give
 the least over the six partitions, read through the partition pins in the flow's timing of
-the routed top of commit ``a6d29ba`` (setup at SS, hold at SS and FF).
+the routed top of the release run, commit ``302bca2`` (setup at SS, hold at SS and FF).
 
 .. list-table:: Partition budgets, func mode (ps)
    :header-rows: 1
@@ -141,99 +144,99 @@ the routed top of commit ``a6d29ba`` (setup at SS, hold at SS and FF).
      - -20
      - 640 ps at the die edge, port buffer, wire, clock offset
      - 22 / 8
-     - 95.9
-     - 75.5
-     - 14.6
+     - 40.9
+     - 105.9
+     - 42.2
    * - link outputs
      - ``link_out_*``
      - 740
      - -20
      - 640 ps at the die edge, port buffer, wire, clock offset
      - 20 / 10
-     - 157.0
-     - 132.9
-     - 71.9
+     - 172.5
+     - 128.1
+     - 57.0
    * - crossbar inputs
      - ``xbar_in_*``
      - 680
      - 20
      - hub register, crossbar wire
      - 20 / 10
-     - 379.5
-     - 86.1
-     - 32.1
+     - 358.4
+     - 95.3
+     - 28.8
    * - crossbar outputs
      - ``xbar_out_*``
      - 560
      - -40
      - crossbar wire, hub register
      - 20 / 10
-     - 377.6
-     - 122.6
-     - 56.2
+     - 362.4
+     - 86.4
+     - 48.5
    * - allocator grants
      - ``sa_grant_*``
      - 430
      - 30
      - allocator register, wire
      - 20 / 10
-     - 440.6
-     - 107.7
-     - 28.9
+     - 447.8
+     - 123.7
+     - 35.7
    * - allocator requests
      - ``sa_desc_*``, ``sa_flit_*``
      - 950
      - -10
      - wire, allocator register
      - 20 / 10
-     - 65.2
-     - 84.1
-     - 57.6
+     - 83.2
+     - 57.1
+     - 51.0
    * - congestion inputs
      - ``cr_congestion*``
      - 880
      - 60
      - credit broadcast register, wire
      - 20 / 10
-     - 146.3
-     - 115.0
-     - 32.0
+     - 171.5
+     - 133.4
+     - 41.4
    * - credit outputs
      - ``cr_count*``, ``cr_link_up``, ``cr_tx_release*``
      - 330
      - -40
      - wire, credit register
      - 20 / 10
-     - 487.2
-     - 176.6
-     - 84.1
+     - 486.4
+     - 172.7
+     - 88.6
    * - configuration
      - ``cfg_*``
      - 870
      - 50
      - core register, wire
      - 20 / 10
-     - 200.8
-     - 117.2
-     - 31.9
+     - 164.2
+     - 132.3
+     - 37.0
    * - status
      - ``stat_*``
      - 700
      - 10
      - wire, core register
      - 20 / 10
-     - 312.1
-     - 216.0
-     - 111.7
+     - 172.4
+     - 220.7
+     - 118.7
    * - reset
      - ``rst_n``
      - 740
      - 90
      - reset fan-out register, wire
      - 20 / 10
-     - 223.0
-     - 128.7
-     - 39.6
+     - 248.1
+     - 108.0
+     - 26.6
 In scan mode every group has 70% of the 10 ns shift period outside and keeps its functional earliest delay.
 A top that changes its side of a group, or moves a partition's clock pin by more than the
 margin, needs the budgets derived again.
@@ -272,5 +275,12 @@ Power
 
 The core supply is VDD and VSS at 0.7 V, and the PLL has its own VDDA and VSSA (4 mA at
 0.7 V). The static drop allowed per core rail is 3%, shared as 1% inside a partition and 2%
-at the top, and VDDA may drop 1% on its own net. That drop is not measured yet, because the
-layout draws the VDDA bump pins on the PLL's own pins: land the VDDA and VSSA bumps there.
+at the top, and VDDA may drop 1% on its own net. Land the VDDA and VSSA bumps on the pins of
+the top's abstract: VDDA 12.5 um north of the PLL's middle and VSSA 12.5 um south, each over
+16 um of the PLL's two M9 strips.
+
+In the release run of commit ``302bca2`` the static drop is 0.91% (6.4 mV) inside a partition
+and 1.81% (12.7 mV) at the top, at the workload's power of 30.9 mW a partition and 207.4 mW for
+the whole router, so a rail drops at most 2.72% of its 3%. VDDA drops 0.344% (2.4 mV) in
+sign-off's analysis, with the PLL's 4 mA. The SRAM and PLL power figures are estimates.
+

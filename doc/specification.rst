@@ -443,7 +443,7 @@ The clock team's datasheet gives the PLL as a black box, so its abstract (``view
      - 15 fF at most
      - ``max_capacitance : 15`` on ``clk_out``
 
-Every figure is the same at SS, TT and FF, because the datasheet gives one value, so the three models differ only in their corner names. They leave out the output clock's delay from ``ref_clk`` (the core clock is created at ``clk_out``), jitter beyond the 15 ps that the setup uncertainty holds, the input pins' capacitance (1 fF and 0.5 fF, assumed), leakage and internal power, and the lock time after a change of configuration, which only the behavioral model gives (16 ``ref_clk`` cycles, assumed). Timing through the PLL is therefore an estimate. On the routed top of ``a6d29ba``, ``check-pll`` finds no cell within the 5 um halo, no core strap and none of the 67,668 routed nets over the PLL, and the finish stage's grid check finds VDDA and VSSA connected to its pins. The drop on VDDA is not measured yet, because the bump pins are drawn on the PLL's own pins.
+Every figure is the same at SS, TT and FF, because the datasheet gives one value, so the three models differ only in their corner names. They leave out the output clock's delay from ``ref_clk`` (the core clock is created at ``clk_out``), jitter beyond the 15 ps that the setup uncertainty holds, the input pins' capacitance (1 fF and 0.5 fF, assumed), leakage and internal power, and the lock time after a change of configuration, which only the behavioral model gives (16 ``ref_clk`` cycles, assumed). Timing through the PLL is therefore an estimate. On the routed top of the release run (commit ``302bca2``), ``check-pll`` finds no cell within the 5 um halo, no core strap and none of the 67,699 routed nets over the PLL, and the finish stage's grid check finds VDDA and VSSA connected to its pins. The VDDA and VSSA bumps land on 16 um of the PLL's strips (see Power); the drop on VDDA is given there.
 
 Clock tree
 ----------
@@ -582,14 +582,46 @@ The top outline is an L drawn as a polygon die: a bar along the chip's south edg
 
 Six partitions with five 6.048 um channels take 380 um (channels stay within the 12 um limit and carry only straps and fill, because no partition has pins on its west or east edge). The strip is 90 um tall, since the hub's horizontal wiring has only M2, M4 and M6, and at 55 um it overflowed global routing. The congestion broadcast from the arm to ``u_port_xp`` spans about 400 um. Host pins sit on the strip's north edge above the hub, register and scan pins on the arm's west edge, and ``ref_clk`` beside the PLL. M7 runs vertically, so the top's horizontal buses stay in the north strip.
 
-The PLL's abstract has obstructions on every layer over its outline with only its own pins cut out, so no signal wire can cross it. The grid script keeps VDD and VSS straps off it, VDDA and VSSA drop from the bumps above straight to its pins, and the halo is a placement blockage (R13).
+The PLL's abstract has obstructions on every layer over its outline with only its own pins cut out, so no signal wire can cross it. The grid script keeps VDD and VSS straps off it, VDDA and VSSA drop from the bumps above straight to its pins, on a bump's length of each strip, and the halo is a placement blockage (R13).
 
 Power
 -----
 
 The core supply is VDD and VSS at 0.7 V. Partitions have M1 and M2 rails and M5 and M6 straps with pins on M6. The top adds M8 and M9 straps fed from bumps on a regular pitch, which sign-off takes as power sources, and drops to the partitions' M6 pins through M7. The PLL has its own VDDA and VSSA from dedicated bumps.
 
-The 3% static drop allowed per core rail is shared as 1% (7 mV) inside a partition and 2% (14 mV) at the top, because the drops of the two levels add and the long supply paths are at the top (R11). VDDA has its own 1% limit on its own net. A project script checks the sign-off run's VDDA files, and refuses them unless the PLL's 4 mA reaches its pins, and a second one computes the drop from the routed net itself. Both fail on the current layout: its VDDA bump pins are drawn exactly over the PLL's own M9 pins, so no current runs through the net's metal and the drop is not measured. The power figures below rest on the kit's SRAM views and the PLL datasheet, so they are estimates.
+The top's grid as built:
+
+.. list-table:: Top power grid
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - layer
+     - width, pitch
+     - reason
+   * - M1, M2
+     - 0.018 um rails, 0.54 um
+     - the cell rows
+   * - M5, M6
+     - 0.12 um and 0.288 um, 5.4 um
+     - as in the partition, so the top's cells and the partitions' M6 pins see the same grid
+   * - M7
+     - 0.544 um, 5.4 um
+     - the partitions draw about 31 mW each from their M6 pins, four times the top's own density; M7 may be at most 0.64 um wide (rule M7.W.2), and the 0.8 um straps of an earlier layout broke it
+   * - M8
+     - 2.0 um, 6.24 um
+     - the widest M8 that leaves the straps' vias their spacing
+   * - M9
+     - 2.0 um, 50 um
+     - one strap pair a bump column; VDD bumps every 50 um on the VDD straps, VSS bumps half a pitch off
+   * - bumps
+     - 16 um on M9
+     - the bump's length of its strap is its landing, and sign-off feeds each net there
+
+With these straps the release run reads a static drop of 1.81% (12.7 mV) at the top, within its 2% share; the 0.8 um M7 straps of an earlier layout read 0.40%.
+
+VDDA and VSSA land on the PLL's own M9 strips (two each, 1.6 um wide and 44 um long), over a bump's length: VDDA 12.5 um north of the PLL's middle and VSSA 12.5 um south, so the two rows stand half a bump pitch apart as the core rows do. The PLL's abstract blocks M9 all round its strips, so a landing apart from them would need the bump layer above M9.
+
+The 3% static drop allowed per core rail is shared as 1% (7 mV) inside a partition and 2% (14 mV) at the top, because the drops of the two levels add and the long supply paths are at the top (R11). VDDA has its own 1% limit on its own net. A project script checks the sign-off run's VDDA files, and refuses them unless the PLL's 4 mA reaches its pins, and a second one computes the drop from the routed net itself, with the PLL's current spread evenly over its strips, and refuses a layout where more than 10% of it is drawn under a bump. In the release run the first passes: sign-off's analysis carries 4.0 mA into the PLL's pins and reads 0.344% (2.4 mV). The second reads 0.58% of drop at the strips' far ends, but 36% of the current is drawn under the bumps, so it fails. The power figures below rest on the kit's SRAM views and the PLL datasheet, so they are estimates.
 
 .. list-table:: Power estimates
    :header-rows: 1

@@ -32,3 +32,8 @@ without taps and macros. Each record has the paths, the cause and the fix.
    a6d29ba, torus_router, route and ECO (flow timing), +0.049 (SS), 0, +0.010 (scan FF), 0, , "62,985", , 08-clock-tree-and-budgets.rst
    a6d29ba, both, flat timing, +0.031 (func SS), 0, +0.010 (scan FF), , , , , 08-clock-tree-and-budgets.rst
    a6d29ba, torus_router, sign-off run (DRC fail; timing not finished), +0.058 (SS report), , +0.010 (scan FF report), 0, 161, "62,985", , 08-clock-tree-and-budgets.rst
+   4925a8c, torus_router, constraint audit (a6d29ba layout), +0.058 (SS), 0, +0.010 (scan FF), 0, not run, "62,985", , 09-release.rst
+   f60ebc2, both, release run (top: electrical fail; stopped), , , , 0, 0, "63,017", , 09-release.rst
+   302bca2, link_port, release run (PASS), +0.013 (SS), 0, +0.009 (FF), 0, 0, "19,127", "3,091", 09-release.rst
+   302bca2, torus_router, release run (PASS), +0.029 (SS), 0, +0.011 (scan FF), 0, 0, "64,102", "8,943", 09-release.rst
+   302bca2, both, flat timing, +0.017 (func SS), 0, +0.010 (scan FF), , , , , 09-release.rst
