@@ -237,6 +237,7 @@ the routed top of the release run, commit ``302bca2`` (setup at SS, hold at SS a
      - 248.1
      - 108.0
      - 26.6
+
 In scan mode every group has 70% of the 10 ns shift period outside and keeps its functional earliest delay.
 A top that changes its side of a group, or moves a partition's clock pin by more than the
 margin, needs the budgets derived again.

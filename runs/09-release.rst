@@ -79,23 +79,21 @@ under ``/var/cache``, with ``build/`` empty, at 4 threads for the partition and 
 
   The project's checks, in the same run:
 
-  ==========================  =======  ==============================================================
-  check                       verdict  figure
-  ==========================  =======  ==============================================================
-  check-slvt                  PASS     partition 0.1%, top 4.6%, all levels 1.7% of 178,864 placed cells
-  check-channels              PASS     5 channels, widest 6.048 um
-  check-pll                   PASS     no cell in the 5 um halo, no core strap, no routed net over it
-  check-vdda, analysis        PASS     4.002 mA into the PLL's VDDA pins; drop 2.41 mV (0.344%)
-  check-vdda, net             FAIL     63.6% of the 4 mA reaches the pins through metal, against 90%;
-                                       drop 4.08 mV (0.582%) at the strips' south ends
-  check-clock-tree, link_port PASS     insertion 260.3 ps, skew 38.2 ps
-  check-clock-tree, top       FAIL     insertion 643.8 ps against 646.8 ps (pass); skew 87.5 ps
-                                       against 58.8 ps
-  check-forwarded-clocks      PASS     host +9.5 ps, links -17.9 to -2.9 ps at SS; within 9.8 ps at FF
-  check-scan, link_port       PASS     8 chains of 561 to 562 flops, no wrong bit
-  check-scan, top             PASS     8 chains of 4,669 to 4,674 flops through all six partitions
-  check-reset-outputs         PASS     38 control outputs known from reset on
-  ==========================  =======  ==============================================================
+  ===========================  =======  ==============================================================================================================
+  check                        verdict  figure
+  ===========================  =======  ==============================================================================================================
+  check-slvt                   PASS     partition 0.1%, top 4.6%, all levels 1.7% of 178,864 placed cells
+  check-channels               PASS     5 channels, widest 6.048 um
+  check-pll                    PASS     no cell in the 5 um halo, no core strap, no routed net over it
+  check-vdda, analysis         PASS     4.002 mA into the PLL's VDDA pins; drop 2.41 mV (0.344%)
+  check-vdda, net              FAIL     63.6% of the 4 mA reaches the pins through metal, against 90%; drop 4.08 mV (0.582%) at the strips' south ends
+  check-clock-tree, link_port  PASS     insertion 260.3 ps, skew 38.2 ps
+  check-clock-tree, top        FAIL     insertion 643.8 ps against 646.8 ps (pass); skew 87.5 ps against 58.8 ps
+  check-forwarded-clocks       PASS     host +9.5 ps, links -17.9 to -2.9 ps at SS; within 9.8 ps at FF
+  check-scan, link_port        PASS     8 chains of 561 to 562 flops, no wrong bit
+  check-scan, top              PASS     8 chains of 4,669 to 4,674 flops through all six partitions
+  check-reset-outputs          PASS     38 control outputs known from reset on
+  ===========================  =======  ==============================================================================================================
 
   ``make flat-timing`` in the same clone after the run (it is not part of ``make signoff``):
   PASS in both modes at SS and FF, see Figures.
