@@ -44,7 +44,8 @@ Port buffers (``8d55092``)
   The first release run (``f60ebc2``) failed ``electrical``: setup repair at placement had
   taken out the buffer of ``host_in1_valid``, so the port met an AND gate directly. The net
   from each port to its buffer is now held from placement on (3,116 ports); the clock ports
-  and 14 unread register inputs stay free.
+  and 14 ports with no buffer of their own stay free (unread bits of ``reg_wdata``, and the
+  test controls, which ``buffer_ports`` leaves alone under case analysis).
 
 Release runs
 ------------
