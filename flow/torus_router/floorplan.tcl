@@ -232,11 +232,12 @@ define_pdn_grid -name pll -macro -instances ^[$pll_inst getName]\$ -voltage_doma
   -halo [lrepeat 4 $pll_halo]
 pdngen
 
-# Give the PLL's analog supply pins where its two bumps land on its own M9 strips: a bump's
-# length of each strip, as the core bumps land on theirs, with the VDDA row a quarter pitch
-# north of the PLL's middle and the VSSA row a quarter pitch south, so that the rows stand half
-# a pitch apart as the core rows do. Current to the rest of each strip then runs through its
-# metal, where the drop can be measured.
+# Give the PLL's analog supply pins where its two bumps land on its own M9 strips. The VDDA
+# bump sits a quarter pitch north of the PLL's middle and the VSSA bump a quarter pitch south,
+# so that the rows stand half a pitch apart as the core rows do. Each lands through a via bar
+# at its edge nearest the PLL's middle, which keeps the longest run of strip from a landing as
+# short as the rows allow. Current to the rest of each strip runs through its metal, where the
+# drop can be measured.
 set m9 [[ord::get_db_tech] findLayer M9]
 set pll_box [$pll_inst getBBox]
 set pll_middle [expr {([$pll_box yMin] + [$pll_box yMax]) / 2}]
@@ -247,8 +248,10 @@ foreach net_name {VDDA VSSA} row [list [expr {$bump_pitch / 4}] [expr {-$bump_pi
   $bterm setIoType INOUT
   $bterm setSigType [$net getSigType]
   set bpin [odb::dbBPin_create $bterm]
-  set y0 [expr {$pll_middle + round(($row - $bump_size / 2) * $dbu)}]
-  set y1 [expr {$pll_middle + round(($row + $bump_size / 2) * $dbu)}]
+  set inner [expr {$row > 0 ? $row - $bump_size / 2 : $row + $bump_size / 2}]
+  set outer [expr {$row > 0 ? $inner + $pll_landing : $inner - $pll_landing}]
+  set y0 [expr {$pll_middle + round(min($inner, $outer) * $dbu)}]
+  set y1 [expr {$pll_middle + round(max($inner, $outer) * $dbu)}]
   foreach mpin [[[$pll_inst getMaster] findMTerm $net_name] getMPins] {
     foreach box [$mpin getGeometry] {
       set pin_box [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

@@ -67,6 +67,10 @@ set m7_strap {-width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.128}
 set m8_strap {-width 2.0 -spacing 1.12 -pitch 6.24 -offset 5.0}
 set bump_pitch 50.0
 set bump_size 16.0
+# The PLL's VDDA and VSSA bumps reach its M9 strips through a via bar this long, at the bump's
+# edge nearest the PLL's middle. Landed over a bump's whole length, 36% of the PLL's current
+# was drawn where no drop is measured; over 2 um it is 4.5%, and the worst drop is unchanged.
+set pll_landing 2.0
 set m9_strap [list -width 2.0 -spacing [expr {$bump_pitch / 2 - 2.0}] -pitch $bump_pitch -offset 24.0]
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
