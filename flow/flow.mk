@@ -172,12 +172,12 @@ check-floorplan-torus_router: $(TR)/3_2_place.odb
 # is timed with the slow view of the routed partition.
 $(LP)/2_1_floorplan.lef: $(LP)/2_1_floorplan.odb
 
-$(TR)/2_1_floorplan.key: $(torus_router_NETLIST) $(PARTITION_LEF) $(PLL_LEF) $(PLL_LIB) flow/torus_router/floorplan.tcl $(TR_SETTINGS) FORCE
+$(TR)/2_1_floorplan.key: $(torus_router_NETLIST) $(PARTITION_LEF) $(PARTITION_LIB) $(PLL_LEF) $(PLL_LIB) flow/torus_router/floorplan.tcl $(TR_SETTINGS) FORCE
 	$(stamp)
 $(TR)/2_1_floorplan.odb: $(TR)/2_1_floorplan.key
 	$(call run_stage,torus_router,flow/torus_router/floorplan.tcl,2_1_floorplan)
 
-$(TR)/2_2_scan_swap.key: $(TR)/2_1_floorplan.odb flow/scan_swap.tcl $(TR_SETTINGS) FORCE
+$(TR)/2_2_scan_swap.key: $(TR)/2_1_floorplan.odb flow/scan_swap.tcl $(PARTITION_LIB) $(TR_SETTINGS) FORCE
 	$(stamp)
 $(TR)/2_2_scan_swap.odb: $(TR)/2_2_scan_swap.key
 	$(call run_stage,torus_router,flow/scan_swap.tcl,2_2_scan_swap)
