@@ -37,6 +37,10 @@ build_partition_clocks
 balance_management_tree
 build_forwarded_clocks
 protect_clock_nets
+
+# Order each chain segment by clock leaf, so that most shift hops stay under one leaf
+source $::env(FLOW_DIR)/torus_router/scan_reorder.tcl
+reorder_scan_chains
 source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
 
 # Repair the functional mode, with a hold margin for the flat timing of both levels
