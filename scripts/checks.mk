@@ -236,3 +236,27 @@ selftest-handoff:
 	@echo 'source /opt/signoff/sdc.tcl' >> $(HANDOFF_CASE)/torus_router/torus_router_scan.sdc
 	$(call expect_failure,check_handoff_empty,$(HANDOFF_CASE_CHECK),FAIL $(HANDOFF_CASE)/link_port/link_port.lef is missing or empty)
 	$(call expect_failure,check_handoff_source,$(HANDOFF_CASE_CHECK),FAIL $(HANDOFF_CASE)/torus_router/torus_router_scan.sdc sources)
+
+# Time the register port of the routed top from the ref_clk edge at its pin, one corner a session.
+# A report for the integration notes, not a check; it fails only when it cannot measure.
+REG_PORT_CORNERS ?= SS FF
+
+.PHONY: reg-port-window
+reg-port-window:
+	@mkdir -p $(CHECKS_DIR)/torus_router
+	@status=0; \
+	for corner in $(REG_PORT_CORNERS); do \
+	  out=$(CHECKS_DIR)/torus_router/reg_port_window_$$corner.out; \
+	  DESIGN=torus_router \
+	  FLOW_DIR=$(CURDIR)/flow \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  RESULTS_DIR=$(abspath $(BUILD)/torus_router) \
+	  SDC_FILE=$(abspath $(FORWARDED_CLOCKS_SDC)) \
+	  LIB_CORNER=$$corner \
+	  THREADS=$(CHECK_THREADS) \
+	  $(torus_router_ENV) \
+	  $(PNR) -exit -no_init -threads $(CHECK_THREADS) -log $(CHECKS_DIR)/torus_router/reg_port_window_$$corner.log \
+	    scripts/reg_port_window.tcl > $$out 2>&1 || status=1; \
+	  grep '^reg_port_window' $$out || tail -5 $$out; \
+	done; \
+	exit $$status
