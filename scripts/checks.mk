@@ -260,3 +260,27 @@ reg-port-window:
 	  grep '^reg_port_window' $$out || tail -5 $$out; \
 	done; \
 	exit $$status
+
+# Least setup and hold slack of each partition port group on the routed top, one corner a session.
+# A report for the integration notes' budget table, not a check; it fails only when it cannot measure.
+PORT_GROUP_CORNERS ?= SS FF
+
+.PHONY: port-groups
+port-groups:
+	@mkdir -p $(CHECKS_DIR)/torus_router
+	@status=0; \
+	for corner in $(PORT_GROUP_CORNERS); do \
+	  out=$(CHECKS_DIR)/torus_router/port_groups_$$corner.out; \
+	  DESIGN=torus_router \
+	  FLOW_DIR=$(CURDIR)/flow \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  RESULTS_DIR=$(abspath $(BUILD)/torus_router) \
+	  SDC_FILE=$(abspath $(FORWARDED_CLOCKS_SDC)) \
+	  LIB_CORNER=$$corner \
+	  THREADS=$(CHECK_THREADS) \
+	  $(torus_router_ENV) \
+	  $(PNR) -exit -no_init -threads $(CHECK_THREADS) -log $(CHECKS_DIR)/torus_router/port_groups_$$corner.log \
+	    scripts/port_groups.tcl > $$out 2>&1 || status=1; \
+	  grep '^port_groups' $$out || tail -5 $$out; \
+	done; \
+	exit $$status
