@@ -239,6 +239,12 @@ cell-kinds: $(TR)/6_final.odb
 	  CHECK_STAGE=$$stage RESULTS_DIR=$(abspath $(TR)) $(pnr) -exit -no_init -threads 1 scripts/cell_kinds.tcl | grep '^cell_kinds'; \
 	done
 
+# The top's hold buffers by the loads they feed, on the routed top
+.PHONY: hold-loads
+hold-loads: $(TR)/6_final.odb
+	@RESULTS_DIR=$(abspath $(TR)) $(pnr) -exit -no_init -threads 1 scripts/hold_loads.tcl > $(TR)/reports/hold_loads.txt 2>&1; \
+	status=$$?; grep '^hold_loads' $(TR)/reports/hold_loads.txt || tail -5 $(TR)/reports/hold_loads.txt; exit $$status
+
 # Hand-off views of both levels
 # They are written from the routed layouts and their extraction, which are read and never
 # written. Each corner's model and each mode's constraints come from a session of their own.
