@@ -167,8 +167,8 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
    * - K7
      - The management tree is delayed by about 640 ps at SS to meet the core tree in shift, in functional mode too, and the register port's budget counts from that delayed mean with an earliest delay of 0. A master on the reference clock with little clock-to-output can change its outputs before the capture edge.
      - serious
-     - None yet. Open: count ``reg_*`` from ``ref_clk`` at its port, or move the shift alignment to lockup latches.
-     - none
+     - Not fixed. The window that a master on ``ref_clk`` must keep is measured from the edge at the pin and given in the integration notes (Clocks): on the release 1.1 layout (``67626c0``) inputs must not change earlier than 541.8 ps after the edge at SS and 269.3 ps at FF. Open: count ``reg_*`` from ``ref_clk`` at its port, or move the shift alignment to lockup latches.
+     - ``make reg-port-window`` (a report, not a check)
    * - K8
      - The earliest budgets named no corner, and ASAP7 cells at FF run at about half their SS delay.
      - serious

@@ -15,8 +15,8 @@ view is taken from the routed layout of its level (``build/LEVEL/6_final.odb``) 
 extraction, which are read and never written. Set ``HANDOFF_DIR`` to write the views to another
 folder. Each corner's model and each mode's constraints are written in a router session of their
 own, and the working files and logs go to ``work`` beside the two level folders.
-The views in the table were built by the release run of commit ``302bca2`` (the runs'
-release record), whose check of the 18 views passed.
+The views in the table were built by the release run of commit ``67626c0`` (the runs'
+record of release 1.1), whose check of the 18 views passed.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +61,9 @@ release record), whose check of the 18 views passed.
 
 The abstracts give each signal pin on its own layer and edge, as placed. The partition's VDD
 and VSS pins are its M6 straps. The top's VDD and VSS pins are the M9 straps under the bump
-sites, and VDDA and VSSA are a bump's length (16 um) of the PLL's two M9 strips each, VDDA
-12.5 um north of the PLL's middle and VSSA 12.5 um south. Because the top is an L, its
+sites. VDDA and VSSA are each a 2 um bar across the PLL's two M9 strips at the inner edge of
+their bump: VDDA from 4.5 to 6.5 um north of the PLL's middle and VSSA from 4.5 to 6.5 um
+south, for bumps centred 12.5 um north and south. Because the top is an L, its
 obstructions follow the outline and leave the notch open, while its ``SIZE`` is the bounding
 box. The slow session of either level fails if a supply shape of the layout is missing from
 the abstract.
@@ -114,6 +115,18 @@ within the core tree's skew of the mean arrival at the port registers, which is 
 reference that the port budgets use (640 ps on links, 470 ps on host ports). The register
 port is timed on ``ref_clk`` with a 4 ns budget.
 
+That budget counts from the management clock's mean arrival at the top's registers, not from
+the ``ref_clk`` edge at the pin. The management tree is delayed to meet the core tree in
+shift, so that arrival is late: on the routed top of the release run of commit ``67626c0``,
+``make reg-port-window`` reads the mean at 625.7 ps after the edge at the pin at SS and
+309.6 ps at FF. Counted from the edge at the pin, with the constraints' 5% derate and no
+clock uncertainty, a value driven on ``reg_*`` for one edge must not appear at the pins
+earlier than 541.8 ps after it at SS (``reg_write``) and 269.3 ps at FF (``reg_addr[2]``),
+or the previous value is lost; the outputs change no earlier than 993.7 ps (SS) and 488.1
+ps (FF) after the edge and are valid by 1261.4 ps (SS) and 608.9 ps (FF). A master on the
+same reference clock therefore has to hold its outputs past the edge by the slow figure,
+for instance by launching on the falling edge; the design review lists this as open (K7).
+
 Partition budgets
 -----------------
 
@@ -122,8 +135,9 @@ delay at its pins, counted from the mean clock arrival at the partition's regist
 partition's functional constraints hold exactly these numbers, and its sign-off configuration
 the same. Each was derived port by port from the routed top and the routed partition, as the
 specification's timing plan gives it, with a margin kept for the top. The slack columns give
-the least over the six partitions, read through the partition pins in the flow's timing of
-the routed top of the release run, commit ``302bca2`` (setup at SS, hold at SS and FF).
+the least over the six partitions of the paths through the group's pins, as ``make
+port-groups`` reports them on the routed top of the release run, commit ``67626c0`` (setup at
+SS, hold at SS and FF).
 
 .. list-table:: Partition budgets, func mode (ps)
    :header-rows: 1
@@ -144,99 +158,99 @@ the routed top of the release run, commit ``302bca2`` (setup at SS, hold at SS a
      - -20
      - 640 ps at the die edge, port buffer, wire, clock offset
      - 22 / 8
-     - 40.9
-     - 105.9
-     - 42.2
+     - 30.5
+     - 99.0
+     - 37.0
    * - link outputs
      - ``link_out_*``
      - 740
      - -20
      - 640 ps at the die edge, port buffer, wire, clock offset
      - 20 / 10
-     - 172.5
-     - 128.1
-     - 57.0
+     - 173.8
+     - 128.5
+     - 58.0
    * - crossbar inputs
      - ``xbar_in_*``
      - 680
      - 20
      - hub register, crossbar wire
      - 20 / 10
-     - 358.4
-     - 95.3
-     - 28.8
+     - 275.2
+     - 97.1
+     - 24.7
    * - crossbar outputs
      - ``xbar_out_*``
      - 560
      - -40
      - crossbar wire, hub register
      - 20 / 10
-     - 362.4
-     - 86.4
-     - 48.5
+     - 338.8
+     - 86.8
+     - 51.5
    * - allocator grants
      - ``sa_grant_*``
      - 430
      - 30
      - allocator register, wire
      - 20 / 10
-     - 447.8
-     - 123.7
-     - 35.7
+     - 479.6
+     - 128.1
+     - 37.6
    * - allocator requests
      - ``sa_desc_*``, ``sa_flit_*``
      - 950
      - -10
      - wire, allocator register
      - 20 / 10
-     - 83.2
-     - 57.1
-     - 51.0
+     - 40.9
+     - 52.9
+     - 49.1
    * - congestion inputs
      - ``cr_congestion*``
      - 880
      - 60
      - credit broadcast register, wire
      - 20 / 10
-     - 171.5
-     - 133.4
-     - 41.4
+     - 197.6
+     - 124.1
+     - 41.5
    * - credit outputs
      - ``cr_count*``, ``cr_link_up``, ``cr_tx_release*``
      - 330
      - -40
      - wire, credit register
      - 20 / 10
-     - 486.4
+     - 488.1
      - 172.7
-     - 88.6
+     - 90.8
    * - configuration
      - ``cfg_*``
      - 870
      - 50
      - core register, wire
      - 20 / 10
-     - 164.2
-     - 132.3
-     - 37.0
+     - 172.3
+     - 128.6
+     - 35.7
    * - status
      - ``stat_*``
      - 700
      - 10
      - wire, core register
      - 20 / 10
-     - 172.4
-     - 220.7
-     - 118.7
+     - 196.2
+     - 216.8
+     - 116.8
    * - reset
      - ``rst_n``
      - 740
      - 90
      - reset fan-out register, wire
      - 20 / 10
-     - 248.1
-     - 108.0
-     - 26.6
+     - 265.3
+     - 113.3
+     - 29.6
 
 In scan mode every group has 70% of the 10 ns shift period outside and keeps its functional earliest delay.
 A top that changes its side of a group, or moves a partition's clock pin by more than the
@@ -276,12 +290,15 @@ Power
 
 The core supply is VDD and VSS at 0.7 V, and the PLL has its own VDDA and VSSA (4 mA at
 0.7 V). The static drop allowed per core rail is 3%, shared as 1% inside a partition and 2%
-at the top, and VDDA may drop 1% on its own net. Land the VDDA and VSSA bumps on the pins of
-the top's abstract: VDDA 12.5 um north of the PLL's middle and VSSA 12.5 um south, each over
-16 um of the PLL's two M9 strips.
+at the top, and VDDA may drop 1% on its own net. Centre the VDDA bump 12.5 um north of the
+PLL's middle and the VSSA bump 12.5 um south, over the PLL's two M9 strips, and connect each
+to the strips only through the pins of the top's abstract: a 2 um bar at the bump's edge
+nearest the PLL's middle. The drop figures below hold for that landing.
 
-In the release run of commit ``302bca2`` the static drop is 0.91% (6.4 mV) inside a partition
-and 1.81% (12.7 mV) at the top, at the workload's power of 30.9 mW a partition and 207.4 mW for
+In the release run of commit ``67626c0`` the static drop is 0.91% (6.4 mV) inside a partition
+and 1.81% (12.7 mV) at the top, at the workload's power of 30.9 mW a partition and 207.1 mW for
 the whole router, so a rail drops at most 2.72% of its 3%. VDDA drops 0.344% (2.4 mV) in
-sign-off's analysis, with the PLL's 4 mA. The SRAM and PLL power figures are estimates.
+sign-off's analysis, with the PLL's 4 mA reaching its pins, and 0.582% (4.1 mV) at the strips'
+far ends in the project's own computation from the routed net, which carries 95.5% of the
+current through the strips' metal. The SRAM and PLL power figures are estimates.
 

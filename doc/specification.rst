@@ -443,7 +443,7 @@ The clock team's datasheet gives the PLL as a black box, so its abstract (``view
      - 15 fF at most
      - ``max_capacitance : 15`` on ``clk_out``
 
-Every figure is the same at SS, TT and FF, because the datasheet gives one value, so the three models differ only in their corner names. They leave out the output clock's delay from ``ref_clk`` (the core clock is created at ``clk_out``), jitter beyond the 15 ps that the setup uncertainty holds, the input pins' capacitance (1 fF and 0.5 fF, assumed), leakage and internal power, and the lock time after a change of configuration, which only the behavioral model gives (16 ``ref_clk`` cycles, assumed). Timing through the PLL is therefore an estimate. On the routed top of the release run (commit ``302bca2``), ``check-pll`` finds no cell within the 5 um halo, no core strap and none of the 67,699 routed nets over the PLL, and the finish stage's grid check finds VDDA and VSSA connected to its pins. The VDDA and VSSA bumps land on 16 um of the PLL's strips (see Power); the drop on VDDA is given there.
+Every figure is the same at SS, TT and FF, because the datasheet gives one value, so the three models differ only in their corner names. They leave out the output clock's delay from ``ref_clk`` (the core clock is created at ``clk_out``), jitter beyond the 15 ps that the setup uncertainty holds, the input pins' capacitance (1 fF and 0.5 fF, assumed), leakage and internal power, and the lock time after a change of configuration, which only the behavioral model gives (16 ``ref_clk`` cycles, assumed). Timing through the PLL is therefore an estimate. On the routed top of the release run (commit ``67626c0``), ``check-pll`` finds no cell within the 5 um halo, no core strap and none of the 62,738 routed nets over the PLL, and the finish stage's grid check finds VDDA and VSSA connected to its pins. The VDDA and VSSA bumps reach the PLL's strips through a 2 um bar at each bump's inner edge (see Power); the drop on VDDA is given there.
 
 Clock tree
 ----------
@@ -517,7 +517,7 @@ Modes
    * - ``scan``
      - ``test_mode=1`` selects ``ref_clk`` at the test clock mux, so shift runs on ``clk_scan`` everywhere. ``scan_en=1`` shifts and opens every clock gate through its test enable.
 
-Full scan uses 8 chains. Chain ``k`` runs from ``scan_in[k]`` through its top segment and then through chain ``k`` of every partition in bar order (xp to zn), with a lockup latch at each partition's chain output, to ``scan_out[k]``. The partitions declare their scan ports in RTL and tie ``scan_out`` to 0 there. Scan flops are swapped in after the floorplan and stitched by location after the first global placement. The asynchronous flops of ``reset_sync`` stay out of the chains.
+Full scan uses 8 chains. Chain ``k`` runs from ``scan_in[k]`` through its top segment and then through chain ``k`` of every partition in bar order (xp to zn), with a lockup latch at each partition's chain output, to ``scan_out[k]``. The partitions declare their scan ports in RTL and tie ``scan_out`` to 0 there. Scan flops are swapped in after the floorplan and stitched by location after the first global placement. At the top, once the clock trees are built, the flops of each chain segment (between a chain's start or lockup latch and the next) are ordered again by the clock leaf that feeds them, keeping the segment's flops and length, so that a shift hop rarely joins two leaves: a hop between leaves sees their skew and the derate below the point where their clock paths part, which a flop-to-flop hop cannot absorb without a hold buffer. The asynchronous flops of ``reset_sync`` stay out of the chains.
 
 Floorplan
 ---------
@@ -582,7 +582,7 @@ The top outline is an L drawn as a polygon die: a bar along the chip's south edg
 
 Six partitions with five 6.048 um channels take 380 um (channels stay within the 12 um limit and carry only straps and fill, because no partition has pins on its west or east edge). The strip is 90 um tall, since the hub's horizontal wiring has only M2, M4 and M6, and at 55 um it overflowed global routing. The congestion broadcast from the arm to ``u_port_xp`` spans about 400 um. Host pins sit on the strip's north edge above the hub, register and scan pins on the arm's west edge, and ``ref_clk`` beside the PLL. M7 runs vertically, so the top's horizontal buses stay in the north strip.
 
-The PLL's abstract has obstructions on every layer over its outline with only its own pins cut out, so no signal wire can cross it. The grid script keeps VDD and VSS straps off it, VDDA and VSSA drop from the bumps above straight to its pins, on a bump's length of each strip, and the halo is a placement blockage (R13).
+The PLL's abstract has obstructions on every layer over its outline with only its own pins cut out, so no signal wire can cross it. The grid script keeps VDD and VSS straps off it, VDDA and VSSA drop from the bumps above straight to its pins, through a 2 um bar at each bump's inner edge, and the halo is a placement blockage (R13).
 
 Power
 -----
@@ -617,11 +617,11 @@ The top's grid as built:
      - 16 um on M9
      - the bump's length of its strap is its landing, and sign-off feeds each net there
 
-With these straps the release run reads a static drop of 1.81% (12.7 mV) at the top, within its 2% share; the 0.8 um M7 straps of an earlier layout read 0.40%.
+With these straps the release run of ``67626c0`` reads a static drop of 1.81% (12.7 mV) at the top, within its 2% share; the 0.8 um M7 straps of an earlier layout read 0.40%.
 
-VDDA and VSSA land on the PLL's own M9 strips (two each, 1.6 um wide and 44 um long), over a bump's length: VDDA 12.5 um north of the PLL's middle and VSSA 12.5 um south, so the two rows stand half a bump pitch apart as the core rows do. The PLL's abstract blocks M9 all round its strips, so a landing apart from them would need the bump layer above M9.
+VDDA and VSSA land on the PLL's own M9 strips (two each, 1.6 um wide and 44 um long). The VDDA bump is centred 12.5 um north of the PLL's middle and the VSSA bump 12.5 um south, so the two rows stand half a bump pitch apart as the core rows do, and each reaches the strips through a 2 um via bar at its edge nearest the PLL's middle (4.5 to 6.5 um from it). Landed over a bump's whole length, the strips under the bump would carry 36% of the PLL's current with no drop to measure; under the 2 um bar they carry 4.5%, and the current to every other point of a strip runs through its metal. The PLL's abstract blocks M9 all round its strips, so no landing apart from them can be drawn on M9, and the specification's top supply layer is M9.
 
-The 3% static drop allowed per core rail is shared as 1% (7 mV) inside a partition and 2% (14 mV) at the top, because the drops of the two levels add and the long supply paths are at the top (R11). VDDA has its own 1% limit on its own net. A project script checks the sign-off run's VDDA files, and refuses them unless the PLL's 4 mA reaches its pins, and a second one computes the drop from the routed net itself, with the PLL's current spread evenly over its strips, and refuses a layout where more than 10% of it is drawn under a bump. In the release run the first passes: sign-off's analysis carries 4.0 mA into the PLL's pins and reads 0.344% (2.4 mV). The second reads 0.58% of drop at the strips' far ends, but 36% of the current is drawn under the bumps, so it fails. The power figures below rest on the kit's SRAM views and the PLL datasheet, so they are estimates.
+The 3% static drop allowed per core rail is shared as 1% (7 mV) inside a partition and 2% (14 mV) at the top, because the drops of the two levels add and the long supply paths are at the top (R11). VDDA has its own 1% limit on its own net. A project script checks the sign-off run's VDDA files, and refuses them unless the PLL's 4 mA reaches its pins, and a second one computes the drop from the routed net itself, with the PLL's current spread evenly over its strips, and refuses a layout where more than 10% of it is drawn under a bump. In the release run of commit ``67626c0`` both pass: sign-off's analysis carries 4.0 mA into the PLL's pins and reads 0.344% (2.4 mV), and the net computation carries 95.5% of the current through the strips' metal and reads 0.582% (4.1 mV) at their far ends. The power figures below rest on the kit's SRAM views and the PLL datasheet, so they are estimates.
 
 .. list-table:: Power estimates
    :header-rows: 1

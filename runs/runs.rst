@@ -37,3 +37,8 @@ without taps and macros. Each record has the paths, the cause and the fix.
    302bca2, link_port, release run (PASS), +0.013 (SS), 0, +0.009 (FF), 0, 0, "19,127", "3,091", 09-release.rst
    302bca2, torus_router, release run (PASS), +0.029 (SS), 0, +0.011 (scan FF), 0, 0, "64,102", "8,943", 09-release.rst
    302bca2, both, flat timing, +0.017 (func SS), 0, +0.010 (scan FF), , , , , 09-release.rst
+   526a6c5, both, release run (stopped: machine restart; then superseded by 67626c0), , , , , , , , 10-release-1.1.rst
+   67626c0, torus_router, route and ECO (scratch build; scan order by leaf), +0.030 (SS), 0, +0.013 (scan FF), 0, , "58,055", , 10-release-1.1.rst
+   67626c0, link_port, release run (PASS), +0.013 (SS), 0, +0.009 (FF), 0, 0, "19,127", "3,091", 10-release-1.1.rst
+   67626c0, torus_router, release run (PASS), +0.018 (SS), 0, +0.011 (scan FF), 0, 0, "58,055", "8,487", 10-release-1.1.rst
+   67626c0, both, flat timing, +0.009 (func SS), 0, +0.010 (scan FF), , , , , 10-release-1.1.rst
