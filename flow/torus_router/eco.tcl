@@ -13,6 +13,14 @@ source $::env(FLOW_DIR)/timing.tcl
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/torus_router/regions.tcl
 source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
+
+# Hold the register port's inputs from the ref_clk edge at the pin (design review, K7)
+# The constraints count the port's earliest input delay from the management clock's mean
+# arrival at the registers, some 300 to 650 ps after that edge. A master on the same reference
+# clock launches at the edge, so the ECO pads these inputs until a value may arrive at the pin
+# right after it. This only tightens the specification's budget, which the constraints keep.
+# It is done here alone, on the routed layout, so that the earlier stages stay as they were.
+set_input_delay -clock clk_mgmt -min 0 [get_ports -filter "direction == input" reg_*]
 add_scan_mode
 
 # Time the routed wires
