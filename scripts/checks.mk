@@ -24,7 +24,7 @@ MACRO_MODELS = models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 
 # checks of the routed levels and the sign-off run, for make signoff
 project-checks: check-slvt check-channels check-pll check-vdda check-clock-tree check-forwarded-clocks check-scan-link_port \
-  check-scan-torus_router check-reset-outputs
+  check-scan-torus_router check-reset-outputs check-reg-port selftest-reg-port
 	@echo "checks: all passed"
 
 check-slvt:
@@ -238,15 +238,17 @@ selftest-handoff:
 	$(call expect_failure,check_handoff_source,$(HANDOFF_CASE_CHECK),FAIL $(HANDOFF_CASE)/torus_router/torus_router_scan.sdc sources)
 
 # Time the register port of the routed top from the ref_clk edge at its pin, one corner a session.
-# A report for the integration notes, not a check; it fails only when it cannot measure.
+# make reg-port-window reports the window for the integration notes and fails only when it
+# cannot measure. make check-reg-port also fails where a value driven for an edge may not appear
+# at the pins right after it (design review, K7); CHECK_DB and CHECK_SPEF name another layout.
 REG_PORT_CORNERS ?= SS FF
+REG_PORT_EARLIEST_LIMIT ?= 0
 
-.PHONY: reg-port-window
-reg-port-window:
+define reg_port_window
 	@mkdir -p $(CHECKS_DIR)/torus_router
 	@status=0; \
 	for corner in $(REG_PORT_CORNERS); do \
-	  out=$(CHECKS_DIR)/torus_router/reg_port_window_$$corner.out; \
+	  out=$(CHECKS_DIR)/torus_router/$(1)_$$corner.out; \
 	  DESIGN=torus_router \
 	  FLOW_DIR=$(CURDIR)/flow \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -254,12 +256,29 @@ reg-port-window:
 	  SDC_FILE=$(abspath $(FORWARDED_CLOCKS_SDC)) \
 	  LIB_CORNER=$$corner \
 	  THREADS=$(CHECK_THREADS) \
+	  $(if $(CHECK_DB),CHECK_DB=$(abspath $(CHECK_DB))) \
+	  $(if $(CHECK_SPEF),CHECK_SPEF=$(abspath $(CHECK_SPEF))) \
+	  $(2) \
 	  $(torus_router_ENV) \
-	  $(PNR) -exit -no_init -threads $(CHECK_THREADS) -log $(CHECKS_DIR)/torus_router/reg_port_window_$$corner.log \
+	  $(PNR) -exit -no_init -threads $(CHECK_THREADS) -log $(CHECKS_DIR)/torus_router/$(1)_$$corner.log \
 	    scripts/reg_port_window.tcl > $$out 2>&1 || status=1; \
 	  grep '^reg_port_window' $$out || tail -5 $$out; \
 	done; \
 	exit $$status
+endef
+
+.PHONY: reg-port-window check-reg-port selftest-reg-port
+reg-port-window:
+	$(call reg_port_window,reg_port_window,)
+
+check-reg-port:
+	$(call reg_port_window,check_reg_port,REG_PORT_EARLIEST_LIMIT=$(REG_PORT_EARLIEST_LIMIT))
+
+# The routed top before its ECO, which has not yet padded the register port's inputs, is refused.
+selftest-reg-port:
+	$(call expect_failure,check_reg_port,$(MAKE) --no-print-directory check-reg-port REG_PORT_CORNERS=SS \
+	  CHECK_DB=$(BUILD)/torus_router/5_route.odb CHECK_SPEF=$(BUILD)/torus_router/5_route.spef \
+	  CHECKS_DIR=$(CHECKS_DIR)/selftest/reg_port,reg_port_window: FAIL SS: inputs must not change before)
 
 # Least setup and hold slack of each partition port group on the routed top, one corner a session.
 # A report for the integration notes' budget table, not a check; it fails only when it cannot measure.

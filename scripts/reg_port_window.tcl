@@ -7,7 +7,9 @@
 # constraints' derates and without their clock uncertainty, and writes, for that edge:
 #   inputs:  the earliest time the new value may appear at a pin (hold) and the latest (setup);
 #   outputs: the earliest time a pin changes and the latest time it is valid.
-# It is a report for the integration notes, not a check: it fails only when it cannot measure.
+# As a report (make reg-port-window) it fails only when it cannot measure. As a check (make
+# check-reg-port), REG_PORT_EARLIEST_LIMIT gives the latest time after the edge, in ps, that the
+# earliest input change may need, and the check fails beyond it.
 
 source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
 set corners [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
@@ -103,3 +105,18 @@ puts [format "reg_port_window: %s: inputs may change from %.1f ps (%s) to %.1f p
   $corner [expr {-$hold_slack}] $hold_pin $setup_slack $setup_pin]
 puts [format "reg_port_window: %s: outputs change from %.1f ps (%s) and are valid by %.1f ps (%s) after the edge" \
   $corner $out_hold_slack $out_hold_pin [expr {$period - $out_setup_slack}] $out_setup_pin]
+
+# The check: a value driven for an edge may appear at the pins from the limit on
+if {[info exists ::env(REG_PORT_EARLIEST_LIMIT)]} {
+  set limit $::env(REG_PORT_EARLIEST_LIMIT)
+  if {![string is double -strict $limit]} {
+    fail "REG_PORT_EARLIEST_LIMIT is not a number: $limit"
+  }
+  set earliest [expr {-$hold_slack}]
+  if {$earliest > $limit} {
+    puts [format "reg_port_window: FAIL %s: inputs must not change before %.1f ps after the edge (%s), later than %.1f ps" \
+      $corner $earliest $hold_pin $limit]
+    exit 1
+  }
+  puts [format "reg_port_window: PASS %s: inputs may change from %.1f ps after the edge, at most %.1f ps" $corner $earliest $limit]
+}
