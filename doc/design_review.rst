@@ -167,8 +167,8 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
    * - K7
      - The management tree is delayed by about 640 ps at SS to meet the core tree in shift, in functional mode too, and the register port's budget counts from that delayed mean with an earliest delay of 0. A master on the reference clock with little clock-to-output can change its outputs before the capture edge.
      - serious
-     - Not fixed. The window that a master on ``ref_clk`` must keep is measured from the edge at the pin and given in the integration notes (Clocks): on the release 1.1 layout (``67626c0``) inputs must not change earlier than 541.8 ps after the edge at SS and 269.3 ps at FF. Open: count ``reg_*`` from ``ref_clk`` at its port, or move the shift alignment to lockup latches.
-     - ``make reg-port-window`` (a report, not a check)
+     - The ECO now holds the register port's inputs from the ``ref_clk`` edge at the pin with an earliest delay of 0 and pads them; the constraints keep the specification's budget from the mean. On the release 1.1 layout (``67626c0``) inputs had to hold until 541.8 ps after the edge at SS and 269.3 ps at FF; on release 1.2 (``88c59f9``) they may change from 309.9 ps before it at SS and 167.5 ps before it at FF, for 1,016 more hold buffers. The management tree is still delayed for shift.
+     - ``check-reg-port`` in the project checks, with the layout before the ECO as its refused input; ``make reg-port-window``
    * - K8
      - The earliest budgets named no corner, and ASAP7 cells at FF run at about half their SS delay.
      - serious

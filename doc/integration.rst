@@ -15,8 +15,8 @@ view is taken from the routed layout of its level (``build/LEVEL/6_final.odb``) 
 extraction, which are read and never written. Set ``HANDOFF_DIR`` to write the views to another
 folder. Each corner's model and each mode's constraints are written in a router session of their
 own, and the working files and logs go to ``work`` beside the two level folders.
-The views in the table were built by the release run of commit ``67626c0`` (the runs'
-record of release 1.1), whose check of the 18 views passed.
+The views in the table were built by the release run of commit ``88c59f9`` (the runs'
+record of release 1.2), whose check of the 18 views passed.
 
 .. list-table::
    :header-rows: 1
@@ -115,17 +115,17 @@ within the core tree's skew of the mean arrival at the port registers, which is 
 reference that the port budgets use (640 ps on links, 470 ps on host ports). The register
 port is timed on ``ref_clk`` with a 4 ns budget.
 
-That budget counts from the management clock's mean arrival at the top's registers, not from
-the ``ref_clk`` edge at the pin. The management tree is delayed to meet the core tree in
-shift, so that arrival is late: on the routed top of the release run of commit ``67626c0``,
-``make reg-port-window`` reads the mean at 625.7 ps after the edge at the pin at SS and
-309.6 ps at FF. Counted from the edge at the pin, with the constraints' 5% derate and no
-clock uncertainty, a value driven on ``reg_*`` for one edge must not appear at the pins
-earlier than 541.8 ps after it at SS (``reg_write``) and 269.3 ps at FF (``reg_addr[2]``),
-or the previous value is lost; the outputs change no earlier than 993.7 ps (SS) and 488.1
-ps (FF) after the edge and are valid by 1261.4 ps (SS) and 608.9 ps (FF). A master on the
-same reference clock therefore has to hold its outputs past the edge by the slow figure,
-for instance by launching on the falling edge; the design review lists this as open (K7).
+That budget counts from the management clock's mean arrival at the top's registers, which
+the shift alignment delays to 626.0 ps after the ``ref_clk`` edge at the pin at SS and 309.8
+ps at FF. The layout therefore also holds the inputs from the edge at the pin: on the routed
+top of the release run of commit ``88c59f9``, ``make reg-port-window`` reads, with the
+constraints' 5% derate and no clock uncertainty, that a value launched on ``reg_*`` at an
+edge must reach the pins by 9,080.2 ps after it (SS; 9,607.2 ps at FF) to be taken at the next
+edge, while the value before it has to stay at the pins only until 309.9 ps before the edge
+(SS; 167.5 ps at FF) to be taken at this one. A master on the same reference clock may thus
+launch at the edge with any clock-to-output. The outputs change no earlier than
+994.0 ps (SS) and 488.5 ps (FF) after the edge and are valid by 1,263.9 ps (SS) and 610.1 ps
+(FF). ``make check-reg-port`` fails a layout whose inputs must hold past the edge.
 
 Partition budgets
 -----------------
@@ -136,7 +136,7 @@ partition's functional constraints hold exactly these numbers, and its sign-off 
 the same. Each was derived port by port from the routed top and the routed partition, as the
 specification's timing plan gives it, with a margin kept for the top. The slack columns give
 the least over the six partitions of the paths through the group's pins, as ``make
-port-groups`` reports them on the routed top of the release run, commit ``67626c0`` (setup at
+port-groups`` reports them on the routed top of the release run, commit ``88c59f9`` (setup at
 SS, hold at SS and FF).
 
 .. list-table:: Partition budgets, func mode (ps)
@@ -295,7 +295,7 @@ PLL's middle and the VSSA bump 12.5 um south, over the PLL's two M9 strips, and 
 to the strips only through the pins of the top's abstract: a 2 um bar at the bump's edge
 nearest the PLL's middle. The drop figures below hold for that landing.
 
-In the release run of commit ``67626c0`` the static drop is 0.91% (6.4 mV) inside a partition
+In the release run of commit ``88c59f9`` the static drop is 0.91% (6.4 mV) inside a partition
 and 1.81% (12.7 mV) at the top, at the workload's power of 30.9 mW a partition and 207.1 mW for
 the whole router, so a rail drops at most 2.72% of its 3%. VDDA drops 0.344% (2.4 mV) in
 sign-off's analysis, with the PLL's 4 mA reaching its pins, and 0.582% (4.1 mV) at the strips'

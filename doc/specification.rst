@@ -443,7 +443,7 @@ The clock team's datasheet gives the PLL as a black box, so its abstract (``view
      - 15 fF at most
      - ``max_capacitance : 15`` on ``clk_out``
 
-Every figure is the same at SS, TT and FF, because the datasheet gives one value, so the three models differ only in their corner names. They leave out the output clock's delay from ``ref_clk`` (the core clock is created at ``clk_out``), jitter beyond the 15 ps that the setup uncertainty holds, the input pins' capacitance (1 fF and 0.5 fF, assumed), leakage and internal power, and the lock time after a change of configuration, which only the behavioral model gives (16 ``ref_clk`` cycles, assumed). Timing through the PLL is therefore an estimate. On the routed top of the release run (commit ``67626c0``), ``check-pll`` finds no cell within the 5 um halo, no core strap and none of the 62,738 routed nets over the PLL, and the finish stage's grid check finds VDDA and VSSA connected to its pins. The VDDA and VSSA bumps reach the PLL's strips through a 2 um bar at each bump's inner edge (see Power); the drop on VDDA is given there.
+Every figure is the same at SS, TT and FF, because the datasheet gives one value, so the three models differ only in their corner names. They leave out the output clock's delay from ``ref_clk`` (the core clock is created at ``clk_out``), jitter beyond the 15 ps that the setup uncertainty holds, the input pins' capacitance (1 fF and 0.5 fF, assumed), leakage and internal power, and the lock time after a change of configuration, which only the behavioral model gives (16 ``ref_clk`` cycles, assumed). Timing through the PLL is therefore an estimate. On the routed top of the release run (commit ``88c59f9``), ``check-pll`` finds no cell within the 5 um halo, no core strap and none of the 63,754 routed nets over the PLL, and the finish stage's grid check finds VDDA and VSSA connected to its pins. The VDDA and VSSA bumps reach the PLL's strips through a 2 um bar at each bump's inner edge (see Power); the drop on VDDA is given there.
 
 Clock tree
 ----------
@@ -617,11 +617,11 @@ The top's grid as built:
      - 16 um on M9
      - the bump's length of its strap is its landing, and sign-off feeds each net there
 
-With these straps the release run of ``67626c0`` reads a static drop of 1.81% (12.7 mV) at the top, within its 2% share; the 0.8 um M7 straps of an earlier layout read 0.40%.
+With these straps the release run of ``88c59f9`` reads a static drop of 1.81% (12.7 mV) at the top, within its 2% share; the 0.8 um M7 straps of an earlier layout read 0.40%.
 
 VDDA and VSSA land on the PLL's own M9 strips (two each, 1.6 um wide and 44 um long). The VDDA bump is centred 12.5 um north of the PLL's middle and the VSSA bump 12.5 um south, so the two rows stand half a bump pitch apart as the core rows do, and each reaches the strips through a 2 um via bar at its edge nearest the PLL's middle (4.5 to 6.5 um from it). Landed over a bump's whole length, the strips under the bump would carry 36% of the PLL's current with no drop to measure; under the 2 um bar they carry 4.5%, and the current to every other point of a strip runs through its metal. The PLL's abstract blocks M9 all round its strips, so no landing apart from them can be drawn on M9, and the specification's top supply layer is M9.
 
-The 3% static drop allowed per core rail is shared as 1% (7 mV) inside a partition and 2% (14 mV) at the top, because the drops of the two levels add and the long supply paths are at the top (R11). VDDA has its own 1% limit on its own net. A project script checks the sign-off run's VDDA files, and refuses them unless the PLL's 4 mA reaches its pins, and a second one computes the drop from the routed net itself, with the PLL's current spread evenly over its strips, and refuses a layout where more than 10% of it is drawn under a bump. In the release run of commit ``67626c0`` both pass: sign-off's analysis carries 4.0 mA into the PLL's pins and reads 0.344% (2.4 mV), and the net computation carries 95.5% of the current through the strips' metal and reads 0.582% (4.1 mV) at their far ends. The power figures below rest on the kit's SRAM views and the PLL datasheet, so they are estimates.
+The 3% static drop allowed per core rail is shared as 1% (7 mV) inside a partition and 2% (14 mV) at the top, because the drops of the two levels add and the long supply paths are at the top (R11). VDDA has its own 1% limit on its own net. A project script checks the sign-off run's VDDA files, and refuses them unless the PLL's 4 mA reaches its pins, and a second one computes the drop from the routed net itself, with the PLL's current spread evenly over its strips, and refuses a layout where more than 10% of it is drawn under a bump. In the release run of commit ``88c59f9`` both pass: sign-off's analysis carries 4.0 mA into the PLL's pins and reads 0.344% (2.4 mV), and the net computation carries 95.5% of the current through the strips' metal and reads 0.582% (4.1 mV) at their far ends. The power figures below rest on the kit's SRAM views and the PLL datasheet, so they are estimates.
 
 .. list-table:: Power estimates
    :header-rows: 1
@@ -649,7 +649,7 @@ Timing plan
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 40 ps setup uncertainty (which includes the PLL's 15 ps cycle jitter) and 8 ps hold uncertainty. Switch allocation is the tightest path, about 1,000 ps of logic against the 1,136 ps left of the period after uncertainty, so its eligibility terms come from registers.
 
-Every partition port is registered inside the partition. The top's own ports take the specification's budgets outside: 640 ps on ``link_*``, 470 ps on ``host_*`` and 4 ns on ``reg_*``. A partition's budget on each of its port groups is the time that the top takes on its side of the pin: the die edge's 640 ps or the hub's register, the top's buffers and wire, and the offset between the two levels' clocks, all measured on the routed top. For every port ``p`` of a group and every partition instance ``i``, with slacks read in the flow's timing of the routed partition and of the routed top (through the pin):
+Every partition port is registered inside the partition. The top's own ports take the specification's budgets outside: 640 ps on ``link_*``, 470 ps on ``host_*`` and 4 ns on ``reg_*``, each counted from the mean clock arrival at the top's registers. The register port's inputs are also held from the ``ref_clk`` edge at the pin, with an earliest delay of 0, because the shift alignment puts the management clock's mean some 625 ps after that edge at SS and a master on the same reference clock launches at the edge; the ECO pads them for it, and ``check-reg-port`` holds the layout to it (design review, K7). A partition's budget on each of its port groups is the time that the top takes on its side of the pin: the die edge's 640 ps or the hub's register, the top's buffers and wire, and the offset between the two levels' clocks, all measured on the routed top. For every port ``p`` of a group and every partition instance ``i``, with slacks read in the flow's timing of the routed partition and of the routed top (through the pin):
 
 ::
 

@@ -42,3 +42,7 @@ without taps and macros. Each record has the paths, the cause and the fix.
    67626c0, link_port, release run (PASS), +0.013 (SS), 0, +0.009 (FF), 0, 0, "19,127", "3,091", 10-release-1.1.rst
    67626c0, torus_router, release run (PASS), +0.018 (SS), 0, +0.011 (scan FF), 0, 0, "58,055", "8,487", 10-release-1.1.rst
    67626c0, both, flat timing, +0.009 (func SS), 0, +0.010 (scan FF), , , , , 10-release-1.1.rst
+   67626c0 (variant), torus_router, route and ECO (scratch build; register port padded in every repair stage; not committed), +0.019 (SS), 0, +0.014 (scan FF), 0, , "58,702", , 11-release-1.2.rst
+   88c59f9, link_port, release run (PASS), +0.013 (SS), 0, +0.009 (FF), 0, 0, "19,127", "3,091", 11-release-1.2.rst
+   88c59f9, torus_router, release run (PASS), +0.018 (SS), 0, +0.011 (scan FF), 0, 0, "59,071", "8,582", 11-release-1.2.rst
+   88c59f9, both, flat timing, +0.009 (func SS), 0, +0.010 (scan FF), , , , , 11-release-1.2.rst

@@ -6,38 +6,39 @@ Pampas-RTR is the router of one node of a 3-D torus. It links the node to its si
 
 The picture shows the routed router from its merged stream on M4, M6 and the cell outlines (`make runs/torus_router_route.png`): the six partitions along the south edge with their register files, the hub's wiring in the north strip above them, and the PLL in the arm against the east edge.
 
-**Release 1.1 is commit `67626c0`.** One `make signoff` from a clean checkout of that commit, with `build/` empty (`make signoff SIGNOFF_FLAGS=--record`), rebuilt both levels to GDS and their hand-off views and gave: `link_port` SIGNOFF PASS; `torus_router` SIGNOFF PASS, 28 checks. Of the project's checks, all pass (SLVT share, channels, PLL halo and keep-out, both VDDA checks, forwarded clocks, scan shift through every chain of both levels, four-state reset, the partition's clock tree and the top's clock insertion) except one, which stays open: the skew over both levels (88.2 ps against 58.8 ps). Against release 1.0 (`302bca2`), the PLL's supply bumps now reach its strips through a 2 um bar, which closes the project's VDDA net check, and the top's scan chains are ordered by clock leaf, which takes the top's hold buffers from 13,947 to 7,550. The run is recorded in [runs/10-release-1.1.rst](runs/10-release-1.1.rst), and every figure below comes from it unless its row says otherwise.
+**Release 1.2 is commit `88c59f9`.** One `make signoff` from a clean checkout of that commit, with `build/` empty (`make signoff SIGNOFF_FLAGS=--record`), rebuilt both levels to GDS and their hand-off views and gave: `link_port` SIGNOFF PASS; `torus_router` SIGNOFF PASS, 28 checks. Of the project's checks, all pass (SLVT share, channels, PLL halo and keep-out, both VDDA checks, forwarded clocks, scan shift through every chain of both levels, four-state reset, the register port's window, the partition's clock tree and the top's clock insertion) except one, which stays open: the skew over both levels (88.2 ps against 58.8 ps). Release 1.1 (`67626c0`, [runs/10-release-1.1.rst](runs/10-release-1.1.rst)) landed the PLL's supply bumps through a 2 um bar, which closed the project's VDDA net check, and ordered the top's scan chains by clock leaf, which took the top's hold buffers from 13,947 to 7,550. Release 1.2 pads the register port's inputs so that a master on `ref_clk` may change them right at its edge (the design review's K7). The run is recorded in [runs/11-release-1.2.rst](runs/11-release-1.2.rst), and every figure below comes from it unless its row says otherwise.
 
 The RTL was frozen at commit `28228d2`. One declaration has changed since, at `93e59d8`: `escape_open_q` in the switch allocator takes a descending inner range (`[PORTS][1:0]` for `[PORTS][2]`), with the same element names and logic, because sign-off's register check crossed the bits of the ascending one (`runs/08-clock-tree-and-budgets.rst`). The frozen partition outline is 58.32 x 116.64 um, 52.0% utilized by the synthesized cells and SRAMs, twice as tall as wide.
 
 ## Targets and results
 
-"Release run" is `make signoff` at `67626c0` from a clean checkout: sign-off's whole run of each level, then the project's checks (`make project-checks`), on the same routed layouts. Flow figures and port-group slacks were read on those same layouts.
+"Release run" is `make signoff` at `88c59f9` from a clean checkout: sign-off's whole run of each level, then the project's checks (`make project-checks`), on the same routed layouts. Flow figures and port-group slacks were read on those same layouts.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | partition setup at SS with 5% OCV | 0 ps at 1.176 ns | +13.0 ps (TT +102.6, FF +124.2) | release run, `link_port` |
 | partition hold at SS and FF | 0 ps | +18.2 ps SS, +9.4 ps FF | release run, `link_port` |
-| top setup at SS | 0 ps at 1.176 ns | +18.2 ps (TT +199.9, FF +291.7); scan +499.9 ps | release run, `torus_router` |
-| top hold at SS and FF, both modes | 0 ps | func +32.9 ps SS, +11.9 ps FF; scan +30.6 ps SS, +11.4 ps FF | release run, `torus_router` |
-| flat timing across both levels, PLL and management paths included | 0 ps | func setup +8.6 ps, hold +33.9 ps at SS and +13.8 ps at FF; scan hold +28.3 ps SS, +9.6 ps FF; PLL configuration hold +17.2 ps at FF, lock setup 9.5 ns | `make flat-timing` in the release clone, after its run |
+| top setup at SS | 0 ps at 1.176 ns | +17.7 ps (TT +199.9, FF +291.7); scan +499.4 ps | release run, `torus_router` |
+| top hold at SS and FF, both modes | 0 ps | func +35.7 ps SS, +16.3 ps FF; scan +30.6 ps SS, +11.4 ps FF | release run, `torus_router` |
+| flat timing across both levels, PLL and management paths included | 0 ps | func setup +8.6 ps, hold +33.9 ps at SS and +16.0 ps at FF; scan hold +28.3 ps SS, +9.6 ps FF; PLL configuration hold +17.4 ps at FF, lock setup 9.5 ns | `make flat-timing` in the release clone, after its run |
 | partition port budgets | per group, with margin | eleven groups, 330 to 950 ps latest; every group keeps at least 30.5 ps of setup at SS and 24.7 ps of hold at FF on the routed top | `make port-groups` on the release layout, integration notes |
 | port throughput, every port and direction | 1 flit a cycle (109 Gb/s) | 1.000 flit a cycle (108.8 Gb/s) | bench, workload |
 | header latency without contention | 13 cycles | 12 cycles | bench, latency |
-| SLVT share of cells | 28% | partition 0.1%, top 6.8%, all levels 2.3% | release run, check-slvt |
+| SLVT share of cells | 28% | partition 0.1%, top 6.7%, all levels 2.3% | release run, check-slvt |
 | partition utilization, outline 2:1 | 52% | 52.0% of the synthesized cells and SRAMs in 58.32 x 116.64 um | floorplan check |
 | channels between partitions | 12 um | 6.048 um | release run, check-channels |
 | static IR drop, partition's share | 1% | 0.91% (6.4 mV), an estimate on the SRAM power figures | release run, `link_port` |
 | static IR drop, top's share | 2% | 1.81% (12.7 mV); the partitions' own 0.91% comes on top, within the 3% per rail | release run, `torus_router` |
 | PLL supply drop | 1% | 0.34% (2.4 mV) in sign-off's analysis, with 4.0 mA reaching the PLL's pins; 0.58% (4.1 mV) in the project's net check, with 95.5% of the current through the strips' metal (at least 90%) | release run, check-vdda |
 | PLL halo and keep-out | no cell within 5 um, nothing routed over it | met | release run, check-pll |
+| register port from the `ref_clk` edge at the pin (design review, K7) | inputs may change right after the edge | may change from 309.9 ps before the edge at SS and 167.5 ps before it at FF | release run, check-reg-port |
 | forwarded clocks against their registers | 58.8 ps | host +8.4 ps, links within 18.3 ps at SS; within 9.3 ps at FF | release run, check-forwarded-clocks |
 | top clock insertion, PLL to the latest register | 646.8 ps (55% of the period, derived in the specification) | 645.3 ps | release run, check-clock-tree |
 | clock skew over both levels | 58.8 ps | partition alone 38.2 ps (insertion 260.3 ps); both levels 88.2 ps | release run, check-clock-tree |
 | scan shift through every chain | 8 chains | partition 8 chains of 561 to 562 flops, top 8 chains of 4,669 to 4,674 flops through its own segment and all six partitions, no wrong bit | release run, check-scan |
 | coverage, lines and branches | 90% | partition 99.4% / 99.1%, top 98.8% / 98.1% | release run |
 | mutants caught | 85%, 70% in control | partition 100% / 100%, top 96.7% / 90% | release run |
-| cells, all levels | about 174,000 | 172,817 placed (58,055 at the top, 19,127 in each partition), without fill and taps | `make cell-kinds` in the release clone |
+| cells, all levels | about 174,000 | 173,833 placed (59,071 at the top, 19,127 in each partition), without fill and taps | `make cell-kinds` in the release clone |
 | top's own cells | 36,000 ceiling (18,000 planned) | 33,654 synthesized | release run, `torus_router` |
 | top die | L-shaped | 456.14 x 297.27 um bounding box, 135,600 um2 | release run |
 | DRC | no class beyond a stock block's | partition 0, top 0 | release run |
@@ -45,12 +46,12 @@ The RTL was frozen at commit `28228d2`. One declaration has changed since, at `9
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit; the link protocol and the allocator pipeline model-checked, with the models' counterexamples as bench cases; the self-checking bench (12 runs, all passing); both levels' whole sign-off runs in one `make signoff` from a clean checkout, with the top's timing, constraint audit, DRC, LVS, equivalence and register checks; the top's clock carried on a shared trunk within its insertion target; flat timing of both levels met in both modes at SS and FF; scan shift simulated through all eight chains of both levels; the PLL's supply drop in sign-off's analysis and in the project's net check; and the hand-off views of both levels (`make handoff`, listed in the integration notes).
+Closed: the RTL of every unit; the link protocol and the allocator pipeline model-checked, with the models' counterexamples as bench cases; the self-checking bench (12 runs, all passing); both levels' whole sign-off runs in one `make signoff` from a clean checkout, with the top's timing, constraint audit, DRC, LVS, equivalence and register checks; the top's clock carried on a shared trunk within its insertion target; flat timing of both levels met in both modes at SS and FF; scan shift simulated through all eight chains of both levels; the PLL's supply drop in sign-off's analysis and in the project's net check; the register port held from the `ref_clk` edge at its pin; and the hand-off views of both levels (`make handoff`, listed in the integration notes).
 
 Open. The failing project check is listed with its figure in [signoff/pending](signoff/pending); the rest are weaknesses that no check fails:
 - the clock skew over both levels is 88.2 ps against 58.8 ps: three trees were tried (the old spine, the trunk, the trunk with trimmed taps), and the review of the plan (K2) finds the target beyond any tree of this floorplan;
-- the review of the changed plan left open the register port's budget against the delayed management tree (K7) and the link ports timed from the mean rather than from the forwarded clocks (K6), see the design review; the register port's window from the `ref_clk` edge at the pin is measured (`make reg-port-window`) and given in the integration notes: a master on `ref_clk` must hold `reg_*` inputs until 541.8 ps after its edge at SS;
-- the top still carries 7,550 hold buffers and 10,448 slew repair cells among its 58,055 placed cells. By the loads they feed (`make hold-loads` on the release layout), 3,330 hold buffers sit on link inputs into the partitions, whose earliest budget at the die edge is 0, 2,659 on the top's registers' data pins, 983 on shift paths, 262 on output ports, 289 on other logic and 27 on the partitions' other inputs. Of the slew repair cells, 5,253 come from the global routing stage, whose log finds 5,312 nets into or over the partitions that need sharper edges;
+- the review of the changed plan left open the link ports timed from the mean rather than from the forwarded clocks (K6), see the design review;
+- the top still carries 8,566 hold buffers and 10,448 slew repair cells among its 59,071 placed cells. By the loads they feed (`make hold-loads` on the release layout), 3,330 hold buffers sit on link inputs into the partitions, whose earliest budget at the die edge is 0, 3,678 on the top's registers' data pins (about 1,000 of them on the register port's inputs, which the ECO pads by some 870 ps at SS where about 560 would do), 981 on shift paths, 262 on output ports, 288 on other logic and 27 on the partitions' other inputs. Of the slew repair cells, 5,253 come from the global routing stage, whose log finds 5,312 nets into or over the partitions that need sharper edges;
 - reads past the end of arrays in `inject_port` give x in simulation; the equivalence proof treats them as free values. A reading of the RTL finds them only at indices that the pointers never reach (a 6-deep FIFO with 3-bit pointers that wrap at 5, a 3-deep store with 2-bit pointers).
 
 ## Using it
@@ -63,8 +64,8 @@ The test command, which CI runs:
 
 It runs the lock, design, bench, coverage and mutant checks of both levels, the partition's flow through global and detailed placement, equivalence of the placed partition netlist with the RTL, the early constraint checks of both levels, the floorplan and scan check, the four-state reset check and the self-test of the project's checks. It takes about 20 minutes on 15 cores.
 
-`make signoff` rebuilds both levels to GDS, writes their hand-off views into `build/handoff` (`make handoff`, listed in the integration notes) and runs the whole sign-off and the project's checks. The top's stages are `place-torus_router`, `cts-torus_router`, `grt-torus_router` (global routing), `route-torus_router`, `eco-torus_router` (timing ECO on the routed layout) and `finish-torus_router` (extraction and GDS); each saves its database under `build/torus_router`, and a stage runs again only when the content of its inputs changes. The partition runs at 4 threads and the top at 8, since the router's results follow the thread count. `make signoff SIGNOFF_FLAGS=--record` also writes the runs' figures to `runs/signoff.csv`, as the release run did. Sign-off marks `lock` not applicable in a checkout that has no copy of the specification's lock beside it, as the release run's was; `make lock` compares it where it is (LOCK PASS at `67626c0`).
+`make signoff` rebuilds both levels to GDS, writes their hand-off views into `build/handoff` (`make handoff`, listed in the integration notes) and runs the whole sign-off and the project's checks. The top's stages are `place-torus_router`, `cts-torus_router`, `grt-torus_router` (global routing), `route-torus_router`, `eco-torus_router` (timing ECO on the routed layout) and `finish-torus_router` (extraction and GDS); each saves its database under `build/torus_router`, and a stage runs again only when the content of its inputs changes. The partition runs at 4 threads and the top at 8, since the router's results follow the thread count. `make signoff SIGNOFF_FLAGS=--record` also writes the runs' figures to `runs/signoff.csv`, as the release run did. Sign-off marks `lock` not applicable in a checkout that has no copy of the specification's lock beside it, as the release run's was; `make lock` compares it where it is (LOCK PASS at `88c59f9`).
 
-Other targets: `make synth`, `make route-link_port`, `make flat-timing` (both levels flat, each partition with its own parasitics, in both modes at SS and FF), `make project-checks` (SLVT share, channels, PLL keep-out, VDDA drop, clock trees, forwarded clocks, scan and four-state reset), `make cell-kinds` (the top's placed cells by kind at each stage), `make hold-loads` (the top's hold buffers by the loads they feed), `make port-groups` and `make reg-port-window` (reports of the partition port groups' slack and of the register port's window on the routed top), `make equiv-link_port`, `make equiv-torus_router` and `make model` (the protocol models, outside CI; needs the rumur package).
+Other targets: `make synth`, `make route-link_port`, `make flat-timing` (both levels flat, each partition with its own parasitics, in both modes at SS and FF), `make project-checks` (SLVT share, channels, PLL keep-out, VDDA drop, clock trees, forwarded clocks, scan, four-state reset and the register port's window, with its self-test on the layout before the ECO), `make cell-kinds` (the top's placed cells by kind at each stage), `make hold-loads` (the top's hold buffers by the loads they feed), `make port-groups` and `make reg-port-window` (reports of the partition port groups' slack and of the register port's window on the routed top), `make equiv-link_port`, `make equiv-torus_router` and `make model` (the protocol models, outside CI; needs the rumur package).
 
 The documents are in [doc/](doc/): the specification, the interface, the integration notes and the design review.
