@@ -553,7 +553,7 @@ The south edge carries the link ports (159 + 50 bits in, 159 + 50 bits out at ``
 Top
 ~~~
 
-The top outline is an L drawn as a polygon die: a bar along the chip's south edge and an arm up its east edge, around the host-interface block in the notch. As built, its corners are (0, 0), (456.14, 0), (456.14, 297.27), (386.15, 297.27), (386.15, 217.35) and (0, 217.35) um.
+The top outline is an L drawn as a polygon die: a bar along the chip's south edge and an arm up its east edge, around the host-interface block in the notch. The bar is exactly as long as the six partitions and their channels, and the arm rises from the strip's east end, above ``u_port_zn``. Its corners are (0, 0), (380.16, 0), (380.16, 297.27), (310.12, 297.27), (310.12, 217.35) and (0, 217.35) um, a bounding box of 380.16 x 297.27 um (113,010 um2), of which the L covers 88,227 um2.
 
 .. list-table:: Top regions
    :header-rows: 1
@@ -564,23 +564,23 @@ The top outline is an L drawn as a polygon die: a bar along the chip's south edg
      - y (um)
      - contents
    * - port strip
-     - 0 to 386
+     - 0 to 380
      - 0 to 10.8
      - a buffer for each link port, on the die's south edge below its partition pin
    * - partitions
      - 0 to 380
      - 10.8 to 127.4
-     - ``u_port_xp`` to ``u_port_zn`` west to east, 58.32 x 116.64 um each with 6.048 um channels
+     - ``u_port_xp`` to ``u_port_zn`` west to east, 58.32 x 116.64 um each with 6.048 um channels; ``u_port_zn`` ends at the east edge
    * - north strip
-     - 0 to 386
+     - 0 to 380
      - 127.4 to 217.4
      - top logic and buses, the hub (crossbar, allocator, credit broadcast, host ports) from x = 78.5 to 301.6 um
    * - arm
-     - 386 to 456
-     - 0 to 297.3
-     - clock and reset control, register port and core registers at its foot; PLL (40 x 48 um) against the east edge at y = 233.3 um with a 5 um cell-free halo
+     - 310 to 380
+     - 127.4 to 297.3
+     - clock and reset control, register port and core registers at its foot, in the strip above ``u_port_zn``; PLL (40 x 48 um) against the east edge at y = 233.3 um with a 5 um cell-free halo
 
-Six partitions with five 6.048 um channels take 380 um (channels stay within the 12 um limit and carry only straps and fill, because no partition has pins on its west or east edge). The strip is 90 um tall, since the hub's horizontal wiring has only M2, M4 and M6, and at 55 um it overflowed global routing. The congestion broadcast from the arm to ``u_port_xp`` spans about 400 um. Host pins sit on the strip's north edge above the hub, register and scan pins on the arm's west edge, and ``ref_clk`` beside the PLL. M7 runs vertically, so the top's horizontal buses stay in the north strip.
+Six partitions with five 6.048 um channels take 380 um (channels stay within the 12 um limit and carry only straps and fill, because no partition has pins on its west or east edge). Each link's forwarded clock leaves from the south edge in the channel east of its partition, except ``clk_core_link_zn``, whose partition ends at the die edge, which leaves 1.5 um east of the middle of the channel west of it. The strip is 90 um tall, since the hub's horizontal wiring has only M2, M4 and M6: at 55 um it overflowed global routing by 40% in the hub's centre, and at 90 um the first global routes still exceed the tracks by 81,000 (6% of the demand) before the router's extra passes clear them, with the tightest spot at the hub's south edge. The arm's foot stands in the strip, so the clock trunk and the buses from the arm to ``u_port_xp`` are about 76 um shorter than beside the partitions, and the congestion broadcast spans about 330 um. Host pins sit on the strip's north edge above the hub, register and scan pins on the arm's west edge, facing the notch, and ``ref_clk`` beside the PLL. M7 runs vertically, so the top's horizontal buses stay in the north strip.
 
 The PLL's abstract has obstructions on every layer over its outline with only its own pins cut out, so no signal wire can cross it. The grid script keeps VDD and VSS straps off it, VDDA and VSSA drop from the bumps above straight to its pins, through a 2 um bar at each bump's inner edge, and the halo is a placement blockage (R13).
 

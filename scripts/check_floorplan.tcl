@@ -58,6 +58,20 @@ proc pins_face_centre {inst} {
   expr {($pin_x > $box_centre) == ($box_centre < $die_centre)}
 }
 
+proc nearest_partition {block x} {
+  set nearest ""
+  set best ""
+  foreach inst [instances_of $::partition] {
+    set box [$inst getBBox]
+    set distance [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x > [$box xMax] ? $x - [$box xMax] : 0)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  return $nearest
+}
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -209,14 +223,14 @@ if {$design eq "link_port"} {
   record outline [expr {[llength $points] == 6 && $bar_top < [$die yMax] && $arm_left > [$die xMin]}] \
     "[llength $points] corners, bar [microns [$die dx]] x [microns $bar_top] um, arm [microns [expr {[$die xMax] - $arm_left}]] x [microns [expr {[$die yMax] - $bar_top}]] um"
 
-  # partitions west to east against the south edge, with narrow channels
+  # partitions west to east over the port strip along the south edge, with narrow channels
   set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [instances_of $partition]]
   set names [lmap inst $partitions {$inst getName}]
   set channels {}
   set abutting 1
   set previous ""
   foreach inst $partitions {
-    if {[[$inst getBBox] yMin] != [$die yMin] || [$inst getOrient] ne "R0"} {
+    if {[[$inst getBBox] yMin] != [$die yMin] + round($port_strip * $dbu) || [$inst getOrient] ne "R0"} {
       set abutting 0
     }
     if {$previous ne ""} {
@@ -226,7 +240,7 @@ if {$design eq "link_port"} {
   }
   set widest [tcl::mathfunc::max {*}$channels]
   record partitions [expr {$names eq $partition_order && $abutting && $widest <= $longest_channel}] \
-    "$names against the south edge, channels $channels um (at most $longest_channel)"
+    "$names over the [microns [expr {round($port_strip * $dbu)}]] um port strip, channels $channels um (at most $longest_channel)"
 
   # the PLL against the east edge in the arm, pins toward the centre
   set pll_inst [lindex [instances_of $pll] 0]
@@ -282,7 +296,7 @@ if {$design eq "link_port"} {
   record keep-outs [expr {[llength $intruders] == 0 && [llength $crossing] == 0}] \
     "PLL halo of $target_pll_halo um with [llength $intruders] cells inside [lrange $intruders 0 4], [llength $crossing] nets other than the PLL's own over it [lrange $crossing 0 4]"
 
-  # pin sides: links on their partition's south pins, host ports above the hub, control on the arm, reference by the PLL
+  # pin sides: links on their partition's south pins, their clocks in a channel beside it, host ports above the hub, control on the arm, reference by the PLL
   set hub [lindex [[$block findRegion hub] getBoundaries] 0]
   set misplaced {}
   set counted 0
@@ -299,7 +313,10 @@ if {$design eq "link_port"} {
       set owner [$block findInst u_port_$direction]
       set owner_box [$owner getBBox]
       if {$clock ne ""} {
-        set good [expr {[$box yMin] == [$die yMin] && $x > [$owner_box xMax] && $x - [$owner_box xMax] < $longest_channel * $dbu}]
+        set east [expr {$x > [$owner_box xMax] && $x - [$owner_box xMax] < $longest_channel * $dbu}]
+        set west [expr {[$owner_box xMax] == [$die xMax] && $x < [$owner_box xMin] && [$owner_box xMin] - $x < $longest_channel * $dbu}]
+        set nearest [nearest_partition $block $x]
+        set good [expr {[$box yMin] == [$die yMin] && ($east || $west) && $nearest eq $owner}]
       } else {
         set good [expr {[$box yMin] == [$die yMin] && $x > [$owner_box xMin] && $x < [$owner_box xMax]}]
       }

@@ -23,7 +23,7 @@ MACRO_MODELS = models/fakeregfile_128x64.v models/fakeregfile_64x64.v
   selftest-handoff
 
 # checks of the routed levels and the sign-off run, for make signoff
-project-checks: check-slvt check-channels check-pll check-vdda check-clock-tree check-forwarded-clocks check-scan-link_port \
+project-checks: check-floorplan-torus_router check-slvt check-channels check-pll check-vdda check-clock-tree check-forwarded-clocks check-scan-link_port \
   check-scan-torus_router check-reset-outputs check-reg-port selftest-reg-port
 	@echo "checks: all passed"
 

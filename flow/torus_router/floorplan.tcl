@@ -54,12 +54,13 @@ proc common_step {a b} {
 set block_step_x [common_step $site_width $track_pitch]
 set block_step_y [common_step $row_height $track_pitch]
 
-# Lay out the L: partitions along the south edge, the strip above them, the arm at the east end
-# The channel is rounded up to the next step, so that it never comes out narrower than set.
+# Lay out the L: partitions along the south edge, the strip above them, the arm over the east end
+# The channel is rounded up to the next step, so that it never comes out narrower than set. The
+# bar ends at the last partition's east edge, and the arm rises from the strip above it.
 set pitch [expr {ceil(($partition_width + $channel_width) / $block_step_x - 1e-6) * $block_step_x}]
 set partitions_right [expr {5 * $pitch + $partition_width}]
-set arm_left [snap [expr {$partitions_right + $channel_width}] $site_width]
-set width [snap [expr {$arm_left + $arm_width}] $site_width]
+set width [snap $partitions_right $site_width]
+set arm_left [snap [expr {$width - $arm_width}] $site_width]
 set bar_height [snap [expr {$port_strip + $partition_height + $strip_height}] $row_height]
 set height [snap [expr {$bar_height + $arm_rise}] $row_height]
 set m $core_margin
@@ -322,11 +323,15 @@ proc ports_with {block prefixes} {
   return [lsort -dictionary $found]
 }
 
-# forwarded link clocks in the channel east of each partition
+# forwarded link clocks in the channel beside each partition
+# The last partition ends at the die edge, so its clock shares the channel west of it.
 set index 0
 foreach name $partition_order {
   set direction [string range $name end-1 end]
   set x [expr {$index * $pitch + $partition_width + $channel_width / 2}]
+  if {$index == [llength $partition_order] - 1} {
+    set x [expr {$index * $pitch - $channel_width / 2 + $forwarded_pin_offset}]
+  }
   place_pin_row [list clk_core_link_$direction] $pin_layer_vertical south 0 [expr {$x - 0.5}] [expr {$x + 0.5}]
   incr index
 }

@@ -49,6 +49,8 @@ set arm_prefixes {reg_ scan_ test_mode core_rst_n mgmt_rst_n}
 set host_prefixes {host_ clk_core_host}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# the last link clock's pin, east of the channel's middle, where the one before it stands
+set forwarded_pin_offset 1.5
 
 # timing
 set asynchronous_inputs {core_rst_n mgmt_rst_n}
