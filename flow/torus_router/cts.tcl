@@ -45,14 +45,14 @@ source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
 
 # Repair the functional mode, with a hold margin for the flat timing of both levels
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Add scan shift and repair what it misses
 # Its chain paths stay inside the top, so the flat timing margin would only pad them.
 add_scan_mode
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $scan_hold_margin
+repair_hold $scan_hold_margin
 
 # Legalize, with the new cells in their regions
 settle_regions

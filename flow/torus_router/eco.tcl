@@ -41,7 +41,7 @@ source $::env(FLOW_DIR)/torus_router/partition_clock.tcl
 rebalance_partition_taps
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
+repair_hold [expr {$hold_margin / 2.0}]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -22,11 +22,11 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 add_scan_mode
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $scan_hold_margin
+repair_hold $scan_hold_margin
 settle_regions
 detailed_placement
 check_placement -verbose

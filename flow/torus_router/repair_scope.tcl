@@ -23,3 +23,12 @@ proc add_scan_mode {} {
   set_mode func
   puts "repair_scope: scan shift timed beside the functional mode at [join $::corners {, }]"
 }
+
+# Repair hold with the kit's delay cells too
+# The platform's dont_use pattern for weak cells bars them, and plain buffers give a third of
+# their delay for the same area.
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells $::hold_cells]
+}

@@ -100,6 +100,7 @@ set clock_wire_layer M5
 # No skew on purpose, so that repair keeps the tree and the partitions' taps stay balanced against it
 set clock_max_skew 0
 set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set scan_hold_margin 3
 
 # core clock trunk and partition branches
