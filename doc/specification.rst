@@ -649,7 +649,7 @@ Timing plan
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 40 ps setup uncertainty (which includes the PLL's 15 ps cycle jitter) and 8 ps hold uncertainty. Switch allocation is the tightest path, about 1,000 ps of logic against the 1,136 ps left of the period after uncertainty, so its eligibility terms come from registers.
 
-Every partition port is registered inside the partition. The top's own ports take the specification's budgets outside: 640 ps on ``link_*``, 470 ps on ``host_*`` and 4 ns on ``reg_*``, each counted from the mean clock arrival at the top's registers. The register port's inputs are also held from the ``ref_clk`` edge at the pin, with an earliest delay of 0, because the shift alignment puts the management clock's mean some 625 ps after that edge at SS and a master on the same reference clock launches at the edge; the ECO pads them for it, and ``check-reg-port`` holds the layout to it (design review, K7). A partition's budget on each of its port groups is the time that the top takes on its side of the pin: the die edge's 640 ps or the hub's register, the top's buffers and wire, and the offset between the two levels' clocks, all measured on the routed top. For every port ``p`` of a group and every partition instance ``i``, with slacks read in the flow's timing of the routed partition and of the routed top (through the pin):
+Every partition port is registered inside the partition. The top's own ports take the specification's budgets outside: 640 ps on ``link_*``, 470 ps on ``host_*`` and 4 ns on ``reg_*``, each counted from the mean clock arrival at the top's registers. The register port's inputs are also held from the ``ref_clk`` edge at the pin, with an earliest delay of 0, because the management clock's mean arrives some 140 ps after that edge at SS and a master on the same reference clock launches at the edge; the ECO pads them for it, and ``check-reg-port`` holds the layout to it (design review, K7). A partition's budget on each of its port groups is the time that the top takes on its side of the pin: the die edge's 640 ps or the hub's register, the top's buffers and wire, and the offset between the two levels' clocks, all measured on the routed top. For every port ``p`` of a group and every partition instance ``i``, with slacks read in the flow's timing of the routed partition and of the routed top (through the pin):
 
 ::
 

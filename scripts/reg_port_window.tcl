@@ -2,7 +2,7 @@
 #
 # The constraints count the register port's budgets from the mean arrival of the management
 # clock at the top's registers. A master that runs on the same reference clock sees the edge at
-# the block's ref_clk pin instead, some 300 to 650 ps earlier. This report times the routed top at
+# the block's ref_clk pin instead, some 70 to 140 ps earlier. This report times the routed top at
 # one corner with the reg_* delays counted from the ideal edge at the ref_clk pin, with the
 # constraints' derates and without their clock uncertainty, and writes, for that edge:
 #   inputs:  the earliest time the new value may appear at a pin (hold) and the latest (setup);

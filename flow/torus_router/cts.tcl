@@ -20,6 +20,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 source $::env(FLOW_DIR)/torus_router/partition_clock.tcl
 detach_partition_clocks
 detach_forwarded_clocks
+detach_test_clock_inputs
 build_clock_trunk
 clock_tree_synthesis -max_skew $clock_max_skew
 repair_clock_nets
@@ -34,7 +35,7 @@ estimate_parasitics -placement
 
 # Feed the partitions' clock pins, each delayed to even the hold slack of its link ports
 build_partition_clocks
-balance_management_tree
+balance_management_test_path
 build_forwarded_clocks
 protect_clock_nets
 

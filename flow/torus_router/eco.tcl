@@ -16,7 +16,7 @@ source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
 
 # Hold the register port's inputs from the ref_clk edge at the pin (design review, K7)
 # The constraints count the port's earliest input delay from the management clock's mean
-# arrival at the registers, some 300 to 650 ps after that edge. A master on the same reference
+# arrival at the registers, some 140 ps after that edge at SS. A master on the same reference
 # clock launches at the edge, so the ECO pads these inputs until a value may arrive at the pin
 # right after it. This only tightens the specification's budget, which the constraints keep.
 # It is done here alone, on the routed layout, so that the earlier stages stay as they were.

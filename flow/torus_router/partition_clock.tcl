@@ -35,7 +35,7 @@ proc spine_buffer {block master name input x y} {
 proc protect_clock_nets {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clock_trunk_* [$inst getName]] || [string match partition_clock_* [$inst getName]] || [string match forwarded_clock_* [$inst getName]]} {
+    if {[string match clock_trunk_* [$inst getName]] || [string match partition_clock_* [$inst getName]] || [string match forwarded_clock_* [$inst getName]] || [string match management_clock_* [$inst getName]]} {
       set net [[$inst findITerm Y] getNet]
       if {$net ne "NULL"} {
         $net setDoNotTouch 1
@@ -366,116 +366,113 @@ proc build_partition_clocks {} {
   }
 }
 
-# Management tree delay for scan shift
-# Shift clocks both domains from ref_clk: the core registers through the test clock mux and the
-# core tree, the management registers through their own much shorter tree. Left so, hold repair
-# in shift pads every core-to-management path by the difference, and those paths are crossings
-# with a bound of one core period in functional mode. So the management tree is delayed at its
-# root until its registers are clocked with the core registers in shift. Functional mode loses
-# nothing by it, since its crossings ignore clock latency and the register port has 4 ns.
+# Management tree and its test path
+# ref_clk reaches the core registers through the test clock mux and the management registers
+# through a mux of their own, whose two inputs both take it. Seen through the muxes, the tree
+# builder would balance the management registers against the core registers, and delayed them
+# by some 500 ps in functional mode too. So both test inputs wait off the net until the trees
+# are built. Then the management mux's test input alone gets delay cells until, in scan, the
+# management registers are clocked with the core registers: shift and capture then time the
+# paths between the domains as in functional mode, while the register port keeps a short
+# management insertion.
 
-# Whether the tree below a pin reaches the given pin, through buffers and inverters
-proc clock_branch_reaches {iterm target} {
-  if {$iterm eq $target} {
-    return 1
-  }
-  set inst [$iterm getInst]
-  if {![string match *BUF* [[$inst getMaster] getName]] && ![string match *INV* [[$inst getMaster] getName]]} {
-    return 0
-  }
-  foreach output [$inst getITerms] {
-    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-      foreach sink [[$output getNet] getITerms] {
-        if {[$sink isInputSignal] && [clock_branch_reaches $sink $target]} {
-          return 1
-        }
-      }
+# Take the test inputs of both clock muxes off ref_clk, ahead of the tree
+proc detach_test_clock_inputs {} {
+  set block [ord::get_db_block]
+  set ::reference_net [[$block findBTerm ref_clk] getNet]
+  set ::test_clock_inputs [dict create]
+  foreach mux_name [list $::clock_mux $::management_mux] {
+    set mux [$block findInst $mux_name]
+    set input [$mux findITerm $::mux_test_input]
+    if {[$input getNet] ne $::reference_net} {
+      error "partition_clock: [$mux getName]/$::mux_test_input is not on ref_clk"
     }
+    $input disconnect
+    $mux setDoNotTouch 1
+    dict set ::test_clock_inputs $mux_name $input
   }
-  return 0
+  puts "partition_clock: test inputs of [join [dict keys $::test_clock_inputs] {, }] held out of the trees"
 }
 
-proc balance_management_tree {} {
+# Mean late rising arrival at the clock pins of one clock's own registers
+proc clock_register_mean {clock_name other_name} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+    set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {$clock_name ni $names || $other_name in $names || [get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > -1e9 && $arrival < 1e9} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "partition_clock: no register on $clock_name alone"
+  }
+  expr {$total / $count}
+}
+
+proc pin_arrival {name} {
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {$arrival eq "" || $arrival < -1e9 || $arrival > 1e9} {
+    error "partition_clock: no arrival at $name"
+  }
+  return $arrival
+}
+
+# Give the core mux its test input back, and delay the management mux's until scan balances
+# The scan arrivals follow from the functional ones: each domain's registers move by the
+# difference between the arrivals at its mux's test and functional inputs.
+proc balance_management_test_path {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set delay_master [$db findMaster $::root_delay_cell]
+  dict for {mux_name pin} $::test_clock_inputs {
+    [$block findInst $mux_name] setDoNotTouch 0
+  }
+  [dict get $::test_clock_inputs $::clock_mux] connect $::reference_net
+  estimate_parasitics -placement
+  set input $::mux_test_input
+  set core_scan [expr {[clock_register_mean clk_core clk_mgmt] - [pin_arrival $::clock_mux/$::mux_functional_input] \
+    + [pin_arrival $::clock_mux/$input]}]
+  set management_functional [clock_register_mean clk_mgmt clk_core]
+  set management_input [pin_arrival $::management_mux/$::mux_functional_input]
 
-  # Find the mux inputs fed by ref_clk and by the PLL
-  set mux [$block findInst $::clock_mux]
-  set reference_pin ""
-  set pll_pin ""
-  foreach iterm [$mux getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set pin [sta::find_pin [$mux getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq "NULL" || $pin eq ""} {
-      error "balance_management_tree: no timing pin for [$mux getName]/[[$iterm getMTerm] getName]"
-    }
-    set clock_names [lmap clock [get_property $pin clocks] {get_name $clock}]
-    if {"clk_mgmt" in $clock_names} {
-      set reference_pin $iterm
-      set reference_arrival [get_property $pin arrival_max_rise]
-    } elseif {"clk_core" in $clock_names} {
-      set pll_arrival [get_property $pin arrival_max_rise]
-      set pll_pin $iterm
-    }
-  }
-  if {$reference_pin eq "" || $pll_pin eq ""} {
-    error "balance_management_tree: no ref_clk or PLL input found on [$mux getName]"
-  }
-
-  # Walk down from ref_clk to the first net where the management tree leaves the mux's branch
-  set net [[$block findBTerm ref_clk] getNet]
-  while {1} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend sinks $iterm
-      }
-    }
-    if {[llength $sinks] != 1} {
-      break
-    }
-    set inst [[lindex $sinks 0] getInst]
-    if {$inst eq $mux} {
-      break
-    }
-    set net [[$inst findITerm Y] getNet]
-  }
-  set management_sinks {}
-  foreach sink $sinks {
-    if {![clock_branch_reaches $sink $reference_pin]} {
-      lappend management_sinks $sink
-    }
-  }
-  if {[llength $management_sinks] == 0} {
-    error "balance_management_tree: the management tree does not leave the mux's branch at [$net getName]"
-  }
-
-  # Delay the management branch until its mean arrival matches the core registers' in shift
-  set target [expr {[mean_clock_arrival clk_core SS] + $reference_arrival - $pll_arrival}]
-  lassign [[[lindex $management_sinks 0] getInst] getLocation] at_x at_y
+  set mux [$block findInst $::management_mux]
+  lassign [$mux getLocation] at_x at_y
+  set test_input [dict get $::test_clock_inputs $::management_mux]
+  $test_input connect $::reference_net
+  estimate_parasitics -placement
   set added 0
-  set feed $net
-  while {[mean_clock_arrival clk_mgmt SS] < $target - $::root_delay_step / 2 && $added < 2 * $::spine_delay_limit} {
+  set feed $::reference_net
+  while {$management_functional - $management_input + [pin_arrival $::management_mux/$input] < $core_scan - $::root_delay_step / 2 \
+    && $added < $::management_delay_limit} {
     set delay [odb::dbInst_create $block $delay_master management_clock_delay_$added]
     set delayed [odb::dbNet_create $block management_clock_delay_${added}_clk]
     [$delay findITerm A] connect $feed
     [$delay findITerm Y] connect $delayed
-    foreach sink $management_sinks {
-      $sink disconnect
-      $sink connect $delayed
-    }
+    $test_input disconnect
+    $test_input connect $delayed
     $delay setLocation $at_x $at_y
     $delay setPlacementStatus PLACED
     $delay setDoNotTouch 1
+    $delayed setSigType CLOCK
     set feed $delayed
     incr added
     estimate_parasitics -placement
   }
-  puts [format "partition_clock: management tree delayed by %d cells, mean arrival %.1f ps against %.1f ps for the core registers in shift" \
-    $added [mean_clock_arrival clk_mgmt SS] $target]
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm $input]
+    if {[string match AO22* [[$inst getMaster] getName]] && $pin ne "NULL" && [$pin getNet] eq "NULL"} {
+      error "partition_clock: [$inst getName]/$input is left open, a copy of a clock mux made while its test input was off"
+    }
+  }
+  set management_scan [expr {$management_functional - $management_input + [pin_arrival $::management_mux/$input]}]
+  puts [format "partition_clock: management test path delayed by %d cells, scan mean %.1f ps against %.1f ps for the core registers, functional mean %.1f ps" \
+    $added $management_scan $core_scan $management_functional]
   uplevel #0 {
     settle_regions
     detailed_placement

@@ -105,6 +105,10 @@ set scan_hold_margin 3
 
 # core clock trunk and partition branches
 set clock_mux u_clock_reset.u_test_mux.u_mux
+set management_mux u_clock_reset.u_mgmt_mux.u_mux
+set mux_functional_input A1
+set mux_test_input B1
+set management_delay_limit 40
 set trunk_cell BUFx16f_ASAP7_75t_R
 set trunk_step 90.0
 set spine_cell $trunk_cell

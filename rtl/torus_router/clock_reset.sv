@@ -41,7 +41,16 @@ module clock_reset (
     .clk    (clk_core)
   );
 
-  assign clk_mgmt = ref_clk;
+  // Give the management clock a test path of its own
+  // Both inputs take ref_clk. The layout delays the test input alone, so that in scan the
+  // management registers are clocked with the core registers behind u_test_mux, while in
+  // functional mode their clock keeps a short insertion from the pin.
+  clock_mux u_mgmt_mux (
+    .clk0   (ref_clk),
+    .clk1   (ref_clk),
+    .select (test_mode),
+    .clk    (clk_mgmt)
+  );
 
   // Forward the core clock
   clock_buffer u_host_clock (
