@@ -1,13 +1,16 @@
 # Top region membership
 
 # Give each cell that lies outside its group's region to the region where it lies, or to none
-# A cell in a region's box, or over the partitions below it, belongs to that region. Repair puts
+# A cell in a region's box, in the core margin above it, or over the partitions below it, belongs
+# to that region. Port buffers start at their pins in the margin, and pushed out of the hub
+# they drove the host pins over 110 um of wire. Repair puts
 # new buffers along their nets, in the driver's group or in none. The legalizer keeps cells of
 # no group out of a region and pulls a group's cells into it, and either can carry a buffer
 # over 100 um.
 proc settle_regions {} {
   set block [ord::get_db_block]
   set halo [expr {round($::macro_row_halo * [$block getDbUnitsPerMicron])}]
+  set margin [expr {round($::core_margin * [$block getDbUnitsPerMicron])}]
   set covered {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -29,7 +32,7 @@ proc settle_regions {} {
     set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
     set home "NULL"
     dict for {group box} $boxes {
-      if {$x <= [$box xMin] || $x >= [$box xMax] || $y >= [$box yMax]} {
+      if {$x <= [$box xMin] || $x >= [$box xMax] || $y >= [$box yMax] + $margin} {
         continue
       }
       set inside [expr {$y > [$box yMin]}]
