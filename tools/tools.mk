@@ -5,6 +5,8 @@ EQCHECK ?= eqcheck
 
 # place and route, which the layout stages run
 PNR ?= laypnr
+# its own settings, which the top's repair stages source
+export PNR_SETTINGS := $(CURDIR)/tools/router_settings.tcl
 
 # slow-corner views of the macros, last on the synthesis command line
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
