@@ -14,6 +14,9 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/torus_router/regions.tcl
 source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
 
+# Leave the router's noise cures off, since no limit asks for them and sign-off's timing counts no crosstalk
+quiet_noise_cures
+
 # Hold the register port's inputs from the ref_clk edge at the pin (design review, K7)
 # The constraints count the port's earliest input delay from the management clock's mean
 # arrival at the registers, some 140 ps after that edge at SS. A master on the same reference

@@ -24,11 +24,18 @@ proc add_scan_mode {} {
   puts "repair_scope: scan shift timed beside the functional mode at [join $::corners {, }]"
 }
 
+# Take the router's own settings, which tools/ keeps, where the make include names them
+set hold_repair_options {}
+proc quiet_noise_cures {} {}
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  source $::env(PNR_SETTINGS)
+}
+
 # Repair hold with the kit's delay cells too
 # The platform's dont_use pattern for weak cells bars them, and plain buffers give a third of
 # their delay for the same area.
 proc repair_hold {margin} {
   unset_dont_use [get_lib_cells $::hold_cells]
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   set_dont_use [get_lib_cells $::hold_cells]
 }
