@@ -1,7 +1,7 @@
 Pampas-RTR design review
 ========================
 
-The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the plan. Each fault below was shown with a failing case and has been fixed in the plan. A second review of the fixed plan found cases C1 to C5, and model checking of the link protocol and the allocator pipeline found M1 to M4. The change of the top's clock tree to a shared trunk, and the partition's per-group port budgets, were reviewed in the same way and gave K1 to K10. Each row names the testbench run, model or check that covers it, or says that none does yet. The testbench runs are described in the specification's verification plan.
+The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the plan. Each fault below was shown with a failing case and has been fixed in the plan. A second review of the fixed plan found cases C1 to C5, and model checking of the link protocol and the allocator pipeline found M1 to M4. The change of the top's clock tree to a shared trunk, and the partition's per-group port budgets, were reviewed in the same way and gave K1 to K10. The top's outline of release 2.0, with the arm over the strip's east end, was reviewed in the same way before it was signed off and gave F1 to F3, none serious. Each row names the testbench run, model or check that covers it, or says that none does yet. The testbench runs are described in the specification's verification plan.
 
 Severity is *serious* when the fault loses or corrupts data, deadlocks, or misses a target, and *minor* when it costs performance or area only.
 
@@ -167,7 +167,7 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
    * - K7
      - The management tree is delayed by about 640 ps at SS to meet the core tree in shift, in functional mode too, and the register port's budget counts from that delayed mean with an earliest delay of 0. A master on the reference clock with little clock-to-output can change its outputs before the capture edge.
      - serious
-     - The ECO now holds the register port's inputs from the ``ref_clk`` edge at the pin with an earliest delay of 0 and pads them; the constraints keep the specification's budget from the mean. On the release 1.1 layout (``67626c0``) inputs had to hold until 541.8 ps after the edge at SS and 269.3 ps at FF; on release 1.2 (``88c59f9``) they may change from 309.9 ps before it at SS and 167.5 ps before it at FF, for 1,016 more hold buffers. The management tree is still delayed for shift.
+     - The ECO now holds the register port's inputs from the ``ref_clk`` edge at the pin with an earliest delay of 0 and pads them; the constraints keep the specification's budget from the mean. On the release 1.1 layout (``67626c0``) inputs had to hold until 541.8 ps after the edge at SS and 269.3 ps at FF; on release 1.2 (``88c59f9``) they may change from 309.9 ps before it at SS and 167.5 ps before it at FF, for 1,016 more hold buffers. Release 2.0 (``740da83``) takes the shift balance off the functional path: the management registers take ``ref_clk`` through a clock mux of their own whose test input alone is delayed, so the management mean is 160.3 ps after the edge at SS, the ECO pads the inputs with 76 hold cells, and they may change from 48.3 ps before the edge at SS and 16.3 ps before it at FF.
      - ``check-reg-port`` in the project checks, with the layout before the ECO as its refused input; ``make reg-port-window``
    * - K8
      - The earliest budgets named no corner, and ASAP7 cells at FF run at about half their SS delay.
@@ -184,3 +184,18 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
      - minor
      - Corrected.
      - documents
+   * - F1
+     - The integration notes and the README still gave the old outline (456.14 x 297.27 um), and the Top section's L area (88,227 um2) was off the floorplan report's 88,225 um2.
+     - minor
+     - The documents take the outline from the floorplan report of the release run.
+     - floorplan report, hand-off LEF's ``SIZE``
+   * - F2
+     - The Clock tree section derived the insertion target from the old geometry (475 um of route, a 316 um trunk), and the Top section said the channels carry only straps and fill while the zp and zn channel now carries two forwarded clocks.
+     - minor
+     - Re-derived from the new layout, and the channel sentence corrected.
+     - ``check-clock-tree``, the clock stage's log
+   * - F3
+     - The floorplan check, changed to let ``clk_core_link_zn`` stand west of its partition, accepted any link clock within 12 um on either side, so the zp and zn clock pins swapped would pass.
+     - minor
+     - A clock may stand west of its partition only where the partition ends at the die edge, and must be nearer its own partition than any other.
+     - top floorplan check in the project checks, which refused the layout with the two pins swapped

@@ -15,8 +15,8 @@ view is taken from the routed layout of its level (``build/LEVEL/6_final.odb``) 
 extraction, which are read and never written. Set ``HANDOFF_DIR`` to write the views to another
 folder. Each corner's model and each mode's constraints are written in a router session of their
 own, and the working files and logs go to ``work`` beside the two level folders.
-The views in the table were built by the release run of commit ``88c59f9`` (the runs'
-record of release 1.2), whose check of the 18 views passed.
+The views in the table were built by the release run of commit ``740da83`` (the runs'
+record of release 2.0), whose check of the 18 views passed.
 
 .. list-table::
    :header-rows: 1
@@ -95,14 +95,20 @@ Placement in the chip
 ---------------------
 
 The block is an L: a bar along the chip's south edge and an arm up its east edge, around the
-host-interface block in the notch. Link pins leave on the die's south edge, straight below
-each partition's own pins, through a buffer each in a 10.8 um strip under the partitions, so
-the PHY adapters sit directly below them. Host pins face the notch on
+host-interface block in the notch. The bar ends at the last partition's east edge, and the arm
+rises from the bar's east end. Its corners are (0, 0), (380.16, 0), (380.16, 297.27),
+(310.122, 297.27), (310.122, 217.35) and (0, 217.35) um, so the notch is 310.122 um wide and
+79.92 um tall. Link pins leave on the die's south edge, straight below each partition's own
+pins, through a buffer each in a 10.8 um strip under the partitions, so the PHY adapters sit
+directly below them. Each link's forwarded clock leaves on the south edge in the channel east
+of its partition, except ``clk_core_link_zn``, which leaves in the channel west of
+``u_port_zn``, 1.5 um east of ``clk_core_link_zp``. Host pins face the notch on
 the north edge of the bar's strip, above the hub. Register, scan, test and reset pins are on
 the arm's west edge, and ``ref_clk`` enters beside the PLL, whose VDDA and VSSA come from
 dedicated bumps above it. The top routes up to M7. M8 and M9 carry the core grid, which
 expects VDD and VSS bumps on a 50 um pitch over the whole outline, on the M9 straps. The
-bounding box is 456.14 x 297.27 um.
+bounding box is 380.16 x 297.27 um (113,010 um2), the ``SIZE`` of the abstract, and the L
+covers 88,225 um2.
 
 Clocks
 ------
@@ -115,17 +121,17 @@ within the core tree's skew of the mean arrival at the port registers, which is 
 reference that the port budgets use (640 ps on links, 470 ps on host ports). The register
 port is timed on ``ref_clk`` with a 4 ns budget.
 
-That budget counts from the management clock's mean arrival at the top's registers, which
-the shift alignment delays to 626.0 ps after the ``ref_clk`` edge at the pin at SS and 309.8
-ps at FF. The layout therefore also holds the inputs from the edge at the pin: on the routed
-top of the release run of commit ``88c59f9``, ``make reg-port-window`` reads, with the
-constraints' 5% derate and no clock uncertainty, that a value launched on ``reg_*`` at an
-edge must reach the pins by 9,080.2 ps after it (SS; 9,607.2 ps at FF) to be taken at the next
-edge, while the value before it has to stay at the pins only until 309.9 ps before the edge
-(SS; 167.5 ps at FF) to be taken at this one. A master on the same reference clock may thus
-launch at the edge with any clock-to-output. The outputs change no earlier than
-994.0 ps (SS) and 488.5 ps (FF) after the edge and are valid by 1,263.9 ps (SS) and 610.1 ps
-(FF). ``make check-reg-port`` fails a layout whose inputs must hold past the edge.
+That budget counts from the management clock's mean arrival at the top's registers, 160.3 ps
+after the ``ref_clk`` edge at the pin at SS. The management registers take ``ref_clk``
+through a clock mux of their own, which delays them only in scan. The layout also holds the
+inputs from the edge at the pin: on the routed top of the release run of commit ``740da83``,
+``make reg-port-window`` reads, with the constraints' 5% derate and no clock uncertainty,
+that a value launched on ``reg_*`` at an edge must reach the pins by 9,802.5 ps after it (SS;
+9,918.9 ps at FF) to be taken at the next edge, while the value before it has to stay at the
+pins only until 48.3 ps before the edge (SS; 16.3 ps at FF) to be taken at this one. A master
+on the same reference clock may thus launch at the edge with any clock-to-output. The outputs
+change no earlier than 367.6 ps (SS) and 182.9 ps (FF) after the edge and are valid by
+563.7 ps (SS) and 272.0 ps (FF). ``make check-reg-port`` fails a layout whose inputs must hold past the edge.
 
 Partition budgets
 -----------------
@@ -136,8 +142,9 @@ partition's functional constraints hold exactly these numbers, and its sign-off 
 the same. Each was derived port by port from the routed top and the routed partition, as the
 specification's timing plan gives it, with a margin kept for the top. The slack columns give
 the least over the six partitions of the paths through the group's pins, as ``make
-port-groups`` reports them on the routed top of the release run, commit ``88c59f9`` (setup at
-SS, hold at SS and FF).
+port-groups`` reports them on the routed top of the release run, commit ``740da83`` (setup at
+SS, hold at SS and FF). Every group keeps slack on the new top, so the budgets, derived on the
+release 1.2 top, still hold and the partition was not signed off again.
 
 .. list-table:: Partition budgets, func mode (ps)
    :header-rows: 1
@@ -158,99 +165,99 @@ SS, hold at SS and FF).
      - -20
      - 640 ps at the die edge, port buffer, wire, clock offset
      - 22 / 8
-     - 30.5
-     - 99.0
-     - 37.0
+     - 83.3
+     - 66.3
+     - 18.5
    * - link outputs
      - ``link_out_*``
      - 740
      - -20
      - 640 ps at the die edge, port buffer, wire, clock offset
      - 20 / 10
-     - 173.8
-     - 128.5
-     - 58.0
+     - 182.2
+     - 119.5
+     - 54.3
    * - crossbar inputs
      - ``xbar_in_*``
      - 680
      - 20
      - hub register, crossbar wire
      - 20 / 10
-     - 275.2
-     - 97.1
-     - 24.7
+     - 378.8
+     - 89.8
+     - 30.2
    * - crossbar outputs
      - ``xbar_out_*``
      - 560
      - -40
      - crossbar wire, hub register
      - 20 / 10
-     - 338.8
-     - 86.8
-     - 51.5
+     - 445.6
+     - 87.1
+     - 34.2
    * - allocator grants
      - ``sa_grant_*``
      - 430
      - 30
      - allocator register, wire
      - 20 / 10
-     - 479.6
-     - 128.1
-     - 37.6
+     - 579.9
+     - 123.9
+     - 47.6
    * - allocator requests
      - ``sa_desc_*``, ``sa_flit_*``
      - 950
      - -10
      - wire, allocator register
      - 20 / 10
-     - 40.9
-     - 52.9
-     - 49.1
+     - 101.7
+     - 26.0
+     - 25.7
    * - congestion inputs
      - ``cr_congestion*``
      - 880
      - 60
      - credit broadcast register, wire
      - 20 / 10
-     - 197.6
-     - 124.1
-     - 41.5
+     - 351.3
+     - 114.6
+     - 35.9
    * - credit outputs
      - ``cr_count*``, ``cr_link_up``, ``cr_tx_release*``
      - 330
      - -40
      - wire, credit register
      - 20 / 10
-     - 488.1
-     - 172.7
-     - 90.8
+     - 457.4
+     - 167.9
+     - 79.9
    * - configuration
      - ``cfg_*``
      - 870
      - 50
      - core register, wire
      - 20 / 10
-     - 172.3
-     - 128.6
-     - 35.7
+     - 208.4
+     - 159.7
+     - 58.6
    * - status
      - ``stat_*``
      - 700
      - 10
      - wire, core register
      - 20 / 10
-     - 196.2
-     - 216.8
-     - 116.8
+     - 361.4
+     - 219.6
+     - 111.9
    * - reset
      - ``rst_n``
      - 740
      - 90
      - reset fan-out register, wire
      - 20 / 10
-     - 265.3
-     - 113.3
-     - 29.6
+     - 385.1
+     - 118.5
+     - 28.3
 
 In scan mode every group has 70% of the 10 ns shift period outside and keeps its functional earliest delay.
 A top that changes its side of a group, or moves a partition's clock pin by more than the
@@ -295,8 +302,8 @@ PLL's middle and the VSSA bump 12.5 um south, over the PLL's two M9 strips, and 
 to the strips only through the pins of the top's abstract: a 2 um bar at the bump's edge
 nearest the PLL's middle. The drop figures below hold for that landing.
 
-In the release run of commit ``88c59f9`` the static drop is 0.91% (6.4 mV) inside a partition
-and 1.81% (12.7 mV) at the top, at the workload's power of 30.9 mW a partition and 207.1 mW for
+In the release run of commit ``740da83`` the static drop is 0.91% (6.4 mV) inside a partition
+and 1.81% (12.6 mV) at the top, at the workload's power of 30.9 mW a partition and 205.0 mW for
 the whole router, so a rail drops at most 2.72% of its 3%. VDDA drops 0.344% (2.4 mV) in
 sign-off's analysis, with the PLL's 4 mA reaching its pins, and 0.582% (4.1 mV) at the strips'
 far ends in the project's own computation from the routed net, which carries 95.5% of the

@@ -443,16 +443,18 @@ The clock team's datasheet gives the PLL as a black box, so its abstract (``view
      - 15 fF at most
      - ``max_capacitance : 15`` on ``clk_out``
 
-Every figure is the same at SS, TT and FF, because the datasheet gives one value, so the three models differ only in their corner names. They leave out the output clock's delay from ``ref_clk`` (the core clock is created at ``clk_out``), jitter beyond the 15 ps that the setup uncertainty holds, the input pins' capacitance (1 fF and 0.5 fF, assumed), leakage and internal power, and the lock time after a change of configuration, which only the behavioral model gives (16 ``ref_clk`` cycles, assumed). Timing through the PLL is therefore an estimate. On the routed top of the release run (commit ``88c59f9``), ``check-pll`` finds no cell within the 5 um halo, no core strap and none of the 63,754 routed nets over the PLL, and the finish stage's grid check finds VDDA and VSSA connected to its pins. The VDDA and VSSA bumps reach the PLL's strips through a 2 um bar at each bump's inner edge (see Power); the drop on VDDA is given there.
+Every figure is the same at SS, TT and FF, because the datasheet gives one value, so the three models differ only in their corner names. They leave out the output clock's delay from ``ref_clk`` (the core clock is created at ``clk_out``), jitter beyond the 15 ps that the setup uncertainty holds, the input pins' capacitance (1 fF and 0.5 fF, assumed), leakage and internal power, and the lock time after a change of configuration, which only the behavioral model gives (16 ``ref_clk`` cycles, assumed). Timing through the PLL is therefore an estimate. On the routed top of the release run (commit ``740da83``), ``check-pll`` finds no cell within the 5 um halo, no core strap and none of the 51,106 routed nets over the PLL, and the finish stage's grid check finds VDDA and VSSA connected to its pins. The VDDA and VSSA bumps reach the PLL's strips through a 2 um bar at each bump's inner edge (see Power); the drop on VDDA is given there.
 
 Clock tree
 ----------
 
-The PLL drives one root buffer, and the test clock mux sits beside it at the foot of the arm. From the mux a trunk of ``BUFx16f`` buffers, one every 90 um, runs down the arm and west along the foot of the north strip to the middle of the partition row (x = 191.7 um, y = 133.3 um, where the legalizer places the last buffer at x = 189.5 um). It splits there. The top's own tree starts at the split, and one branch runs west and one east, with a tap buffer above each partition's clock pin. Paths between the hub and a partition therefore share the PLL, the mux and the trunk, and common path pessimism removal takes back the derate on them. Only the part below the split is uncommon.
+The PLL drives one root buffer, and the test clock mux sits beside it in the arm. From the mux a trunk of ``BUFx16f`` buffers, one every 90 um, runs down the arm and west along the foot of the north strip to the middle of the partition row (x = 191.7 um, y = 133.3 um, where the legalizer places the last buffer at x = 189.5 um). It splits there. The top's own tree starts at the split, and one branch runs west and one east, with a tap buffer above each partition's clock pin. Paths between the hub and a partition therefore share the PLL, the mux and the trunk, and common path pessimism removal takes back the derate on them. Only the part below the split is uncommon.
 
 The partitions' pins are held out of the tree builder, which had reached them up to 190 ps apart. Each tap gets delay cells of ``BUFx4`` or larger and then a buffer size that brings its pin a partition's insertion (220 ps, the mean of the slow view's shortest and longest tree path) ahead of the mean arrival at the top's registers. The arrivals are read with the constraints' late derate and the insertion without it, which leaves the partitions' registers about 10 ps after the top's. The link inputs, the tightest group, keep that as setup slack, and the port budgets were measured with it. The top's tree gets delay cells at its root until its registers are that late. So the partitions' registers and the top's meet at one mean, and the port budgets of both levels count from it. After routing, a scripted ECO adds or removes a tap's delay cell where extraction has moved its pin by more than half a cell (20 ps) from that target.
 
-The least insertion follows from the distance. The farthest partition pin (``u_port_xp``) lies 475 um of route from the mux. Measured on the routed top at SS without derate:
+The management registers take ``ref_clk`` through a clock mux of their own (``u_mgmt_mux``), whose two inputs both take the pin. While the trees are built, the test inputs of both muxes are held off the net, so that the tree builder does not balance the management registers against the core registers behind the test clock mux, and the muxes are kept from being copied. Then the management mux's test input alone gets ``BUFx4`` delay cells until, in scan, the management registers are clocked with the core registers. Functional mode keeps a short management insertion (about 160 ps at SS), and shift and capture time the paths between the two domains as in functional mode. The chains themselves need no such balance, since they change clock only behind lockup latches that hold for half a shift period.
+
+The least insertion follows from the distance. The farthest partition pin (``u_port_xp``) lies about 410 um of route from the mux. Measured on the routed top of release 2.0 at SS without derate:
 
 .. list-table:: Insertion to the farthest partition's registers
    :header-rows: 1
@@ -464,24 +466,24 @@ The least insertion follows from the distance. The farthest partition pin (``u_p
      - arrival
    * - PLL output, root buffer and test clock mux
      -
-     - 52 ps
-     - 52 ps
-   * - trunk from the mux to the split (59 ps per 100 um)
-     - 316 um
-     - 185 ps
-     - 237 ps
-   * - head buffer, west branch and tap to the pin (92 ps per 100 um)
+     - 65 ps
+     - 65 ps
+   * - trunk from the mux to the split (69 ps per 100 um)
+     - 251 um
+     - 173 ps
+     - 238 ps
+   * - head buffer, west branch and tap to the pin
      - 161 um
-     - 148 ps
-     - 385 ps
+     - 160 ps
+     - 399 ps
    * - the partition's own tree, latest register
      -
-     - 226 ps
-     - 611 ps
+     - 242 ps
+     - 641 ps
 
-A buffered clock route on this kit takes 59 ps per 100 um at SS with ``BUFx16f`` every 90 um on M4 to M7, and 67 ps every 60 um, where the cells take nearly all of it. Over the 475 um at the trunk's rate, with the PLL and the mux ahead and the partition's own tree behind, no tree reaches the farthest partition's registers in less than about 560 ps. The 30% of the period (353 ps) that the plan first set for insertion lies below the route and the partition's own tree together. The insertion target of the top is therefore 55% of the period (647 ps), measured from the PLL through the partitions' trees. It leaves about 90 ps over the least for the head buffer, the taps, which must delay the nearer partitions to the farthest one, and their trim. The partition keeps its own 30%. What insertion costs is the uncommon part below the split, about 400 ps, whose 5% derate on each side takes 40 ps (3.4% of the period).
+A buffered clock route on this kit takes 59 to 69 ps per 100 um at SS with ``BUFx16f`` every 90 um on M4 to M7, and 67 ps every 60 um, where the cells take nearly all of it. Over the 410 um at the trunk's rate, with the PLL and the mux ahead and the partition's own tree behind, no tree reaches the farthest partition's registers in less than about 575 ps. The 30% of the period (353 ps) that the plan first set for insertion lies below the route and the partition's own tree together. The insertion target of the top is therefore 55% of the period (647 ps), measured from the PLL through the partitions' trees. It leaves about 70 ps over the least for the head buffer, the taps, which must delay the nearer partitions to the farthest one, and their trim. The partition keeps its own 30%. What insertion costs is the uncommon part below the split, about 400 ps, whose 5% derate on each side takes 40 ps (3.4% of the period).
 
-The skew target stays at 5% of the period (59 ps) over every register of both levels, because switch allocation leaves about 80 ps at SS. It is not met: one partition's own tree spans about 48 ps, the six pins spread about 30 ps around their target once routed, and the top's own tree adds its spread, so the routed top reads about 93 ps. Sign-off's ``clocks`` check holds the registers on port paths to within 5% of the period, or 30 ps, of their mean.
+The skew target stays at 5% of the period (59 ps) over every register of both levels, because switch allocation leaves about 80 ps at SS. It is not met: one partition's own tree spans about 48 ps, the six pins spread about 30 ps around their target once routed, and the top's own tree adds its spread, so the routed top of release 2.0 reads 82.7 ps. Sign-off's ``clocks`` check holds the registers on port paths to within 5% of the period, or 30 ps, of their mean.
 
 Resets
 ------
@@ -553,7 +555,7 @@ The south edge carries the link ports (159 + 50 bits in, 159 + 50 bits out at ``
 Top
 ~~~
 
-The top outline is an L drawn as a polygon die: a bar along the chip's south edge and an arm up its east edge, around the host-interface block in the notch. The bar is exactly as long as the six partitions and their channels, and the arm rises from the strip's east end, above ``u_port_zn``. Its corners are (0, 0), (380.16, 0), (380.16, 297.27), (310.12, 297.27), (310.12, 217.35) and (0, 217.35) um, a bounding box of 380.16 x 297.27 um (113,010 um2), of which the L covers 88,227 um2.
+The top outline is an L drawn as a polygon die: a bar along the chip's south edge and an arm up its east edge, around the host-interface block in the notch. The bar is exactly as long as the six partitions and their channels, and the arm rises from the strip's east end, above ``u_port_zn``. Its corners are (0, 0), (380.16, 0), (380.16, 297.27), (310.12, 297.27), (310.12, 217.35) and (0, 217.35) um, a bounding box of 380.16 x 297.27 um (113,010 um2), of which the L covers 88,225 um2.
 
 .. list-table:: Top regions
    :header-rows: 1
@@ -580,7 +582,7 @@ The top outline is an L drawn as a polygon die: a bar along the chip's south edg
      - 127.4 to 297.3
      - clock and reset control, register port and core registers at its foot, in the strip above ``u_port_zn``; PLL (40 x 48 um) against the east edge at y = 233.3 um with a 5 um cell-free halo
 
-Six partitions with five 6.048 um channels take 380 um (channels stay within the 12 um limit and carry only straps and fill, because no partition has pins on its west or east edge). Each link's forwarded clock leaves from the south edge in the channel east of its partition, except ``clk_core_link_zn``, whose partition ends at the die edge, which leaves 1.5 um east of the middle of the channel west of it. The strip is 90 um tall, since the hub's horizontal wiring has only M2, M4 and M6: at 55 um it overflowed global routing by 40% in the hub's centre, and at 90 um the first global routes still exceed the tracks by 81,000 (6% of the demand) before the router's extra passes clear them, with the tightest spot at the hub's south edge. The arm's foot stands in the strip, so the clock trunk and the buses from the arm to ``u_port_xp`` are about 76 um shorter than beside the partitions, and the congestion broadcast spans about 330 um. Host pins sit on the strip's north edge above the hub, register and scan pins on the arm's west edge, facing the notch, and ``ref_clk`` beside the PLL. M7 runs vertically, so the top's horizontal buses stay in the north strip.
+Six partitions with five 6.048 um channels take 380 um. The channels stay within the 12 um limit and hold no cells, because no partition has pins on its west or east edge. They carry straps, fill and the forwarded link clocks' routes to the south edge. Each link's forwarded clock leaves from the south edge in the channel east of its partition, except ``clk_core_link_zn``, whose partition ends at the die edge, which leaves 1.5 um east of the middle of the channel west of it. The strip is 90 um tall, since the hub's horizontal wiring has only M2, M4 and M6: at 55 um it overflowed global routing by 40% in the hub's centre. At 90 um the first global routes exceed the tracks by 65,558 (5% of the demand) and the router's extra passes bring that down to 295, with the tightest spot at the hub's south edge. At 70 um detailed routing left host output nets touching each other. The arm's foot stands in the strip, so the clock trunk and the buses from the arm to ``u_port_xp`` are about 76 um shorter than beside the partitions, and the congestion broadcast spans about 330 um. Host pins sit on the strip's north edge above the hub, register and scan pins on the arm's west edge, facing the notch, and ``ref_clk`` beside the PLL. M7 runs vertically, so the top's horizontal buses stay in the north strip.
 
 The PLL's abstract has obstructions on every layer over its outline with only its own pins cut out, so no signal wire can cross it. The grid script keeps VDD and VSS straps off it, VDDA and VSSA drop from the bumps above straight to its pins, through a 2 um bar at each bump's inner edge, and the halo is a placement blockage (R13).
 
@@ -617,11 +619,11 @@ The top's grid as built:
      - 16 um on M9
      - the bump's length of its strap is its landing, and sign-off feeds each net there
 
-With these straps the release run of ``88c59f9`` reads a static drop of 1.81% (12.7 mV) at the top, within its 2% share; the 0.8 um M7 straps of an earlier layout read 0.40%.
+With these straps the release run of ``740da83`` reads a static drop of 1.81% (12.6 mV) at the top, within its 2% share. The 0.8 um M7 straps of an earlier layout read 0.40%.
 
 VDDA and VSSA land on the PLL's own M9 strips (two each, 1.6 um wide and 44 um long). The VDDA bump is centred 12.5 um north of the PLL's middle and the VSSA bump 12.5 um south, so the two rows stand half a bump pitch apart as the core rows do, and each reaches the strips through a 2 um via bar at its edge nearest the PLL's middle (4.5 to 6.5 um from it). Landed over a bump's whole length, the strips under the bump would carry 36% of the PLL's current with no drop to measure; under the 2 um bar they carry 4.5%, and the current to every other point of a strip runs through its metal. The PLL's abstract blocks M9 all round its strips, so no landing apart from them can be drawn on M9, and the specification's top supply layer is M9.
 
-The 3% static drop allowed per core rail is shared as 1% (7 mV) inside a partition and 2% (14 mV) at the top, because the drops of the two levels add and the long supply paths are at the top (R11). VDDA has its own 1% limit on its own net. A project script checks the sign-off run's VDDA files, and refuses them unless the PLL's 4 mA reaches its pins, and a second one computes the drop from the routed net itself, with the PLL's current spread evenly over its strips, and refuses a layout where more than 10% of it is drawn under a bump. In the release run of commit ``88c59f9`` both pass: sign-off's analysis carries 4.0 mA into the PLL's pins and reads 0.344% (2.4 mV), and the net computation carries 95.5% of the current through the strips' metal and reads 0.582% (4.1 mV) at their far ends. The power figures below rest on the kit's SRAM views and the PLL datasheet, so they are estimates.
+The 3% static drop allowed per core rail is shared as 1% (7 mV) inside a partition and 2% (14 mV) at the top, because the drops of the two levels add and the long supply paths are at the top (R11). VDDA has its own 1% limit on its own net. A project script checks the sign-off run's VDDA files, and refuses them unless the PLL's 4 mA reaches its pins, and a second one computes the drop from the routed net itself, with the PLL's current spread evenly over its strips, and refuses a layout where more than 10% of it is drawn under a bump. In the release run of commit ``740da83`` both pass: sign-off's analysis carries 4.0 mA into the PLL's pins and reads 0.344% (2.4 mV), and the net computation carries 95.5% of the current through the strips' metal and reads 0.582% (4.1 mV) at their far ends. The power figures below rest on the kit's SRAM views and the PLL datasheet, so they are estimates.
 
 .. list-table:: Power estimates
    :header-rows: 1
@@ -649,7 +651,7 @@ Timing plan
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 40 ps setup uncertainty (which includes the PLL's 15 ps cycle jitter) and 8 ps hold uncertainty. Switch allocation is the tightest path, about 1,000 ps of logic against the 1,136 ps left of the period after uncertainty, so its eligibility terms come from registers.
 
-Every partition port is registered inside the partition. The top's own ports take the specification's budgets outside: 640 ps on ``link_*``, 470 ps on ``host_*`` and 4 ns on ``reg_*``, each counted from the mean clock arrival at the top's registers. The register port's inputs are also held from the ``ref_clk`` edge at the pin, with an earliest delay of 0, because the management clock's mean arrives some 140 ps after that edge at SS and a master on the same reference clock launches at the edge; the ECO pads them for it, and ``check-reg-port`` holds the layout to it (design review, K7). A partition's budget on each of its port groups is the time that the top takes on its side of the pin: the die edge's 640 ps or the hub's register, the top's buffers and wire, and the offset between the two levels' clocks, all measured on the routed top. For every port ``p`` of a group and every partition instance ``i``, with slacks read in the flow's timing of the routed partition and of the routed top (through the pin):
+Every partition port is registered inside the partition. The top's own ports take the specification's budgets outside: 640 ps on ``link_*``, 470 ps on ``host_*`` and 4 ns on ``reg_*``, each counted from the mean clock arrival at the top's registers. The register port's inputs are also held from the ``ref_clk`` edge at the pin, with an earliest delay of 0, because the management clock's mean arrives some 160 ps after that edge at SS and a master on the same reference clock launches at the edge; the ECO pads them for it, and ``check-reg-port`` holds the layout to it (design review, K7). A partition's budget on each of its port groups is the time that the top takes on its side of the pin: the die edge's 640 ps or the hub's register, the top's buffers and wire, and the offset between the two levels' clocks, all measured on the routed top. For every port ``p`` of a group and every partition instance ``i``, with slacks read in the flow's timing of the routed partition and of the routed top (through the pin):
 
 ::
 

@@ -46,3 +46,13 @@ without taps and macros. Each record has the paths, the cause and the fix.
    88c59f9, link_port, release run (PASS), +0.013 (SS), 0, +0.009 (FF), 0, 0, "19,127", "3,091", 11-release-1.2.rst
    88c59f9, torus_router, release run (PASS), +0.018 (SS), 0, +0.011 (scan FF), 0, 0, "59,071", "8,582", 11-release-1.2.rst
    88c59f9, both, flat timing, +0.009 (func SS), 0, +0.010 (scan FF), , , , , 11-release-1.2.rst
+   trial T1 (uncommitted; became 5c13fee and 04d8afa), torus_router, route and ECO (flow timing), +0.043 (SS), 0, +0.014 (scan FF), , , "55,174", , 12-release-2.0.rst
+   trial T2 (uncommitted variant), torus_router, route and ECO (flow timing), +0.008 (SS), 0, +0.013 (scan FF), , , "58,737", , 12-release-2.0.rst
+   trial T3 (uncommitted; 5dbe961 without its mux copy fix), torus_router, sign-off slack and electrical (electrical FAIL; scan shift check FAIL), +0.053 (flow SS), 0, +0.011 (flow scan FF), , , "54,379", , 12-release-2.0.rst
+   2659a46 (trial T4), torus_router, sign-off slack and electrical (PASS), +0.056 (SS), 0, +0.012, , , "53,946", , 12-release-2.0.rst
+   trial T5 (uncommitted; adopted in 6c5fb45 and 740da83), torus_router, route and ECO (flow timing), +0.042 (SS), 0, +0.005 (scan FF), , , "50,907", , 12-release-2.0.rst
+   740da83 (trial T6), torus_router, sign-off slack and electrical (PASS), +0.041 (SS), 0, +0.003 (scan FF), 295 tracks (global route), , "46,421", , 12-release-2.0.rst
+   trial T7 (740da83 with a 70 um strip; four threads), torus_router, detailed route (3 nets touching; extraction refused), , , , 252 tracks (global route), "1,160 router markers", , , 12-release-2.0.rst
+   740da83, link_port, release run (PASS), +0.013 (SS), 0, +0.009 (FF), 0, 0, "19,127", "3,091", 12-release-2.0.rst
+   740da83, torus_router, release run (PASS), +0.041 (SS), 0, +0.003 (scan FF), 0, 0, "46,421", "7,494", 12-release-2.0.rst
+   740da83, both, flat timing, +0.031 (func SS), 0, +0.005 (scan FF), , , , , 12-release-2.0.rst

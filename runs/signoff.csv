@@ -17,16 +17,16 @@ link_port,wire_length_um,140230
 torus_router,bench_cycles,3535
 torus_router,bench_header_cycles_max,12
 torus_router,bench_port_flits_per_cycle_min,1
-torus_router,cell_area_um2,8581.61
-torus_router,core_area_um2,133973
-torus_router,die_area_um2,135596
+torus_router,cell_area_um2,7493.58
+torus_router,core_area_um2,111552
+torus_router,die_area_um2,113010
 torus_router,excepted_endpoints,11267
 torus_router,exceptions,14
-torus_router,hold_slack_ns,0.011428
+torus_router,hold_slack_ns,0.00318
 torus_router,max_delays_ns,11.176
 torus_router,period_ns,10
-torus_router,power_mw,207.135
-torus_router,setup_slack_ns,0.017728
-torus_router,synth_cells,33654
+torus_router,power_mw,205.014
+torus_router,setup_slack_ns,0.041092
+torus_router,synth_cells,33663
 torus_router,timed_endpoints,40116
-torus_router,wire_length_um,748665
+torus_router,wire_length_um,678221
