@@ -167,7 +167,7 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
    * - K7
      - The management tree is delayed by about 640 ps at SS to meet the core tree in shift, in functional mode too, and the register port's budget counts from that delayed mean with an earliest delay of 0. A master on the reference clock with little clock-to-output can change its outputs before the capture edge.
      - serious
-     - The ECO now holds the register port's inputs from the ``ref_clk`` edge at the pin with an earliest delay of 0 and pads them; the constraints keep the specification's budget from the mean. On the release 1.1 layout (``67626c0``) inputs had to hold until 541.8 ps after the edge at SS and 269.3 ps at FF; on release 1.2 (``88c59f9``) they may change from 309.9 ps before it at SS and 167.5 ps before it at FF, for 1,016 more hold buffers. Release 2.0 (``740da83``) takes the shift balance off the functional path: the management registers take ``ref_clk`` through a clock mux of their own whose test input alone is delayed, so the management mean is 160.3 ps after the edge at SS, the ECO pads the inputs with 76 hold cells, and they may change from 48.3 ps before the edge at SS and 16.3 ps before it at FF.
+     - The ECO now holds the register port's inputs from the ``ref_clk`` edge at the pin with an earliest delay of 0 and pads them; the constraints keep the specification's budget from the mean. On the release 1.1 layout (``67626c0``) inputs had to hold until 541.8 ps after the edge at SS and 269.3 ps at FF; on release 1.2 (``88c59f9``) they may change from 309.9 ps before it at SS and 167.5 ps before it at FF, for 1,016 more hold buffers. Release 2.0 (``740da83``) takes the shift balance off the functional path: the management registers take ``ref_clk`` through a clock mux of their own whose test input alone is delayed, so the management mean is 160.3 ps after the edge at SS, the ECO adds 76 hold cells, 60 of them behind the inputs, and they may change from 48.3 ps before the edge at SS and 16.3 ps before it at FF.
      - ``check-reg-port`` in the project checks, with the layout before the ECO as its refused input; ``make reg-port-window``
    * - K8
      - The earliest budgets named no corner, and ASAP7 cells at FF run at about half their SS delay.

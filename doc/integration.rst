@@ -143,8 +143,10 @@ the same. Each was derived port by port from the routed top and the routed parti
 specification's timing plan gives it, with a margin kept for the top. The slack columns give
 the least over the six partitions of the paths through the group's pins, as ``make
 port-groups`` reports them on the routed top of the release run, commit ``740da83`` (setup at
-SS, hold at SS and FF). Every group keeps slack on the new top, so the budgets, derived on the
-release 1.2 top, still hold and the partition was not signed off again.
+SS, hold at SS and FF). Every group keeps at least its margin on the new top (20 ps of setup
+and 10 ps of hold, 22 ps and 8 ps on the link inputs), so by the specification's derivation the
+budgets, derived on the release 1.2 top, still hold, and the partition was not signed off
+again.
 
 .. list-table:: Partition budgets, func mode (ps)
    :header-rows: 1

@@ -75,7 +75,8 @@ Trials
 
 Each trial ran the top from its floorplan (T3 from synthesis) to GDS at 8 threads, with
 release 1.2's partition. Management insertion is ``make reg-port-window``'s mean arrival at
-SS. The ECO pad is the register port's hold cells added in the ECO.
+SS. The ECO pad is the hold cells that the ECO adds, most of them on the register port's inputs
+(60 of the 76 in T6, 994 of the 1,141 in release 1.2).
 
 =====  ==========================================================  ===========  =========  ======  ==========  ======  ==========================================
 trial  change                                                      management   ECO pad    hold    electrical  placed  result
@@ -199,7 +200,7 @@ PLL configuration hold at FF, lock setup    +17.4 ps, 9.5 ns     +10.8 ps, 9.3 n
 management clock's mean at SS (sign-off)    624.8 ps             160.3 ps
 register port, earliest input change SS     309.9 ps before      48.3 ps before
 register port, earliest input change FF     167.5 ps before      16.3 ps before
-register port's ECO pad                     1,141 cells          76 cells
+ECO hold cells / behind reg_* inputs        1,141 / 994          76 / 60
 top power, all / less macros                207.1 / 19.2 mW      205.0 / 17.1 mW
 top IR drop (VDD)                           1.81% (12.7 mV)      1.81% (12.6 mV)
 VDDA net check, through metal / drop        95.5% / 0.582%       95.5% / 0.582%
@@ -226,8 +227,10 @@ nets); release 1.2 added 5,253 more at the global routes.
 
 The partition port groups' least slacks on the new top (``make port-groups``): setup 83.3 ps
 at SS (link inputs, 30.5 ps in release 1.2) and hold 18.5 ps at FF (link inputs; 24.7 ps on
-crossbar inputs in release 1.2). Every group keeps slack in both, so the partition's budgets
-hold and the partition was not signed off again.
+crossbar inputs in release 1.2). Every group keeps at least its margin in both (20 ps of setup
+and 10 ps of hold, 22 ps and 8 ps on the link inputs), so by the specification's derivation the
+partition's budgets hold and the partition was not signed off again. The budgets were not
+recomputed port by port.
 
 What the run does not show
 --------------------------

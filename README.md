@@ -6,7 +6,7 @@ Pampas-RTR is the router of one node of a 3-D torus. It links the node to its si
 
 The picture shows the routed router from its merged stream on M4, M6 and the cell outlines (`make runs/torus_router_route.png`): the six partitions along the south edge with their register files, the hub's wiring in the north strip above them, and the arm with the PLL rising from the strip's east end.
 
-**Release 2.0 is commit `740da83`.** One `make signoff` from a clean checkout of that commit, with `build/` empty (`make signoff SIGNOFF_FLAGS=--record`), rebuilt both levels to GDS and their hand-off views and gave: `link_port` SIGNOFF PASS; `torus_router` SIGNOFF PASS, 28 checks. Of the project's checks, all pass (top floorplan, SLVT share, channels, PLL halo and keep-out, both VDDA checks, forwarded clocks, scan shift through every chain of both levels, four-state reset, the register port's window, the partition's clock tree and the top's clock insertion) except one, which stays open: the skew over both levels (82.7 ps against 58.8 ps). Release 2.0 makes the top smaller and cuts its repair cells at their causes: the arm stands over the strip's east end, so the die's bounding box fell from 135,596 to 113,010 um2; the management clock keeps a short insertion in functional mode, so the register port's pad fell from 1,141 to 76 cells; and hold repair uses the kit's delay cells and pads only the ends that miss, while the router's noise cures, which no limit asks for, stay off. The top's placed cells fell from 59,071 to 46,421 and its own power from 19.2 to 17.1 mW. The run and the trials before it are recorded in [runs/12-release-2.0.rst](runs/12-release-2.0.rst), and every figure below comes from it unless its row says otherwise. Release 1.2 (`88c59f9`, [runs/11-release-1.2.rst](runs/11-release-1.2.rst)) stays buildable from its commit.
+**Release 2.0 is commit `740da83`.** One `make signoff` from a clean checkout of that commit, with `build/` empty (`make signoff SIGNOFF_FLAGS=--record`), rebuilt both levels to GDS and their hand-off views and gave: `link_port` SIGNOFF PASS; `torus_router` SIGNOFF PASS, 28 checks. Of the project's checks, all pass (top floorplan, SLVT share, channels, PLL halo and keep-out, both VDDA checks, forwarded clocks, scan shift through every chain of both levels, four-state reset, the register port's window, the partition's clock tree and the top's clock insertion) except one, which stays open: the skew over both levels (82.7 ps against 58.8 ps). Release 2.0 makes the top smaller and cuts its repair cells at their causes: the arm stands over the strip's east end, so the die's bounding box fell from 135,596 to 113,010 um2; the management clock keeps a short insertion in functional mode, so the ECO's hold cells, which pad the register port, fell from 1,141 to 76 (60 of them behind `reg_*` inputs, against 994); and hold repair uses the kit's delay cells and pads only the ends that miss, while the router's noise cures, which no limit asks for, stay off. The top's placed cells fell from 59,071 to 46,421 and its own power from 19.2 to 17.1 mW. The run and the trials before it are recorded in [runs/12-release-2.0.rst](runs/12-release-2.0.rst), and every figure below comes from it unless its row says otherwise. Release 1.2 (`88c59f9`, [runs/11-release-1.2.rst](runs/11-release-1.2.rst)) stays buildable from its commit.
 
 The RTL was frozen at commit `28228d2`. Two changes have been made since, each with the report that called for it. At `93e59d8`, `escape_open_q` in the switch allocator takes a descending inner range (`[PORTS][1:0]` for `[PORTS][2]`), with the same element names and logic, because sign-off's register check crossed the bits of the ascending one (`runs/08-clock-tree-and-budgets.rst`). At `5dbe961`, `clock_reset` takes the management clock from a clock mux of its own (`u_mgmt_mux`), whose two inputs both take `ref_clk` and whose test input alone the layout delays, so that the management registers meet the core registers in scan without a delayed functional clock (`runs/12-release-2.0.rst`, trials T1 to T3). The frozen partition outline is 58.32 x 116.64 um, 52.0% utilized by the synthesized cells and SRAMs, twice as tall as wide.
 
@@ -31,7 +31,7 @@ The RTL was frozen at commit `28228d2`. Two changes have been made since, each w
 | static IR drop, top's share | 2% | 1.81% (12.6 mV); the partitions' own 0.91% comes on top, within the 3% per rail | release run, `torus_router` |
 | PLL supply drop | 1% | 0.34% (2.4 mV) in sign-off's analysis, with 4.0 mA reaching the PLL's pins; 0.58% (4.1 mV) in the project's net check, with 95.5% of the current through the strips' metal (at least 90%) | release run, check-vdda |
 | PLL halo and keep-out | no cell within 5 um, nothing routed over it | met | release run, check-pll |
-| register port from the `ref_clk` edge at the pin (design review, K7) | inputs may change right after the edge | may change from 48.3 ps before the edge at SS and 16.3 ps before it at FF, with 76 pad cells | release run, check-reg-port |
+| register port from the `ref_clk` edge at the pin (design review, K7) | inputs may change right after the edge | may change from 48.3 ps before the edge at SS and 16.3 ps before it at FF, with 60 pad cells behind the inputs (994 in release 1.2) | release run, check-reg-port |
 | forwarded clocks against their registers | 58.8 ps | host +22.6 ps, links within 17.0 ps at SS; within 12.1 ps at FF | release run, check-forwarded-clocks |
 | top clock insertion, PLL to the latest register | 646.8 ps (55% of the period, derived in the specification) | 641.1 ps | release run, check-clock-tree |
 | clock skew over both levels | 58.8 ps | partition alone 38.2 ps (insertion 260.3 ps); both levels 82.7 ps | release run, check-clock-tree |
