@@ -586,6 +586,24 @@ Six partitions with five 6.048 um channels take 380 um. The channels stay within
 
 The PLL's abstract has obstructions on every layer over its outline with only its own pins cut out, so no signal wire can cross it. The grid script keeps VDD and VSS straps off it, VDDA and VSSA drop from the bumps above straight to its pins, through a 2 um bar at each bump's inner edge, and the halo is a placement blockage (R13).
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells for metal-only changes. A group holds two inverters, two NAND2, a NOR2, an AOI22, an OAI22, an AO22 (a mux with one of the inverters on its select), a buffer, a scan flop and a tie cell, all from the cells that the flow already uses (``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``BUFx2``, ``SDFHx1``, ``TIELOx1``, RVT). Every input is tied low by the group's tie cell and every output is left open. The cells are named ``spare_<group>_<index>_<cell>``, are fixed, and carry dont_touch, so no repair or legalization sizes, moves or removes them.
+
+The grid pitch comes from the longest wire that a change should need. An x1 spare drives 45 um of M4 or M5 (about 8.9 fF with one input) at SS with 135 to 140 ps of slew, two thirds of the 200 ps limit, which leaves the rest for the pins that it takes over. On a square grid of pitch *p* the farthest point lies *p*/2 from a group in each direction, and a change runs there and back, so 2 x (*p*/2 + *p*/2) = 45 um gives *p* = 22.5 um.
+
+.. list-table:: Spare-cell grids
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - grid
+   * - ``link_port``
+     - 3 x 6 points centred on the core; a point in an SRAM's halo moves along its row, up to half a pitch, to the first free place
+   * - ``torus_router``
+     - over the strip above the partitions (the arm's foot included) and over the arm, each box's points centred on it; points in the PLL's halo move up to half a pitch or are left out, and the port strip and the partitions hold none
+
 Power
 -----
 

@@ -101,7 +101,7 @@ $(LP)/3_1_global_place.key: $(LP)/2_2_scan_swap.odb flow/global_place.tcl flow/s
 $(LP)/3_1_global_place.odb: $(LP)/3_1_global_place.key
 	$(call run_stage,link_port,flow/global_place.tcl,3_1_global_place)
 
-$(LP)/3_2_place.key: $(LP)/3_1_global_place.odb flow/place.tcl $(LP_TIMED) FORCE
+$(LP)/3_2_place.key: $(LP)/3_1_global_place.odb flow/place.tcl flow/spares.tcl $(LP_TIMED) FORCE
 	$(stamp)
 $(LP)/3_2_place.odb: $(LP)/3_2_place.key
 	$(call run_stage,link_port,flow/place.tcl,3_2_place)
@@ -187,7 +187,7 @@ $(TR)/3_1_global_place.key: $(TR)/2_2_scan_swap.odb flow/torus_router/global_pla
 $(TR)/3_1_global_place.odb: $(TR)/3_1_global_place.key
 	$(call run_stage,torus_router,flow/torus_router/global_place.tcl,3_1_global_place)
 
-$(TR)/3_2_place.key: $(TR)/3_1_global_place.odb flow/torus_router/place.tcl flow/torus_router/regions.tcl $(TR_TIMED) FORCE
+$(TR)/3_2_place.key: $(TR)/3_1_global_place.odb flow/torus_router/place.tcl flow/torus_router/regions.tcl flow/spares.tcl $(TR_TIMED) FORCE
 	$(stamp)
 $(TR)/3_2_place.odb: $(TR)/3_2_place.key
 	$(call run_stage,torus_router,flow/torus_router/place.tcl,3_2_place)

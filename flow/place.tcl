@@ -8,6 +8,13 @@ set reports $::env(REPORTS_DIR)
 read_db $results/3_1_global_place.odb
 source $::env(FLOW_DIR)/timing.tcl
 
+# Place the spare groups over the core, ahead of the repairs and legalization
+source $::env(FLOW_DIR)/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+place_spare_groups [list [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]]
+global_connect
+
 # Buffer the ports, so that each pin of the partition sees one known cell
 buffer_ports -inputs -outputs
 

@@ -7,6 +7,7 @@ puts "cell_kinds: $stage"
 # Name patterns of each kind, first match wins; the rest came from synthesis
 set kinds {
   {physical} {TAPCELL* FILLER* DECAP*}
+  {spare} {spare_*}
   {clock tree} {clkbuf_* clkload* clock_trunk_* partition_clock_* forwarded_clock_* management_clock_delay_*}
   {port buffers} {input[0-9]* output[0-9]*}
   {scan lockup latches} {scan_lockup_*}
@@ -50,3 +51,4 @@ dict for {kind count} $counts {
   }
 }
 puts [format "cell_kinds: %-20s %7d (%d macros apart)" "placed cells" $total $macros]
+puts [format "cell_kinds: %-20s %7d" "without spares" [expr {$total - [dict get $counts spare]}]]

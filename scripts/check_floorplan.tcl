@@ -401,10 +401,16 @@ proc clock_source {iterm} {
 # scan chains from scan_in[k] through the flops to their end: scan_out[k] in a partition, the
 # first partition's scan_in[k] at the top, through a lockup latch at every change of clock and
 # at the end
+# Spare flops stay out of the chains, with every input tied low
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 if {$scan_flops == 0} {
@@ -474,7 +480,7 @@ if {$scan_flops == 0} {
     incr chains_ok $pass
   }
   record "scan chains" [expr {$chain_count == $target_chains && $chains_ok == $target_chains && $chained == $scan_flops}] \
-    "$chains_ok of $chain_count chains whole (target $target_chains), $chained of $scan_flops scan flops chained"
+    "$chains_ok of $chain_count chains whole (target $target_chains), $chained of $scan_flops scan flops chained, $spare_flops spare flops outside them"
 
   # flops outside the chains: only those with an asynchronous reset and the excluded synchronizer stages
   set left_out {}

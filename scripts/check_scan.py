@@ -343,8 +343,11 @@ def read_chains(netlist, name, partitions):
               f"{'inverse' if inverted else 'copy'} of the bit shifted in {length} cycles before")
 
     # Every scan flop and every partition chain on exactly one chain
+    # Spare flops stay out of the chains
     flops = {instance for instance, (cell, connections) in netlist.instances.items()
-             if cell not in partitions and is_scan_flop(connections)}
+             if cell not in partitions and is_scan_flop(connections) and not instance.startswith("spare_")}
+    spares = sum(1 for instance, (cell, connections) in netlist.instances.items()
+                 if cell not in partitions and is_scan_flop(connections) and instance.startswith("spare_"))
     segments = {(instance, inner) for instance, (cell, _) in netlist.instances.items() if cell in partitions
                 for inner in partitions[cell]}
     unchained = sorted(flops - chained.keys())
@@ -353,7 +356,7 @@ def read_chains(netlist, name, partitions):
     verdict = "FAIL" if unchained or twice else "PASS"
     failures += verdict == "FAIL"
     partition_text = f" and {len(segments)} partition chains" if segments else ""
-    print(f"check_scan: {verdict} {name} structure: {len(flops)} scan flops{partition_text}, {len(chained)} on the chains, "
+    print(f"check_scan: {verdict} {name} structure: {len(flops)} scan flops{partition_text} and {spares} spare flops, {len(chained)} on the chains, "
           f"{len(unchained)} on none, {len(twice)} on several"
           + "".join(f", {member} unchained" for member in unchained[:3]))
     return lengths, inversions, failures

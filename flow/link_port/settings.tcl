@@ -52,6 +52,16 @@ foreach vt {R L SL} {
 # placement
 set place_density 0.70
 set place_padding 1
+
+# spare cells for metal-only changes, a group at every grid point
+# The pitch is derived in the specification's floorplan section: a change needs at most 45 um
+# of new wire, which an x1 spare drives at SS with two thirds of the 200 ps slew limit.
+set spare_pitch 22.5
+set spare_cells {
+  INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* *DFFHQx4* *DFFL*}
 
 # clock tree

@@ -9,6 +9,33 @@ read_db $results/3_1_global_place.odb
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/torus_router/regions.tcl
 
+# Place the spare groups over the strip above the partitions and over the arm
+# The strip's box takes in the arm's foot. The PLL's halo and the blocks take none.
+source $::env(FLOW_DIR)/spares.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set partitions_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition} {
+    set partitions_top [expr {max($partitions_top, [[$inst getBBox] yMax])}]
+  }
+}
+set notch_y [$die yMax]
+set notch_x [$die xMin]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    set notch_x $x
+    set notch_y $y
+  }
+}
+set margin [expr {round($core_margin * $dbu)}]
+set strip_box [list [expr {[$die xMin] + $margin}] $partitions_top [expr {[$die xMax] - $margin}] [expr {$notch_y - $margin}]]
+set arm_box [list [expr {$notch_x + $margin}] $notch_y [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
+place_spare_groups [lmap box [list $strip_box $arm_box] {lmap value $box {expr {double($value) / $dbu}}}]
+global_connect
+
 # Buffer every port, the link ports in the port strip, and give the buffers to their regions
 # The forwarded clocks leave through buffers of their own, which the clock stage feeds.
 set forwarded_clock_nets [get_nets -of_objects [get_ports clk_core_*]]
