@@ -586,6 +586,8 @@ Six partitions with five 6.048 um channels take 380 um. The channels stay within
 
 The PLL's abstract has obstructions on every layer over its outline with only its own pins cut out, so no signal wire can cross it. The grid script keeps VDD and VSS straps off it, VDDA and VSSA drop from the bumps above straight to its pins, through a 2 um bar at each bump's inner edge, and the halo is a placement blockage (R13).
 
+The router counts the notch as a wide obstruction, and the kit keeps 72 nm between wide metal and a minimum-width wire. The host, register, scan, test and reset pins therefore stand 72 nm inside the notch's edges while the router works, and the finish stage draws each pin's shape and a wire along its middle out to the edge, where the block in the notch meets it.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -298,6 +298,7 @@ if {$design eq "link_port"} {
 
   # pin sides: links on their partition's south pins, their clocks in a channel beside it, host ports above the hub, control on the arm, reference by the PLL
   set hub [lindex [[$block findRegion hub] getBoundaries] 0]
+  set notch_inset [expr {round($notch_pin_inset * $dbu)}]
   set misplaced {}
   set counted 0
   foreach bterm [$block getBTerms] {
@@ -321,13 +322,13 @@ if {$design eq "link_port"} {
         set good [expr {[$box yMin] == [$die yMin] && $x > [$owner_box xMin] && $x < [$owner_box xMax]}]
       }
     } elseif {[string match host_* $name] || $name eq "clk_core_host"} {
-      set good [expr {[$box yMax] == $bar_top && $x >= [$hub xMin] && $x <= [$hub xMax]}]
+      set good [expr {[$box yMax] == $bar_top - $notch_inset && $x >= [$hub xMin] && $x <= [$hub xMax]}]
     } elseif {$name eq "ref_clk"} {
       set good [expr {[$box xMax] == [$die xMax] && abs($y - [$pll_box yMin]) < 2 * $halo}]
     } else {
       foreach prefix $arm_prefixes {
         if {[string match $prefix* $name]} {
-          set good [expr {[$box xMin] == $arm_left && $y > $bar_top}]
+          set good [expr {[$box xMin] == $arm_left + $notch_inset && $y > $bar_top}]
         }
       }
     }

@@ -336,11 +336,11 @@ foreach name $partition_order {
   incr index
 }
 
-# host ports on the strip's north edge above the hub
-place_pin_row [ports_with $block $host_prefixes] $pin_layer_vertical north $bar_height [lindex $hub_box 0] [lindex $hub_box 2]
+# host ports on the strip's north edge above the hub, just inside the notch
+place_pin_row [ports_with $block $host_prefixes] $pin_layer_vertical north [expr {$bar_height - $notch_pin_inset}] [lindex $hub_box 0] [lindex $hub_box 2]
 
-# register, scan, test and reset ports on the arm's west edge
-place_pin_row [ports_with $block $arm_prefixes] $pin_layer_horizontal west $arm_left [expr {$bar_height + 2}] [expr {$height - 2}]
+# register, scan, test and reset ports on the arm's west edge, just inside the notch
+place_pin_row [ports_with $block $arm_prefixes] $pin_layer_horizontal west [expr {$arm_left + $notch_pin_inset}] [expr {$bar_height + 2}] [expr {$height - 2}]
 
 # reference clock on the east edge beside the PLL
 set ref_y [expr {$pll_y - $pll_halo - 1}]

@@ -77,6 +77,13 @@ set m9_strap [list -width 2.0 -spacing [expr {$bump_pitch / 2 - 2.0}] -pitch $bu
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
+# pins on the notch's edges
+# The router counts the notch as a wide obstruction, and the kit keeps 72 nm between wide metal
+# and a minimum wire, so pins drawn to the edge left 1,246 spacing markers and shorts against
+# it. They stand that far inside the edge through routing, and the finish stage draws each one
+# out to the edge, where the block in the notch meets it.
+set notch_pin_inset 0.072
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
