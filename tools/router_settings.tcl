@@ -7,9 +7,21 @@
 set hold_repair_options {-hold_missed_only}
 
 # Leave laypnr's noise cures off from the global routes on
-# They buffer nets that switching neighbours may disturb, which no limit of the specification
-# asks for and sign-off's timing does not count. At the global routes of release 1.2 they
-# added 5,253 buffers to 5,056 nets inside the hub, none near its slew limit.
+# They buffer nets that switching neighbours may disturb. At the global routes of release 1.2
+# they added 5,253 buffers to 5,056 nets inside the hub, none near its slew limit. Repair now
+# counts crosstalk's delay (aim_at_crosstalk), and the reset trees and clock nets are spaced
+# at twice the rule, so the cures are left off while make crosstalk finds every mode met with
+# neighbours switching. On the trial top before release 2.1 that left setup +39.2 ps at SS
+# and hold +9.1 ps at FF in func mode, and scan hold +5.1 ps at FF.
 proc quiet_noise_cures {} {
   set_signoff_parts -noise_cures 0
+}
+
+# Repair against laypnr's timing with switching neighbours
+# Its aim at coupling 2 slows late edges and hastens early ones by the nets around them whose
+# timing windows meet. The fitted terms and the virtual clocks' following of the tree stay off,
+# so that repair sees sign-off's timing plus crosstalk alone.
+proc aim_at_crosstalk {} {
+  set_signoff_aim -coupling 2
+  set_signoff_parts -fitted_terms 0 -follow_tree 0 -crosstalk_terms 1
 }

@@ -115,3 +115,51 @@ equiv-torus_router: $(EQUIV_TOP_NETLIST) $(BUILD)/torus_router/1_synth.v
 	  echo "equiv: torus_router exit $$status"; exit $$status
 
 FORCE:
+
+# Crosstalk of the routed top, from laypnr's timing with and without switching neighbours
+# Each mode and corner is timed in a session of its own at four threads, the two corners of a
+# mode side by side. Every line is printed before the target fails, and a miss exits 2.
+CROSSTALK_SPEF ?= $(BUILD)/torus_router/6_final.spef
+CROSSTALK_DIR = $(BUILD)/torus_router/reports/crosstalk
+CROSSTALK_REPORT = $(BUILD)/torus_router/reports/crosstalk.txt
+CROSSTALK_THREADS := 4
+CROSSTALK_LINE := ^crosstalk: (func|scan) (SS|FF) (setup|hold) without [+-][0-9]+\.[0-9] with [+-][0-9]+\.[0-9] ps, TNS -?[0-9]+\.[0-9] and -?[0-9]+\.[0-9] ps, (met|MISS)$$
+
+.PHONY: crosstalk
+crosstalk: $(BUILD)/torus_router/6_final.odb $(BUILD)/torus_router/6_final.spef tools/crosstalk.tcl
+	@rm -rf $(CROSSTALK_DIR) $(CROSSTALK_REPORT)
+	@mkdir -p $(CROSSTALK_DIR)
+	@status=0; \
+	for mode in func scan; do \
+	  sdc=$(abspath $(BUILD)/torus_router/1_synth.sdc); \
+	  [ $$mode = scan ] && sdc=$(abspath $(BUILD)/torus_router/1_synth_scan.sdc); \
+	  for corner in SS FF; do \
+	    echo "crosstalk: timing $$mode at $$corner"; \
+	    CROSSTALK_MODE=$$mode LIB_CORNER=$$corner SDC_FILE=$$sdc SPEF_FILE=$(abspath $(CROSSTALK_SPEF)) \
+	    FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(BUILD)/torus_router) \
+	    REPORTS_DIR=$(abspath $(CROSSTALK_DIR)) THREADS=$(CROSSTALK_THREADS) $(torus_router_ENV) \
+	    $(PNR) -exit -no_init -threads $(CROSSTALK_THREADS) tools/crosstalk.tcl \
+	      > $(CROSSTALK_DIR)/$${mode}_$$corner.out 2>&1 & \
+	  done; \
+	  for corner in SS FF; do wait -n || status=1; done; \
+	done; \
+	miss=0; \
+	for mode in func scan; do for corner in SS FF; do \
+	  name=$(CROSSTALK_DIR)/crosstalk_$${mode}_$$corner; \
+	  if [ ! -s $$name.summary ] || [ ! -s $$name.txt ]; then \
+	    echo "crosstalk: ERROR no figures for $$mode at $$corner, see $(CROSSTALK_DIR)/$${mode}_$$corner.out"; status=1; continue; \
+	  fi; \
+	  cat $$name.summary; \
+	  if [ $$(wc -l < $$name.summary) -ne 1 ] || ! grep -qE '$(CROSSTALK_LINE)' $$name.summary; then \
+	    echo "crosstalk: ERROR cannot read $$name.summary"; status=1; \
+	  fi; \
+	  grep -q ', MISS$$' $$name.summary && miss=1; \
+	done; done; \
+	[ -s $(CROSSTALK_DIR)/crosstalk_rules.txt ] || { echo "crosstalk: ERROR no list of the trunk, tap and reset tree rules"; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "crosstalk: FAIL, a session did not run or was not read"; exit 1; fi; \
+	sessions="func_SS func_FF scan_SS scan_FF"; \
+	{ for session in $$sessions; do cat $(CROSSTALK_DIR)/crosstalk_$$session.summary; done; \
+	  for session in $$sessions; do echo; cat $(CROSSTALK_DIR)/crosstalk_$$session.txt; done; \
+	  echo; cat $(CROSSTALK_DIR)/crosstalk_rules.txt; } > $(CROSSTALK_REPORT); \
+	if [ $$miss -ne 0 ]; then echo "crosstalk: MISS with crosstalk, see $(CROSSTALK_REPORT)"; exit 2; fi; \
+	echo "crosstalk: met with crosstalk, see $(CROSSTALK_REPORT)"
