@@ -194,7 +194,7 @@ $(TR)/3_2_place.odb: $(TR)/3_2_place.key
 
 # From the tree on, each repair corner reads its own views of the partition and the PLL.
 TR_CORNER_VIEWS := $(LP)/views/link_port_FF.lib views/core_pll/core_pll_ff.lib
-TR_REPAIRED := $(TR_TIMED) $(TR)/1_synth_scan.sdc $(TR_CORNER_VIEWS) flow/torus_router/regions.tcl flow/torus_router/repair_scope.tcl $(PNR_SETTINGS:$(CURDIR)/%=%)
+TR_REPAIRED := $(TR_TIMED) $(TR)/1_synth_scan.sdc $(TR_CORNER_VIEWS) flow/torus_router/regions.tcl flow/torus_router/repair_scope.tcl flow/torus_router/spacing.tcl $(PNR_SETTINGS:$(CURDIR)/%=%)
 
 $(TR)/4_cts.key: $(TR)/3_2_place.odb flow/torus_router/cts.tcl flow/torus_router/partition_clock.tcl flow/torus_router/scan_reorder.tcl $(TR_REPAIRED) FORCE
 	$(stamp)

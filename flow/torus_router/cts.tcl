@@ -39,6 +39,10 @@ balance_management_test_path
 build_forwarded_clocks
 protect_clock_nets
 
+# Space the hand-built clock nets at twice the rule, as the tree builder spaces its root nets
+source $::env(FLOW_DIR)/torus_router/spacing.tcl
+space_clock_nets
+
 # Order each chain segment by clock leaf, so that most shift hops stay under one leaf
 source $::env(FLOW_DIR)/torus_router/scan_reorder.tcl
 reorder_scan_chains

@@ -14,7 +14,8 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/torus_router/regions.tcl
 source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
 
-# Leave the router's noise cures off, since no limit asks for them and sign-off's timing counts no crosstalk
+# Repair with switching neighbours counted, which sign-off's timing leaves out
+aim_at_crosstalk
 quiet_noise_cures
 
 # Hold the register port's inputs from the ref_clk edge at the pin (design review, K7)
@@ -31,7 +32,7 @@ add_scan_mode
 # so it is written out and read back.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/5_route.spef
-read_spef $results/5_route.spef
+read_spef -keep_capacitive_coupling $results/5_route.spef
 foreach scene [concat $corners [lmap corner_name $corners {string cat scan_ $corner_name}]] {
   puts [format "eco: before, scene %s: worst setup slack %.2f, worst hold slack %.2f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
@@ -47,6 +48,8 @@ repair_timing -setup
 repair_hold [expr {$hold_margin / 2.0}]
 detailed_placement
 check_placement -verbose
+source $::env(FLOW_DIR)/torus_router/spacing.tcl
+space_reset_trees
 global_route -end_incremental
 detailed_route -output_drc $reports/5_3_eco_drc.rpt \
   -bottom_routing_layer $min_routing_layer \

@@ -14,8 +14,14 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/torus_router/regions.tcl
 source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
 
-# Leave the router's noise cures off, since no limit asks for them and sign-off's timing counts no crosstalk
+# Repair with switching neighbours counted, which sign-off's timing leaves out
+aim_at_crosstalk
 quiet_noise_cures
+
+# Space the clock and reset nets at twice the rule
+source $::env(FLOW_DIR)/torus_router/spacing.tcl
+space_clock_nets
+space_reset_trees
 
 # Route globally up to M7, over the partitions and around the PLL, whose abstracts block the layers below
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -33,6 +39,7 @@ repair_hold $scan_hold_margin
 settle_regions
 detailed_placement
 check_placement -verbose
+space_reset_trees
 global_route -verbose -congestion_report_file $reports/5_1_congestion.rpt
 
 write_db $results/5_1_global_route.odb

@@ -27,6 +27,7 @@ proc add_scan_mode {} {
 # Take the router's own settings, which tools/ keeps, where the make include names them
 set hold_repair_options {}
 proc quiet_noise_cures {} {}
+proc aim_at_crosstalk {} {}
 if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
   source $::env(PNR_SETTINGS)
 }
