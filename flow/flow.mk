@@ -259,7 +259,7 @@ torus_router_scan_SDC := $(TR)/1_synth_scan.sdc
 link_port_SUPPLIES := VDD VSS
 torus_router_SUPPLIES := VDD VSS VDDA VSSA
 PLL_LIBS := $(foreach corner,ss tt ff,views/core_pll/core_pll_$(corner).lib)
-handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef _spares.txt $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
 HANDOFF_VIEWS = $(call handoff_views,link_port) $(call handoff_views,torus_router)
 
 # Run a hand-off script on a routed level: $(1) level, $(2) script, $(3) log name, $(4) further environment
@@ -319,8 +319,8 @@ $(HANDOFF_DIR)/torus_router/torus_router_%.lib: $(TR)/6_final.odb $(TR)/6_final.
 	$(call run_handoff,torus_router,flow/handoff.tcl,model_$*,LIB_CORNER=$* SDC_FILE=$(abspath $(HANDOFF_WORK)/torus_router/model.sdc) \
 	  PARTITION_LIB=$(abspath $(HANDOFF_DIR)/link_port/link_port_SS.lib))
 
-$(HANDOFF_DIR)/link_port/link_port.lef $(HANDOFF_DIR)/link_port/link_port.v: $(HANDOFF_DIR)/link_port/link_port_SS.lib ;
-$(HANDOFF_DIR)/torus_router/torus_router.lef $(HANDOFF_DIR)/torus_router/torus_router.v: $(HANDOFF_DIR)/torus_router/torus_router_SS.lib ;
+$(HANDOFF_DIR)/link_port/link_port.lef $(HANDOFF_DIR)/link_port/link_port.v $(HANDOFF_DIR)/link_port/link_port_spares.txt: $(HANDOFF_DIR)/link_port/link_port_SS.lib ;
+$(HANDOFF_DIR)/torus_router/torus_router.lef $(HANDOFF_DIR)/torus_router/torus_router.v $(HANDOFF_DIR)/torus_router/torus_router_spares.txt: $(HANDOFF_DIR)/torus_router/torus_router_SS.lib ;
 
 # Constraints of each mode, as the timer holds them against the built trees
 $(HANDOFF_DIR)/link_port/link_port_%.sdc: $(LP)/6_final.odb $(LP)/6_final.spef $(link_port_func_SDC) $(link_port_scan_SDC) \

@@ -118,6 +118,81 @@ if {$missing > 0} {
   exit 1
 }
 
+# Check that every pin next to the notch reaches its edge in the abstract
+# The top's pins stand inside the notch while the router works, and the finish stage draws
+# them out to the edge, where the block in the notch meets them.
+if {[llength $outline] > 8} {
+  set die [$block getDieArea]
+  foreach {x y} $outline {
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+      set notch_x $x
+      set notch_y $y
+    }
+  }
+  set reach [expr {round(0.5 * $dbu)}]
+  set on_edge 0
+  set short {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set north [expr {[$box xMax] <= $notch_x && [$box yMax] <= $notch_y && [$box yMax] > $notch_y - $reach}]
+        set west [expr {[$box yMin] >= $notch_y && [$box xMin] >= $notch_x && [$box xMin] < $notch_x + $reach}]
+        if {!$north && !$west} {
+          continue
+        }
+        set coordinates [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+        set edge [microns [expr {$north ? $notch_y : $notch_x}]]
+        set outer [lindex $coordinates [expr {$north ? 3 : 0}]]
+        if {$outer == $edge && [string first "RECT  [join $coordinates { }] ;" $text] >= 0} {
+          incr on_edge
+        } else {
+          lappend short [$bterm getName]
+        }
+      }
+    }
+  }
+  if {$on_edge == 0 || [llength $short] > 0} {
+    puts "handoff: ERROR $design.lef has [llength $short] pins short of the notch's edges [lrange $short 0 4], $on_edge on them"
+    file delete $abstract
+    exit 1
+  }
+  puts "handoff: $design.lef has $on_edge pins on the notch's edges"
+}
+
+# List the spare groups and their cells, for metal-only changes
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+  }
+}
+set file [open $handoff/${design}_spares.txt w]
+puts $file "# spare groups of $design: group, box (um), cells; every input is tied low and every output is open"
+foreach group [lsort -integer [dict keys $groups]] {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  set names {}
+  foreach inst [dict get $groups $group] {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+    lappend names "[$inst getName]:[[$inst getMaster] getName]"
+  }
+  puts $file "$group [microns $x0] [microns $y0] [microns $x1] [microns $y1] [join $names { }]"
+}
+close $file
+if {[dict size $groups] == 0} {
+  puts "handoff: ERROR $design has no spare group"
+  exit 1
+}
+puts "handoff: wrote $handoff/${design}_spares.txt with [dict size $groups] spare groups"
+
 # Save the abstract
 set file [open $abstract w]
 puts -nonewline $file $text
