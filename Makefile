@@ -49,7 +49,8 @@ early-check: gpl-link_port synth-torus_router
 	signoff run signoff/link_port.toml --early $(BUILD)/link_port/3_1_global_place.def --out $(BUILD)/signoff/link_port.early
 	signoff run signoff/torus_router.toml --early $(BUILD)/torus_router/1_synth.v --out $(BUILD)/signoff/torus_router.early
 
-# every level from a clean checkout to GDS and its hand-off views, then the whole sign-off and the project's checks
+# every level from a clean checkout to GDS and its hand-off views, then the whole sign-off, the
+# project's checks and the top's crosstalk report
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, for a release run.
 SIGNOFF_FLAGS ?=
 signoff: finish-link_port views-link_port finish-torus_router handoff
@@ -59,6 +60,7 @@ signoff: finish-link_port views-link_port finish-torus_router handoff
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) -k project-checks || status=1; \
+	$(MAKE) crosstalk || status=1; \
 	exit $$status
 
 # the README's picture, drawn from the routed partition at a quarter micron a pixel

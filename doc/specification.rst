@@ -737,6 +737,8 @@ In scan mode every group has 70% of the 10 ns shift period outside and keeps its
 
 Partitions route to M6 and the top to M7. Flat timing of both levels with extracted parasitics is a project script, and it includes the PLL and ``clk_mgmt`` paths.
 
+Sign-off's timing counts every coupling capacitance as grounded load and knows no switching neighbours, so it leaves out crosstalk's delay on late edges and its speed-up of early ones. The top's global route and ECO stages therefore repair against the router's crosstalk-aware timing, and ``make crosstalk`` times the routed top with and without neighbours in both modes, setup at SS and hold at FF. Each mode must meet both ways. The clock trunk, branches and taps, the forwarded and management clocks and the reset trees are routed at twice the layers' spacing, as the tree builder routes its own root nets, and the router's noise cures stay off while the crosstalk-aware timing is met.
+
 Verification plan
 -----------------
 
