@@ -34,6 +34,7 @@ package bench_pkg;
   int header_cycles_max;
   int header_cycles_min = 1000;
   int header_samples;
+  int header_cycles_expected;
 
   // port names
   function automatic string port_label(int port);
@@ -406,6 +407,10 @@ package bench_pkg;
       if (check_latency && item.source < HOST_FIRST && port < HOST_FIRST) begin
         latency = int'(cycle - item.head_cycle);
         header_samples++;
+        if (header_cycles_expected > 0 && latency != header_cycles_expected)
+          report_error($sformatf("%s head crossed from %s to %s in %0d cycles, the pipeline takes %0d",
+                                 item.describe(), port_label(item.source), port_label(port), latency,
+                                 header_cycles_expected));
         if (latency > header_cycles_max)
           header_cycles_max = latency;
         if (latency < header_cycles_min)

@@ -70,6 +70,8 @@ package link_partner_pkg;
     bit consume_hold;
     int last_router_seq;
     bit last_router_seq_valid;
+    int idle_seq;
+    bit idle_seq_valid;
 
     // error injection, per mille or cycles or words
     int corrupt_forward_out;
@@ -159,6 +161,9 @@ package link_partner_pkg;
     bit router_drain_seen;
     int drain_into_up;
     int forward_jumps;
+    int ack_jumps;
+    bit nak_out;
+    longint unsigned nak_start_cycle;
     int tail_gaps;
     bit last_was_tail;
     longint unsigned last_flit_cycle;
@@ -285,6 +290,7 @@ package link_partner_pkg;
       router_drain_seen = 1'b0;
       drain_into_up = 0;
       forward_jumps = 0;
+      ack_jumps = 0;
       tail_gaps = 0;
     endfunction
 
@@ -309,6 +315,7 @@ package link_partner_pkg;
       expected_seq = 0;
       drop_mode = 1'b0;
       last_router_seq_valid = 1'b0;
+      idle_seq_valid = 1'b0;
       for (int s = 0; s < 128; s++)
         history_valid[s] = 1'b0;
       for (int v = 0; v < NUM_VC; v++) begin
@@ -432,6 +439,7 @@ package link_partner_pkg;
       fresh = with_counts;
       expect_restart = 1'b0;
       last_router_seq_valid = 1'b0;
+      idle_seq_valid = 1'b0;
       nak_armed = 1'b1;
       ack_timer = 0;
     endfunction
@@ -501,6 +509,11 @@ package link_partner_pkg;
     // follow the router's restart state on its good reverse words
     function void observe_router(reverse_word_t word);
       int held;
+
+      // In a restart word only the drain bit of ack_seq may be set (interface, Link words).
+      if (word[REV_RESTART] && !router_reset && word[REV_ACK + 1 +: SEQ_W - 1] != '0)
+        report_error($sformatf("link %s: router restart word carries ack_seq %0d, only drain may be set",
+                               port_label(port), int'(word[REV_ACK +: SEQ_W])));
       if (word[REV_RESTART] && !router_down) begin
         router_down = 1'b1;
         router_gone = 1'b1;
@@ -695,16 +708,42 @@ package link_partner_pkg;
       int vc;
       int step;
       original_good = !$isunknown(original) && original[FWD_CRC +: 16] == crc16(original[FWD_CRC-1:0]);
+
+      // A restart empties the transmit queue, so every word until the link is up carries sequence 0
+      // (specification, Link restart).
+      if (original_good && original[FWD_RESTART] && !router_reset && original[FWD_SEQ +: SEQ_W] != '0)
+        report_error($sformatf("link %s: router restart word carries seq %0d, expected 0", port_label(port),
+                               int'(original[FWD_SEQ +: SEQ_W])));
       if (original_good && original[FWD_VALID] && !original[FWD_RESTART])
         check_restart_flit(original);
+
+      // An idle word carries the sequence of the router's next flit, so with no rewind on the way
+      // the next flit carries it too (interface, Link words).
+      if (rewind_possible() || router_reset || state != LINK_UP || !original_good || original[FWD_RESTART]) begin
+        idle_seq_valid = 1'b0;
+      end else if (!original[FWD_VALID]) begin
+        idle_seq = int'(original[FWD_SEQ +: SEQ_W]);
+        idle_seq_valid = 1'b1;
+      end else begin
+        if (idle_seq_valid && int'(original[FWD_SEQ +: SEQ_W]) != idle_seq)
+          report_error($sformatf("link %s: router flit seq %0d follows an idle word with seq %0d", port_label(port),
+                                 int'(original[FWD_SEQ +: SEQ_W]), idle_seq));
+        idle_seq_valid = 1'b0;
+      end
       if (original_good && original[FWD_VALID] && !original[FWD_RESTART] && state == LINK_UP) begin
         seq = int'(original[FWD_SEQ +: SEQ_W]);
         if (last_router_seq_valid) begin
           step = (seq - last_router_seq) & 127;
           if (step == 0 || step >= 64)
             rewinds_seen++;
-          else if (step > 1)
+          else if (step > 1) begin
             forward_jumps++;
+
+            // A NAK of ours moves the router's flits four cycles and a round trip of the PHY later
+            // at the earliest, so a jump before that came from an acknowledgement alone.
+            if (!nak_out || cycle < nak_start_cycle + 4 + 2 * phy_latency)
+              ack_jumps++;
+          end
         end
         last_router_seq = seq;
         last_router_seq_valid = 1'b1;
@@ -927,6 +966,9 @@ package link_partner_pkg;
       word[REV_VALID] = 1'b1;
       word[REV_ACK +: SEQ_W] = restart_out ? SEQ_W'(state == LINK_DRAIN) : SEQ_W'(expected_seq);
       word[REV_NAK] = restart_out ? final_out() : drop_mode;
+      if (!restart_out && drop_mode && !nak_out)
+        nak_start_cycle = cycle;
+      nak_out = !restart_out && drop_mode;
       word[REV_RESTART] = restart_out;
       for (int v = 0; v < NUM_VC; v++)
         word[REV_COUNT + 8*v +: 8] = 8'(restart_out ? write_count[v] : read_count[v]);
@@ -1283,6 +1325,15 @@ package link_partner_pkg;
         line.push_front(line[0]);
       while (line.size() > phy_latency + 1)
         void'(line.pop_front());
+    endfunction
+
+    // anything that may rewind the router's send pointer: a NAK, a replay timeout, an injected fault
+    function bit rewind_possible();
+      return drop_mode || corrupt_forward_out != 0 || corrupt_reverse_out != 0 || corrupt_forward_in != 0
+             || corrupt_reverse_in != 0 || blackout_reverse_out != 0 || blackout_reverse_in != 0
+             || corrupt_restart_out != 0 || corrupt_restart_in != 0 || corrupt_flits_in != 0 || suppress_reverse
+             || nak_probes != 0 || paired_probes != 0 || probe_stage != PROBE_IDLE || timeout_probes != 0
+             || timeout_stage != 0;
     endfunction
 
     // corrupt the next flits that we would accept

@@ -26,6 +26,20 @@ module torus_router_tb;
   // replay buffer read and the link output register.
   localparam int TIMEOUT_LOOP = 4;
 
+  // head flit pipeline without contention, link input register to link output register
+  localparam int HEADER_CYCLES = 12;
+
+  // flits an injection port takes toward a reception port that is not read: its own FIFO's 6, the
+  // reception FIFO's 8 and the reception port's output register
+  localparam int INJECT_HELD_FLITS = 15;
+
+  // descriptor store piles
+  localparam int PILE_TURNS = 0;
+  localparam int PILE_RUNS = 1;
+  localparam int PILE_RANDOM = 2;
+  localparam int PILE_MIXED = 3;
+  localparam int PILE_LATE = 4;
+
   // traffic patterns
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_WORKLOAD = 1;
@@ -187,6 +201,7 @@ module torus_router_tb;
   int mgmt_reset_edges = 0;
   bit mgmt_reset_acted = 1'b0;
   int register_accesses;
+  bit lock_loss_pending;
 
   // reset configuration
   initial begin
@@ -306,7 +321,7 @@ module torus_router_tb;
       host_in_valid[k] = valid;
       host_in_data[k] = data;
       receiver[k].allowed = core_active || reset_grace > 0;
-      receiver[k].stable_check = core_active && core_rst_n;
+      receiver[k].stable_check = core_active && core_rst_n && !lock_loss_pending;
       receiver[k].step(host_out_valid[k], host_out_data[k], host_out_head[k], host_out_tail[k], host_out_error[k],
                        ready);
       host_out_ready[k] = ready;
@@ -768,7 +783,11 @@ module torus_router_tb;
     packet item;
     configure_node(5, 5, 5, 16, 16, 16, 0, 0, 0);
     wait_links_up();
+
+    // A head into an empty vc with room goes straight to the allocator, on every port alike, so
+    // every link-to-link sample must take the pipeline's cycles exactly (specification, Pipeline).
     check_latency = 1'b1;
+    header_cycles_expected = HEADER_CYCLES;
     for (int source = 0; source < 6; source++)
       for (int target = 0; target < 8; target++) begin
         item = make_packet(source, target, 0, chance(500));
@@ -785,6 +804,7 @@ module torus_router_tb;
         wait_cycles(24);
       end
     check_latency = 1'b0;
+    header_cycles_expected = 0;
     $display("header latency link to link: %0d samples, %0d to %0d cycles", header_samples, header_cycles_min,
              header_cycles_max);
     $display("FIGURE header_cycles_max %0d", header_cycles_max);
@@ -1137,6 +1157,27 @@ module torus_router_tb;
     end
   endtask
 
+  // Acknowledgements held back for about the replay timeout on every link, so that the router
+  // rewinds and then hears, with no NAK, an acknowledgement of flits that it is sending again. It
+  // must move its send pointer forward to it (specification, Sequence numbers and replay).
+  task automatic late_ack_phase(int replay_timeout);
+    int jumps [6];
+    for (int p = 0; p < 6; p++)
+      jumps[p] = partner[p].ack_jumps;
+    for (int extra = -2; extra <= 5; extra++) begin
+      for (int p = 0; p < 6; p++)
+        partner[p].blackout_reverse_out = replay_timeout + extra;
+      wait_cycles(replay_timeout + 120);
+    end
+    for (int p = 0; p < 6; p++) begin
+      $display("link %s: send pointer moved forward %0d times on an acknowledgement alone", port_label(p),
+               partner[p].ack_jumps - jumps[p]);
+      if (partner[p].ack_jumps == jumps[p])
+        report_error($sformatf("link %s: router never moved its send pointer forward on an acknowledgement alone",
+                               port_label(p)));
+    end
+  endtask
+
   task automatic run_crc();
     int replay_checked;
     int replay_timeout;
@@ -1190,8 +1231,9 @@ module torus_router_tb;
     nak_probe_phase(replay_timeout);
     progress("NAK probes done");
     timeout_probe_phase(replay_timeout);
-    stop_traffic();
     progress("timeout probes done");
+    late_ack_phase(replay_timeout);
+    stop_traffic();
     drain(5000);
     replay_checked = 0;
     for (int p = 0; p < 6; p++) begin
@@ -1295,6 +1337,120 @@ module torus_router_tb;
     restart_cases();
   endtask
 
+  // start watching the words of the router as it leaves a reset
+  task automatic watch_links_from_reset();
+    for (int p = 0; p < 6; p++) begin
+      partner[p].clear_observation();
+      partner[p].router_write_count_max = 0;
+    end
+  endtask
+
+  // With routing still off, every link repeats RESET's restart words: final and drain clear, and
+  // write counts of zero, because the reset emptied the input buffers (specification, Resets and
+  // Credit counts and the shared buffer).
+  task automatic check_links_in_reset(string cause);
+    for (int p = 0; p < 6; p++)
+      if (partner[p].router_restart_words == 0 || partner[p].router_final_words != 0
+          || partner[p].router_drain_words != 0 || partner[p].router_normal_words != 0
+          || partner[p].router_write_count_max != 0)
+        report_error($sformatf("link %s after %s: %0d restart words, %0d final, %0d drain, %0d restart=0, write count up to %0d",
+                               port_label(p), cause, partner[p].router_restart_words, partner[p].router_final_words,
+                               partner[p].router_drain_words, partner[p].router_normal_words,
+                               partner[p].router_write_count_max));
+  endtask
+
+  // Once routing is back, nothing of the traffic before the reset may remain in the hub or the
+  // partitions: lone heads cross in the pipeline's cycles, every link takes exactly REPLAY_DEPTH
+  // flits with acknowledgements withheld, and each injection port fills to the reception depth
+  // (specification, Resets).
+  task automatic check_reset_state(string cause);
+    packet item;
+    int ties;
+    drain(4000);
+
+    // no tie distances, since escape takes + at a tie and would leave a minus target by the plus port
+    ties = tie_per_mille;
+    tie_per_mille = 0;
+    check_latency = 1'b1;
+    header_cycles_expected = HEADER_CYCLES;
+    for (int source = 0; source < 6; source++)
+      for (int step = 1; step <= 3; step += 2) begin
+        item = make_packet(source, (source + step) % 6, 0, 1'b0);
+        send_and_wait(item, 200);
+        wait_cycles(24);
+      end
+    check_latency = 1'b0;
+    header_cycles_expected = 0;
+    for (int port = 0; port < 6; port++)
+      check_transmit_space(port, 7);
+    injection_held(0, 0);
+    injection_held(1, 1);
+    tie_per_mille = ties;
+    progress($sformatf("hub and partitions back in their reset state after %s", cause));
+  endtask
+
+  // A core reset shorter than a management cycle while the bridge holds a write. The write ends
+  // with reg_error, and the core must not take the request that is still high when its own reset
+  // ends (specification, Resets, R8). It takes the next one once it has seen the request low.
+  task automatic short_reset_in_write();
+    logic [31:0] rdata;
+    bit error_flag;
+    bit completed;
+    @(negedge ref_clk);
+    fork
+      register_access(1'b1, REG_COORD, pack_xyz(5, 6, 7), 1'b1, rdata, error_flag, completed);
+      begin
+        // The bridge raises its request on the second edge after reg_req.
+        @(posedge ref_clk);
+        @(posedge ref_clk);
+        #(2.0);
+        core_rst_n = 1'b0;
+        note_core_reset();
+        #(2.0);
+        core_rst_n = 1'b1;
+      end
+    join
+    $display("%0.3f ns: write across a 2 ns core reset ended with reg_error %0d", $realtime, error_flag);
+    if (!completed || error_flag !== 1'b1)
+      report_error($sformatf("write across a short core reset: completed %0d, reg_error %0d, expected 1 and 1",
+                             completed, error_flag));
+    wait_core_ready();
+    check_register(REG_COORD, 32'h0, 32'h003f3f3f);
+    write_register(REG_COORD, pack_xyz(2, 5, 1));
+    check_register(REG_COORD, pack_xyz(2, 5, 1), 32'h003f3f3f);
+  endtask
+
+  // Loss of PLL lock in mid-traffic, from a new PLL_CONFIG (specification, Resets). The core goes
+  // into reset some three management cycles after the write, unseen at any pin, so the neighbors
+  // stop judging the router's words from the write on, and the rest of the bench follows once the
+  // partitions' reverse words fall invalid.
+  task automatic lose_pll_lock(logic [11:0] setting);
+    logic [31:0] rdata;
+    bit error_flag;
+    bit completed;
+    int waited;
+    fork
+      register_access(1'b1, REG_PLL_CONFIG, 32'(setting), 1'b0, rdata, error_flag, completed);
+      begin
+        wait (reg_ack === 1'b1);
+        lock_loss_pending = 1'b1;
+        for (int p = 0; p < 6; p++)
+          partner[p].router_reset = 1'b1;
+      end
+    join
+    waited = 0;
+    while (link_out_rev[0][REV_VALID] === 1'b1 && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    note_core_reset();
+    traffic_mode = TRAFFIC_NONE;
+    lock_loss_pending = 1'b0;
+    $display("%0.3f ns: PLL_CONFIG %h written, core in reset %0d cycles after the write", $realtime, setting, waited);
+    if (waited >= 200)
+      report_error($sformatf("core not in reset 200 cycles after PLL_CONFIG %h was written", setting));
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] rdata;
     bit error_flag;
@@ -1352,6 +1508,7 @@ module torus_router_tb;
       report_error("first access after core reset did not complete");
     $display("%0.3f ns: first access after core reset ended with reg_error %0d", $realtime, error_flag);
     wait_core_ready();
+    watch_links_from_reset();
     check_register(REG_COORD, error_flag ? 32'h0 : pack_xyz(2, 5, 1), 32'h003f3f3f);
     check_register(REG_CONTROL, 32'h0, 32'h1);
     check_register(REG_RING_SIZE, 32'h0, 32'h003f3f3f);
@@ -1367,6 +1524,9 @@ module torus_router_tb;
     check_register(REG_DATELINE, pack_xyz(1, 1, 1), 32'h003f3f3f);
     check_register(REG_ID, ID_VALUE);
 
+    check_links_in_reset("the core reset");
+    short_reset_in_write();
+
     // links restart once software enables routing again, first restart words lost both ways
     configure_node(2, 5, 1, 4, 8, 4, 1, 1, 1, 1'b0);
     for (int p = 0; p < 6; p++) begin
@@ -1378,11 +1538,59 @@ module torus_router_tb;
     for (int p = 0; p < 6; p++)
       if (partner[p].restarts_seen == 0)
         report_error($sformatf("link %s never restarted after the core reset", port_label(p)));
+    check_reset_state("the core reset");
+    start_traffic(TRAFFIC_RANDOM, 100000);
+    wait_cycles(900);
+
+    // loss of PLL lock in mid-traffic, 900 MHz from here on
+    lose_pll_lock(12'h112);
+    expected_core_period = 1.0 / 0.9;
+    wait_core_ready();
+    watch_links_from_reset();
+    check_register(REG_STATUS, 32'h1, 32'h3);
+    check_register(REG_PLL_CONFIG, 32'h112, 32'hfff);
+    check_register(REG_CONTROL, 32'h0, 32'h1);
+    check_register(REG_COORD, 32'h0, 32'h003f3f3f);
+    for (int p = 0; p < 6; p++)
+      check_register(REG_LINK_ERRORS + p, 32'h0);
+    configure_node(2, 5, 1, 4, 8, 4, 1, 1, 1, 1'b0);
+    check_links_in_reset("the loss of lock");
+    enable_routing();
+    wait_links_up();
+    check_reset_state("the loss of lock");
     start_traffic(TRAFFIC_RANDOM, 100000);
     wait_cycles(900);
     stop_traffic();
     drain(6000);
     check_error_counters(1'b0);
+  endtask
+
+  // Management resets at each step of a core read (specification, Resets). The read begun in the
+  // first cycle after the reset must answer for its own address, and never with the interrupted
+  // read's acknowledge, which the core may still send after the reset has ended.
+  task automatic mgmt_reset_in_read();
+    logic [31:0] rdata;
+    bit error_flag;
+    bit completed;
+    for (int step = 1; step <= 6; step++) begin
+      @(negedge ref_clk);
+      fork
+        register_access(1'b0, REG_CONTROL, '0, 1'b1, rdata, error_flag, completed);
+        begin
+          repeat (step) @(posedge ref_clk);
+          #(1.0);
+          mgmt_rst_n = 1'b0;
+        end
+      join
+      repeat (4) @(negedge ref_clk);
+      mgmt_rst_n = 1'b1;
+      register_access(1'b0, REG_COORD, '0, 1'b1, rdata, error_flag, completed);
+      if (!completed || error_flag || (rdata & 32'h003f3f3f) !== pack_xyz(6, 2, 3))
+        report_error($sformatf("read of COORD after a management reset %0d edges into a read of CONTROL: %h, reg_error %0d, completed %0d",
+                               step, rdata, error_flag, completed));
+    end
+    check_register(REG_CONTROL, 32'h1, 32'h1);
+    progress("management resets during core reads checked");
   endtask
 
   task automatic run_mgmt_reset();
@@ -1456,6 +1664,7 @@ module torus_router_tb;
     write_register(REG_REPLAY_TIMEOUT, 32'd99);
     check_register(REG_REPLAY_TIMEOUT, 32'd99, 32'h3ff);
     check_register(REG_ID, ID_VALUE);
+    mgmt_reset_in_read();
     wait_cycles(600);
     stop_traffic();
     drain(4000);
@@ -1476,10 +1685,14 @@ module torus_router_tb;
   task automatic test_mode_clock_check();
     int edges;
     int mismatches;
+    int link_edges [6];
+    logic [31:0] value;
     @(negedge ref_clk);
     test_mode = 1'b1;
     repeat (2) @(negedge ref_clk);
     edges = host_clock_edges;
+    for (int p = 0; p < 6; p++)
+      link_edges[p] = link_clock_edges[p];
     mismatches = 0;
     for (int i = 0; i < 20; i++) begin
       @(posedge ref_clk);
@@ -1497,6 +1710,16 @@ module torus_router_tb;
     if (edges != 20 || mismatches != 0)
       report_error($sformatf("clk_core_host does not follow ref_clk in test mode: %0d edges, %0d samples differ",
                              edges, mismatches));
+
+    // every forwarded link clock follows ref_clk too, and the register port keeps its own clock
+    // (specification, Modes and Clocks)
+    for (int p = 0; p < 6; p++)
+      if (link_clock_edges[p] - link_edges[p] != 20)
+        report_error($sformatf("clk_core_link_%s has %0d edges in 20 ref_clk periods in test mode", port_label(p),
+                               link_clock_edges[p] - link_edges[p]));
+    read_register(REG_ID, value);
+    if (value !== ID_VALUE)
+      report_error($sformatf("ID reads %h in test mode", value));
     @(negedge ref_clk);
     test_mode = 1'b0;
     repeat (2) @(negedge ref_clk);
@@ -2322,13 +2545,10 @@ module torus_router_tb;
     case_end();
   endtask
 
-  task automatic case_ack_beyond_send();
-    int port;
+  task automatic ack_beyond_send(int port);
     int jumps;
     logic [31:0] counters_before;
     logic [31:0] counters_after;
-    port = 0;
-    case_begin("L8", "acknowledgements ahead of the rewound send pointer");
     quiesce();
     stream_source = HOST_FIRST;
     stream_second_source = HOST_FIRST + 1;
@@ -2371,6 +2591,14 @@ module torus_router_tb;
     drain(4000);
     set_replay_timeout(128);
     settle_link(port);
+  endtask
+
+  // every link, since each partition has its own send pointer (specification, Sequence numbers and
+  // replay)
+  task automatic case_ack_beyond_send();
+    case_begin("L8", "acknowledgements ahead of the rewound send pointer, on every link");
+    for (int port = 0; port < 6; port++)
+      ack_beyond_send(port);
     case_end();
   endtask
 
@@ -2388,6 +2616,114 @@ module torus_router_tb;
     end
   endtask
 
+  // Packets cut by a neighbor restart have the rest of their flits discarded at link_tx, up to
+  // their tails, while a packet on another vc of the same link goes out whole beside them. Three
+  // vcs of the link carry cut packets, and a whole packet on the fourth ends just before the
+  // restart. The neighbor has a packet of its own open on every vc toward the router, which
+  // completes them with poisoned flits (specification, Link restart).
+  task automatic discard_beside(int port);
+    longint unsigned start;
+    packet sent [NUM_VC];
+    packet incoming [NUM_VC];
+    packet beside;
+    int sources [NUM_VC];
+    int whole;
+    int base;
+    int waited;
+
+    // Four 16-flit packets toward the port, their sources paused after 6 flits. The first two
+    // arrive on vc 0 and 1 from the opposite port and keep their escape class, the others take
+    // the adaptive vcs in turn.
+    sources = '{port ^ 1, port ^ 1, (port + 2) % 6, (port + 4) % 6};
+    whole = port % 2 == 0 ? NUM_VC - 1 : ADAPTIVE_FIRST;
+    base = partner[port].received_flits;
+    foreach (sent[i]) begin
+      partner[sources[i]].pause_at = 6;
+      sent[i] = make_packet(sources[i], port, 7, i >= ADAPTIVE_FIRST);
+      if (i < ADAPTIVE_FIRST)
+        sent[i].vc = i;
+      send(sent[i]);
+      waited = 0;
+      while (waited < 400 && partner[port].received_flits - base < 6 * (i + 1)) begin
+        wait_cycles(1);
+        waited++;
+      end
+    end
+
+    // one adaptive packet goes on to its tail, the others stay open
+    partner[sources[whole]].pause_at = -1;
+    waited = 0;
+    while (waited < 400 && sent[whole].deliveries == 0) begin
+      wait_cycles(1);
+      waited++;
+    end
+
+    // a 16-flit packet from the neighbor on each vc, each paused after 5 flits
+    partner[port].pause_at = 5;
+    foreach (incoming[v]) begin
+      incoming[v] = make_packet(port, HOST_FIRST + v % 2, 7, 1'b0);
+      incoming[v].vc = v;
+      send(incoming[v]);
+    end
+    waited = 0;
+    while (waited < 400 && !(incoming[NUM_VC-1].sent_flits == 5 && partner[port].oldest_seq == partner[port].next_seq))
+    begin
+      wait_cycles(1);
+      waited++;
+    end
+    $display("%0.3f ns: packets open toward %s on vcs %0d %0d %0d %0d but %0d, %0d open from it", $realtime,
+             port_label(port), sent[0].output_vc, sent[1].output_vc, sent[2].output_vc, sent[3].output_vc,
+             sent[whole].output_vc, NUM_VC);
+
+    // the neighbor restarts with all of them open
+    start = cycle;
+    partner[port].restart_link(0);
+    partner[port].pause_at = -1;
+    wait_link(port, start, up_limit(port, 128), "the neighbor restarted");
+
+    // a new packet starts on the free adaptive vc, and the rest of the cut packets arrives beside it
+    base = partner[port].received_flits;
+    beside = make_packet(HOST_FIRST + port % 2, port, 7, 1'b1);
+    send(beside);
+    waited = 0;
+    while (waited < 400 && partner[port].received_flits - base < 4) begin
+      wait_cycles(1);
+      waited++;
+    end
+    foreach (sources[i])
+      partner[sources[i]].pause_at = -1;
+    drain(3000);
+    $display("%0.3f ns: %s left on vc %0d", $realtime, beside.describe(), beside.output_vc);
+    if (beside.deliveries != 1 || beside.delivered_poisoned)
+      report_error($sformatf("%s beside discarded packets delivered %0d times, poisoned %0d", beside.describe(),
+                             beside.deliveries, beside.delivered_poisoned));
+    foreach (sent[i]) begin
+      if (i == whole) begin
+        if (sent[i].deliveries != 1 || sent[i].delivered_poisoned)
+          report_error($sformatf("%s sent whole before the restart delivered %0d times, poisoned %0d",
+                                 sent[i].describe(), sent[i].deliveries, sent[i].delivered_poisoned));
+      end else begin
+        if (sent[i].deliveries != 0)
+          report_error($sformatf("%s cut by a restart of %s was delivered", sent[i].describe(), port_label(port)));
+        if (beside.output_vc == sent[i].output_vc)
+          report_error($sformatf("%s and %s left on one vc", beside.describe(), sent[i].describe()));
+      end
+    end
+    foreach (incoming[v])
+      if (incoming[v].deliveries != 1 || !incoming[v].delivered_poisoned)
+        report_error($sformatf("%s cut at the neighbor delivered %0d times, poisoned %0d", incoming[v].describe(),
+                               incoming[v].deliveries, incoming[v].delivered_poisoned));
+    settle_link(port);
+  endtask
+
+  task automatic case_discard_beside();
+    case_begin("L9", "cut packets discarded at link_tx while another vc of the link sends, on every link");
+    quiesce();
+    for (int port = 0; port < 6; port++)
+      discard_beside(port);
+    case_end();
+  endtask
+
   task automatic restart_cases();
     plain_models();
     case_staggered_enable();
@@ -2398,6 +2734,7 @@ module torus_router_tb;
     case_drain_words_in_up();
     case_space_across_restart();
     case_ack_beyond_send();
+    case_discard_beside();
     case_summary("restart cases");
     check_error_counters(1'b0);
   endtask
@@ -2510,12 +2847,198 @@ module torus_router_tb;
     case_end();
   endtask
 
+  // Short packets on every vc of one input pile up behind both reception ports held, so that
+  // most of their head descriptors wait in the input's descriptor store (specification,
+  // Allocator). The ports then open in the given order and every packet must leave once, on its
+  // own route and length, and after every earlier packet of its vc to the same output.
+  task automatic store_pile(int source, int release_order, int style);
+    packet item;
+    packet pile [$];
+    int count;
+    int queued_before;
+    int stalled;
+    int waited;
+    int waiting;
+    count = source < HOST_FIRST ? 100 : 12;
+    for (int k = 0; k < 2; k++)
+      receiver[k].ready_per_mille = 0;
+
+    // The vcs of a link's packets take turns, come in runs of six packets or are drawn at random,
+    // so that a store entry's successor lies four, one or any number of entries on. Mixed piles
+    // interleave 2- and 4-flit packets of several vcs, so that each buffer entry holds heads,
+    // bodies and tails in turn. Late piles fill vc 0 to 2 first and vc 3 last, behind the other
+    // reception port, so that the store's highest entries are taken first while the rest stay.
+    if (source < HOST_FIRST)
+      partner[source].interleave = style == PILE_MIXED;
+
+    // The injection ports fill the reception ports first, so that a link's own packets stop at
+    // once and its store fills from its lowest entry up.
+    if (source < HOST_FIRST) begin
+      for (int k = 0; k < 2; k++)
+        for (int i = 0; i < 4; i++) begin
+          item = make_packet(HOST_FIRST + k, HOST_FIRST + k, 1, 1'b0);
+          pile.push_back(item);
+          send(item);
+        end
+      wait_cycles(40);
+    end
+
+    // every vc starts with a packet for a reception port, then the targets mix so that adjacent
+    // descriptors differ
+    if (style == PILE_LATE) begin
+      for (int i = 0; i < 68; i++) begin
+        item = make_packet(source, i < 3 ? HOST_FIRST + 1 : i == 56 ? HOST_FIRST : random_target(), 0,
+                           chance(500));
+        item.vc = i < 56 ? i % 3 : NUM_VC - 1;
+        pile.push_back(item);
+        send(item);
+      end
+    end else begin
+      for (int i = 0; i < count; i++) begin
+        item = make_packet(source, i < (source < HOST_FIRST ? 8 : count) ? HOST_FIRST + i % 2 : random_target(),
+                           style == PILE_MIXED ? random_range(0, 1) : 0, chance(500));
+        if (style == PILE_RUNS && source < HOST_FIRST && i >= 8)
+          item.vc = ((i - 8) / 6) % NUM_VC;
+        if (style == PILE_RANDOM && source < HOST_FIRST && i >= 8)
+          item.vc = random_range(0, NUM_VC - 1);
+        pile.push_back(item);
+        send(item);
+      end
+    end
+
+    // wait until the input takes no more
+    stalled = 0;
+    waited = 0;
+    queued_before = queued(source);
+    while (stalled < 64 && waited < 2000) begin
+      wait_cycles(8);
+      waited += 8;
+      if (queued(source) == queued_before)
+        stalled += 8;
+      else
+        stalled = 0;
+      queued_before = queued(source);
+    end
+    waiting = 0;
+    foreach (pile[i])
+      if (pile[i].started && pile[i].deliveries == 0)
+        waiting++;
+    $display("%0.3f ns: %s holds %0d packets behind the reception ports, release order %0d", $realtime,
+             port_label(source), waiting, release_order);
+    if (waiting < (source < HOST_FIRST ? (style == PILE_MIXED ? 4 * NUM_VC + 8 : 4 * NUM_VC + 24) : 3))
+      report_error($sformatf("only %0d packets piled up in %s behind the reception ports", waiting,
+                             port_label(source)));
+
+    // open the reception ports
+    case (release_order)
+      0, 1: begin
+        receiver[release_order].ready_per_mille = 1000;
+        wait_cycles(120);
+        receiver[1 - release_order].ready_per_mille = 1000;
+      end
+      2: begin
+        receiver[0].ready_per_mille = 1000;
+        receiver[1].ready_per_mille = 1000;
+      end
+      default: begin
+        receiver[0].ready_per_mille = 300;
+        receiver[1].ready_per_mille = 300;
+        wait_cycles(300);
+        receiver[0].ready_per_mille = 1000;
+        receiver[1].ready_per_mille = 1000;
+      end
+    endcase
+    drain(4000);
+    foreach (pile[i])
+      if (pile[i].deliveries != 1) begin
+        report_error($sformatf("%s from the pile delivered %0d times", pile[i].describe(), pile[i].deliveries));
+        break;
+      end
+  endtask
+
+  task automatic case_descriptor_store();
+    case_begin("A5", "descriptor stores filled behind held reception ports in five patterns, drained in four orders");
+    quiesce();
+    for (int source = 0; source < 8; source++)
+      store_pile(source, (source + 1) % 4, PILE_TURNS);
+    for (int source = 0; source < 6; source++)
+      store_pile(source, (source + 2) % 4, PILE_RUNS);
+    for (int round = 0; round < 2; round++)
+      for (int source = 0; source < 6; source++)
+        store_pile(source, (source + round) % 4, PILE_RANDOM);
+    for (int source = 0; source < 6; source++)
+      store_pile(source, (source + 3) % 4, PILE_MIXED);
+    for (int source = 0; source < 6; source++)
+      store_pile(source, 0, PILE_LATE);
+    for (int source = 0; source < 6; source++)
+      partner[source].interleave = 1'b0;
+    case_end();
+  endtask
+
+  // An injection port feeding a reception port that the host does not read must stop taking flits
+  // once its own FIFO and the reception port are full, also inside a packet, and lose none
+  // (specification, Function; interface, Host ports).
+  task automatic injection_held(int port, int receive_port);
+    packet item;
+    packet held [$];
+    int base;
+    int taken;
+    int last;
+    int quiet;
+    int waited;
+    receiver[receive_port].ready_per_mille = 0;
+    base = injector[port].sent_flits;
+    for (int i = 0; i < 8; i++) begin
+      item = make_packet(HOST_FIRST + port, HOST_FIRST + receive_port, 1 + i % 2, 1'b0);
+      held.push_back(item);
+      send(item);
+    end
+    last = base;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 64 && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+      if (injector[port].sent_flits != last) begin
+        last = injector[port].sent_flits;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    taken = last - base;
+    $display("%0.3f ns: injection port %0d took %0d flits toward held reception port %0d", $realtime, port, taken,
+             receive_port);
+    if (taken != INJECT_HELD_FLITS)
+      report_error($sformatf("injection port %0d took %0d flits toward a held reception port, expected %0d", port,
+                             taken, INJECT_HELD_FLITS));
+    receiver[receive_port].ready_per_mille = 1000;
+    drain(3000);
+    foreach (held[i])
+      if (held[i].deliveries != 1) begin
+        report_error($sformatf("%s held back at injection delivered %0d times", held[i].describe(),
+                               held[i].deliveries));
+        break;
+      end
+  endtask
+
+  task automatic case_injection_held();
+    case_begin("A6", "injection ports held back by reception ports the host does not read");
+    quiesce();
+    injection_held(1, 1);
+    injection_held(1, 0);
+    injection_held(0, 1);
+    case_end();
+  endtask
+
   task automatic allocator_cases();
     plain_models();
     case_back_to_back_heads();
     case_stale_request();
     case_last_transmit_entry();
     case_head_behind_tail();
+    case_descriptor_store();
+    case_injection_held();
     case_summary("allocator cases");
     check_error_counters(1'b0);
   endtask
