@@ -15,8 +15,8 @@ view is taken from the routed layout of its level (``build/LEVEL/6_final.odb``) 
 extraction, which are read and never written. Set ``HANDOFF_DIR`` to write the views to another
 folder. Each corner's model and each mode's constraints are written in a router session of their
 own, and the working files and logs go to ``work`` beside the two level folders.
-The views in the table were built by the release run of commit ``740da83`` (the runs'
-record of release 2.0), whose check of the 18 views passed.
+The views in the table were built by the release run of commit ``3294185`` (the runs'
+record of release 2.1), whose check of the 20 views passed.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,10 @@ record of release 2.0), whose check of the 18 views passed.
      - ``LEVEL_func.sdc``, ``LEVEL_scan.sdc``
      - ``write_sdc`` in ``flow/handoff_constraints.tcl``, one session for each mode
      - Nothing is sourced. The port delays need the routed netlist (see below).
+   * - spare cells
+     - ``LEVEL_spares.txt``
+     - the slow session of ``flow/handoff.tcl``
+     - Each spare group's number, box in um and cells (see Spare cells below).
    * - PLL
      - ``views/core_pll/core_pll.lef``, ``core_pll_{ss,tt,ff}.lib``, ``rtl/torus_router/core_pll.sv``
        (stub), ``models/core_pll.sv`` (model)
@@ -65,8 +69,9 @@ sites. VDDA and VSSA are each a 2 um bar across the PLL's two M9 strips at the i
 their bump: VDDA from 4.5 to 6.5 um north of the PLL's middle and VSSA from 4.5 to 6.5 um
 south, for bumps centred 12.5 um north and south. Because the top is an L, its
 obstructions follow the outline and leave the notch open, while its ``SIZE`` is the bounding
-box. The slow session of either level fails if a supply shape of the layout is missing from
-the abstract.
+box. The host, register, scan, test and reset pins reach the notch's edges, where the block in
+the notch meets them. The slow session of either level fails if a supply shape of the layout is
+missing from the abstract, and the top's if a pin next to the notch stops short of its edge.
 
 Both levels' models are timed from the extracted layout with the constraints' derates at that
 corner, and without the driving cell on the inputs, which would count into every arc. They are
@@ -121,17 +126,17 @@ within the core tree's skew of the mean arrival at the port registers, which is 
 reference that the port budgets use (640 ps on links, 470 ps on host ports). The register
 port is timed on ``ref_clk`` with a 4 ns budget.
 
-That budget counts from the management clock's mean arrival at the top's registers, 160.3 ps
-after the ``ref_clk`` edge at the pin at SS. The management registers take ``ref_clk``
+That budget counts from the management clock's mean arrival at the top's registers, 159.8 ps
+after the ``ref_clk`` edge at the pin at SS in the release run of commit ``3294185``. The management registers take ``ref_clk``
 through a clock mux of their own, which delays them only in scan. The layout also holds the
-inputs from the edge at the pin: on the routed top of the release run of commit ``740da83``,
+inputs from the edge at the pin: on the routed top of the release run of commit ``3294185``,
 ``make reg-port-window`` reads, with the constraints' 5% derate and no clock uncertainty,
-that a value launched on ``reg_*`` at an edge must reach the pins by 9,802.5 ps after it (SS;
-9,918.9 ps at FF) to be taken at the next edge, while the value before it has to stay at the
-pins only until 48.3 ps before the edge (SS; 16.3 ps at FF) to be taken at this one. A master
+that a value launched on ``reg_*`` at an edge must reach the pins by 9,712.0 ps after it (SS;
+9,872.0 ps at FF) to be taken at the next edge, while the value before it has to stay at the
+pins only until 50.3 ps before the edge (SS; 17.6 ps at FF) to be taken at this one. A master
 on the same reference clock may thus launch at the edge with any clock-to-output. The outputs
-change no earlier than 367.6 ps (SS) and 182.9 ps (FF) after the edge and are valid by
-563.7 ps (SS) and 272.0 ps (FF). ``make check-reg-port`` fails a layout whose inputs must hold past the edge.
+change no earlier than 416.3 ps (SS) and 205.7 ps (FF) after the edge and are valid by
+737.0 ps (SS) and 355.5 ps (FF). ``make check-reg-port`` fails a layout whose inputs must hold past the edge.
 
 Partition budgets
 -----------------
@@ -142,11 +147,11 @@ partition's functional constraints hold exactly these numbers, and its sign-off 
 the same. Each was derived port by port from the routed top and the routed partition, as the
 specification's timing plan gives it, with a margin kept for the top. The slack columns give
 the least over the six partitions of the paths through the group's pins, as ``make
-port-groups`` reports them on the routed top of the release run, commit ``740da83`` (setup at
-SS, hold at SS and FF). Every group keeps at least its margin on the new top (20 ps of setup
+port-groups`` reports them on the routed top of the release run, commit ``3294185`` (setup at
+SS, hold at SS and FF). Every group keeps at least its margin on that top (20 ps of setup
 and 10 ps of hold, 22 ps and 8 ps on the link inputs), so by the specification's derivation the
-budgets, derived on the release 1.2 top, still hold, and the partition was not signed off
-again.
+budgets, derived on the release 1.2 top, still hold. The slacks were measured group by group;
+the budgets were not derived port by port again.
 
 .. list-table:: Partition budgets, func mode (ps)
    :header-rows: 1
@@ -167,99 +172,99 @@ again.
      - -20
      - 640 ps at the die edge, port buffer, wire, clock offset
      - 22 / 8
-     - 83.3
-     - 66.3
-     - 18.5
+     - 33.2
+     - 64.8
+     - 16.2
    * - link outputs
      - ``link_out_*``
      - 740
      - -20
      - 640 ps at the die edge, port buffer, wire, clock offset
      - 20 / 10
-     - 182.2
-     - 119.5
-     - 54.3
+     - 162.3
+     - 123.7
+     - 56.7
    * - crossbar inputs
      - ``xbar_in_*``
      - 680
      - 20
      - hub register, crossbar wire
      - 20 / 10
-     - 378.8
-     - 89.8
-     - 30.2
+     - 182.1
+     - 71.2
+     - 22.5
    * - crossbar outputs
      - ``xbar_out_*``
      - 560
      - -40
      - crossbar wire, hub register
      - 20 / 10
-     - 445.6
-     - 87.1
-     - 34.2
+     - 370.6
+     - 107.3
+     - 36.8
    * - allocator grants
      - ``sa_grant_*``
      - 430
      - 30
      - allocator register, wire
      - 20 / 10
-     - 579.9
-     - 123.9
-     - 47.6
+     - 394.9
+     - 117.4
+     - 46.5
    * - allocator requests
      - ``sa_desc_*``, ``sa_flit_*``
      - 950
      - -10
      - wire, allocator register
      - 20 / 10
-     - 101.7
-     - 26.0
-     - 25.7
+     - 119.3
+     - 40.1
+     - 24.0
    * - congestion inputs
      - ``cr_congestion*``
      - 880
      - 60
      - credit broadcast register, wire
      - 20 / 10
-     - 351.3
-     - 114.6
-     - 35.9
+     - 241.8
+     - 72.0
+     - 19.6
    * - credit outputs
      - ``cr_count*``, ``cr_link_up``, ``cr_tx_release*``
      - 330
      - -40
      - wire, credit register
      - 20 / 10
-     - 457.4
-     - 167.9
-     - 79.9
+     - 459.4
+     - 151.7
+     - 65.5
    * - configuration
      - ``cfg_*``
      - 870
      - 50
      - core register, wire
      - 20 / 10
-     - 208.4
-     - 159.7
-     - 58.6
+     - 172.3
+     - 83.7
+     - 31.0
    * - status
      - ``stat_*``
      - 700
      - 10
      - wire, core register
      - 20 / 10
-     - 361.4
-     - 219.6
-     - 111.9
+     - 297.5
+     - 183.8
+     - 86.4
    * - reset
      - ``rst_n``
      - 740
      - 90
      - reset fan-out register, wire
      - 20 / 10
-     - 385.1
-     - 118.5
-     - 28.3
+     - 338.4
+     - 80.9
+     - 26.9
 
 In scan mode every group has 70% of the 10 ns shift period outside and keeps its functional earliest delay.
 A top that changes its side of a group, or moves a partition's clock pin by more than the
@@ -294,6 +299,43 @@ clock mux takes ``ref_clk``, and the reset synchronizers pass the reset pins str
 through. Each partition's chains end in lockup latches, so a chain output changes half a
 period after the edge that shifted it.
 
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for metal-only changes. Each group lies in one row and
+holds 11 cells: two ``INVx2``, two ``NAND2x1``, a ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``,
+an ``AO22x1`` (a mux with one of the inverters on its select), a ``BUFx2``, an ``SDFHx1`` scan
+flop and the ``TIELOx1`` that ties every input of the group low. Every output is open. The
+cells are named ``spare_<group>_<index>_<cell>`` and ``spare_<group>_tie``, are fixed and carry
+dont_touch.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - level
+     - groups
+     - cells
+     - grid
+   * - ``link_port``
+     - 18
+     - 198
+     - 3 x 6 points at a 22.5 um pitch centred on the core; those in an SRAM's halo move along
+       their row to the first free place
+   * - ``torus_router``
+     - 80
+     - 880
+     - 22.5 um pitch over the strip above the partitions and over the arm; none in the PLL's
+       halo, the port strip or the partitions
+
+No point of a level's logic lies more than 22.5 um (11.25 um in x and in y) from a group, so a
+change needs at most 45 um of new wire, which an x1 spare drives at SS within two thirds of the
+200 ps slew limit. ``make handoff`` lists every group with its box and cells in
+``LEVEL_spares.txt``. To use a cell, cut its input from the group's tie net and route the new
+connections on the metal layers only. The spare flops are outside the scan chains, and their
+clock pins are tied low like the other inputs, so a flop that a change uses needs its clock
+routed from the nearest leaf of the tree.
+
 Power
 -----
 
@@ -304,8 +346,8 @@ PLL's middle and the VSSA bump 12.5 um south, over the PLL's two M9 strips, and 
 to the strips only through the pins of the top's abstract: a 2 um bar at the bump's edge
 nearest the PLL's middle. The drop figures below hold for that landing.
 
-In the release run of commit ``740da83`` the static drop is 0.91% (6.4 mV) inside a partition
-and 1.81% (12.6 mV) at the top, at the workload's power of 30.9 mW a partition and 205.0 mW for
+In the release run of commit ``3294185`` the static drop is 0.91% (6.4 mV) inside a partition
+and 1.81% (12.7 mV) at the top, at the workload's power of 31.0 mW a partition and 206.0 mW for
 the whole router, so a rail drops at most 2.72% of its 3%. VDDA drops 0.344% (2.4 mV) in
 sign-off's analysis, with the PLL's 4 mA reaching its pins, and 0.582% (4.1 mV) at the strips'
 far ends in the project's own computation from the routed net, which carries 95.5% of the

@@ -755,7 +755,7 @@ The reference for every check is this specification and the interface document. 
    * - ``latency``
      - uncontended head latency, prints ``FIGURE header_cycles_max`` (12, at most 13)
    * - ``stream``
-     - single-VC streams of 2-flit and 16-flit packets at full rate, back-to-back 2- and 3-flit packets on one VC (R1, R2, R3), then the allocator model's counterexamples as cases A1 to A4: adjacent head grants into a nearly full pool (second review, case 4), back-to-back short packets (R1), transmit space with acks withheld (R9) and tail-to-head gaps (R2)
+     - single-VC streams of 2-flit and 16-flit packets at full rate, back-to-back 2- and 3-flit packets on one VC (R1, R2, R3), then the allocator model's counterexamples as cases A1 to A4: adjacent head grants into a nearly full pool (second review, case 4), back-to-back short packets (R1), transmit space with acks withheld (R9) and tail-to-head gaps (R2); then every input's descriptor store filled up to 47 descriptors behind held reception ports and drained in four orders, checking the order in which packets leave (A5), and an injection port held back, which takes exactly 15 flits (A6)
    * - ``adaptive``
      - adaptive choice by congestion, ties in rings of 2, 4 and 64 (R4)
    * - ``dateline``
@@ -763,12 +763,12 @@ The reference for every check is this specification and the interface document. 
    * - ``crc``
      - CRC errors and lost words on both link directions while the port runs at full rate, replay timeout, replayed head, tail and VC bits (R9, R14)
    * - ``restart``
-     - partner restarts in mid-packet in each direction and restarts whose first words are corrupted (R6, R7), then the link model's counterexamples as cases L1 to L8: staggered enables (M1), a reset in the handshake (M2), a head granted in the allocator's lag with no PHY delay (M3), routing disabled in mid-packet (M4), stale read counts, drain words in UP, restarts with flits in flight, and lost reverse words
+     - partner restarts in mid-packet in each direction and restarts whose first words are corrupted (R6, R7), then the link model's counterexamples as cases L1 to L8: staggered enables (M1), a reset in the handshake (M2), a head granted in the allocator's lag with no PHY delay (M3), routing disabled in mid-packet (M4), stale read counts, drain words in UP, restarts with flits in flight, and lost reverse words, on all six links; L9 cuts packets on three VCs at a neighbour's restart while another VC's packet passes beside them
    * - ``core_reset``
-     - core reset alone in mid-traffic, with a register access in the first cycle after it ends (R8)
+     - core reset alone in mid-traffic, and a loss of PLL lock in mid-traffic, each followed by checks that the hub and the partitions are back in their reset state (restart words, header latency, transmit space, injection depth) and by traffic, with a register access in the first cycle after the reset ends (R8)
    * - ``mgmt_reset``
-     - management reset alone in mid-access and after reprogramming the PLL, with lock held and routing running (R8, R10)
+     - management reset alone in mid-access (1 to 6 edges into a read) and after reprogramming the PLL, with lock held and routing running, and a read in the first cycle after it ends (R8, R10)
    * - ``registers``
-     - register map, unmapped addresses, counters, access during each reset
+     - register map, unmapped addresses, counters, access during each reset, and in test mode every forwarded link clock following ``ref_clk``
 
 Beyond the testbench, the Murphi models run with ``make model``, a floorplan check script holds the placed design to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains, layers), the IR check runs at both levels with the PLL supply script, and the top's cell count is checked at first synthesis. Sign-off checks the testbench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, timing in every mode, the electrical and physical checks, and static IR drop.

@@ -56,3 +56,10 @@ without taps and macros. Each record has the paths, the cause and the fix.
    740da83, link_port, release run (PASS), +0.013 (SS), 0, +0.009 (FF), 0, 0, "19,127", "3,091", 12-release-2.0.rst
    740da83, torus_router, release run (PASS), +0.041 (SS), 0, +0.003 (scan FF), 0, 0, "46,421", "7,494", 12-release-2.0.rst
    740da83, both, flat timing, +0.031 (func SS), 0, +0.005 (scan FF), , , , , 12-release-2.0.rst
+   533b9b5, link_port, sign-off run with spares (PASS), +0.033 (SS), 0, +0.009 (FF), 0, 0, "19,224", "3,106", 13-release-2.1.rst
+   9d61440 (trial T3), torus_router, sign-off run (record FAIL against release 2.0's figures), +0.058 (SS), 0, +0.005 (scan FF), 325 tracks (global route), 0, "51,782", "8,030", 13-release-2.1.rst
+   744da5a (trial T4), torus_router, sign-off run (record FAIL against release 2.0's figures), +0.047 (SS), 0, +0.005 (scan FF), "1,285 tracks (global route)", 0, "50,407", "7,852", 13-release-2.1.rst
+   3294185, link_port, release run (PASS), +0.033 (SS), 0, +0.009 (FF), 0, 0, "19,224", "3,106", 13-release-2.1.rst
+   3294185, torus_router, release run (PASS), +0.047 (SS), 0, +0.005 (scan FF), 0, 0, "50,407", "7,852", 13-release-2.1.rst
+   3294185, both, flat timing, +0.044 (func SS), 0, +0.007 (scan FF), , , , , 13-release-2.1.rst
+   3294185, torus_router, crosstalk report, +0.033 (func SS with neighbours), 0, +0.005 (scan FF with neighbours), , , , , 13-release-2.1.rst

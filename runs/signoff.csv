@@ -2,31 +2,31 @@ name,figure,value
 link_port,bench_cycles,3535
 link_port,bench_header_cycles_max,12
 link_port,bench_port_flits_per_cycle_min,1
-link_port,cell_area_um2,3091.19
+link_port,cell_area_um2,3105.63
 link_port,core_area_um2,6429.2
 link_port,die_area_um2,6802.44
 link_port,excepted_endpoints,8
 link_port,exceptions,5
-link_port,hold_slack_ns,0.009366
+link_port,hold_slack_ns,0.008913
 link_port,period_ns,1.176
-link_port,power_mw,30.8529
-link_port,setup_slack_ns,0.013016
+link_port,power_mw,30.9694
+link_port,setup_slack_ns,0.032577
 link_port,synth_cells,13782
 link_port,timed_endpoints,19834
-link_port,wire_length_um,140230
+link_port,wire_length_um,140089
 torus_router,bench_cycles,3535
 torus_router,bench_header_cycles_max,12
 torus_router,bench_port_flits_per_cycle_min,1
-torus_router,cell_area_um2,7493.58
+torus_router,cell_area_um2,7852.34
 torus_router,core_area_um2,111552
 torus_router,die_area_um2,113010
 torus_router,excepted_endpoints,11267
 torus_router,exceptions,14
-torus_router,hold_slack_ns,0.00318
+torus_router,hold_slack_ns,0.00477
 torus_router,max_delays_ns,11.176
 torus_router,period_ns,10
-torus_router,power_mw,205.014
-torus_router,setup_slack_ns,0.041092
+torus_router,power_mw,206.006
+torus_router,setup_slack_ns,0.04741
 torus_router,synth_cells,33663
 torus_router,timed_endpoints,40116
-torus_router,wire_length_um,678221
+torus_router,wire_length_um,679423
