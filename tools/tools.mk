@@ -163,11 +163,3 @@ crosstalk: $(BUILD)/torus_router/6_final.odb $(BUILD)/torus_router/6_final.spef 
 	  echo; cat $(CROSSTALK_DIR)/crosstalk_rules.txt; } > $(CROSSTALK_REPORT); \
 	if [ $$miss -ne 0 ]; then echo "crosstalk: MISS with crosstalk, see $(CROSSTALK_REPORT)"; exit 2; fi; \
 	echo "crosstalk: met with crosstalk, see $(CROSSTALK_REPORT)"
-
-# Bench probes: each mutant patch under tests/mutants must make its bench run fail in poppy,
-# and the same run must pass on the RTL. PROBES=NAME... runs some of them.
-PROBES ?=
-
-.PHONY: bench-probes
-bench-probes:
-	bash tools/bench_probe.sh $(PROBES)
