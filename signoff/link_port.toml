@@ -212,3 +212,45 @@ reason = "the partition declares test_mode beside its scan ports, and no logic i
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the scan chain outputs, open while the clock is low"
+
+# faults the bench must catch
+[[fault]]
+patch = "tests/faults/direct_push_never.patch"
+fails = "bench:run/test=latency,period_ns=10"
+
+[[fault]]
+patch = "tests/faults/store_link_stuck.patch"
+fails = "bench:run/test=stream,period_ns=10"
+
+[[fault]]
+patch = "tests/faults/store_free_inverted.patch"
+fails = "bench:run/test=stream,period_ns=10"
+
+[[fault]]
+patch = "tests/faults/discard_any_vc.patch"
+fails = "bench:run/test=restart,period_ns=10"
+
+[[fault]]
+patch = "tests/faults/open_other_vc.patch"
+fails = "bench:run/test=restart,period_ns=10"
+
+[[fault]]
+patch = "tests/faults/restart_ack_bit.patch"
+fails = "bench:run/test=restart,period_ns=10"
+
+# The link partner checks every idle and restart word, so every run fails on these two.
+[[fault]]
+patch = "tests/faults/idle_seq_bit.patch"
+fails = "bench:run/test=latency,period_ns=10"
+
+[[fault]]
+patch = "tests/faults/restart_seq_bit.patch"
+fails = "bench:run/test=latency,period_ns=10"
+
+[[fault]]
+patch = "tests/faults/ack_jump_off.patch"
+fails = "bench:run/test=crc,period_ns=10"
+
+[[fault]]
+patch = "tests/faults/buffer_counts_kept.patch"
+fails = "bench:run/test=core_reset,period_ns=10"

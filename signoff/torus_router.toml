@@ -108,3 +108,29 @@ reason = "lockup latches between scan lanes of different clocks and before each 
 what = "unread_input"
 names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register field lies in bits 14, 15 or 22 to 31 (interface, register map), so no register takes them"
+
+# faults the bench must catch
+[[fault]]
+patch = "tests/faults/inject_ready_early.patch"
+fails = "bench:run/test=stream"
+
+[[fault]]
+patch = "tests/faults/core_armed_on_high.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/core_settle_skipped.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/lock_ignored.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/bridge_request_kept.patch"
+fails = "bench:run/test=mgmt_reset"
+
+# The registers run holds test mode for 20 ref_clk periods and counts each link clock's edges.
+[[fault]]
+patch = "tests/faults/link_clock_from_pll.patch"
+fails = "bench:run/test=registers"

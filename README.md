@@ -79,6 +79,8 @@ It runs the lock, design, bench, coverage and mutant checks of both levels, the 
 
 `make signoff` rebuilds both levels to GDS, writes their hand-off views into `build/handoff` (`make handoff`, listed in the integration notes) and runs the whole sign-off, the project's checks and the crosstalk report (`make crosstalk`). The top's stages are `place-torus_router`, `cts-torus_router`, `grt-torus_router` (global routing), `route-torus_router`, `eco-torus_router` (timing ECO on the routed layout) and `finish-torus_router` (extraction and GDS); each saves its database under `build/torus_router`, and a stage runs again only when the content of its inputs changes. The partition runs at 4 threads and the top at 8, since the router's results follow the thread count. `make signoff SIGNOFF_FLAGS=--record` also writes the runs' figures to `runs/signoff.csv`, as the release run did. Sign-off marks `lock` not applicable in a checkout that has no copy of the specification's lock beside it; the release run's checkout had one, and its `lock` check passed at both levels.
 
-Other targets: `make synth`, `make route-link_port`, `make flat-timing` (both levels flat, each partition with its own parasitics, in both modes at SS and FF), `make project-checks` (the top's floorplan, SLVT share, channels, PLL keep-out, VDDA drop, clock trees, forwarded clocks, scan, four-state reset and the register port's window, with its self-test on the layout before the ECO), `make cell-kinds` (the top's placed cells by kind at each stage), `make hold-loads` (the top's hold buffers by the loads they feed), `make port-groups` and `make reg-port-window` (reports of the partition port groups' slack and of the register port's window on the routed top), `make bench-probes` (faults put into a copy of the RTL, each of which a bench run must catch, see [tools/README.rst](tools/README.rst)), `make equiv-link_port`, `make equiv-torus_router` and `make model` (the protocol models, outside CI; needs the rumur package).
+Sign-off's `faults` check puts each patch of `tests/faults` into a copy of the project and runs that level's bench, which must fail in the run named by the patch's `[[fault]]` entry in `signoff/LEVEL.toml` and pass without the patch. Faults in the partition's RTL are listed for `link_port`, and the rest for `torus_router`. To run the check alone, use `signoff run signoff/LEVEL.toml --only faults -j 4`, which takes about 5 minutes for each level.
+
+Other targets: `make synth`, `make route-link_port`, `make flat-timing` (both levels flat, each partition with its own parasitics, in both modes at SS and FF), `make project-checks` (the top's floorplan, SLVT share, channels, PLL keep-out, VDDA drop, clock trees, forwarded clocks, scan, four-state reset and the register port's window, with its self-test on the layout before the ECO), `make cell-kinds` (the top's placed cells by kind at each stage), `make hold-loads` (the top's hold buffers by the loads they feed), `make port-groups` and `make reg-port-window` (reports of the partition port groups' slack and of the register port's window on the routed top), `make equiv-link_port`, `make equiv-torus_router` and `make model` (the protocol models, outside CI; needs the rumur package).
 
 The documents are in [doc/](doc/): the specification, the interface, the integration notes and the design review.
