@@ -92,41 +92,74 @@ equiv-link_port: $(EQUIV_NETLIST) $(BUILD)/link_port/1_synth.v
 # on both sides: the stitched chains drive them from the top's own flip-flops, which the RTL
 # does not, and a partition reads them only while the scan enable is high.
 EQUIV_TOP_NETLIST ?= $(BUILD)/torus_router/1_synth.v
+EQUIV_TOP_DESIGN ?= torus_router
+EQUIV_TOP_SYNTH ?= $(BUILD)/torus_router
 EQUIV_TOP_CUTS := --cut u_pll.clk_out=pll_clk_out $(foreach link,xp xn yp yn zp zn,--cut u_port_$(link).scan_in)
 
-equiv-torus_router: $(EQUIV_TOP_NETLIST) $(BUILD)/torus_router/1_synth.v
-	@echo "equiv: $(EQUIV_TOP_NETLIST) against the RTL of torus_router"
-	$(eval EQUIV_TOP_DIR := $(realpath $(BUILD))/torus_router/equiv)
+equiv-torus_router: $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_SYNTH)/1_synth.v
+	@echo "equiv: $(EQUIV_TOP_NETLIST) against the RTL of $(EQUIV_TOP_DESIGN)"
+	$(eval EQUIV_TOP_DIR := $(realpath $(EQUIV_TOP_SYNTH))/equiv)
 	@rm -rf $(EQUIV_TOP_DIR) && mkdir -p $(EQUIV_TOP_DIR)/in
 	cp $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_DIR)/in/source.v
 	@tail -1 $(EQUIV_TOP_DIR)/in/source.v | grep -qx 'endmodule' || { echo "equiv: $(EQUIV_TOP_NETLIST) is incomplete"; exit 1; }
 	$(GATESYN) ref --top torus_router $(addprefix --lib ,$(cell_libs) $(torus_router_MACRO_LIBS)) \
 	  $(addprefix --blackbox ,$(torus_router_BLACK_BOXES)) --ignore-assertions --threads 4 \
-	  --remove-port scan_out --findings $(EQUIV_TOP_DIR)/in/rtl.findings -o $(EQUIV_TOP_DIR)/in/rtl.v $(call design_files,torus_router) \
+	  --remove-port scan_out --findings $(EQUIV_TOP_DIR)/in/rtl.findings -o $(EQUIV_TOP_DIR)/in/rtl.v $(call design_files,$(EQUIV_TOP_DESIGN)) \
 	  > $(EQUIV_TOP_DIR)/ref.log 2>&1
 	python3 tools/drop_ports.py $(EQUIV_TOP_CUTS) < $(EQUIV_TOP_DIR)/in/rtl.v > $(EQUIV_TOP_DIR)/in/ref.v
 	python3 tools/drop_ports.py scan_out $(EQUIV_TOP_CUTS) < $(EQUIV_TOP_DIR)/in/source.v > $(EQUIV_TOP_DIR)/in/net.v
-	cp -r $(BUILD)/torus_router/stages $(EQUIV_TOP_DIR)/in/stages
-	for stage in $(notdir $(wildcard $(BUILD)/torus_router/stages/*.v)); do \
-	  python3 tools/drop_ports.py $(EQUIV_TOP_CUTS) < $(BUILD)/torus_router/stages/$$stage > $(EQUIV_TOP_DIR)/in/stages/$$stage; \
+	cp -r $(EQUIV_TOP_SYNTH)/stages $(EQUIV_TOP_DIR)/in/stages
+	for stage in $(notdir $(wildcard $(EQUIV_TOP_SYNTH)/stages/*.v)); do \
+	  python3 tools/drop_ports.py $(EQUIV_TOP_CUTS) < $(EQUIV_TOP_SYNTH)/stages/$$stage > $(EQUIV_TOP_DIR)/in/stages/$$stage; \
 	done
 	{ cat tools/equiv_torus_router.yaml; echo "liberty_files: [$(subst $(space),$(comma)$(space),$(abspath $(cell_libs) $(torus_router_MACRO_LIBS)))]"; } > $(EQUIV_TOP_DIR)/job.yaml
 	@cd $(EQUIV_TOP_DIR); status=0; $(EQCHECK) --config job.yaml > equiv.log 2>&1 || status=$$?; tail -5 equiv.log; \
-	  echo "equiv: torus_router exit $$status"; exit $$status
+	  echo "equiv: $(EQUIV_TOP_DESIGN) exit $$status"; exit $$status
+
+# ECO 1's patched RTL, synthesized as the top is, for the proof of the changed layout
+ECO1_SYNTH := $(BUILD)/torus_router_eco1/synth
+
+.PHONY: synth-eco1 equiv-eco1
+
+synth-eco1: $(ECO1_SYNTH)/1_synth.v
+	@cat $(ECO1_SYNTH)/synth_counts.txt
+
+$(ECO1_SYNTH)/synth.key: $(BUILD)/eco1/src/stamp FORCE
+	@mkdir -p $(@D)
+	@{ $(GATESYN) --version; \
+	   printf '%s\n' $(call design_files,torus_router_eco1) "$(torus_router_BLACK_BOXES)" "$(torus_router_ASYNC_INPUTS)"; \
+	   sha256sum tools/synth.tcl constraints/torus_router_*.sdc $(call design_files,torus_router_eco1) $(torus_router_MACRO_LIBS) $(cell_libs); \
+	 } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs of ECO 1 changed"; fi
+
+$(ECO1_SYNTH)/1_synth.v: $(ECO1_SYNTH)/synth.key
+	@echo "synth: ECO 1"
+	@rm -rf $(@D)/stages
+	@printf '%s\n' $(call design_files,torus_router_eco1) > $(@D)/synth.files
+	$(GATESYN) tools/synth.tcl torus_router $(@D)/synth.files constraints/torus_router_func.sdc $(@D) "$(torus_router_MACRO_LIBS)" \
+	  "$(torus_router_BLACK_BOXES)" "$(torus_router_ASYNC_INPUTS)" 2>&1 | tee $(@D)/synth.log
+	@awk 'NF == 3 && $$1 ~ /^[0-9]+$$/ && $$3 ~ /_ASAP7_75t_/ { cells += $$1 } END { printf "synth: ECO 1 %d cells\n", cells }' \
+	  $(@D)/synth_stat.txt > $(@D)/synth_counts.txt
+
+# The changed layout's netlist against the patched RTL
+equiv-eco1: $(BUILD)/torus_router_eco1/6_final.v $(ECO1_SYNTH)/1_synth.v
+	$(MAKE) --no-print-directory equiv-torus_router EQUIV_TOP_NETLIST=$< EQUIV_TOP_DESIGN=torus_router_eco1 EQUIV_TOP_SYNTH=$(ECO1_SYNTH)
 
 FORCE:
 
 # Crosstalk of the routed top, from laypnr's timing with and without switching neighbours
 # Each mode and corner is timed in a session of its own at four threads, the two corners of a
 # mode side by side. Every line is printed before the target fails, and a miss exits 2.
-CROSSTALK_SPEF ?= $(BUILD)/torus_router/6_final.spef
-CROSSTALK_DIR = $(BUILD)/torus_router/reports/crosstalk
-CROSSTALK_REPORT = $(BUILD)/torus_router/reports/crosstalk.txt
+# CROSSTALK_RESULTS names another routed top, such as ECO 1's.
+CROSSTALK_RESULTS ?= $(BUILD)/torus_router
+CROSSTALK_SPEF ?= $(CROSSTALK_RESULTS)/6_final.spef
+CROSSTALK_DIR = $(CROSSTALK_RESULTS)/reports/crosstalk
+CROSSTALK_REPORT = $(CROSSTALK_RESULTS)/reports/crosstalk.txt
 CROSSTALK_THREADS := 4
 CROSSTALK_LINE := ^crosstalk: (func|scan) (SS|FF) (setup|hold) without [+-][0-9]+\.[0-9] with [+-][0-9]+\.[0-9] ps, TNS -?[0-9]+\.[0-9] and -?[0-9]+\.[0-9] ps, (met|MISS)$$
 
 .PHONY: crosstalk
-crosstalk: $(BUILD)/torus_router/6_final.odb $(BUILD)/torus_router/6_final.spef tools/crosstalk.tcl
+crosstalk: $(CROSSTALK_RESULTS)/6_final.odb $(CROSSTALK_SPEF) tools/crosstalk.tcl
 	@rm -rf $(CROSSTALK_DIR) $(CROSSTALK_REPORT)
 	@mkdir -p $(CROSSTALK_DIR)
 	@status=0; \
@@ -136,7 +169,7 @@ crosstalk: $(BUILD)/torus_router/6_final.odb $(BUILD)/torus_router/6_final.spef 
 	  for corner in SS FF; do \
 	    echo "crosstalk: timing $$mode at $$corner"; \
 	    CROSSTALK_MODE=$$mode LIB_CORNER=$$corner SDC_FILE=$$sdc SPEF_FILE=$(abspath $(CROSSTALK_SPEF)) \
-	    FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(BUILD)/torus_router) \
+	    FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(CROSSTALK_RESULTS)) \
 	    REPORTS_DIR=$(abspath $(CROSSTALK_DIR)) THREADS=$(CROSSTALK_THREADS) $(torus_router_ENV) \
 	    $(PNR) -exit -no_init -threads $(CROSSTALK_THREADS) tools/crosstalk.tcl \
 	      > $(CROSSTALK_DIR)/$${mode}_$$corner.out 2>&1 & \
