@@ -250,6 +250,11 @@ hold-loads: $(TR)/6_final.odb
 # written. Each corner's model and each mode's constraints come from a session of their own.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
+# the routed layout of each level, and the partition views that the top's are timed with, which
+# make eco1-handoff sets to the ECO's top and release 2.1's partition
+link_port_ROUTED := $(LP)
+torus_router_ROUTED ?= $(TR)
+HANDOFF_PARTITION ?= $(HANDOFF_DIR)/link_port
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func scan
 link_port_func_SDC := $(link_port_SDC)
@@ -269,7 +274,7 @@ define run_handoff
 	@DESIGN=$(1) \
 	FLOW_DIR=$(CURDIR)/flow \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
-	RESULTS_DIR=$(abspath $(BUILD)/$(1)) \
+	RESULTS_DIR=$(abspath $($(1)_ROUTED)) \
 	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) \
 	THREADS=$(THREADS) \
 	$($(1)_ENV) $(4) \
@@ -288,8 +293,8 @@ $(LP)/6_final.spef: $(LP)/6_final.odb ;
 $(TR)/6_final.spef: $(TR)/6_final.odb ;
 $(HANDOFF_DIR)/link_port/link_port.gds: $(LP)/6_final.gds
 $(HANDOFF_DIR)/link_port/link_port.spef: $(LP)/6_final.spef
-$(HANDOFF_DIR)/torus_router/torus_router.gds: $(TR)/6_final.gds
-$(HANDOFF_DIR)/torus_router/torus_router.spef: $(TR)/6_final.spef
+$(HANDOFF_DIR)/torus_router/torus_router.gds: $(torus_router_ROUTED)/6_final.gds
+$(HANDOFF_DIR)/torus_router/torus_router.spef: $(torus_router_ROUTED)/6_final.spef
 
 $(HANDOFF_DIR)/%.gds:
 	@mkdir -p $(@D)
@@ -314,10 +319,10 @@ $(HANDOFF_DIR)/link_port/link_port_%.lib: $(LP)/6_final.odb $(LP)/6_final.spef $
 	$(call run_handoff,link_port,flow/handoff.tcl,model_$*,LIB_CORNER=$* SDC_FILE=$(abspath $(HANDOFF_WORK)/link_port/model.sdc))
 
 # The top reads the partition's model and the PLL's view of its own corner.
-$(HANDOFF_DIR)/torus_router/torus_router_%.lib: $(TR)/6_final.odb $(TR)/6_final.spef $(HANDOFF_WORK)/torus_router/model.sdc \
-  $(HANDOFF_DIR)/link_port/link_port_%.lib $(PLL_LIBS) flow/handoff.tcl flow/timing.tcl $(TR_SETTINGS)
+$(HANDOFF_DIR)/torus_router/torus_router_%.lib: $(torus_router_ROUTED)/6_final.odb $(torus_router_ROUTED)/6_final.spef $(HANDOFF_WORK)/torus_router/model.sdc \
+  $(HANDOFF_PARTITION)/link_port_%.lib $(PLL_LIBS) flow/handoff.tcl flow/timing.tcl $(TR_SETTINGS)
 	$(call run_handoff,torus_router,flow/handoff.tcl,model_$*,LIB_CORNER=$* SDC_FILE=$(abspath $(HANDOFF_WORK)/torus_router/model.sdc) \
-	  PARTITION_LIB=$(abspath $(HANDOFF_DIR)/link_port/link_port_SS.lib))
+	  PARTITION_LIB=$(abspath $(HANDOFF_PARTITION)/link_port_SS.lib))
 
 $(HANDOFF_DIR)/link_port/link_port.lef $(HANDOFF_DIR)/link_port/link_port.v $(HANDOFF_DIR)/link_port/link_port_spares.txt: $(HANDOFF_DIR)/link_port/link_port_SS.lib ;
 $(HANDOFF_DIR)/torus_router/torus_router.lef $(HANDOFF_DIR)/torus_router/torus_router.v $(HANDOFF_DIR)/torus_router/torus_router_spares.txt: $(HANDOFF_DIR)/torus_router/torus_router_SS.lib ;
@@ -327,10 +332,10 @@ $(HANDOFF_DIR)/link_port/link_port_%.sdc: $(LP)/6_final.odb $(LP)/6_final.spef $
   constraints/link_port_common.sdc flow/handoff_constraints.tcl flow/timing.tcl $(LP_SETTINGS)
 	$(call run_handoff,link_port,flow/handoff_constraints.tcl,constraints_$*,HANDOFF_MODE=$* SDC_FILE=$(abspath $(link_port_$*_SDC)))
 
-$(HANDOFF_DIR)/torus_router/torus_router_%.sdc: $(TR)/6_final.odb $(TR)/6_final.spef $(torus_router_func_SDC) $(torus_router_scan_SDC) \
-  constraints/torus_router_common.sdc $(HANDOFF_DIR)/link_port/link_port_SS.lib flow/handoff_constraints.tcl flow/timing.tcl $(TR_SETTINGS)
+$(HANDOFF_DIR)/torus_router/torus_router_%.sdc: $(torus_router_ROUTED)/6_final.odb $(torus_router_ROUTED)/6_final.spef $(torus_router_func_SDC) $(torus_router_scan_SDC) \
+  constraints/torus_router_common.sdc $(HANDOFF_PARTITION)/link_port_SS.lib flow/handoff_constraints.tcl flow/timing.tcl $(TR_SETTINGS)
 	$(call run_handoff,torus_router,flow/handoff_constraints.tcl,constraints_$*,HANDOFF_MODE=$* SDC_FILE=$(abspath $(torus_router_$*_SDC)) \
-	  PARTITION_LIB=$(abspath $(HANDOFF_DIR)/link_port/link_port_SS.lib))
+	  PARTITION_LIB=$(abspath $(HANDOFF_PARTITION)/link_port_SS.lib))
 
 # Refuse a hand-off with a view missing or empty, a model without its note, an abstract without
 # its supply pins, or constraints that lean on a file outside them

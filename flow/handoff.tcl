@@ -162,6 +162,7 @@ if {[llength $outline] > 8} {
 }
 
 # List the spare groups and their cells, for metal-only changes
+# A cell that a change has used has an input off its group's tie net and is marked so.
 set groups [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
@@ -169,29 +170,54 @@ foreach inst [$block getInsts] {
   }
 }
 set file [open $handoff/${design}_spares.txt w]
-puts $file "# spare groups of $design: group, box (um), cells; every input is tied low and every output is open"
+puts $file "# spare groups of $design: group, box (um), cells; a free cell has every input on the group's tie net spare_N_low, a used one is marked :used"
+set used 0
+set free 0
+set ties 0
+set used_groups 0
 foreach group [lsort -integer [dict keys $groups]] {
   set x0 1e12
   set y0 1e12
   set x1 -1e12
   set y1 -1e12
   set names {}
+  set tie [$block findNet spare_${group}_low]
+  set group_used 0
   foreach inst [dict get $groups $group] {
     set box [$inst getBBox]
     set x0 [expr {min($x0, [$box xMin])}]
     set y0 [expr {min($y0, [$box yMin])}]
     set x1 [expr {max($x1, [$box xMax])}]
     set y1 [expr {max($y1, [$box yMax])}]
-    lappend names "[$inst getName]:[[$inst getMaster] getName]"
+    set name "[$inst getName]:[[$inst getMaster] getName]"
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] == 0} {
+      lappend names $name
+      incr ties
+    } elseif {[lsort -unique $inputs] eq [list $tie]} {
+      lappend names $name
+      incr free
+    } else {
+      lappend names $name:used
+      incr used
+      incr group_used
+    }
   }
+  incr used_groups [expr {$group_used > 0}]
   puts $file "$group [microns $x0] [microns $y0] [microns $x1] [microns $y1] [join $names { }]"
 }
+puts $file "# $used cells used in $used_groups groups and $free free, besides $ties tie cells"
 close $file
 if {[dict size $groups] == 0} {
   puts "handoff: ERROR $design has no spare group"
   exit 1
 }
-puts "handoff: wrote $handoff/${design}_spares.txt with [dict size $groups] spare groups"
+puts "handoff: wrote $handoff/${design}_spares.txt with [dict size $groups] spare groups, $used cells used in $used_groups groups and $free free"
 
 # Save the abstract
 set file [open $abstract w]

@@ -15,7 +15,25 @@ set kinds {
   {setup repair} {rebuffer* split[0-9]* gate_clone*}
   {electrical repair} {load_slew* max_cap* max_length* wire[0-9]* fanout[0-9]*}
 }
+
+# Tell a spare cell's state: a tie cell, free with every input on its group's tie net, or used
+proc spare_state {block inst} {
+  regexp {^spare_(\d+)_} [$inst getName] -> group
+  set tie [$block findNet spare_${group}_low]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  if {[llength $inputs] == 0} {
+    return tie
+  }
+  return [expr {[lsort -unique $inputs] eq [list $tie] ? "free" : "used"}]
+}
+
 set counts [dict create]
+set spare_states [dict create used 0 free 0 tie 0]
 foreach {kind patterns} $kinds {
   dict set counts $kind 0
 }
@@ -40,12 +58,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
   dict incr counts $found
+  if {$found eq "spare"} {
+    dict incr spare_states [spare_state [ord::get_db_block] $inst]
+  }
 }
 
 # Report every kind and the total without the physical cells
 set total 0
 dict for {kind count} $counts {
-  puts [format "cell_kinds: %-20s %7d" $kind $count]
+  if {$kind eq "spare"} {
+    puts [format "cell_kinds: %-20s %7d" "spare, used" [dict get $spare_states used]]
+    puts [format "cell_kinds: %-20s %7d" "spare, free" [dict get $spare_states free]]
+    puts [format "cell_kinds: %-20s %7d" "spare tie cells" [dict get $spare_states tie]]
+  } else {
+    puts [format "cell_kinds: %-20s %7d" $kind $count]
+  }
   if {$kind ne "physical"} {
     incr total $count
   }

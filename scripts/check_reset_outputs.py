@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--design", default="designs/torus_router.json", help="design description that lists the RTL")
     parser.add_argument("--model", action="append", default=[], help="model that stands in for a black box of the RTL (repeatable)")
     parser.add_argument("--extra", action="append", default=[], help="further source for the run (repeatable)")
+    parser.add_argument("--plusarg", action="append", default=[], help="plusarg for the bench, such as +status_lock_lost (repeatable)")
     parser.add_argument("--work", required=True, help="folder for the file list and the log")
     parser.add_argument("--simulator", required=True, help="four-state simulator command: FILE_LIST TOP follow it")
     arguments = parser.parse_args()
@@ -49,7 +50,7 @@ def main():
     log = os.path.join(arguments.work, "reset_outputs.log")
     print(f"check_reset_outputs: simulating {BENCH_TOP} with {len(files)} RTL files, log {log}", flush=True)
     with open(log, "w") as stream:
-        status = subprocess.run(arguments.simulator.split() + [file_list, BENCH_TOP],
+        status = subprocess.run(arguments.simulator.split() + [file_list, BENCH_TOP] + arguments.plusarg,
                                 stdout=stream, stderr=subprocess.STDOUT).returncode
 
     # Pass on the bench's own verdicts

@@ -13,6 +13,7 @@ CELL_MODELS = "platforms/asap7/verilog/stdcell"
 PATTERN_TAIL = 64
 HALF_PERIOD_NS = 5
 PROGRESS_CYCLES = 500
+SPARE_FLOP_INPUTS = ("CLK", "D", "SE", "SI")
 
 
 class NetlistError(Exception):
@@ -314,8 +315,11 @@ def write_bench(work, netlist, top, clock, holds, lengths, inversions):
     return path
 
 
-def read_chains(netlist, name, partitions):
-    """Trace every chain of a netlist: lengths, inversions, and a count of failures printed."""
+def read_chains(netlist, name, partitions, used_spares=None):
+    """Trace every chain of a netlist: lengths, inversions, and a count of failures printed.
+
+    used_spares maps each spare flop that a change has taken into the logic to the change's name.
+    """
     direction, chains = netlist.ports.get("scan_in", ("", 0))
     if direction != "input" or chains == 0 or netlist.ports.get("scan_out", ("", 0))[1] != chains:
         raise NetlistError(f"{name} has no scan_in and scan_out buses of one width")
@@ -343,23 +347,61 @@ def read_chains(netlist, name, partitions):
               f"{'inverse' if inverted else 'copy'} of the bit shifted in {length} cycles before")
 
     # Every scan flop and every partition chain on exactly one chain
-    # Spare flops stay out of the chains
+    # Spare flops stay out of the chains, free or used by a change
     flops = {instance for instance, (cell, connections) in netlist.instances.items()
              if cell not in partitions and is_scan_flop(connections) and not instance.startswith("spare_")}
-    spares = sum(1 for instance, (cell, connections) in netlist.instances.items()
-                 if cell not in partitions and is_scan_flop(connections) and instance.startswith("spare_"))
+    spares, used, misused = spare_flops(netlist, name, partitions, used_spares or {})
     segments = {(instance, inner) for instance, (cell, _) in netlist.instances.items() if cell in partitions
                 for inner in partitions[cell]}
     unchained = sorted(flops - chained.keys())
     unchained += sorted(f"{instance}/scan_in[{inner}]" for instance, inner in segments - chained.keys())
     twice = [member for member, count in chained.items() if count > 1]
-    verdict = "FAIL" if unchained or twice else "PASS"
+    verdict = "FAIL" if unchained or twice or misused else "PASS"
     failures += verdict == "FAIL"
     partition_text = f" and {len(segments)} partition chains" if segments else ""
-    print(f"check_scan: {verdict} {name} structure: {len(flops)} scan flops{partition_text} and {spares} spare flops, {len(chained)} on the chains, "
+    spare_text = f"{spares} spare flops" + (f" ({used} in use)" if used else "")
+    print(f"check_scan: {verdict} {name} structure: {len(flops)} scan flops{partition_text} and {spare_text}, {len(chained)} on the chains, "
           f"{len(unchained)} on none, {len(twice)} on several"
-          + "".join(f", {member} unchained" for member in unchained[:3]))
+          + "".join(f", {member} unchained" for member in unchained[:3])
+          + (f", {misused} spare flops wrongly wired" if misused else ""))
     return lengths, inversions, failures
+
+
+def spare_flops(netlist, name, partitions, used_spares):
+    """Count the spare flops, the used ones that a change names, with SE and SI still on their
+    group's tie net, and the wrongly wired ones, printing the last two. A free spare flop has every
+    input on the tie net."""
+    spares = used = misused = 0
+    for instance, (cell, connections) in sorted(netlist.instances.items()):
+        if cell in partitions or not is_scan_flop(connections) or not instance.startswith("spare_"):
+            continue
+        group = re.match(r"spare_(\d+)_", instance)
+        tie = f"spare_{group.group(1)}_low" if group else None
+        inputs = {pin: net for pin, net in connections.items() if pin in SPARE_FLOP_INPUTS}
+        change = used_spares.get(instance)
+        spares += 1
+        if tie and len(inputs) == len(SPARE_FLOP_INPUTS) and set(inputs.values()) == {tie}:
+            if change:
+                print(f"check_scan: FAIL {name} {instance}: named as used by {change}, but every input is on {tie}")
+                misused += 1
+            continue
+        if not change:
+            print(f"check_scan: FAIL {name} {instance}: a spare flop with inputs off its tie net {tie}, which no change names")
+            misused += 1
+        elif inputs.get("SE") != tie or inputs.get("SI") != tie:
+            print(f"check_scan: FAIL {name} {instance}: used by {change}, but its SE ({inputs.get('SE')}) and "
+                  f"SI ({inputs.get('SI')}) are not both on {tie}")
+            misused += 1
+        else:
+            print(f"check_scan: {name} {instance}: spare register used by {change}, outside the chains "
+                  f"(SE and SI on {tie})")
+            used += 1
+    for instance, change in sorted(used_spares.items()):
+        cell, connections = netlist.instances.get(instance, ("", {}))
+        if not instance.startswith("spare_") or not is_scan_flop(connections) or cell in partitions:
+            print(f"check_scan: FAIL {name} {instance}: named as used by {change}, but {name} has no spare flop of that name")
+            misused += 1
+    return spares, used, misused
 
 
 def write_unknown(work, model):
@@ -425,6 +467,9 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="simulation model of a macro (repeatable)")
     parser.add_argument("--unknown", action="append", default=[],
                         help="model of a block that the shift must not depend on, driven unknown instead (repeatable)")
+    parser.add_argument("--used-spare", action="append", default=[], metavar="INSTANCE",
+                        help="spare flop of the top that a change has taken into the logic, outside the chains (repeatable)")
+    parser.add_argument("--change", default="a change", help="name of the change that uses them, for the report")
     parser.add_argument("--work", required=True, help="folder for the bench, the models and the log")
     parser.add_argument("--simulator", required=True, help="four-state simulator command: FILE_LIST TOP follow it")
     parser.add_argument("--timeout", type=float, default=3600, help="seconds the simulation may take")
@@ -461,7 +506,8 @@ def main():
             if netlist.ports.get(port, ("",))[0] != "input" or value not in ("0", "1"):
                 raise NetlistError(f"cannot hold {hold}: {arguments.top} needs an input and 0 or 1")
             holds[port] = f"'{value}" if netlist.ports[port][1] else f"1'b{value}"
-        lengths, inversions, top_failures = read_chains(netlist, arguments.top, partitions)
+        used_spares = {instance: arguments.change for instance in arguments.used_spare}
+        lengths, inversions, top_failures = read_chains(netlist, arguments.top, partitions, used_spares)
         failures += top_failures
     except (NetlistError, OSError) as error:
         print(f"check_scan: FAIL {error}")

@@ -7,6 +7,9 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 FOUR_STATE_SIM ?= tools/four_state.sh
 
+# the top's layout that the checks read, which make eco1-checks sets to the ECO's
+CHECK_TOP ?= $(BUILD)/torus_router
+
 CHECK_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 CHECK_CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_SRAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
@@ -19,7 +22,7 @@ MACRO_MODELS = models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 .PHONY: project-checks check-slvt check-channels check-pll check-pll-placed check-vdda \
   check-clock-tree check-clock-tree-link_port check-clock-tree-torus_router check-forwarded-clocks check-reset-outputs \
   check-scan-link_port check-scan-torus_router checks-selftest selftest-slvt selftest-channels selftest-pll selftest-vdda \
-  selftest-vdda-net selftest-clock-tree selftest-forwarded-clocks selftest-reset-outputs selftest-scan selftest-scan-top \
+  selftest-vdda-net selftest-clock-tree selftest-forwarded-clocks selftest-reset-outputs selftest-scan selftest-scan-top selftest-scan-spare \
   selftest-handoff
 
 # checks of the routed levels and the sign-off run, for make signoff
@@ -28,20 +31,20 @@ project-checks: check-floorplan-torus_router check-slvt check-channels check-pll
 	@echo "checks: all passed"
 
 check-slvt:
-	python3 scripts/check_slvt.py $(BUILD)/link_port/$(CHECK_STAGE).def $(BUILD)/torus_router/$(CHECK_STAGE).def
+	python3 scripts/check_slvt.py $(BUILD)/link_port/$(CHECK_STAGE).def $(CHECK_TOP)/$(CHECK_STAGE).def
 
 check-channels:
-	python3 scripts/check_channels.py $(BUILD)/torus_router/$(CHECK_STAGE).def --lef $(CHECK_PARTITION_LEF)
+	python3 scripts/check_channels.py $(CHECK_TOP)/$(CHECK_STAGE).def --lef $(CHECK_PARTITION_LEF)
 
 check-pll:
-	python3 scripts/check_pll.py $(BUILD)/torus_router/6_final.def $(CHECK_TOP_LEFS)
+	python3 scripts/check_pll.py $(CHECK_TOP)/6_final.def $(CHECK_TOP_LEFS)
 
 # Before routing only the halo and the straps can be judged.
 check-pll-placed:
 	python3 scripts/check_pll.py $(BUILD)/torus_router/3_2_place.def $(CHECK_TOP_LEFS) --placed
 
 VDDA_VOLTAGE_FILE ?= $(BUILD)/signoff/torus_router/ir/VDDA.voltage.csv
-VDDA_DEF ?= $(BUILD)/torus_router/6_final.def
+VDDA_DEF ?= $(CHECK_TOP)/6_final.def
 
 # The sign-off's analysis of the net must draw the PLL's current, and the drop is also
 # computed here from the routed net. Both run, so that one failure does not hide the other.
@@ -53,7 +56,7 @@ check-vdda:
 
 check-clock-tree: check-clock-tree-link_port check-clock-tree-torus_router
 
-# Measure a level's routed tree: $(1) level, $(2) further environment
+# Measure a level's routed tree: $(1) level, $(2) its layout's folder, $(3) further environment
 define clock_tree_check
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	@echo "checks: clock tree of $(1)"
@@ -61,11 +64,11 @@ define clock_tree_check
 	DESIGN=$(1) \
 	FLOW_DIR=$(CURDIR)/flow \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	RESULTS_DIR=$(abspath $(BUILD)/$(1)) \
+	RESULTS_DIR=$(abspath $(2)) \
 	SDC_FILE=$(abspath $(BUILD)/$(1)/1_synth.sdc) \
 	THREADS=$(CHECK_THREADS) \
 	$(if $(CLOCK_TREE_HOOK),CHECK_HOOK=$(abspath $(CLOCK_TREE_HOOK))) \
-	$(2) \
+	$(3) \
 	$(PNR) -exit -no_init -threads $(CHECK_THREADS) -log $(CHECKS_DIR)/$(1)/check_clock_tree.log scripts/check_clock_tree.tcl \
 	  > $(CHECKS_DIR)/$(1)/check_clock_tree.out 2>&1 || status=$$?; \
 	grep '^check_clock_tree' $(CHECKS_DIR)/$(1)/check_clock_tree.out || tail -5 $(CHECKS_DIR)/$(1)/check_clock_tree.out; \
@@ -73,11 +76,11 @@ define clock_tree_check
 endef
 
 check-clock-tree-link_port:
-	$(call clock_tree_check,link_port,)
+	$(call clock_tree_check,link_port,$(BUILD)/link_port,)
 
 # The top's insertion runs from the PLL through a partition's own tree.
 check-clock-tree-torus_router:
-	$(call clock_tree_check,torus_router,$(torus_router_ENV) CLOCK_INSERTION_SHARE=0.55)
+	$(call clock_tree_check,torus_router,$(CHECK_TOP),$(torus_router_ENV) CLOCK_INSERTION_SHARE=0.55)
 
 # Time the forwarded clocks of the routed top against their interfaces' registers, one corner a session.
 # CHECK_DB and CHECK_SPEF name another layout, FORWARDED_CLOCKS_HOOK a test's change of it.
@@ -93,7 +96,7 @@ check-forwarded-clocks:
 	  DESIGN=torus_router \
 	  FLOW_DIR=$(CURDIR)/flow \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  RESULTS_DIR=$(abspath $(BUILD)/torus_router) \
+	  RESULTS_DIR=$(abspath $(CHECK_TOP)) \
 	  SDC_FILE=$(abspath $(FORWARDED_CLOCKS_SDC)) \
 	  LIB_CORNER=$$corner \
 	  THREADS=$(CHECK_THREADS) \
@@ -108,8 +111,13 @@ check-forwarded-clocks:
 	echo "check_forwarded_clocks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) torus_router at $(FORWARDED_CLOCKS_CORNERS)"; \
 	exit $$status
 
+# With +status_lock_lost the bench expects STATUS[2] to read 1 after start-up, as ECO 1's RTL does.
+RESET_OUTPUTS_DESIGN ?= designs/torus_router.json
+RESET_OUTPUTS_PLUSARGS ?=
+
 check-reset-outputs:
-	python3 scripts/check_reset_outputs.py --model models/core_pll.sv $(addprefix --model ,$(MACRO_MODELS)) \
+	python3 scripts/check_reset_outputs.py --design $(RESET_OUTPUTS_DESIGN) $(addprefix --plusarg ,$(RESET_OUTPUTS_PLUSARGS)) \
+	  --model models/core_pll.sv $(addprefix --model ,$(MACRO_MODELS)) \
 	  $(addprefix --extra ,$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(RESET_OUTPUTS_EXTRA)) \
 	  --work $(CHECKS_DIR)/reset_outputs --simulator "env THREADS=$(CHECK_THREADS) $(FOUR_STATE_SIM)"
 
@@ -119,7 +127,11 @@ check-scan-link_port:
 	python3 scripts/check_scan.py $(SCAN_NETLIST) --top link_port $(addprefix --model ,$(MACRO_MODELS)) \
 	  --work $(CHECKS_DIR)/link_port/scan --simulator "env THREADS=$(CHECK_THREADS) $(FOUR_STATE_SIM)"
 
-SCAN_TOP_NETLIST ?= $(BUILD)/torus_router/6_final.v
+SCAN_TOP_NETLIST ?= $(CHECK_TOP)/6_final.v
+
+# Spare flops of the top that a change has wired into the logic, with SE and SI left tied
+SCAN_USED_SPARES ?=
+SCAN_CHANGE ?= a change
 
 # Shift every chain of the top through its six partitions, as scan mode sets it up: ref_clk
 # through the test clock mux and both resets held high.
@@ -128,6 +140,7 @@ SCAN_TOP_NETLIST ?= $(BUILD)/torus_router/6_final.v
 check-scan-torus_router:
 	python3 scripts/check_scan.py $(SCAN_TOP_NETLIST) --top torus_router --partition $(SCAN_NETLIST) --clock ref_clk \
 	  --hold core_rst_n=1 --hold mgmt_rst_n=1 --unknown models/core_pll.sv $(addprefix --model ,$(MACRO_MODELS)) \
+	  $(if $(SCAN_USED_SPARES),--change '$(SCAN_CHANGE)' $(addprefix --used-spare ,$(SCAN_USED_SPARES))) \
 	  --work $(CHECKS_DIR)/torus_router/scan --simulator "env THREADS=$(CHECK_THREADS) $(FOUR_STATE_SIM)"
 
 # Run a check on a bad input, which passes only when the check fails on the expected item:
@@ -146,7 +159,7 @@ define expect_failure
 endef
 
 checks-selftest: selftest-slvt selftest-channels selftest-pll selftest-vdda selftest-vdda-net selftest-forwarded-clocks \
-  selftest-reset-outputs selftest-scan selftest-scan-top selftest-handoff
+  selftest-reset-outputs selftest-scan selftest-scan-top selftest-scan-spare selftest-handoff
 	@echo "selftest: every check failed on its bad input"
 
 selftest-slvt:
@@ -205,13 +218,30 @@ selftest-forwarded-clocks:
 	$(call expect_failure,check_forwarded_clocks,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-forwarded-clocks \
 	  $(FORWARDED_CLOCKS_CASE_INPUTS) FORWARDED_CLOCKS_HOOK=tests/cases/forwarded_clocks_late_host.tcl,FAIL torus_router SS clk_core_host)
 
+# The second run holds release 2.1's RTL, which has no lost-lock bit, to ECO 1's value after start-up.
 selftest-reset-outputs:
 	$(call expect_failure,check_reset_outputs,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-outputs \
 	  CHECKS_DIR=$(CHECKS_DIR)/selftest RESET_OUTPUTS_EXTRA=tests/cases/reset_outputs_lost_reset.sv,FAIL reg_ack: unknown)
+	$(call expect_failure,check_reset_outputs_lock_lost,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-outputs \
+	  CHECKS_DIR=$(CHECKS_DIR)/selftest/lock_lost RESET_OUTPUTS_DESIGN=designs/torus_router.json \
+	  RESET_OUTPUTS_PLUSARGS=+status_lock_lost,after start-up: reads 0$(comma) expected 1)
 
 selftest-scan:
 	$(call expect_failure,check_scan,python3 scripts/check_scan.py tests/cases/scan_enable_tied_low.v --top scan_case \
 	  --work $(CHECKS_DIR)/selftest/scan --simulator "env THREADS=$(CHECK_THREADS) $(FOUR_STATE_SIM)",FAIL chain 1:)
+
+# A spare flop wired into the logic passes only when a change names it, and a named one must be wired.
+SCAN_SPARE_CASE = python3 scripts/check_scan.py tests/cases/scan_spare_used.v --top scan_spare_case \
+  --work $(CHECKS_DIR)/selftest/scan_spare --simulator "env THREADS=$(CHECK_THREADS) $(FOUR_STATE_SIM)"
+
+selftest-scan-spare:
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@echo "selftest: spare flop case"
+	@$(SCAN_SPARE_CASE) --used-spare spare_1_1_SDFHx1 --change 'the case' > $(CHECKS_DIR)/selftest/check_scan_spare_named.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/selftest/check_scan_spare_named.log; echo "selftest: FAIL check_scan refused the named spare flop"; exit 1; }
+	$(call expect_failure,check_scan_spare,$(SCAN_SPARE_CASE),spare_1_1_SDFHx1: a spare flop with inputs off its tie net spare_1_low)
+	$(call expect_failure,check_scan_spare_free,$(SCAN_SPARE_CASE) --used-spare spare_1_1_SDFHx1 \
+	  --used-spare spare_0_1_SDFHx1,spare_0_1_SDFHx1: named as used by a change$(comma) but every input)
 
 # A small top whose chain 1 is cut between its two partitions
 selftest-scan-top:
@@ -252,7 +282,7 @@ define reg_port_window
 	  DESIGN=torus_router \
 	  FLOW_DIR=$(CURDIR)/flow \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  RESULTS_DIR=$(abspath $(BUILD)/torus_router) \
+	  RESULTS_DIR=$(abspath $(CHECK_TOP)) \
 	  SDC_FILE=$(abspath $(FORWARDED_CLOCKS_SDC)) \
 	  LIB_CORNER=$$corner \
 	  THREADS=$(CHECK_THREADS) \

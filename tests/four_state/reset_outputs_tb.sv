@@ -122,6 +122,10 @@ module reset_outputs_tb;
     .scan_out(scan_out)
   );
 
+  // STATUS[2] reads 1 after start-up where the RTL holds a lost lock (+status_lock_lost), and 0
+  // where it has no such bit
+  bit lock_lost_at_start;
+
   // watched bits and their names
   wire [WATCHED-1:0] watched;
   string names [WATCHED];
@@ -217,16 +221,37 @@ module reset_outputs_tb;
   task automatic wait_core_ready();
     logic [31:0] status;
     int polls;
+    int unknown_polls;
     polls = 0;
+    unknown_polls = 0;
     do begin
       register_access(1'b0, REG_STATUS, '0, status);
       polls++;
+      if ($isunknown(status[2]))
+        unknown_polls++;
     end while (!(status[0] === 1'b1 && status[1] === 1'b0) && polls < 100);
+    if (unknown_polls != 0) begin
+      $display("reset_outputs: FAIL STATUS[2] unknown in %0d of %0d reads while waiting for lock", unknown_polls, polls);
+      failures++;
+    end
     if (!(status[0] === 1'b1 && status[1] === 1'b0)) begin
       $display("reset_outputs: FAIL core not ready, STATUS %h", status);
       failures++;
     end else begin
       $display("reset_outputs: %0.1f ns: PLL locked and core out of reset", $realtime);
+    end
+  endtask
+
+  // Read STATUS[2], which must be known, and compare it with the value expected, unless that is x
+  task automatic check_lock_lost(string when, logic expected);
+    logic [31:0] status;
+    register_access(1'b0, REG_STATUS, '0, status);
+    if ($isunknown(status[2]) || (expected !== 1'bx && status[2] !== expected)) begin
+      $display("reset_outputs: FAIL STATUS[2] %s: reads %b, expected %s", when, status[2],
+               expected === 1'bx ? "a known value" : $sformatf("%b", expected));
+      failures++;
+    end else begin
+      $display("reset_outputs: PASS STATUS[2] %s: reads %b", when, status[2]);
     end
   endtask
 
@@ -289,6 +314,12 @@ module reset_outputs_tb;
     core_rst_n = 1'b1;
     wait_core_ready();
 
+    // Clear a lock lost during start-up
+    lock_lost_at_start = $test$plusargs("status_lock_lost");
+    check_lock_lost("after start-up", lock_lost_at_start);
+    write_register(REG_STATUS, 32'h4);
+    check_lock_lost("after a write of 1", 1'b0);
+
     $display("reset_outputs: %0.1f ns: configuring the node", $realtime);
     write_register(REG_COORD, 32'h0001_0203);
     write_register(REG_RING_SIZE, 32'h0007_0707);
@@ -302,8 +333,10 @@ module reset_outputs_tb;
     repeat (200) @(posedge clk_core_host);
 
     pulse_reset("core");
+    check_lock_lost("after a core reset", 1'b0);
     repeat (50) @(posedge clk_core_host);
     pulse_reset("management");
+    check_lock_lost("after a management reset", 1'bx);
     repeat (50) @(posedge clk_core_host);
 
     // Report each output
