@@ -403,23 +403,29 @@ Addresses are word addresses of 32-bit registers. An unmapped address ends with 
    * - 0x09
      - ``STATUS``
      - mgmt
-     - RO
-     - ``[0]`` PLL lock (synchronized), ``[1]`` core domain in reset
-     -
+     - RO, ``[2]`` write 1 to clear
+     - ``[0]`` PLL lock (synchronized), ``[1]`` core domain in reset, ``[2]`` lock lost
+     - ``[2]`` 0
    * - 0x10 + p
      - ``LINK_ERRORS`` p
      - core
-     - RO, any write clears
+     - RO, any write restarts
      - ``[15:0]`` CRC errors, ``[31:16]`` replays, both saturating
      - 0
    * - 0x18 + k
      - ``RECEIVE_POISON`` k
      - core
-     - RO, any write clears
+     - RO, any write restarts
      - ``[15:0]`` poisoned packets delivered, saturating
      - 0
 
 ``p`` runs from 0 (``xp``) to 5 (``zn``) and ``k`` from 0 to 1. Unused bits read as 0. Software must write ``COORD``, ``RING_SIZE`` and ``DATELINE`` while ``route_enable`` is 0 (second review, case 1).
+
+A write to ``LINK_ERRORS`` p or ``RECEIVE_POISON`` k restarts the counters of that register. Each counter becomes 1 if it has an event in the cycle of the write and 0 otherwise, whatever its count was, saturated or not. The written data is ignored. This holds for all 14 counters: the six CRC and six replay counters and the two poison counters.
+
+``STATUS[2]`` is set in every ``clk_mgmt`` cycle in which ``STATUS[0]`` is 0. A write to ``STATUS`` with ``reg_wdata[2]=1`` clears it, unless ``STATUS[0]`` is 0 in that cycle, in which case it stays 1. A write with ``reg_wdata[2]=0`` leaves it alone. The bit is 0 while the management domain is in reset, and a core reset does not change it. After power-up it therefore reads 1 until software clears it once the PLL has locked, and it reads 1 again after any later loss of lock, a ``PLL_CONFIG`` write among them. The other ``STATUS`` bits stay read-only, and a ``STATUS`` write still ends with ``reg_error=0``.
+
+Release 2.1 behaves differently in two ways. A write cleared the counters to 0 and lost the event of its cycle, and ``STATUS[2]`` read as 0. ECO 1 brings in the behaviour above as a metal-only change.
 
 Meeting requests
 ----------------
@@ -465,7 +471,9 @@ Wherever two requests can meet on one address or resource, the table gives the o
    * - ``COORD``, ``RING_SIZE`` or ``DATELINE`` written while routing is enabled
      - The write takes effect for heads routed after it reaches the partitions. Routes of packets in flight are undefined, and there is no hardware check.
    * - a write to ``LINK_ERRORS`` or ``RECEIVE_POISON`` and an event in one cycle
-     - The counter clears, and that cycle's event is lost.
+     - The counter restarts at 1, so the event is counted. In release 2.1 it cleared to 0 and lost the event.
+   * - a write that clears ``STATUS[2]`` in a cycle without lock
+     - The bit stays 1, because a cycle without lock sets it. In release 2.1 the bit is always 0.
    * - a register access during a core reset
      - ``reg_error=1``, no effect. ``STATUS`` and ``ID`` still read normally.
    * - a core reset during a register access
