@@ -1,0 +1,75 @@
+# ECO 1 timing report
+
+source $::env(FLOW_DIR)/torus_router/settings.tcl
+set corners $repair_corners
+source $::env(FLOW_DIR)/libraries.tcl
+set_thread_count $::env(THREADS)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+read_db $results/6_final.odb
+set_mode func
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
+add_scan_mode
+
+# Hold the scan enable low again in functional mode, as the constraints do
+set_mode func
+set_case_analysis 0 [get_ports scan_en]
+read_spef $results/6_final.spef
+
+# Find the spare cells that the change joined
+# A used cell has an input off its group's tie net.
+set block [ord::get_db_block]
+set used {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_\d+_(\w+)$} [$inst getName] -> group kind]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ne "spare_${group}_low"} {
+      lappend used [$inst getName]
+      break
+    }
+  }
+}
+puts "eco1_report: [llength $used] spare cells joined"
+if {[llength $used] == 0} {
+  error "eco1_report: no spare cell is joined in $results/6_final.odb"
+}
+
+# Report the worst paths through each one in every scene
+set out [open $reports/eco1_timing.txt w]
+puts $out [format "%-24s %-10s %9s %9s" cell scene setup hold]
+foreach scene {SS FF scan_SS scan_FF} {
+  set worst($scene,max) ""
+  set worst($scene,min) ""
+}
+foreach name [lsort -dictionary $used] {
+  set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+  foreach scene {SS FF scan_SS scan_FF} {
+    set slacks {}
+    foreach delay {max min} {
+      set paths [find_timing_paths -through $output -path_delay $delay -scene $scene -sort_by_slack -group_path_count 1]
+      if {[llength $paths] == 0} {
+        lappend slacks "-"
+        continue
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      lappend slacks [format %.1f $slack]
+      if {$worst($scene,$delay) eq "" || $slack < $worst($scene,$delay)} {
+        set worst($scene,$delay) $slack
+      }
+    }
+    puts $out [format "%-24s %-10s %9s %9s" $name $scene {*}$slacks]
+  }
+}
+foreach scene {SS FF scan_SS scan_FF} {
+  set line [format "eco1_report: %s worst setup %s, worst hold %s ps through the joined spares" $scene \
+    [expr {$worst($scene,max) eq "" ? "none" : [format %.1f $worst($scene,max)]}] \
+    [expr {$worst($scene,min) eq "" ? "none" : [format %.1f $worst($scene,min)]}]]
+  puts $line
+  puts $out $line
+}
+close $out
