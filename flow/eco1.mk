@@ -17,9 +17,16 @@ torus_router_eco1_NETLIST = $(torus_router_NETLIST)
 torus_router_eco1_SDC = $(torus_router_SDC)
 
 # Copy the RTL and the testbench, and apply the patches to the copy
+# The copy is made again when the list of patches or the content of a source changes, so that
+# ECO1_PATCHES=eco/eco1_tests.patch gives the new tests on release 2.1's RTL.
 eco1-sources: $(ECO1_SOURCES)/stamp
 
-$(ECO1_SOURCES)/stamp: $(ECO1_PATCHES) $(shell find rtl tb -type f)
+$(BUILD)/eco1/sources.key: FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(ECO1_PATCHES); sha256sum $(ECO1_PATCHES) $(sort $(shell find rtl tb -type f)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: sources or patches changed"; fi
+
+$(ECO1_SOURCES)/stamp: $(BUILD)/eco1/sources.key
 	@rm -rf $(ECO1_SOURCES) && mkdir -p $(ECO1_SOURCES)
 	cp -r rtl tb $(ECO1_SOURCES)/
 	@for patch in $(ECO1_PATCHES); do \

@@ -39,6 +39,48 @@ if {[llength $used] == 0} {
   error "eco1_report: no spare cell is joined in $results/6_final.odb"
 }
 
+# Measure how far each joined spare reaches: to the drivers of its inputs and the loads of its
+# output, other spares aside
+proc reach {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set farthest 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || [string match spare_* [$other_inst getName]]} {
+        continue
+      }
+      if {[$iterm isInputSignal] && ![$other isOutputSignal]} {
+        continue
+      }
+      set other_box [$other_inst getBBox]
+      set distance [expr {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) + abs(([$other_box yMin] + [$other_box yMax]) / 2 - $y)}]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  return [expr {double($farthest) / [$::block getDbUnitsPerMicron]}]
+}
+
+set out [open $reports/eco1_reach.txt w]
+puts $out [format "%-24s %10s" cell "reach um"]
+set reaches {}
+foreach name [lsort -dictionary $used] {
+  set distance [reach [$block findInst $name]]
+  lappend reaches $distance
+  puts $out [format "%-24s %10.1f" $name $distance]
+}
+set line [format "eco1_report: joined spares reach %.1f um at most and %.1f um on average to the logic on their nets" \
+  [tcl::mathfunc::max {*}$reaches] [expr {[tcl::mathop::+ {*}$reaches] / [llength $reaches]}]]
+puts $line
+puts $out $line
+close $out
+
 # Report the worst paths through each one in every scene
 set out [open $reports/eco1_timing.txt w]
 puts $out [format "%-24s %-10s %9s %9s" cell scene setup hold]
