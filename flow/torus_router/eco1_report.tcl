@@ -11,12 +11,6 @@ set_mode func
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
-add_scan_mode
-
-# Hold the scan enable low again in functional mode, as the constraints do
-set_mode func
-set_case_analysis 0 [get_ports scan_en]
 read_spef $results/6_final.spef
 
 # Find the spare cells that the change joined
@@ -38,6 +32,36 @@ puts "eco1_report: [llength $used] spare cells joined"
 if {[llength $used] == 0} {
   error "eco1_report: no spare cell is joined in $results/6_final.odb"
 }
+
+# Place the joined register on the management clock tree
+# The latest arrivals are the slow corner's and the earliest the fast one's.
+set sinks 0
+set latest {}
+set earliest {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {"clk_mgmt" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    continue
+  }
+  incr sinks
+  lappend latest [get_property $pin arrival_max_rise]
+  lappend earliest [get_property $pin arrival_min_rise]
+}
+foreach name $used {
+  if {[string match *SDFH* $name]} {
+    set pin [get_pins $name/CLK]
+    set line [format "eco1_report: %s is one of %d sinks of clk_mgmt, at %.1f ps (SS) and %.1f ps (FF); all sinks lie from %.1f to %.1f ps and from %.1f to %.1f ps" \
+      $name $sinks [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+      [tcl::mathfunc::min {*}$latest] [tcl::mathfunc::max {*}$latest] [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$earliest]]
+    puts $line
+  }
+}
+
+# Time scan shift beside the functional mode
+source $::env(FLOW_DIR)/torus_router/repair_scope.tcl
+add_scan_mode
+set_mode func
+set_case_analysis 0 [get_ports scan_en]
+read_spef $results/6_final.spef
 
 # Measure how far each joined spare reaches: to the drivers of its inputs and the loads of its
 # output, other spares aside
