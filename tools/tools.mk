@@ -94,6 +94,7 @@ equiv-link_port: $(EQUIV_NETLIST) $(BUILD)/link_port/1_synth.v
 EQUIV_TOP_NETLIST ?= $(BUILD)/torus_router/1_synth.v
 EQUIV_TOP_DESIGN ?= torus_router
 EQUIV_TOP_SYNTH ?= $(BUILD)/torus_router
+EQUIV_TOP_STAGES ?= $(EQUIV_TOP_SYNTH)/stages
 EQUIV_TOP_CUTS := --cut u_pll.clk_out=pll_clk_out $(foreach link,xp xn yp yn zp zn,--cut u_port_$(link).scan_in)
 
 equiv-torus_router: $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_SYNTH)/1_synth.v
@@ -108,9 +109,9 @@ equiv-torus_router: $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_SYNTH)/1_synth.v
 	  > $(EQUIV_TOP_DIR)/ref.log 2>&1
 	python3 tools/drop_ports.py $(EQUIV_TOP_CUTS) < $(EQUIV_TOP_DIR)/in/rtl.v > $(EQUIV_TOP_DIR)/in/ref.v
 	python3 tools/drop_ports.py scan_out $(EQUIV_TOP_CUTS) < $(EQUIV_TOP_DIR)/in/source.v > $(EQUIV_TOP_DIR)/in/net.v
-	cp -r $(EQUIV_TOP_SYNTH)/stages $(EQUIV_TOP_DIR)/in/stages
-	for stage in $(notdir $(wildcard $(EQUIV_TOP_SYNTH)/stages/*.v)); do \
-	  python3 tools/drop_ports.py $(EQUIV_TOP_CUTS) < $(EQUIV_TOP_SYNTH)/stages/$$stage > $(EQUIV_TOP_DIR)/in/stages/$$stage; \
+	cp -r $(EQUIV_TOP_STAGES) $(EQUIV_TOP_DIR)/in/stages
+	for stage in $(notdir $(wildcard $(EQUIV_TOP_STAGES)/*.v)); do \
+	  python3 tools/drop_ports.py $(EQUIV_TOP_CUTS) < $(EQUIV_TOP_STAGES)/$$stage > $(EQUIV_TOP_DIR)/in/stages/$$stage; \
 	done
 	{ cat tools/equiv_torus_router.yaml; echo "liberty_files: [$(subst $(space),$(comma)$(space),$(abspath $(cell_libs) $(torus_router_MACRO_LIBS)))]"; } > $(EQUIV_TOP_DIR)/job.yaml
 	@cd $(EQUIV_TOP_DIR); status=0; $(EQCHECK) --config job.yaml > equiv.log 2>&1 || status=$$?; tail -5 equiv.log; \
@@ -142,8 +143,11 @@ $(ECO1_SYNTH)/1_synth.v: $(ECO1_SYNTH)/synth.key
 	  $(@D)/synth_stat.txt > $(@D)/synth_counts.txt
 
 # The changed layout's netlist against the patched RTL
-equiv-eco1: $(BUILD)/torus_router_eco1/6_final.v $(ECO1_SYNTH)/1_synth.v
-	$(MAKE) --no-print-directory equiv-torus_router EQUIV_TOP_NETLIST=$< EQUIV_TOP_DESIGN=torus_router_eco1 EQUIV_TOP_SYNTH=$(ECO1_SYNTH)
+# The hints are release 2.1's synthesis stages, from which the changed netlist descends. With the
+# patched RTL's own stages eqcheck found no relation between the registers within its budget.
+equiv-eco1: $(BUILD)/torus_router_eco1/6_final.v $(ECO1_SYNTH)/1_synth.v $(BUILD)/torus_router/1_synth.v
+	$(MAKE) --no-print-directory equiv-torus_router EQUIV_TOP_NETLIST=$< EQUIV_TOP_DESIGN=torus_router_eco1 EQUIV_TOP_SYNTH=$(ECO1_SYNTH) \
+	  EQUIV_TOP_STAGES=$(BUILD)/torus_router/stages
 
 FORCE:
 
