@@ -15,8 +15,12 @@ view is taken from the routed layout of its level (``build/LEVEL/6_final.odb``) 
 extraction, which are read and never written. Set ``HANDOFF_DIR`` to write the views to another
 folder. Each corner's model and each mode's constraints are written in a router session of their
 own, and the working files and logs go to ``work`` beside the two level folders.
-The views in the table were built by the release run of commit ``3294185`` (the runs'
-record of release 2.1), whose check of the 20 views passed.
+The top of release 2.2 is release 2.1's routed top after ECO 1 (see ECO 1 below). ``make
+eco1-handoff`` writes its views with the same scripts into ``build/handoff_eco1/torus_router``
+and links ``build/handoff_eco1/link_port`` to the partition's views, which the change leaves as
+they are. These two folders hold the current views. ``build/handoff/torus_router`` holds release
+2.1's top before the change. The views in the table were built by the release run of commit
+``73144d1`` (the runs' record of release 2.2), whose checks of the 20 views in each set passed.
 
 .. list-table::
    :header-rows: 1
@@ -331,10 +335,27 @@ dont_touch.
 No point of a level's logic lies more than 22.5 um (11.25 um in x and in y) from a group, so a
 change needs at most 45 um of new wire, which an x1 spare drives at SS within two thirds of the
 200 ps slew limit. ``make handoff`` lists every group with its box and cells in
-``LEVEL_spares.txt``. To use a cell, cut its input from the group's tie net and route the new
-connections on the metal layers only. The spare flops are outside the scan chains, and their
-clock pins are tied low like the other inputs, so a flop that a change uses needs its clock
-routed from the nearest leaf of the tree.
+``LEVEL_spares.txt``, which marks a cell that a change has used with ``:used``. To use a cell,
+cut its input from the group's tie net and route the new connections on the metal layers only.
+The spare flops are outside the scan chains, and their clock pins are tied low like the other
+inputs, so a flop that a change uses needs its clock routed from the nearest leaf of the tree.
+
+ECO 1
+-----
+
+ECO 1 changes two behaviours of the register port on release 2.1's routed top, as a
+metal-only change on the spare cells: a write to ``LINK_ERRORS`` or ``RECEIVE_POISON`` restarts
+the counters with the event of its own cycle, and ``STATUS[2]`` holds a lost lock until
+software clears it. Both are specified in the interface document (register port). No cell was
+added, removed, moved or resized, and the partition is unchanged.
+
+The change uses 73 spare cells in 13 groups of the top. The spares list in
+``build/handoff_eco1/torus_router`` marks each of them, and 727 cells stay free, 67 groups of
+them untouched. The flop of group 72 (``spare_72_9_SDFHx1``) now holds ``STATUS[2]``. Its clock
+comes from the nearest leaf of the management tree, and its SE and SI stay tied low, so it
+stays outside the scan chains and scan neither loads nor observes it. The groups used lie
+over ``u_core_regs`` and ``u_reg_port``, which leaves fewer spares there for a later
+change than elsewhere.
 
 Power
 -----

@@ -606,6 +606,12 @@ The grid pitch comes from the longest wire that a change should need. An x1 spar
    * - ``torus_router``
      - over the strip above the partitions (the arm's foot included) and over the arm, each box's points centred on it; points in the PLL's halo move up to half a pitch or are left out, and the port strip and the partitions hold none
 
+ECO 1 was the first change made on the top's spares (runs record of release 2.2). It changed the next state of 15 registers and added one, and it took 73 cells from 13 of the 80 groups, about five cells a register. Three things set that count. Every new term is ORed in front of a late next state, so each register needs a gate of its own next to it. Most signals that the change taps come in one polarity only, and 18 of the 52 taps needed an inverter, so the two inverters of a group ran out first, and four groups made six more inverters from a NAND2, an AOI22 or an OAI22 with its inputs joined. The sites lie close together, because a register-map change lands on the register blocks of the arm, and the 14 counters shared 11 groups around ``u_core_regs``.
+
+The joined cells reach their logic over 21.6 um on average and 69.6 um at most, against the 45 um that the pitch allows, since a reset or a clear must be taken from a copy of its buffer tree and the nearest copy can be far. The timing cost is 80 to 122 ps of setup at SS on the bit 0 of the five counters with the least slack, which took the nearest groups, and up to 276 ps on the others: an x1 gate on the critical path, its wires, and the new loads on the clear that feeds the old path too. The worst of these paths keeps +12.2 ps in the router's timing with switching neighbours, where the whole top kept +33.2 ps before the change.
+
+The next floorplan should therefore place the groups over the arm's register blocks (``u_reg_port``, ``u_core_regs``, ``u_clock_reset``) at half the pitch, 11.25 um, and give every group four inverters and an x2 AND-OR cell (``AO21x2``) in place of the AOI22, which ECO 1 used only as an inverter. The release 2.x layouts keep the grid above, since their base layers are frozen.
+
 Power
 -----
 

@@ -63,3 +63,9 @@ without taps and macros. Each record has the paths, the cause and the fix.
    3294185, torus_router, release run (PASS), +0.047 (SS), 0, +0.005 (scan FF), 0, 0, "50,407", "7,852", 13-release-2.1.rst
    3294185, both, flat timing, +0.044 (func SS), 0, +0.007 (scan FF), , , , , 13-release-2.1.rst
    3294185, torus_router, crosstalk report, +0.033 (func SS with neighbours), 0, +0.005 (scan FF with neighbours), , , , , 13-release-2.1.rst
+   trials E1 to E10 (uncommitted variants of the ECO script), torus_router_eco1, ECO 1 and finish (flow timing), -0.192 to +0.012 (SS), , , , , , , 14-release-2.2.rst
+   73144d1, link_port, release run (PASS), +0.033 (SS), 0, +0.009 (FF), 0, 0, "19,224", "3,106", 14-release-2.2.rst
+   73144d1, torus_router, release run (PASS), +0.047 (SS), 0, +0.005 (scan FF), 0, 0, "50,407", "7,852", 14-release-2.2.rst
+   73144d1, torus_router_eco1, release run (PASS), +0.048 (SS), 0, +0.005 (scan FF), 0, 0, "50,407", "7,852", 14-release-2.2.rst
+   73144d1, both (ECO 1's top), flat timing, +0.044 (func SS), 0, +0.007 (scan FF), , , , , 14-release-2.2.rst
+   73144d1, torus_router_eco1, crosstalk report, +0.012 (func SS with neighbours), 0, +0.005 (scan FF with neighbours), , , , , 14-release-2.2.rst

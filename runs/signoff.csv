@@ -30,3 +30,19 @@ torus_router,setup_slack_ns,0.04741
 torus_router,synth_cells,33663
 torus_router,timed_endpoints,40116
 torus_router,wire_length_um,679423
+torus_router_eco1,bench_cycles,3535
+torus_router_eco1,bench_header_cycles_max,12
+torus_router_eco1,bench_port_flits_per_cycle_min,1
+torus_router_eco1,cell_area_um2,7852.34
+torus_router_eco1,core_area_um2,111552
+torus_router_eco1,die_area_um2,113010
+torus_router_eco1,excepted_endpoints,11267
+torus_router_eco1,exceptions,14
+torus_router_eco1,hold_slack_ns,0.00477
+torus_router_eco1,max_delays_ns,11.176
+torus_router_eco1,period_ns,10
+torus_router_eco1,power_mw,206.006
+torus_router_eco1,setup_slack_ns,0.047867
+torus_router_eco1,synth_cells,33833
+torus_router_eco1,timed_endpoints,40118
+torus_router_eco1,wire_length_um,681295
