@@ -16,7 +16,7 @@ extraction, which are read and never written. Set ``HANDOFF_DIR`` to write the v
 folder. Each corner's model and each mode's constraints are written in a router session of their
 own, and the working files and logs go to ``work`` beside the two level folders.
 The top of release 2.2 is release 2.1's routed top after ECO 1 (see ECO 1 below). ``make
-eco1-handoff`` writes its views with the same scripts into ``build/handoff_eco1/torus_router``
+handoff`` also runs ``make eco1-handoff``, which writes its views with the same scripts into ``build/handoff_eco1/torus_router``
 and links ``build/handoff_eco1/link_port`` to the partition's views, which the change leaves as
 they are. These two folders hold the current views. ``build/handoff/torus_router`` holds release
 2.1's top before the change. The views in the table were built by the release run of commit
