@@ -89,7 +89,10 @@ Nets
   counter saturated in a quarter of them) and matches each net against the wanted functions
   in both polarities, copies of a register or reset only through buffers and inverters. All
   29 functions were found (the clear-or-reset of each link and poison counter, each event,
-  both resets, the access, the address decode, the write bits and lock).
+  both resets, the access, the address decode, the write bits and lock). Given the
+  partition's netlist, or the top's with ``wdata_q[2]`` renamed, the script fails (``no
+  instance u_clock_reset.u_core_reset.u_bypass``, ``no register u_reg_port.wdata_q[2]``), and
+  it fails on any function that no net carries.
 
 Sites
   The counters take their groups in order of their setup slack at SS before the change, least
@@ -226,6 +229,14 @@ and ECO 1 to GDS in 58 minutes at 15 cores::
   SIGNOFF PASS link_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
   SIGNOFF PASS torus_router: 30 passed; not applicable: frozen, antenna, rebuilt, record
   SIGNOFF PASS torus_router_eco1: 31 passed; not applicable: antenna, rebuilt, record
+
+Every check of the three configurations passed, with these not applicable: ``antenna`` (the
+kit has no antenna rules), ``rebuilt`` (no committed view is listed) and ``record`` (figures
+written, not compared) everywhere; ``frozen`` at both base levels, which have no start; and
+``levels`` in the partition, which holds no hardened block. The project's checks gave, on each
+top: floorplan, SLVT, channels, PLL, both VDDA checks, forwarded clocks, scan of both levels,
+four-state reset, the register port's window and its self-test PASS; the partition's clock
+tree PASS; the top's clock tree FAIL on the skew alone.
 
 The ECO configuration's lines that matter here::
 
