@@ -92,7 +92,7 @@ Nets
   both resets, the access, the address decode, the write bits and lock). Given the
   partition's netlist, or the top's with ``wdata_q[2]`` renamed, the script fails (``no
   instance u_clock_reset.u_core_reset.u_bypass``, ``no register u_reg_port.wdata_q[2]``), and
-  it fails on any function that no net carries.
+  it is written to fail on a function that no net carries (not tried).
 
 Sites
   The counters take their groups in order of their setup slack at SS before the change, least
