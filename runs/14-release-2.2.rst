@@ -253,7 +253,10 @@ The ECO configuration's lines that matter here::
 
 Sign-off counts 160 nets with new wire, where the stage routed 134 again and the router moved
 22 more; the other four were not traced. The mutants at the default draw are 29 of 30 and 20 of 20; the one
-survivor is ``u_clock_reset.fanout_rst_n`` stuck at 1, as in release 2.1. Two earlier
+survivor is ``u_clock_reset.fanout_rst_n`` stuck at 1, as in release 2.1. On the patched copy
+at ``e651ca2`` (the same patches), ``--only mutants --seed 2`` caught 27 of 30 and 18 of 20
+and ``--seed 3`` 27 of 30 and 19 of 20, as on release 2.1's RTL; the survivors are among those
+argued in ``13-release-2.1.rst``, and none lies in the changed code. Two earlier
 attempts were stopped. The one at ``8b391e9`` was stopped before its sign-off, when the ECO
 configuration's fault was seen to pass: the copy of the sources was stamped by date, so the
 fault's build kept the patched RTL, which ``73144d1`` mends. In the first at ``73144d1`` the

@@ -37,7 +37,7 @@ The RTL was frozen at commit `28228d2`. Two changes have been made since, each w
 | clock skew over both levels | 58.8 ps | partition alone 38.9 ps (insertion 256.4 ps); both levels 86.1 ps (82.7 ps in release 2.0) | release run, check-clock-tree |
 | scan shift through every chain | 8 chains | partition 8 chains of 561 to 562 flops, top 8 chains of 4,669 to 4,674 flops through its own segment and all six partitions, no wrong bit; spare flops (18 and 80) stay outside the chains | release run, check-scan |
 | coverage, lines and branches | 90% | partition 99.4% / 99.1%, top 98.8% / 98.1% | release run |
-| mutants caught, at the default draw and at seeds 2 and 3 | 85%, 70% in control | partition 100% / 100%, 93.3% / 95%, 96.7% / 95%; top 96.7% / 100%, 90% / 90%, 90% / 95% | release run; `--only mutants --seed N` at `3294185` |
+| mutants caught, at the default draw and at seeds 2 and 3 | 85%, 70% in control | partition 100% / 100%, 93.3% / 95%, 96.7% / 95%; top 96.7% / 100%, 90% / 90%, 90% / 95%; ECO 1's patched copy 96.7% / 100%, 90% / 90%, 90% / 95% | release run; `--only mutants --seed N` at `3294185`, and on ECO 1's copy at `e651ca2` |
 | cells, all levels | about 174,000 | 165,751 placed with spares (50,407 at the top, 19,224 in each partition), 163,683 without the 1,068 spare cells; without fill and taps | `make cell-kinds` in the release clone |
 | top's own cells | 36,000 ceiling (18,000 planned) | 33,663 synthesized | release run, `torus_router` |
 | top's repair cells | fewer than release 1.2's | hold 3,260 (8,566 in release 1.2, 1,384 in release 2.0), electrical 5,137 (10,448, 5,237), setup 3,209 (2,279, 1,914); repair now counts crosstalk | `make cell-kinds`, `make hold-loads` |
