@@ -143,8 +143,9 @@ $(ECO1_SYNTH)/1_synth.v: $(ECO1_SYNTH)/synth.key
 	  $(@D)/synth_stat.txt > $(@D)/synth_counts.txt
 
 # The changed layout's netlist against the patched RTL
-# The hints are release 2.1's synthesis stages, from which the changed netlist descends. With the
-# patched RTL's own stages eqcheck found no relation between the registers within its budget.
+# The hints are release 2.1's synthesis stages, from which the changed netlist descends. With
+# these, as with the patched RTL's own stages, eqcheck found no relation between the registers
+# within its budget (exit 2), where release 2.1's netlist proves in under a minute.
 equiv-eco1: $(BUILD)/torus_router_eco1/6_final.v $(ECO1_SYNTH)/1_synth.v $(BUILD)/torus_router/1_synth.v
 	$(MAKE) --no-print-directory equiv-torus_router EQUIV_TOP_NETLIST=$< EQUIV_TOP_DESIGN=torus_router_eco1 EQUIV_TOP_SYNTH=$(ECO1_SYNTH) \
 	  EQUIV_TOP_STAGES=$(BUILD)/torus_router/stages
