@@ -300,10 +300,11 @@ Still open
 - The ECO's worst path keeps +12.2 ps with switching neighbours (release 2.1: +33.2 ps),
   still met but thin; sign-off's timing does not count neighbours.
 - ``make equiv-eco1`` (the team's equivalence tool on the ECO's netlist) gave no answer within
-  its 90-minute budget with the patched RTL's synthesis stages as hints (exit 2, no relation
-  between the registers found); with release 2.1's stages it was still searching when this was
-  recorded. Sign-off's ``equiv`` and ``rtl`` checks prove the netlist, and ``gatesim`` ran
-  every bench run on it.
+  its budget, with the patched RTL's synthesis stages as hints and again with release 2.1's
+  (exit 2 both times: no relation between the registers found after 3,483 and 3,544 s), where
+  release 2.1's routed netlist proves in 27 s. Both runs were on the main working build, not in
+  the release clone. Sign-off's ``equiv`` and ``rtl`` checks prove the netlist, and
+  ``gatesim`` ran every bench run on it.
 - The clock-tree check measures ``clk_core`` only; the new sink of ``clk_mgmt`` is placed by
   the ECO report and counted by ``frozen``, not judged against a limit.
 - The weaknesses of the new tests listed above, and those of release 2.1 that the README

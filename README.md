@@ -74,7 +74,7 @@ Open. The failing project check is listed with its figure in [signoff/pending](s
 - LVS traces the GDS's metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck, and the top traces the partitions to their pins only;
 - the notch's 623 pins stand 72 nm inside its edges while the router works and are drawn out to the edges only at the finish stage, so the router, asked to check the finished layout again, counts them against the notch once more (1,246 markers, all DRT-9950); sign-off's routing check and DRC of the merged GDS have no notch obstruction and pass;
 - ECO 1's worst new path keeps +12.2 ps of setup at SS with switching neighbours, against +33.2 ps on release 2.1's top: the counters' bit 0 took an x1 spare gate on a late path, and the spares reached up to 69.6 um where the plan assumes 45 um. The specification's spare section proposes a denser grid over the arm's registers and more inverters for the next floorplan;
-- `make equiv-eco1`, the team's equivalence tool on ECO 1's netlist, gave no answer within its 90-minute budget (exit 2) with the patched RTL's synthesis stages as hints, where release 2.1's netlist proves in under a minute; sign-off's `equiv` and `rtl` checks prove the changed netlist, and its `gatesim` runs every bench run on it;
+- `make equiv-eco1`, the team's equivalence tool on ECO 1's netlist, gave no answer within its budget (exit 2, no relation found between the registers after about an hour) with the patched RTL's synthesis stages as hints and again with release 2.1's, where release 2.1's netlist proves in under a minute; sign-off's `equiv` and `rtl` checks prove the changed netlist, and its `gatesim` runs every bench run on it;
 - the clock-tree check measures `clk_core` only, so ECO 1's new `clk_mgmt` sink is placed by `make eco1-report` and counted by `frozen`, not judged against a limit;
 - ECO 1's tests find the write's core cycle by timing a read through the same bridge, so they rest on reads and writes crossing alike; the other weaknesses of the new tests are listed in the release record;
 - the spare flops' clock pins are tied low like their other inputs, so a change that uses one must route its clock from the tree, as ECO 1 did for one;
