@@ -27,7 +27,7 @@ torus_router_ASYNC_INPUTS := core_rst_n mgmt_rst_n
 # RTL files of a level, from its design description, in the order given there
 design_files = $(shell python3 -c 'import glob, json, sys; \
   [print(name) for pattern in json.load(open(sys.argv[1]))["files"] for name in (sorted(glob.glob(pattern)) or [pattern])]' \
-  designs/$(1).json)
+  designs/$(1)$(grade_suffix).json)
 
 # every slow-corner library that synthesis and equivalence read
 cell_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
@@ -40,12 +40,16 @@ synth: synth-link_port synth-torus_router
 synth-link_port synth-torus_router: synth-%: $(BUILD)/%/1_synth.v $(BUILD)/%/1_synth.sdc $(BUILD)/%/1_synth_scan.sdc
 	@cat $(BUILD)/$*/synth_counts.txt
 
+# constraints of a level: the grade's functional mode, and the modes that the grades share
+synth_func_sdc = constraints/$(1)$(grade_suffix)_func.sdc
+synth_sdc = $(call synth_func_sdc,$(1)) constraints/$(1)_common.sdc constraints/$(1)_scan.sdc
+
 # Stamp the content of every input, so that a new date alone rebuilds nothing.
 $(BUILD)/%/synth.key: FORCE
 	@mkdir -p $(@D)
 	@{ $(GATESYN) --version; \
 	   printf '%s\n' $(call design_files,$*) "$($*_BLACK_BOXES)" "$($*_ASYNC_INPUTS)"; \
-	   sha256sum tools/synth.tcl constraints/$*_*.sdc $(call design_files,$*) $($*_MACRO_LIBS) $(cell_libs); \
+	   sha256sum tools/synth.tcl $(call synth_sdc,$*) $(call design_files,$*) $($*_MACRO_LIBS) $(cell_libs); \
 	 } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs of $* changed"; fi
 
@@ -56,14 +60,14 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.key
 	@echo "synth: $*"
 	@rm -rf $(@D)/stages
 	@printf '%s\n' $(call design_files,$*) > $(@D)/synth.files
-	$(GATESYN) tools/synth.tcl $* $(@D)/synth.files constraints/$*_func.sdc $(@D) "$($*_MACRO_LIBS)" "$($*_BLACK_BOXES)" "$($*_ASYNC_INPUTS)" \
+	$(GATESYN) tools/synth.tcl $* $(@D)/synth.files $(call synth_func_sdc,$*) $(@D) "$($*_MACRO_LIBS)" "$($*_BLACK_BOXES)" "$($*_ASYNC_INPUTS)" \
 	  2>&1 | tee $(@D)/synth.log
 	@awk -v level=$* 'NF != 3 || $$1 !~ /^[0-9]+$$/ || $$2 !~ /^[0-9.]+$$/ || $$3 == "cells" { next } \
 	  $$3 ~ /_ASAP7_75t_/ { cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1; if ($$3 ~ /DFF|SDF/) flops += $$1; next } \
 	  { macros += $$1 } \
 	  END { printf "synth: %s %d cells (%d flip-flops), %d macros or blocks, SLVT %.1f%%\n", level, cells, flops, macros, 100 * slvt / cells }' \
 	  $(@D)/synth_stat.txt > $(@D)/synth_counts.txt
-	sed 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' constraints/$*_func.sdc > $(@D)/1_synth.sdc
+	sed 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' $(call synth_func_sdc,$*) > $(@D)/1_synth.sdc
 	sed 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' constraints/$*_scan.sdc > $(@D)/1_synth_scan.sdc
 
 # Equivalence of a partition netlist with its RTL, in functional mode.
@@ -129,7 +133,7 @@ $(ECO1_SYNTH)/synth.key: $(BUILD)/eco1/src/stamp FORCE
 	@mkdir -p $(@D)
 	@{ $(GATESYN) --version; \
 	   printf '%s\n' $(call design_files,torus_router_eco1) "$(torus_router_BLACK_BOXES)" "$(torus_router_ASYNC_INPUTS)"; \
-	   sha256sum tools/synth.tcl constraints/torus_router_*.sdc $(call design_files,torus_router_eco1) $(torus_router_MACRO_LIBS) $(cell_libs); \
+	   sha256sum tools/synth.tcl $(call synth_sdc,torus_router) $(call design_files,torus_router_eco1) $(torus_router_MACRO_LIBS) $(cell_libs); \
 	 } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs of ECO 1 changed"; fi
 
