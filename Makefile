@@ -6,10 +6,14 @@ SHELL := bash
 
 # settings
 THREADS ?= 4
-BUILD := build
+# The speed grade: empty for the 850 MHz grade, GRADE=950 for the 950 MHz one, which builds the
+# same stages from its own functional constraints and designs in a folder of its own.
+GRADE ?=
+grade_suffix := $(if $(GRADE),_$(GRADE))
+BUILD := build$(if $(GRADE),/grade_$(GRADE))
 LEVELS := link_port torus_router
 
-export THREADS
+export THREADS GRADE
 
 # installed kit and flow, where the machine puts them
 FLOW_HOME ?= /opt/orfs/flow
@@ -34,7 +38,7 @@ include scripts/checks.mk
 .PHONY: ci lock bench-check eco1-bench-check early-check signoff clean
 
 # checks that every landing runs
-ci: lock bench-check eco1-bench-check gpl-link_port early-check check-floorplan-link_port check-reset-outputs checks-selftest
+ci: lock bench-check eco1-bench-check gpl-link_port early-check grade-950-early check-floorplan-link_port check-reset-outputs checks-selftest
 	$(MAKE) equiv-link_port EQUIV_NETLIST=$(BUILD)/link_port/3_1_global_place.v
 	@echo "ci: all checks passed"
 
@@ -47,9 +51,13 @@ bench-check:
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$$level.bench; \
 	done
 
-# ECO 1's patches must keep applying, and its tests must pass on the patched RTL
+# ECO 1's patches must keep applying, and its tests must pass on the patched RTL, which the
+# 950 MHz grade's levels take too
 eco1-bench-check: eco1-sources
-	signoff run signoff/torus_router_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/torus_router_eco1.bench
+	@for level in torus_router_eco1 link_port_950 torus_router_950; do \
+	  echo "bench-check: $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench; \
+	done
 
 # constraints and taps of each level before routing
 early-check: gpl-link_port synth-torus_router
@@ -57,22 +65,60 @@ early-check: gpl-link_port synth-torus_router
 	signoff run signoff/torus_router.toml --early $(BUILD)/torus_router/1_synth.v --out $(BUILD)/signoff/torus_router.early
 
 # every level from a clean checkout to GDS and its hand-off views, ECO 1 on release 2.1's routed
-# top among them, then the whole sign-off, the project's checks and the crosstalk report of both
-# tops
+# top and the 950 MHz grade among them, then the whole sign-off of all five configurations, the
+# project's checks, crosstalk and flat timing of each top
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, for a release run.
 SIGNOFF_FLAGS ?=
-signoff: finish-link_port views-link_port finish-torus_router handoff eco1 synth-eco1 eco1-handoff
+SIGNOFF_LEVELS := $(LEVELS) torus_router_eco1 link_port_950 torus_router_950
+signoff: finish-link_port views-link_port finish-torus_router handoff eco1 synth-eco1 eco1-handoff grade-950
 	@status=0; \
-	for level in $(LEVELS) torus_router_eco1; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $$level"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) -k project-checks || status=1; \
 	$(MAKE) crosstalk || status=1; \
+	$(MAKE) flat-timing || status=1; \
 	$(MAKE) -k eco1-checks || status=1; \
 	$(MAKE) eco1-crosstalk || status=1; \
 	$(MAKE) eco1-report || status=1; \
+	$(MAKE) -k grade-950-checks || status=1; \
+	$(GRADE_950_MAKE) crosstalk || status=1; \
+	$(GRADE_950_MAKE) flat-timing || status=1; \
 	exit $$status
+
+# The 950 MHz grade, from release 2.2's function (ECO 1's patched copy of the RTL): both levels
+# to GDS under build/grade_950, by the same stages. GRADE_TARGETS picks other stages.
+GRADE_950_MAKE := $(MAKE) --no-print-directory GRADE=950
+GRADE_TARGETS ?= finish-link_port views-link_port finish-torus_router
+.PHONY: grade-950 grade-950-checks grade-950-handoff grade-950-early
+
+grade-950: eco1-sources
+	$(GRADE_950_MAKE) $(GRADE_TARGETS)
+
+# the project's checks of the grade's routed levels, with its own sign-off run's VDDA analysis
+# and release 2.2's function in the four-state run
+GRADE_950_CHECK_INPUTS := VDDA_VOLTAGE_FILE=$(BUILD)/signoff/torus_router_950/ir/VDDA.voltage.csv \
+  RESET_OUTPUTS_DESIGN=designs/torus_router_950.json RESET_OUTPUTS_PLUSARGS=+status_lock_lost
+
+grade-950-checks: grade-950
+	@$(GRADE_950_MAKE) -k project-checks port-groups $(GRADE_950_CHECK_INPUTS) \
+	  || { echo "checks: FAIL on the 950 MHz grade, see the lines above"; exit 1; }
+	@echo "checks: all passed on the 950 MHz grade"
+
+# the grade's hand-off views, in a folder of their own
+grade-950-handoff: grade-950
+	$(GRADE_950_MAKE) handoff HANDOFF_DIR=$(BUILD)/handoff_950
+
+ifeq ($(GRADE),)
+handoff: grade-950-handoff
+endif
+
+# the grade's constraints and taps before routing: the partition placed, the top synthesized
+grade-950-early: eco1-sources
+	$(GRADE_950_MAKE) gpl-link_port synth-torus_router
+	signoff run signoff/link_port_950.toml --early $(BUILD)/grade_950/link_port/3_1_global_place.def --out $(BUILD)/signoff/link_port_950.early
+	signoff run signoff/torus_router_950.toml --early $(BUILD)/grade_950/torus_router/1_synth.v --out $(BUILD)/signoff/torus_router_950.early
 
 # the README's picture, drawn from the routed partition at a quarter micron a pixel
 runs/link_port_route.png: $(BUILD)/link_port/6_final.odb flow/picture.tcl

@@ -72,8 +72,10 @@ eco1-handoff: $(call handoff_views,link_port)
 	@$(MAKE) --no-print-directory eco1-handoff-views $(ECO1_HANDOFF_INPUTS)
 	@$(MAKE) --no-print-directory check-handoff $(ECO1_HANDOFF_INPUTS)
 
-# make handoff writes the current top's views too
+# make handoff writes the changed top's views too, in the 850 MHz grade
+ifeq ($(GRADE),)
 handoff: eco1-handoff
+endif
 
 # Only eco1-handoff's own run finds rules for these, since they need its settings.
 .PHONY: eco1-handoff-views

@@ -73,7 +73,7 @@ endef
 LP := $(BUILD)/link_port
 link_port_NETLIST ?= $(LP)/1_synth.v
 link_port_SDC ?= $(LP)/1_synth.sdc
-LP_SETTINGS := flow/link_port/settings.tcl flow/libraries.tcl
+LP_SETTINGS := flow/link_port/settings.tcl flow/libraries.tcl $(if $(GRADE),flow/link_port/grade_$(GRADE).tcl)
 LP_TIMED := $(link_port_SDC) flow/timing.tcl $(LP_SETTINGS)
 
 .PHONY: floorplan-link_port gpl-link_port place-link_port cts-link_port route-link_port finish-link_port views-link_port check-floorplan-link_port
@@ -150,7 +150,7 @@ PLL_LEF := views/core_pll/core_pll.lef
 PLL_LIB := views/core_pll/core_pll_ss.lib
 torus_router_ENV = PARTITION_LEF=$(abspath $(PARTITION_LEF)) PARTITION_LIB=$(abspath $(PARTITION_LIB)) \
   PLL_LEF=$(abspath $(PLL_LEF)) PLL_LIB=$(abspath $(PLL_LIB)) SCAN_SDC_FILE=$(abspath $(TR)/1_synth_scan.sdc)
-TR_SETTINGS := flow/torus_router/settings.tcl flow/libraries.tcl
+TR_SETTINGS := flow/torus_router/settings.tcl flow/libraries.tcl $(if $(GRADE),flow/torus_router/grade_$(GRADE).tcl)
 TR_TIMED := $(torus_router_SDC) $(PARTITION_LIB) flow/timing.tcl $(TR_SETTINGS)
 
 .PHONY: floorplan-torus_router gpl-torus_router place-torus_router cts-torus_router grt-torus_router route-torus_router eco-torus_router finish-torus_router check-floorplan-torus_router

@@ -84,3 +84,8 @@ set scan_inverter INVx2_ASAP7_75t_R
 set scan_lockup DLLx1_ASAP7_75t_R
 set scan_exclude {}
 set scan_band 8.1
+
+# A speed grade's own settings, where GRADE names one, over those above
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]
+}

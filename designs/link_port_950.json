@@ -1,0 +1,73 @@
+{
+  "top": "link_port",
+  "files": [
+    "rtl/common/router_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_1r1w_128x64.sv",
+    "rtl/common/sram_1r1w_64x64.sv",
+    "rtl/link_port/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.052,
+      "target_ns": 1.052
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "torus_router_tb",
+    "files": [
+      "build/eco1/src/rtl/common/clock_buffer.sv",
+      "build/eco1/src/rtl/common/clock_mux.sv",
+      "build/eco1/src/rtl/common/reset_sync.sv",
+      "build/eco1/src/rtl/common/sync_2ff.sv",
+      "build/eco1/src/rtl/torus_router/*.sv",
+      "build/eco1/src/tb/bench_pkg.sv",
+      "build/eco1/src/tb/link_partner.sv",
+      "build/eco1/src/tb/host_port.sv",
+      "build/eco1/src/tb/torus_router_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_port_xp",
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +period_ns=10",
+      "+test=latency +period_ns=10",
+      "+test=stream +period_ns=10",
+      "+test=adaptive +period_ns=10",
+      "+test=dateline +period_ns=10",
+      "+test=crc +period_ns=10",
+      "+test=restart +period_ns=10",
+      "+test=core_reset +period_ns=10",
+      "+test=mgmt_reset +period_ns=10",
+      "+test=registers +period_ns=10",
+      "+test=route_enable +period_ns=10",
+      "+test=poison +period_ns=10"
+    ]
+  },
+  "spec": null,
+  "model": "build/eco1/src/tb/bench_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/link_port/settings.tcl",
+    "sdc": [
+      "constraints/link_port_950_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,81 @@
+{
+  "top": "torus_router",
+  "files": [
+    "build/eco1/src/rtl/common/router_pkg.sv",
+    "build/eco1/src/rtl/common/clock_buffer.sv",
+    "build/eco1/src/rtl/common/clock_gate.sv",
+    "build/eco1/src/rtl/common/clock_mux.sv",
+    "build/eco1/src/rtl/common/reset_sync.sv",
+    "build/eco1/src/rtl/common/sram_1r1w_128x64.sv",
+    "build/eco1/src/rtl/common/sram_1r1w_64x64.sv",
+    "build/eco1/src/rtl/common/sync_2ff.sv",
+    "build/eco1/src/rtl/link_port/*.sv",
+    "build/eco1/src/rtl/torus_router/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "ref_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "torus_router_tb",
+    "files": [
+      "build/eco1/src/tb/bench_pkg.sv",
+      "build/eco1/src/tb/link_partner.sv",
+      "build/eco1/src/tb/host_port.sv",
+      "build/eco1/src/tb/torus_router_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stream",
+      "+test=adaptive",
+      "+test=dateline",
+      "+test=crc",
+      "+test=restart",
+      "+test=core_reset",
+      "+test=mgmt_reset",
+      "+test=registers",
+      "+test=route_enable",
+      "+test=poison"
+    ]
+  },
+  "spec": null,
+  "model": "build/eco1/src/tb/bench_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "core_pll",
+    "link_port"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/torus_router/settings.tcl",
+    "sdc": [
+      "constraints/torus_router_950_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

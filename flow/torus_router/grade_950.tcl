@@ -1,0 +1,1 @@
+# Top settings of the 950 MHz grade, over the 850 MHz ones
