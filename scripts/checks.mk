@@ -56,19 +56,22 @@ check-vdda:
 
 check-clock-tree: check-clock-tree-link_port check-clock-tree-torus_router
 
-# Measure a level's routed tree: $(1) level, $(2) its layout's folder, $(3) further environment
+# Measure a level's routed trees, the functional ones and the scan tree: $(1) level, $(2) its
+# layout's folder, $(3) the trees that it must have, $(4) further environment
 define clock_tree_check
 	@mkdir -p $(CHECKS_DIR)/$(1)
-	@echo "checks: clock tree of $(1)"
+	@echo "checks: clock trees of $(1)"
 	@status=0; \
 	DESIGN=$(1) \
 	FLOW_DIR=$(CURDIR)/flow \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	RESULTS_DIR=$(abspath $(2)) \
 	SDC_FILE=$(abspath $(BUILD)/$(1)/1_synth.sdc) \
+	SCAN_SDC_FILE=$(abspath $(BUILD)/$(1)/1_synth_scan.sdc) \
+	CLOCK_TREES='$(3)' \
 	THREADS=$(CHECK_THREADS) \
 	$(if $(CLOCK_TREE_HOOK),CHECK_HOOK=$(abspath $(CLOCK_TREE_HOOK))) \
-	$(3) \
+	$(4) \
 	$(PNR) -exit -no_init -threads $(CHECK_THREADS) -log $(CHECKS_DIR)/$(1)/check_clock_tree.log scripts/check_clock_tree.tcl \
 	  > $(CHECKS_DIR)/$(1)/check_clock_tree.out 2>&1 || status=$$?; \
 	grep '^check_clock_tree' $(CHECKS_DIR)/$(1)/check_clock_tree.out || tail -5 $(CHECKS_DIR)/$(1)/check_clock_tree.out; \
@@ -76,11 +79,15 @@ define clock_tree_check
 endef
 
 check-clock-tree-link_port:
-	$(call clock_tree_check,link_port,$(BUILD)/link_port,)
+	$(call clock_tree_check,link_port,$(BUILD)/link_port,clk_core clk_scan,)
 
-# The top's insertion runs from the PLL through a partition's own tree.
+# The top's insertion runs from the PLL through a partition's own tree. Its target, 646.8 ps,
+# comes from the route to the farthest partition (specification, Clock tree): 55% of the
+# 1176 ps period, and 61.48% of the 950 MHz grade's 1052 ps.
+TOP_CLOCK_INSERTION_SHARE ?= $(if $(GRADE),0.6148,0.55)
+
 check-clock-tree-torus_router:
-	$(call clock_tree_check,torus_router,$(CHECK_TOP),$(torus_router_ENV) CLOCK_INSERTION_SHARE=0.55)
+	$(call clock_tree_check,torus_router,$(CHECK_TOP),clk_core clk_mgmt clk_scan,$(torus_router_ENV) CLOCK_INSERTION_SHARE=$(TOP_CLOCK_INSERTION_SHARE))
 
 # Time the forwarded clocks of the routed top against their interfaces' registers, one corner a session.
 # CHECK_DB and CHECK_SPEF name another layout, FORWARDED_CLOCKS_HOOK a test's change of it.
@@ -186,10 +193,19 @@ selftest-vdda-net:
 	$(call expect_failure,check_vdda_net_on_pins,python3 scripts/check_vdda_net.py tests/cases/vdda_pll.def \
 	  --lef $(CHECK_TECH_LEF) --lef $(CHECK_PLL_LEF),FAIL current: 0.000 mA)
 
-# This one needs the routed partition.
+# These need the routed levels. The top fails on its core skew as built, so each of its cases is
+# known by the item that it must fail.
+CLOCK_TREE_CASE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_DIR=$(CHECKS_DIR)/selftest
+
 selftest-clock-tree:
-	$(call expect_failure,check_clock_tree,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree-link_port \
-	  CHECKS_DIR=$(CHECKS_DIR)/selftest CLOCK_TREE_HOOK=tests/cases/clock_tree_late_register.tcl,FAIL link_port skew)
+	$(call expect_failure,check_clock_tree,$(CLOCK_TREE_CASE) check-clock-tree-link_port \
+	  CLOCK_TREE_HOOK=tests/cases/clock_tree_late_register.tcl,FAIL link_port clk_core skew)
+	$(call expect_failure,check_clock_tree_scan,$(CLOCK_TREE_CASE) check-clock-tree-link_port \
+	  CLOCK_TREE_HOOK=tests/cases/clock_tree_late_scan_register.tcl,FAIL link_port clk_scan skew)
+	$(call expect_failure,check_clock_tree_management,$(CLOCK_TREE_CASE) check-clock-tree-torus_router \
+	  CLOCK_TREE_HOOK=tests/cases/clock_tree_late_management_register.tcl,FAIL torus_router clk_mgmt skew)
+	$(call expect_failure,check_clock_tree_balance,$(CLOCK_TREE_CASE) check-clock-tree-torus_router \
+	  CLOCK_TREE_HOOK=tests/cases/clock_tree_late_management_test_path.tcl,FAIL torus_router clk_scan balance)
 
 # A small top with a stand-in partition view, which passes as built and fails with its host
 # clock delayed. It needs no layout of the flow, so that it runs wherever the others do.
