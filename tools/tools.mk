@@ -40,9 +40,10 @@ synth: synth-link_port synth-torus_router
 synth-link_port synth-torus_router: synth-%: $(BUILD)/%/1_synth.v $(BUILD)/%/1_synth.sdc $(BUILD)/%/1_synth_scan.sdc
 	@cat $(BUILD)/$*/synth_counts.txt
 
-# constraints of a level: the grade's functional mode, and the modes that the grades share
+# constraints of a level: the grade's own modes, and those that the grades share
 synth_func_sdc = constraints/$(1)$(grade_suffix)_func.sdc
-synth_sdc = $(call synth_func_sdc,$(1)) constraints/$(1)_common.sdc constraints/$(1)_scan.sdc
+synth_scan_sdc = $(firstword $(wildcard constraints/$(1)$(grade_suffix)_scan.sdc) constraints/$(1)_scan.sdc)
+synth_sdc = $(call synth_func_sdc,$(1)) constraints/$(1)_common.sdc $(call synth_scan_sdc,$(1))
 
 # Stamp the content of every input, so that a new date alone rebuilds nothing.
 $(BUILD)/%/synth.key: FORCE
@@ -68,7 +69,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.key
 	  END { printf "synth: %s %d cells (%d flip-flops), %d macros or blocks, SLVT %.1f%%\n", level, cells, flops, macros, 100 * slvt / cells }' \
 	  $(@D)/synth_stat.txt > $(@D)/synth_counts.txt
 	sed 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' $(call synth_func_sdc,$*) > $(@D)/1_synth.sdc
-	sed 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' constraints/$*_scan.sdc > $(@D)/1_synth_scan.sdc
+	sed 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' $(call synth_scan_sdc,$*) > $(@D)/1_synth_scan.sdc
 
 # Equivalence of a partition netlist with its RTL, in functional mode.
 # eqcheck refuses symbolic links and inputs in its own folder, so it runs in the real
