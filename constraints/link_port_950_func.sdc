@@ -9,13 +9,14 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Port budgets outside the partition, latest and earliest, in ps
-# The first estimate of the grade, before its top is routed: the top's share of each latest
-# budget at 850 MHz scaled by 1052/1176, where the link groups keep the PHY adapters' 640 ps,
-# which do not scale, and rounded up to 10 ps; the earliest budgets are the 850 MHz grade's,
-# since hold does not follow the period. The specification's timing plan gives the grade's
-# derivation.
+# The top's share of each latest budget at 850 MHz, scaled by 1052/1176 and rounded up to
+# 10 ps; the link groups keep the PHY adapters' 640 ps, which do not scale. The earliest
+# budgets are the 850 MHz grade's, since hold does not follow the period. The link inputs are
+# measured on the grade's routed top instead, where the top takes 7.7 to 810.3 ps of the
+# period: their window inside the partition then allows margins of 9.7 ps for setup and 12.7 ps
+# for hold, and no more. The specification's timing plan gives the derivation.
 set port_budgets [dict create \
-  link_in {830 -20} \
+  link_in {820 -5} \
   link_out {730 -20} \
   xbar_in {610 20} \
   xbar_out {510 -40} \

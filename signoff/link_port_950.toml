@@ -3,6 +3,11 @@
 include = "signoff/link_port_950.limits.toml"
 design = "designs/link_port_950.json"
 
+# the workload at the grade's core clock: the PLL's reset configuration multiplies ref_clk by 8.5,
+# so a reference period of 8.942 ns gives the 1.052 ns core period
+[power]
+workload = "+test=workload +period_ns=8.942"
+
 [files]
 synth = "build/grade_950/link_port/1_synth.v"
 def = "build/grade_950/link_port/6_final.def"
@@ -15,7 +20,7 @@ sdc = ["constraints/link_port_950_func.sdc"]
 
 [[mode]]
 name = "scan"
-sdc = ["constraints/link_port_scan.sdc"]
+sdc = ["constraints/link_port_950_scan.sdc"]
 
 # the kit's register files, with the project's models in place of the kit's
 [[macro]]
@@ -37,8 +42,8 @@ model = ["models/core_pll.sv"]
 [[timing.port]]
 name = "link_in_*"
 modes = ["func"]
-input_ns = [-0.020, 0.830]
-output_ns = [-0.020, 0.830]
+input_ns = [-0.005, 0.820]
+output_ns = [-0.005, 0.820]
 load_ff = 10
 
 [[timing.port]]

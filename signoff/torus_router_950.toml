@@ -11,6 +11,11 @@ patience = 10
 [vars]
 partition_views = "build/grade_950/link_port/views"
 
+# the workload at the grade's core clock: the PLL's reset configuration multiplies ref_clk by 8.5,
+# so a reference period of 8.942 ns gives the 1.052 ns core period
+[power]
+workload = "+test=workload +period_ns=8.942"
+
 [files]
 synth = "build/grade_950/torus_router/1_synth.v"
 def = "build/grade_950/torus_router/6_final.def"

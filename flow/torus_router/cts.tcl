@@ -22,7 +22,7 @@ detach_partition_clocks
 detach_forwarded_clocks
 detach_test_clock_inputs
 build_clock_trunk
-clock_tree_synthesis -max_skew $clock_max_skew
+clock_tree_synthesis -max_skew $clock_max_skew {*}[expr {[llength $clock_tree_buffers] ? [list -buf_list $clock_tree_buffers] : {}}]
 repair_clock_nets
 set_propagated_clock [all_clocks]
 

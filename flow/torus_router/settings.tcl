@@ -116,6 +116,8 @@ set repair_corners {SS FF}
 set clock_wire_layer M5
 # No skew on purpose, so that repair keeps the tree and the partitions' taps stay balanced against it
 set clock_max_skew 0
+# the tree builder's own choice of buffers, unless a list is given
+set clock_tree_buffers {}
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set scan_hold_margin 3
