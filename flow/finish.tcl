@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-read_db $results/5_route.odb
+read_db $results/[expr {[info exists ::env(FINISH_START)] ? $::env(FINISH_START) : "5_route"}].odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 set_propagated_clock [all_clocks]

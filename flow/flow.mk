@@ -36,7 +36,7 @@ define run_stage
 	$($(1)_ENV) $(4) \
 	$(pnr) -exit -no_init -threads $($(1)_THREADS) -log $(BUILD)/$(1)/logs/$(3).log $(2) \
 	  > $(BUILD)/$(1)/logs/$(3).out 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).out; exit 1; }
-	@grep -E '^(floorplan|scan_swap|scan_stitch|global_place|views|check_floorplan|worst slack|tns)' $(BUILD)/$(1)/logs/$(3).out || true
+	@grep -E '^(floorplan|scan_swap|scan_stitch|global_place|views|check_floorplan|eco|worst slack|tns)' $(BUILD)/$(1)/logs/$(3).out || true
 endef
 
 # Draw a DEF: $(1) DEF, $(2) picture, $(3) macro LEFs, $(4) microns a pixel
@@ -116,10 +116,18 @@ $(LP)/5_route.key: $(LP)/4_cts.odb flow/route.tcl $(LP_TIMED) FORCE
 $(LP)/5_route.odb: $(LP)/5_route.key
 	$(call run_stage,link_port,flow/route.tcl,5_route)
 
-$(LP)/6_final.key: $(LP)/5_route.odb flow/finish.tcl $(LP_TIMED) FORCE
+# A speed grade's partition is repaired once more on its routed database, before it is finished.
+LP_FINISH_START := $(if $(GRADE),5_3_eco,5_route)
+
+$(LP)/5_3_eco.key: $(LP)/5_route.odb flow/eco.tcl $(LP_TIMED) FORCE
+	$(stamp)
+$(LP)/5_3_eco.odb: $(LP)/5_3_eco.key
+	$(call run_stage,link_port,flow/eco.tcl,5_3_eco)
+
+$(LP)/6_final.key: $(LP)/$(LP_FINISH_START).odb flow/finish.tcl $(LP_TIMED) FORCE
 	$(stamp)
 $(LP)/6_final.odb: $(LP)/6_final.key
-	$(call run_stage,link_port,flow/finish.tcl,6_final)
+	$(call run_stage,link_port,flow/finish.tcl,6_final,FINISH_START=$(LP_FINISH_START))
 
 $(LP)/6_final.gds: $(LP)/6_final.odb flow/merge_gds.py
 	$(call stream,$(LP)/6_final.def,$@,$(SRAM_LEFS))

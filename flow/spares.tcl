@@ -5,11 +5,17 @@
 # allow within half a pitch. A group with no room there is left out and counted. Every input
 # of a group is tied low by the group's own tie cell and every output stays open. The cells are
 # fixed and held, so that no repair or legalization sizes, moves or removes them.
-proc place_spare_groups {boxes} {
+# A grid may take a pitch of its own, and leave out its points that lie in other boxes.
+set spare_groups_placed 0
+proc place_spare_groups {boxes {grid_pitch ""} {skipped {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
-  set pitch [expr {round($::spare_pitch * $dbu)}]
+  if {$grid_pitch eq ""} {
+    set grid_pitch $::spare_pitch
+  }
+  set pitch [expr {round($grid_pitch * $dbu)}]
+  set skipped [lmap box $skipped {lmap value $box {expr {round($value * $dbu)}}}]
   set halo [expr {round($::macro_row_halo * $dbu)}]
 
   # masters of one group, tie cell last
@@ -51,6 +57,16 @@ proc place_spare_groups {boxes} {
       for {set column 0} {$column < $columns} {incr column} {
         set x [expr {$left + $column * $pitch}]
         set y [expr {$bottom + $row * $pitch}]
+        set inside 0
+        foreach area $skipped {
+          lassign $area sx0 sy0 sx1 sy1
+          if {$x >= $sx0 && $x <= $sx1 && $y >= $sy0 && $y <= $sy1} {
+            set inside 1
+          }
+        }
+        if {$inside} {
+          continue
+        }
         set reach [expr {$pitch / 2}]
         set near {}
         foreach area $taken {
@@ -67,13 +83,14 @@ proc place_spare_groups {boxes} {
         lassign $spot row_object start
         set group_box [list $start [[$row_object getBBox] yMin] [expr {$start + $width}] [[$row_object getBBox] yMax]]
         lappend taken $group_box
-        place_spare_group $block $groups $masters $row_object $start
+        place_spare_group $block [expr {$::spare_groups_placed + $groups}] $masters $row_object $start
         incr groups
       }
     }
   }
-  puts [format "spares: %d groups of %d cells on a %.1f um grid, %d grid points without room %s" \
-    $groups [llength $masters] $::spare_pitch [llength $dropped] [lrange $dropped 0 9]]
+  puts [format "spares: %d groups of %d cells on a %s um grid, %d grid points without room %s" \
+    $groups [llength $masters] $grid_pitch [llength $dropped] [lrange $dropped 0 9]]
+  incr ::spare_groups_placed $groups
   return $groups
 }
 

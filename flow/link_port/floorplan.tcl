@@ -127,6 +127,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE \
   -halo [lrepeat 4 $sram_grid_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+if {[llength $sram_m5_strap] > 0} {
+  add_pdn_stripe -grid sram -layer M5 {*}$sram_m5_strap
+  add_pdn_connect -grid sram -layers {M2 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
+}
 pdngen
 
 # Sort the signal pins onto the north and south edges

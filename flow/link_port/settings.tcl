@@ -36,6 +36,8 @@ set rail_pitch 0.54
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set sram_grid_halo 2.0
+# straps of the SRAMs' own grid, over the core's, none by default
+set sram_m5_strap {}
 
 # routing
 set min_routing_layer M2

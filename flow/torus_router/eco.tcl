@@ -44,7 +44,7 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/torus_router/partition_clock.tcl
 rebalance_partition_taps
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold [expr {$hold_margin / 2.0}]
 detailed_placement
 check_placement -verbose

@@ -29,12 +29,31 @@ foreach {region modules} [list hub $hub_modules arm $arm_modules] {
 }
 puts "global_place: $regrouped swapped flops back in their regions"
 
+# Block part of the hub's south band, above the partitions that the settings name
+set south_blockage ""
+if {[llength $hub_south_blockage] > 0} {
+  lassign $hub_south_blockage blockage_partitions blockage_height blockage_density
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage_left [lmap name $blockage_partitions {[[$block findInst $name] getBBox] xMin}]
+  set blockage_right [lmap name $blockage_partitions {[[$block findInst $name] getBBox] xMax}]
+  set hub_bottom [[lindex [[[$block findGroup hub] getRegion] getBoundaries] 0] yMin]
+  set blockage_box [list [expr {double([tcl::mathfunc::min {*}$blockage_left]) / $dbu}] [expr {double($hub_bottom) / $dbu}] \
+    [expr {double([tcl::mathfunc::max {*}$blockage_right]) / $dbu}] [expr {double($hub_bottom) / $dbu + $blockage_height}]]
+  set south_blockage [create_blockage -region $blockage_box -max_density $blockage_density]
+  puts [format "global_place: blockage at %s%% over the hub's south band (%.2f %.2f %.2f %.2f)" $blockage_density {*}$blockage_box]
+}
+
 # Place the cells, with timing and routability in view
 # The placer is kept from buffering, since its buffers would join no region and be pushed out of
 # the hub. Repair follows in the next stage.
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
   -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
+
+# Remove the blockage, which serves global placement alone
+if {$south_blockage ne ""} {
+  odb::dbBlockage_destroy $south_blockage
+}
 
 # Stitch the scan chains over the placement
 source $::env(FLOW_DIR)/torus_router/scan_stitch.tcl

@@ -33,7 +33,33 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 set margin [expr {round($core_margin * $dbu)}]
 set strip_box [list [expr {[$die xMin] + $margin}] $partitions_top [expr {[$die xMax] - $margin}] [expr {$notch_y - $margin}]]
 set arm_box [list [expr {$notch_x + $margin}] $notch_y [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
-place_spare_groups [lmap box [list $strip_box $arm_box] {lmap value $box {expr {double($value) / $dbu}}}]
+set spare_boxes [lmap box [list $strip_box $arm_box] {lmap value $box {expr {double($value) / $dbu}}}]
+
+# Place denser groups over the named register blocks, where most registers lie
+# The box spans the 5th to the 95th percentile of their cells' places after global placement,
+# so that a few cells pulled away by their nets do not stretch it.
+set dense_boxes {}
+if {[llength $spare_dense_modules] > 0} {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    foreach module $spare_dense_modules {
+      if {[string match ${module}.* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend xs [expr {double($x) / $dbu}]
+        lappend ys [expr {double($y) / $dbu}]
+      }
+    }
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set count [llength $xs]
+  set dense_boxes [list [list [lindex $xs [expr {$count / 20}]] [lindex $ys [expr {$count / 20}]] \
+    [lindex $xs [expr {$count * 19 / 20}]] [lindex $ys [expr {$count * 19 / 20}]]]]
+  puts [format "spares: %d cells of %s in (%.1f %.1f %.1f %.1f)" $count $spare_dense_modules {*}[lindex $dense_boxes 0]]
+  place_spare_groups $dense_boxes $spare_dense_pitch
+}
+place_spare_groups $spare_boxes "" $dense_boxes
 global_connect
 
 # Buffer every port, the link ports in the port strip, and give the buffers to their regions

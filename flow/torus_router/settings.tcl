@@ -99,6 +99,9 @@ foreach vt {R L SL} {
 # placement
 set place_density 0.60
 set place_padding 1
+# partial blockage along the hub's south edge in global placement: the partitions below it, its
+# height (um) and density (%), or none
+set hub_south_blockage {}
 
 # spare cells for metal-only changes, a group at every grid point
 # The pitch is derived in the specification's floorplan section: a change needs at most 45 um
@@ -109,6 +112,9 @@ set spare_cells {
   AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R SDFHx1_ASAP7_75t_R
 }
 set spare_tie TIELOx1_ASAP7_75t_R
+# register blocks that take a denser grid of their own, none by default
+set spare_dense_modules {}
+set spare_dense_pitch $spare_pitch
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* *DFFHQx4* *DFFL*}
 
 # clock tree
@@ -119,6 +125,8 @@ set clock_max_skew 0
 # the tree builder's own choice of buffers, unless a list is given
 set clock_tree_buffers {}
 set hold_margin 10
+# setup slack that the routed ECO aims to keep
+set eco_setup_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set scan_hold_margin 3
 
