@@ -12,11 +12,12 @@ set_case_analysis 0 [get_ports scan_en]
 # The top's share of each latest budget at 850 MHz, scaled by 1052/1176 and rounded up to
 # 10 ps; the link groups keep the PHY adapters' 640 ps, which do not scale. The earliest
 # budgets are the 850 MHz grade's, since hold does not follow the period. The link inputs are
-# measured on the grade's routed top instead, where the top takes 7.7 to 810.3 ps of the
-# period: their window inside the partition then allows margins of 9.7 ps for setup and 12.7 ps
-# for hold, and no more. The specification's timing plan gives the derivation.
+# measured on the grade's routed top instead, which takes up to 804.7 ps of the period there:
+# 810 ps keeps 5.3 ps of setup margin, all that the partition's window allows, and the earliest
+# budget of 0 leaves the partition's hold repair at its own margin. The specification's timing
+# plan gives the derivation.
 set port_budgets [dict create \
-  link_in {820 -5} \
+  link_in {810 0} \
   link_out {730 -20} \
   xbar_in {610 20} \
   xbar_out {510 -40} \

@@ -11,7 +11,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Port budgets outside the partition: 70% of the shift period on every group, and the
 # functional mode's earliest delays, since shift clocks both levels through the same trees
 set port_budgets [dict create \
-  link_in -5 link_out -20 xbar_in 20 xbar_out -40 sa_grant 30 sa_out -10 \
+  link_in 0 link_out -20 xbar_in 20 xbar_out -40 sa_grant 30 sa_out -10 \
   cr_in 60 cr_out -40 cfg 50 stat 10 rst 90]
 dict for {group earliest} $port_budgets {
   dict set port_budgets $group [list [expr {0.7 * 10000}] $earliest]

@@ -42,8 +42,8 @@ model = ["models/core_pll.sv"]
 [[timing.port]]
 name = "link_in_*"
 modes = ["func"]
-input_ns = [-0.005, 0.820]
-output_ns = [-0.005, 0.820]
+input_ns = [0.000, 0.810]
+output_ns = [0.000, 0.810]
 load_ff = 10
 
 [[timing.port]]

@@ -10,3 +10,39 @@
 set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set root_delay_cell BUFx4_ASAP7_75t_SL
 set root_delay_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# spare cells
+# ECO 1 took 29 inverters from 13 groups, six of them other gates with their inputs joined, and
+# its usual form, old | (x & event), is one AO21. Each group holds four inverters and an AO21x2
+# in place of the AOI22, and the arm's register blocks, where ECO 1's changes lay and its spares
+# reached up to 69.6 um, take groups at half the pitch (specification, Spare cells).
+set spare_cells {
+  INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+  NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AO21x2_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+}
+set spare_dense_modules {u_reg_port u_core_regs u_clock_reset}
+set spare_dense_pitch 11.25
+
+# placement
+# The crossbar's words cross the hub along its south edge, and at each M5 strap the grid's via
+# stacks to the rails leave an edge there about 20 of its 26 tracks. The grade's first top ended
+# global routing 253 tracks over, 243 of them above u_port_yp and u_port_yn. A partial blockage
+# holds the hub's south 21 um over these two to 40% while the cells are spread, so that the
+# crossbar moves north, where the tracks are a third used. Over the hub's whole width it crowded
+# the north edge, and four host inputs of u_inject0 missed setup behind hold buffers.
+set hub_south_blockage {{u_port_yp u_port_yn} 21.0 40}
+
+# power grid
+# The partitions draw 11.8% more current at 950 MHz, nearly all of it down M7 to their M6 pins,
+# so the top's static drop, 1.81% at 850 MHz, would reach about 2.02% against its 2% share.
+# M7 straps of 0.8 um once read 0.40% but break the width rule (M7.W.2, at most 0.64 um), so
+# they are 0.64 um wide, on the same centres.
+set m7_strap {-width 0.64 -spacing 2.06 -pitch 5.4 -offset 2.08}
+
+# timing ECO on the routed top
+# On the grade's routed tops the link inputs kept 1 to 8 ps of setup at SS while their hold at
+# FF stood 20 ps over the margin, where the estimate of the global routes had asked for more
+# hold delay than the routed wires need. The ECO repairs setup to a margin of 10 ps, which can
+# take such padding out again.
+set eco_setup_margin 10
