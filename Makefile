@@ -132,5 +132,10 @@ runs/torus_router_route.png: $(BUILD)/torus_router/6_final.gds flow/picture_gds.
 	$(PYTHON_EXE) flow/picture_gds.py $< $@ > $(BUILD)/torus_router/reports/readme_picture.log 2>&1 \
 	  || { tail -5 $(BUILD)/torus_router/reports/readme_picture.log; exit 1; }
 
+# the 950 MHz grade's top, drawn the same way
+runs/torus_router_950_route.png: $(BUILD)/grade_950/torus_router/6_final.gds flow/picture_gds.py
+	$(PYTHON_EXE) flow/picture_gds.py $< $@ > $(BUILD)/grade_950/torus_router/reports/readme_picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/grade_950/torus_router/reports/readme_picture.log; exit 1; }
+
 clean:
 	rm -rf $(BUILD)/*

@@ -39,8 +39,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +period_ns=10",
-      "+test=latency +period_ns=10",
-      "+test=stream +period_ns=10",
+      "+test=latency +period_ns=8.942",
+      "+test=stream +period_ns=8.942",
       "+test=adaptive +period_ns=10",
       "+test=dateline +period_ns=10",
       "+test=crc +period_ns=10",

@@ -83,8 +83,9 @@ check-clock-tree-link_port:
 
 # The top's insertion runs from the PLL through a partition's own tree. Its target, 646.8 ps,
 # comes from the route to the farthest partition (specification, Clock tree): 55% of the
-# 1176 ps period, and 61.48% of the 950 MHz grade's 1052 ps.
-TOP_CLOCK_INSERTION_SHARE ?= $(if $(GRADE),0.6148,0.55)
+# 1176 ps period, and 61.48% of the 950 MHz grade's 1052 ps. Another grade needs a share of its own.
+TOP_CLOCK_INSERTION_SHARE_950 := 0.6148
+TOP_CLOCK_INSERTION_SHARE ?= $(if $(GRADE),$(TOP_CLOCK_INSERTION_SHARE_$(GRADE)),0.55)
 
 check-clock-tree-torus_router:
 	$(call clock_tree_check,torus_router,$(CHECK_TOP),clk_core clk_mgmt clk_scan,$(torus_router_ENV) CLOCK_INSERTION_SHARE=$(TOP_CLOCK_INSERTION_SHARE))
