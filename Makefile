@@ -35,6 +35,9 @@ include scripts/checks.mk
 # protocol models, outside CI
 -include model/model.mk
 
+# power and static drop at the workload's activity, where sign-off's cannot run
+include scripts/power.mk
+
 .PHONY: ci lock bench-check eco1-bench-check early-check signoff clean
 
 # checks that every landing runs
@@ -66,7 +69,8 @@ early-check: gpl-link_port synth-torus_router
 
 # every level from a clean checkout to GDS and its hand-off views, ECO 1 on release 2.1's routed
 # top and the 950 MHz grade among them, then the whole sign-off of all five configurations, the
-# project's checks, crosstalk and flat timing of each top
+# project's checks, crosstalk and flat timing of each top, and the 950 MHz grade's power and
+# drop, which sign-off cannot take from its workload
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, for a release run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := $(LEVELS) torus_router_eco1 link_port_950 torus_router_950
@@ -85,6 +89,7 @@ signoff: finish-link_port views-link_port finish-torus_router handoff eco1 synth
 	$(MAKE) -k grade-950-checks || status=1; \
 	$(GRADE_950_MAKE) crosstalk || status=1; \
 	$(GRADE_950_MAKE) flat-timing || status=1; \
+	$(GRADE_950_MAKE) power-check power-selftest || status=1; \
 	exit $$status
 
 # The 950 MHz grade, from release 2.2's function (ECO 1's patched copy of the RTL): both levels
