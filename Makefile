@@ -101,9 +101,10 @@ GRADE_TARGETS ?= finish-link_port views-link_port finish-torus_router
 grade-950: eco1-sources
 	$(GRADE_950_MAKE) $(GRADE_TARGETS)
 
-# the project's checks of the grade's routed levels, with its own sign-off run's VDDA analysis
-# and release 2.2's function in the four-state run
-GRADE_950_CHECK_INPUTS := VDDA_VOLTAGE_FILE=$(BUILD)/signoff/torus_router_950/ir/VDDA.voltage.csv \
+# the project's checks of the grade's routed levels, with release 2.2's function in the
+# four-state run; sign-off's VDDA analysis of the grade is pending, so the power check judges it
+GRADE_950_CHECK_INPUTS := VDDA_VOLTAGE_FILE= \
+  VDDA_PENDING="the grade's sign-off ir is pending (signoff/pending), and make GRADE=950 power-check times VDDA" \
   RESET_OUTPUTS_DESIGN=designs/torus_router_950.json RESET_OUTPUTS_PLUSARGS=+status_lock_lost
 
 grade-950-checks: grade-950

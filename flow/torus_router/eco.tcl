@@ -27,6 +27,14 @@ quiet_noise_cures
 set_input_delay -clock clk_mgmt -min 0 [get_ports -filter "direction == input" reg_*]
 add_scan_mode
 
+# Hold the chain inputs earlier in shift, where the settings ask for it
+# This too only tightens the constraints' earliest delay, and only in the scan mode.
+if {$eco_scan_input_early > 0} {
+  set_mode scan
+  set_input_delay {*}[at_mean_arrival clk_scan] -min [expr {-$eco_scan_input_early}] [get_ports scan_in*]
+  set_mode func
+}
+
 # Time the routed wires
 # The extraction alone leaves the timer's wires unannotated once several scenes are defined,
 # so it is written out and read back.
@@ -45,7 +53,7 @@ source $::env(FLOW_DIR)/torus_router/partition_clock.tcl
 rebalance_partition_taps
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_hold [expr {$hold_margin / 2.0}]
+repair_hold $eco_hold_margin
 detailed_placement
 check_placement -verbose
 source $::env(FLOW_DIR)/torus_router/spacing.tcl

@@ -44,5 +44,10 @@ set m7_strap {-width 0.64 -spacing 2.06 -pitch 5.4 -offset 2.08}
 # On the grade's routed tops the link inputs kept 1 to 8 ps of setup at SS while their hold at
 # FF stood 20 ps over the margin, where the estimate of the global routes had asked for more
 # hold delay than the routed wires need. The ECO repairs setup to a margin of 10 ps, which can
-# take such padding out again.
+# take such padding out again, and keeps the full 10 ps of hold. Flat timing of both levels
+# counts the port budgets from the mean over both levels' registers, 17 ps before the top's own
+# at FF, and read the chain inputs' hold in shift 2 to 2.4 ps short where the ECO had kept 5
+# and 10 ps, so the ECO holds those inputs 20 ps earlier than the constraints do.
 set eco_setup_margin 10
+set eco_hold_margin 10
+set eco_scan_input_early 20

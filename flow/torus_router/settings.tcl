@@ -125,8 +125,11 @@ set clock_max_skew 0
 # the tree builder's own choice of buffers, unless a list is given
 set clock_tree_buffers {}
 set hold_margin 10
-# setup slack that the routed ECO aims to keep
+# setup and hold slack that the routed ECO aims to keep
 set eco_setup_margin 0
+set eco_hold_margin [expr {$hold_margin / 2.0}]
+# how much earlier than the constraints the ECO holds the chain inputs in shift, in ps
+set eco_scan_input_early 0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set scan_hold_margin 3
 
