@@ -1,7 +1,7 @@
 Pampas-RTR design review
 ========================
 
-The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the plan. Each fault below was shown with a failing case and has been fixed in the plan. A second review of the fixed plan found cases C1 to C5, and model checking of the link protocol and the allocator pipeline found M1 to M4. The change of the top's clock tree to a shared trunk, and the partition's per-group port budgets, were reviewed in the same way and gave K1 to K10. The top's outline of release 2.0, with the arm over the strip's east end, was reviewed in the same way before it was signed off and gave F1 to F3, none serious. Each row names the testbench run, model or check that covers it, or says that none does yet. The testbench runs are described in the specification's verification plan.
+The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the plan. Each fault below was shown with a failing case and has been fixed in the plan. A second review of the fixed plan found cases C1 to C5, and model checking of the link protocol and the allocator pipeline found M1 to M4. The change of the top's clock tree to a shared trunk, and the partition's per-group port budgets, were reviewed in the same way and gave K1 to K10. The top's outline of release 2.0, with the arm over the strip's east end, was reviewed in the same way before it was signed off and gave F1 to F3, none serious. The derivation of the 950 MHz grade's figures, with the limits of the management and scan trees, was reviewed in the same way against the grade's first routed levels and gave G1 to G12. Each row names the testbench run, model or check that covers it, or says that none does yet. The testbench runs are described in the specification's verification plan.
 
 Severity is *serious* when the fault loses or corrupts data, deadlocks, or misses a target, and *minor* when it costs performance or area only.
 
@@ -199,3 +199,63 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
      - minor
      - A clock may stand west of its partition only where the partition ends at the die edge, and must be nearer its own partition than any other.
      - top floorplan check in the project checks, which refused the layout with the two pins swapped
+   * - G1
+     - The grade's first routed top (``make grade-950`` at ``b65aa9a``) reads 663.8 ps to the latest register against the target of 646.8 ps, on the unchanged floorplan. The target keeps 70 ps over a least of about 575 ps that takes the whole 410 um at the trunk's rate, but the built head buffer, branch and tap already run at about 99 ps per 100 um (160 ps over 161 um in release 2.0, and K1), so the release tops of 2.0 and 2.1 kept only 5.7 and 24.1 ps for the taps' trim and landing. The clock stage of the grade at ``3324002`` estimates its trunk at 74.8 ps per 100 um at SS, against the 59 to 69 ps of the derivation, and its latest partition pin at 407.9 ps, which with the partition's own 248.4 ps comes to about 656 ps before any trim. The 24 ps of margin that the section quotes is release 2.1's layout, while four routed tops of the same scripts read 639.2 to 664.4 ps at 850 MHz (runs record of the top clock tree and budgets).
+     - serious
+     - The specification's grade section states that the 70 ps over the least are the floorplan's margin and not the tree's. The grade's release top reads 618.3 ps with its SLVT tree. The least is not derived again.
+     - ``check-clock-tree`` (insertion, share 0.6148 with ``GRADE=950``) in ``make grade-950-checks``
+   * - G2
+     - The section on the management and scan trees, as first written, held the grade's top to 578.6 ps (55% of 1,052 ps), reports the grade's top as missing that figure and asks for a target of its own, while the grade's section, the project checks and the grade's measurement use 646.8 ps. The checks also take the share 0.6148 for any value of ``GRADE``, so a later grade would inherit the 950 MHz share without a derivation.
+     - minor
+     - Both sections give 646.8 ps, and the check takes the share of the grade it is given by name (``TOP_CLOCK_INSERTION_SHARE_950``), so another grade must derive its own.
+     - documents, ``check-clock-tree``
+   * - G3
+     - By the section's own arithmetic switch allocation has 956 ps at 1,052 ps for about 1,000 ps of logic, a skew budget of -44 ps, and the target of 5% (52.6 ps) is then kept with nothing derived behind it. The grade's first top closes the allocator loop at +41.9 ps at SS in the flow's timing with its real pair skew and derate and 93.4 ps of spread over both levels, so the figure is neither what the allocator needs nor a test of it, and the predicted miss of 33.5 ps reads 40.8 ps.
+     - minor
+     - The grade's section states that 5% is kept by convention and that sign-off's slack decides. The grade's top closes the allocator loop at +44.8 ps at SS with both levels spanning 76.6 ps.
+     - ``check-clock-tree`` (skew), sign-off ``slack`` of the grade's top
+   * - G4
+     - Sign-off times the link ports from the top's mean register arrival, while the flow aims each link clock at its partition's mean (pin plus 220 ps) and ``check-forwarded-clocks`` measures it against the partition's registers. On the grade's first top the partitions' registers came 8 ps after the top's mean at SS and 51 ps after it at FF, so a link clock that the check passes at +50 ps at FF reaches its PHY adapter about 100 ps after the edge that sign-off assumes, more than the 56.7 ps of hold at FF that the link outputs kept on release 2.1's top. Against its own reference the limit of 52.6 ps is still four to five times the link inputs' margins of the grade (9.7 ps of setup and 12.7 ps of hold, ``3324002``), and the host inputs already missed hold at FF by 4.5 ps on the first top. The section's evidence is release 2.0's offsets, while the grade's forwarded clocks are now fed through SLVT delay cells (``3324002``).
+     - serious
+     - Open, with K6. On the grade's release top the check reads the link clocks within 24.4 ps at SS and 15.3 ps at FF of their partitions' registers, and the host clock within 11.0 ps.
+     - ``check-forwarded-clocks`` bounds the offset against the interface's registers only, so open
+   * - G5
+     - The section concludes that the link inputs cannot close with cells at the specification's 640 ps and points to a narrower PHY window. It prices every change at a hold buffer's 29 ps at SS for 15 ps at FF and takes the top's side as fixed. On the grade's first top the top's own tree shrank from SS to FF more than the partitions' branches (to 0.52 of its SS delay against 0.59), which left the partitions' registers 51 ps after the top's mean at FF against 8 ps at SS, and the link inputs read -0.3 ps of setup at SS and -31.5 ps of hold at FF, not -90.8 ps. Building the top's own tree and root delay of SLVT cells (``3324002``) brought that hold to +15.3 ps, and the top then takes 7.7 to 810.3 ps of the window, 39 ps less than the 849.4 ps that the section finds on release 2.1's top, because the hold cells and the clock offset belong to the top's repair and tree, which the grade builds again.
+     - serious
+     - The section's conclusion and shortfall table are replaced by the grade's measurement. The link inputs' budget is 810 ps and 0 ps, taken from the grade's routed top, with 5.3 ps of setup margin, given in the grade's section as an exception.
+     - ``make port-groups`` with ``GRADE=950`` (a report, in ``make grade-950-checks``), sign-off ``slack`` of both levels of the grade
+   * - G6
+     - The budget table bounds what the top must gain by the cut ("up to 90") on the premise that release 2.1's top sides equal their budgets less 20 ps, the reading that the same section rejects for the link inputs, where the partition's slack bounds the top's side from below only. For the congestion inputs and the configuration group (cut 90 ps, partition gain at most 1.4 ps) the split between the levels is therefore unknown. The bounds also take the partition's slack from sign-off (+32.6 ps) and the top's from the flow's timing, where the timing plan uses the flow's for both. On the grade's first top, closed with the estimate, the crossbar, congestion, credit, link output and allocator request paths through the partition pins kept +73.9 ps (allocator requests) to +389.2 ps (credit outputs) at SS, since a registered port leaves its partition's slack to the top. The estimate still gives no guarantee to a partition that later uses its whole budget.
+     - minor
+     - The grade's routed top keeps +74.2 to +302.1 ps of setup at SS on every group but the link inputs (``make port-groups``), so the estimate stands there. The budgets are not derived port by port.
+     - ``make port-groups`` with ``GRADE=950``, per-port budget derivation (specification, Timing plan), open
+   * - G7
+     - The shortfall table gives the grade's setup as release 2.1's slacks less 124 ps (top -76.6 ps, partition -91.4 ps, allocator requests -4.7 ps), which no layout synthesized at 1,052 ps reads. The grade's first top has -0.27 ps at worst in the flow's timing and +73.9 ps on the allocator requests, and its partition -7.2 ps in sign-off on a link input. The table lists no hold, while the grade's first levels miss hold at FF on the link inputs (-31.5 ps at the top, and -12.4 ps at worst over 209 endpoints in the partition) and on the host inputs (-4.5 ps).
+     - minor
+     - The table is replaced by the grade's own figures, with hold at FF, in the grade's section and the runs' record of release 3.0.
+     - sign-off ``slack`` of both levels of the grade, ``make crosstalk`` and ``make flat-timing`` with ``GRADE=950`` in ``make signoff``
+   * - G8
+     - The section says that sign-off runs the workload at the constraints' period. The grade's sign-off configurations run the testbench with the reference clock at 8.942 ns and ``PLL_CONFIG`` at its reset value, which also runs the management clock, the register port and the PLL's reference at 111.8 MHz instead of the grade's 100 MHz, and the testbench's end-of-run check expects the 850 MHz period within 1%, so a run at the grade's period ends in that error. No sign-off figure of the grade's power or static drop can then replace the estimates, which put the partition at 1.02% and the top at 2.02%, each over its share. That the grade's power "can only be higher" rests on no figure.
+     - serious
+     - Open. The testbench is the specification's and does not change for the grade, so sign-off's ``power`` and ``ir`` of both grade levels stand in ``signoff/pending``. ``make grade-950-power`` times power and drop from the workload at the grade's clock on the routed netlists instead.
+     - open (sign-off ``power`` and ``ir`` of both levels of the grade)
+   * - G9
+     - The pitch follows from slew and stands, but nothing shows that a change the size of ECO 1 would close in the grade's arm. ECO 1's cheapest form cost 80 to 122 ps of setup at SS on the counters with the least slack, and the grade's first top keeps +57.3 ps at worst into ``u_core_regs``, so a counter at that slack would miss by 23 to 65 ps unless the half pitch and the ``AO21x2`` cut the cost by more than half, while the clear's buffer tree, which cost as much as the gate, is unchanged. The claim that four inverters a group cover ECO 1 rests on its mean of 2.2 a group, but six joined gates in four groups whose two inverters were taken put at least one group at four inverter uses, the plan's whole supply.
+     - minor
+     - Open. The grade places the plan's groups; ECO 1's patch has not been timed on them.
+     - open
+   * - G10
+     - The management tree's skew limit, 95% of the core period less 40 ps, assumes the core tree within its 5%, which no tree meets, and at the grade's 93.4 ps the same reasoning gives 918.6 ps, not 959.4 ps. Nothing sets the insertion limit: the crossing sees the management registers' skew and not their delay from the pin, the register port's inputs are held from the pin by ``check-reg-port``, and sign-off times the PLL's setting and the port's outputs. A tree 900 ps from the pin therefore passes at the grade, though it needs about 30 hold cells on every register input at FF, and the limit tightens by 118 ps at the grade with no change on the 10 ns clock. The trees as built (163.1 to 184.4 ps on the grade's top) lie far inside either figure.
+     - minor
+     - Open. The grade's management tree spans 17.9 ps and reaches 141.2 ps, far inside either figure.
+     - ``check-clock-tree`` (``clk_mgmt`` insertion and skew), ``check-reg-port``
+   * - G11
+     - The section on the management and scan trees bounds the scan tree by shift hold alone, at 10 ns, yet holds it to 5% of the core period, so an unchanged tree with the same hold need passes at 850 MHz and fails at the grade (58.8 ps against 52.6 ps). The check judges SS only, while hold in shift and capture is at FF, where the trees do not scale as it assumes: on the 850 MHz top the scan tree spans 63.9 ps at FF, not about 35 ps, and the management registers sit 24.7 ps ahead of the core registers there against 9.7 ps at SS. Its balance of 2.5% assumes the management registers within 5 ps of each other, while they span 27.5 ps in scan at SS (558.9 to 586.4 ps).
+     - minor
+     - Open. The check judges SS only, and sign-off's hold in scan mode at FF passes on both grades.
+     - ``check-clock-tree`` (``clk_scan`` skew and balance, SS only), FF open
+   * - G12
+     - The link protocol counts ``P`` in core cycles and assumes that a word sent in one cycle reaches the neighbor in one (specification, Link protocol), so both ends of a link must run one clock. The grade's section says nothing of its neighbors. A 950 MHz node beside an 850 MHz part, or one whose routing is enabled before ``PLL_CONFIG`` is written again after a core reset, sends a word every 1.052 ns to a neighbor that takes one every 1.176 ns. A PHY whose latency is fixed in time also takes 11.8% more cycles, so a link of 20 cycles at 850 MHz takes 23 at the grade, past the 21 at which one VC keeps full rate at ``NUM_VC = 4`` (95% for 16-flit packets).
+     - serious
+     - The integration notes require one frequency on both ends of every link, routing enabled only once ``PLL_CONFIG`` holds the grade's value after each core reset, and give the PHY latency limits in nanoseconds for each grade. No check covers it.
+     - open

@@ -357,6 +357,152 @@ stays outside the scan chains and scan neither loads nor observes it. The groups
 over ``u_core_regs`` and ``u_reg_port``, which leaves fewer spares there for a later
 change than elsewhere.
 
+The 950 MHz grade
+-----------------
+
+Release 3.0 adds a 950 MHz speed grade of the block, ``link_port_950`` and ``torus_router_950``.
+It has release 2.2's function (ECO 1 included), the same outline, pins, bumps and supplies, and
+the same ports and registers, on new layouts closed at 1.052 ns. ``make handoff`` writes its views
+with the same scripts into ``build/handoff_950/link_port`` and ``build/handoff_950/torus_router``.
+
+.. list-table:: Hand-off sets
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - folder
+     - what it holds
+     - use it for
+   * - ``build/handoff_eco1``
+     - release 2.2: release 2.1's top after ECO 1, with the 850 MHz partition's views linked
+     - the 850 MHz part
+   * - ``build/handoff_950``
+     - release 3.0's 950 MHz grade, both levels
+     - the 950 MHz part
+   * - ``build/handoff``
+     - release 2.1's top before ECO 1, with the 850 MHz partition
+     - reference only
+
+The grade starts at 850 MHz, because ``PLL_CONFIG`` resets to ``12'h111``, and runs at 950 MHz
+once software has written ``12'h113`` (19/2 times the 100 MHz reference). The write drops lock,
+which holds the core in reset until lock returns and sets ``STATUS[2]``. Bring the grade up as
+follows:
+
+1. Release ``mgmt_rst_n`` and ``core_rst_n``, and wait until ``STATUS`` shows lock and the
+   core out of reset.
+2. Write ``PLL_CONFIG`` to ``12'h113``, and wait again for lock and the core out of reset.
+3. Clear ``STATUS[2]``, then carry on from step 2 of the bring-up above.
+
+``core_rst_n`` returns ``PLL_CONFIG`` to ``12'h111``, so after every core reset software must
+write ``12'h113`` again before it sets ``CONTROL.route_enable``. A management reset keeps the
+value.
+
+Both ends of every link must run one frequency, since the link protocol counts in core
+cycles: place the grade only beside nodes of the same grade, and enable routing only once
+``PLL_CONFIG`` holds ``12'h113``. The protocol's limits count cycles too, so a PHY whose latency
+is fixed in nanoseconds has less of it at 950 MHz.
+
+.. list-table:: PHY latency each way, in nanoseconds
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - limit
+     - 850 MHz
+     - 950 MHz
+   * - one VC at full rate (21 cycles at ``NUM_VC = 4``)
+     - 24.7 ns
+     - 22.1 ns
+   * - the reset value of ``REPLAY_TIMEOUT`` (128 cycles, 56 cycles each way)
+     - 65.9 ns
+     - 58.9 ns
+
+The top's port budgets are the grade's limits and do not change: 640 ps on the link ports,
+470 ps on the host ports and 4 ns on the register port, counted from the mean clock arrival
+at the top's registers. The partition's budgets of the grade are in its functional constraints
+(``constraints/link_port_950_func.sdc``): the 850 MHz top's share of each latest budget scaled by
+1052/1176, and 810 ps and 0 ps on the link inputs, which were measured on the grade's routed top.
+
+.. list-table:: Partition budgets of the 950 MHz grade, func mode (ps)
+   :header-rows: 1
+   :widths: 24 12 12 18 17 17
+
+   * - group
+     - latest
+     - earliest
+     - setup slack at SS
+     - hold slack at SS
+     - hold slack at FF
+   * - link inputs
+     - 810
+     - 0
+     - 4.3
+     - 20.1
+     - 21.0
+   * - link outputs
+     - 730
+     - -20
+     - 74.2
+     - 67.5
+     - 7.1
+   * - crossbar inputs
+     - 610
+     - 20
+     - 150.1
+     - 72.6
+     - 60.4
+   * - crossbar outputs
+     - 510
+     - -40
+     - 223.0
+     - 117.2
+     - 10.5
+   * - allocator grants
+     - 390
+     - 30
+     - 213.5
+     - 100.0
+     - 77.4
+   * - allocator requests
+     - 850
+     - -10
+     - 124.0
+     - 59.1
+     - 6.0
+   * - congestion inputs
+     - 790
+     - 60
+     - 150.3
+     - 50.3
+     - 43.2
+   * - credit outputs
+     - 300
+     - -40
+     - 302.1
+     - 160.3
+     - 37.8
+   * - configuration
+     - 780
+     - 50
+     - 152.0
+     - 78.6
+     - 65.9
+   * - status
+     - 630
+     - 10
+     - 198.4
+     - 180.6
+     - 53.0
+   * - reset
+     - 670
+     - 90
+     - 245.1
+     - 79.8
+     - 52.5
+
+The slacks are the least over the six partitions of the paths through each group's pins on
+the grade's routed top, as ``make port-groups`` with ``GRADE=950`` reports them in the release
+run of release 3.0. The link inputs keep 5.3 ps of setup margin on the partition's side, which
+is all that their window allows at 1.052 ns (specification, 950 MHz speed grade).
+
 Power
 -----
 

@@ -485,6 +485,70 @@ A buffered clock route on this kit takes 59 to 69 ps per 100 um at SS with ``BUF
 
 The skew target stays at 5% of the period (59 ps) over every register of both levels, because switch allocation leaves about 80 ps at SS. It is not met: one partition's own tree spans about 48 ps, the six pins spread about 30 ps around their target once routed, and the top's own tree adds its spread, so the routed top of release 2.0 reads 82.7 ps. Sign-off's ``clocks`` check holds the registers on port paths to within 5% of the period, or 30 ps, of their mean.
 
+Management and scan trees
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check-clock-tree`` judges every clock tree of each level on its routed layout at SS, without derate, and fails where a tree misses its limit or cannot be measured. In the func constraints it reads ``clk_core`` at both levels and ``clk_mgmt`` at the top, and in the scan constraints ``clk_scan`` at both levels. Skew is the latest register's late arrival less the earliest register's early arrival, over the partitions' registers too at the top. Every limit is a share of the core period that the grade's func constraints give, so the 950 MHz grade (1,052 ps) is held to its own figures. The core tree keeps the targets derived above.
+
+The management tree runs from the ``ref_clk`` pin through ``u_mgmt_mux`` to the register port, the management domain's synchronizers, the top's lockup latches on that clock and the PLL's reference pin, which the tree builder balances with the registers. At 10 ns nothing it clocks is short of setup except a register access into the core. The access's address and data leave the management registers on the edge that raises the request, and the core takes them two core edges after the request's synchronizer has caught it. That is one core period more than the crossing's bound of one core period, which already holds the capture register's setup. The spare period must cover the skew of the management registers that launch the access, the skew of the core registers that catch and take it, and the 40 ps setup uncertainty. With the core tree at its own limit of 5%, the management tree may therefore span 95% of the core period less 40 ps, which is 1,077.2 ps at 850 MHz.
+
+The management insertion is held to the same figure. The register port's budgets count from the mean arrival at the management registers, while a master on the reference clock sees the edge at the ``ref_clk`` pin. That pin is thus one more sink of the tree, as a forwarded clock is of the core tree (design review, K6). The tree's other loads set no tighter limit. The PLL samples its setting 150 ps before its reference edge, which lets the configuration registers come more than 9 ns after the PLL's pin. Its 60 ps hold and the register port's hold from the edge at the pin are hold requirements, which hold cells meet wherever the tree leaves too little, and ``check-reg-port`` judges the second of them. The insertion is kept short (about 160 ps) because it costs hold cells on the register port's inputs, but the cells lengthen input paths that the constraints give about 6 ns, so no timing limit follows from them below several nanoseconds.
+
+In scan, ``ref_clk`` clocks every register of both levels, the core registers through the test clock mux and the core tree and the management registers through the delayed test input of their own mux. The shift period is 10 ns, so the tree is bounded by hold alone, in two places. A shift hop between two leaves sees their skew. At FF a scan flop's clock-to-output (33 ps) covers the scan input's hold (about 10 ps) and the 8 ps of hold uncertainty with some 14 ps to spare after derate, and each hold cell adds about 15 ps. The chains change level and clock only behind lockup latches, which hold for half a shift period, so only hops within one tree count. Capture also times the paths between the two domains on one clock and with hold, where func mode bounds them as crossings without a hold check, so a hold cell laid there for scan stays in a crossing's path.
+
+The scan tree therefore keeps the core tree's limit, 5% of the core period over every register of both levels and both domains. At that skew (58.8 ps at SS, about 35 ps at FF, where the trees run at 0.55 to 0.63 of their SS delay) a hop between the two farthest leaves needs one or two hold cells, as the Modes section expects. A management register within the limit of every core register asks for no more hold than a pair of core registers does. The core registers then lie within about half the limit of their mean, and the management registers within 5 ps of each other, so the two groups' mean arrivals may differ by half the limit (2.5% of the core period, 29.4 ps). The PLL's reference pin stays on ``ref_clk`` in scan but is left out, because the test clock mux keeps the PLL's output from every register.
+
+.. list-table:: Clock tree limits, and the routed trees of the 850 MHz grade at SS (ps)
+   :header-rows: 1
+   :widths: 16 20 22 11 11 20
+
+   * - tree, mode
+     - item
+     - limit
+     - 850 MHz
+     - 950 MHz
+     - top, ECO 1's top, partition
+   * - ``clk_core``, func
+     - insertion
+     - 646.8 ps at the top (the route), 30% of the period in a partition
+     - 646.8 ps, 352.8 ps
+     - 646.8 ps, 315.6 ps
+     - 622.7, 622.8, 256.4 ps
+   * - ``clk_core``, func
+     - skew
+     - 5% of the period
+     - 58.8 ps
+     - 52.6 ps
+     - 86.1, 86.1, 38.9 ps
+   * - ``clk_mgmt``, func
+     - insertion from the ``ref_clk`` pin
+     - 95% of the core period less 40 ps
+     - 1,077.2 ps
+     - 959.4 ps
+     - 169.2, 169.5 ps
+   * - ``clk_mgmt``, func
+     - skew over its registers and the PLL's pin
+     - 95% of the core period less 40 ps
+     - 1,077.2 ps
+     - 959.4 ps
+     - 21.7, 21.9 ps
+   * - ``clk_scan``, scan
+     - skew over both levels and domains
+     - 5% of the core period
+     - 58.8 ps
+     - 52.6 ps
+     - 87.5, 87.5, 38.9 ps
+   * - ``clk_scan``, scan
+     - management registers' mean against the top's core registers'
+     - 2.5% of the core period
+     - 29.4 ps
+     - 26.3 ps
+     - 9.8, 9.7 ps early
+
+The figures come from ``make check-clock-tree`` on the routed layouts of the 850 MHz grade in the working build at commit ``b65aa9a``, and from the same check with ``CHECK_TOP`` set to ECO 1's top, as ``make eco1-checks`` runs it. The management tree reaches the top's 131 registers between 147.5 and 169.2 ps, and ECO 1's 132, ``spare_72_9_SDFHx1`` among them at 168.6 ps, between 147.6 and 169.5 ps. The scan tree misses its limit on both tops for the reason that the core tree misses its own (design review, K2), since below the test clock mux it is the same tree. The management registers (558.9 to 586.4 ps) lie inside the core registers' span (537.9 to 625.4 ps), so they add nothing to the miss at SS. The check judges SS only. Run at FF on the same top (``make check-clock-tree LIB_CORNER=FF``), it finds the management registers 24.7 ps ahead of the core registers' mean, because the delay cells on their test path speed up more than the core tree, and the scan tree then spans 63.9 ps where the core tree spans 54.4 ps.
+
+The 950 MHz grade's trees are given in its own section below.
+
 Resets
 ------
 
@@ -610,7 +674,7 @@ ECO 1 was the first change made on the top's spares (runs record of release 2.2)
 
 The joined cells reach their logic over 21.6 um on average and 69.6 um at most, against the 45 um that the pitch allows, since a reset or a clear must be taken from a copy of its buffer tree and the nearest copy can be far. The timing cost is 80 to 122 ps of setup at SS on the bit 0 of the five counters with the least slack, which took the nearest groups, and up to 276 ps on the others: an x1 gate on the critical path, its wires, and the new loads on the clear that feeds the old path too. The worst of these paths keeps +12.2 ps in the router's timing with switching neighbours, where the whole top kept +33.2 ps before the change.
 
-The next floorplan should therefore place the groups over the arm's register blocks (``u_reg_port``, ``u_core_regs``, ``u_clock_reset``) at half the pitch, 11.25 um, and give every group four inverters and an x2 AND-OR cell (``AO21x2``) in place of the AOI22, which ECO 1 used only as an inverter. The release 2.x layouts keep the grid above, since their base layers are frozen.
+The next floorplan should therefore place the groups over the arm's register blocks (``u_reg_port``, ``u_core_regs``, ``u_clock_reset``) at half the pitch, 11.25 um, and give every group four inverters and an x2 AND-OR cell (``AO21x2``) in place of the AOI22, which ECO 1 used only as an inverter. The release 2.x layouts keep the grid above, since their base layers are frozen. The 950 MHz grade takes the plan (see its section).
 
 Power
 -----
@@ -744,6 +808,93 @@ In scan mode every group has 70% of the 10 ns shift period outside and keeps its
 Partitions route to M6 and the top to M7. Flat timing of both levels with extracted parasitics is a project script, and it includes the PLL and ``clk_mgmt`` paths.
 
 Sign-off's timing counts every coupling capacitance as grounded load and knows no switching neighbours, so it leaves out crosstalk's delay on late edges and its speed-up of early ones. The top's global route and ECO stages therefore repair against the router's crosstalk-aware timing, and ``make crosstalk`` times the routed top with and without neighbours in both modes, setup at SS and hold at FF. Each mode must meet both ways. The clock trunk, branches and taps, the forwarded and management clocks and the reset trees are routed at twice the layers' spacing, as the tree builder routes its own root nets, and the router's noise cures stay off while the crosstalk-aware timing is met.
+
+950 MHz speed grade
+-------------------
+
+The 950 MHz grade has release 2.2's function and floorplan and closes ``clk_core`` at 1.052 ns, 950 MHz rounded down. ``PLL_CONFIG`` ``12'h113`` multiplies the 100 MHz reference by 19/2. The reset configuration stays ``12'h111``, so the part starts at 850 MHz and software writes ``12'h113`` once the PLL has locked (integration notes). Its levels are ``link_port_950`` and ``torus_router_950``, new base layers built by the same stages with the grade's own settings. Clock uncertainty, OCV, the link, host and register port delays, the drop shares, the routing layers, the cell ceilings and the outline are those of the 850 MHz grade. Throughput and latency count cycles, so one flit per cycle is 121.6 Gb/s.
+
+Most of what sets a figure here is distance, fixed delay or current, and none of these follows the period. A path that starts and ends in one cycle loses all of the 124 ps. The table gives the grade's figures, and the subsections below derive them. Each measured figure is the release run's of release 3.0 unless the text says otherwise.
+
+.. list-table:: Figures of the two grades
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - 850 MHz
+     - 950 MHz
+     - set by
+   * - core period
+     - 1.176 ns
+     - 1.052 ns
+     - the specification's limits
+   * - top's insertion target
+     - 646.8 ps (55%)
+     - 646.8 ps (61.5%)
+     - the route to the farthest partition
+   * - partition's own insertion
+     - 352.8 ps (30%)
+     - 315.6 ps (30%)
+     - derate on a wholly uncommon tree
+   * - skew over both levels
+     - 58.8 ps (5%)
+     - 52.6 ps (5%)
+     - kept as a share, see below
+   * - forwarded clock against its interface's registers
+     - 58.8 ps
+     - 52.6 ps
+     - the skew limit
+   * - link inputs' partition budget, latest and earliest
+     - 850 ps, -20 ps
+     - 810 ps, 0 ps
+     - the grade's routed top
+   * - other groups' latest budgets
+     - 330 to 950 ps
+     - 300 to 850 ps
+     - the top's share scaled by 1052/1176
+   * - SRAM power estimates
+     - 2.0 mW and 1.2 mW
+     - 2.235 mW and 1.341 mW
+     - the access rate
+   * - register port window
+     - from the ``ref_clk`` edge at the pin
+     - the same
+     - ``clk_mgmt``, unchanged
+
+Clock tree
+~~~~~~~~~~
+
+The insertion target comes from distance, not from the period. The route to ``u_port_xp``, the trunk's 59 to 69 ps per 100 um and the partition's own tree give a least insertion of about 575 ps (Clock tree), and the floorplan is unchanged, so the target stays 646.8 ps, 61.5% of 1.052 ns. Its OCV cost, about 40 ps on the uncommon 400 ps below the split, is 3.8% of the grade's period against 3.4%. The least of 575 ps takes the whole route at the trunk's rate, while the head buffer, branch and tap run slower, so the 70 ps over it are a margin of the floorplan and not of the tree (design review, G1). The grade's routed top reads 618.3 ps.
+
+Below the trunk the top's own tree is nearly all cell delay, which shrinks more from SS to FF than the partitions' branches, whose long wires keep theirs. Built of RVT cells at 1.052 ns, the top's own tree below the trunk took 420 ps at SS and 218 ps at FF (0.52), the branches to the partitions' registers about 0.59. The partitions' registers then came 8 ps after the top's mean at SS and 51 ps after it at FF. The link inputs are timed from that mean, and they read -0.3 ps of setup at SS and -31.5 ps of hold at FF, with no setup left for a hold cell. SLVT cells shrink less (a ``BUFx2`` is 1.67 times slower at SS than at FF, an RVT one 1.90 times), so the grade builds the top's own tree and its root delay cells of SLVT. The link inputs' hold at FF rose to +15.3 ps on the next routed top with setup unchanged, and the SLVT buffers add about 1,000 cells' leakage, which the power figures include.
+
+The skew target stays at 5% of the period, 52.6 ps. At 1.052 ns switch allocation has no skew left by the arithmetic of the Clock tree section (about 1,000 ps of logic against 956 ps), so the share is kept as a convention and sign-off's slack, which times every path with its real skew and derate, decides. The grade's top closes the allocator loop with +44.8 ps at SS while both levels span 76.6 ps, against 86.1 ps at 850 MHz. The miss stays listed, for the reason given in design review K2, and the scan tree, the same tree below the test clock mux, spans 77.9 ps. The management tree reaches its 132 registers and the PLL's pin between 123.3 and 141.2 ps, and in scan the management registers' mean lies 24.9 ps before the core registers', within the 26.3 ps of its limit. The forwarded clocks are held to the same 52.6 ps, which bounds a loss and does not make it free, since the link and host budgets count from the mean arrival and not from the forwarded clocks (design review, K6 and G4).
+
+Port budgets
+~~~~~~~~~~~~
+
+By the timing plan a group's latest budget is the top's side of the pin plus a margin. The period cancels out of that formula on unchanged layouts, so a budget moves with the grade only where the top's side itself gets faster. The grade's first budgets took the top's share of each latest budget at 850 MHz, scaled it by 1052/1176, kept the PHY adapters' 640 ps on the link groups and rounded up to 10 ps, and kept the earliest budgets, which have no period term. On the grade's routed top every group but the link inputs keeps from +74.2 ps (link outputs) to +302.1 ps (credit outputs) of setup at SS and at least +6.0 ps of hold at FF (``make port-groups`` with ``GRADE=950``), so these budgets stand, and a partition that later uses its whole budget still leaves the top its side's margin.
+
+The link inputs are the exception. Their window is what the period leaves after the PHY adapter's 640 ps, and it must hold the register's setup and hold, the 48 ps of uncertainty and the spread between SS and FF of every cell between the die edge and the register. On the grade's routed top the top took up to 804.7 ps of the period on its side. A latest budget of 810 ps keeps 5.3 ps of setup margin, and the earliest budget of 0 lets the partition's hold repair stop at its own margin, which left +5.6 ps of hold at FF on the link inputs. These margins are all that the window allows: the 20 ps and 10 ps that the other groups keep would leave the partition's window about 15 ps short. Through both levels the link inputs keep +4.3 ps of setup at SS and +21.0 ps of hold at FF on the routed top.
+
+With two corners loaded, the constraints count the budgets from one register that lies near the mean arrival at both, and on the grade's partitions that register came up to 7 ps after the mean at SS. The router then read the link inputs' setup up to 7 ps better than sign-off does, one corner a session. Both routed ECOs therefore repair setup to a margin of 10 ps, and the project times each level one corner a session before a layout is judged.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The dynamic power follows the clock by 1176/1052, leakage does not, and the SRAM estimates scale with their access rate. At 850 MHz the partition's worst static drop lay at the SRAMs' supply pins, 0.91% at the 64x64 register files against 0.25% at the worst cell, because an SRAM 8.36 um wide meets only one or two of the core's M5 straps on the 5.4 um pitch. At 11.8% more current it would pass 1%. The grade's SRAMs have M5 straps of their own at 1.8 um, joined to their M4 pins and to the M6 straps above, and their grid ends 1.2 um outside the macro so that the first rail beside it keeps the core's vias. With those straps the 850 MHz partition read 0.37% in sign-off's analysis at its own workload. At the top, where the partitions' current comes down M7 to their M6 pins, the drop was 1.81% and would reach about 2.02%, so the grade's M7 straps are 0.64 um wide, the most that rule M7.W.2 allows, on the same centres.
+
+Sign-off cannot judge either figure for the grade. Its workload run at the grade's clock moves the reference clock to 8.942 ns, and the testbench's workload checks the core clock against 850 MHz within 1% and ends in that error, so sign-off takes no activity from it (``signoff/pending``). ``make grade-950-power`` stands in: it runs the workload on the grade's routed netlists and times power and static drop from that run.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port stays on ``clk_mgmt``, so its window does not depend on the core period, and ``check-reg-port`` holds it as before. The grade's top is a new layout, so the window is measured again: inputs may change from 54.0 ps before the ``ref_clk`` edge at SS and 15.6 ps before it at FF, against 50.3 ps and 17.6 ps on release 2.1's top. The crossings between the two clocks and the reset pins are bounded to one core period, which is now 1,052 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade is the next floorplan that the spare section asks for. Its groups hold four inverters and an ``AO21x2`` in place of the AOI22, twelve cells and a tie cell, at both levels. The top places groups at 11.25 um over the box of the arm's register blocks (the 5th to the 95th percentile of the places of ``u_reg_port``, ``u_core_regs`` and ``u_clock_reset`` after global placement) and the 22.5 um grid elsewhere, leaving out its points inside that box. The pitch's derivation bounds slew and not timing, and nothing shows yet that a change the size of ECO 1 closes in the grade's arm (design review, G9).
 
 Verification plan
 -----------------
