@@ -227,7 +227,7 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
    * - G6
      - The budget table bounds what the top must gain by the cut ("up to 90") on the premise that release 2.1's top sides equal their budgets less 20 ps, the reading that the same section rejects for the link inputs, where the partition's slack bounds the top's side from below only. For the congestion inputs and the configuration group (cut 90 ps, partition gain at most 1.4 ps) the split between the levels is therefore unknown. The bounds also take the partition's slack from sign-off (+32.6 ps) and the top's from the flow's timing, where the timing plan uses the flow's for both. On the grade's first top, closed with the estimate, the crossbar, congestion, credit, link output and allocator request paths through the partition pins kept +73.9 ps (allocator requests) to +389.2 ps (credit outputs) at SS, since a registered port leaves its partition's slack to the top. The estimate still gives no guarantee to a partition that later uses its whole budget.
      - minor
-     - The grade's routed top keeps +74.2 to +302.1 ps of setup at SS on every group but the link inputs (``make port-groups``), so the estimate stands there. The budgets are not derived port by port.
+     - The grade's routed top keeps +74.1 to +302.1 ps of setup at SS on every group but the link inputs (``make port-groups``), so the estimate stands there. The budgets are not derived port by port.
      - ``make port-groups`` with ``GRADE=950``, per-port budget derivation (specification, Timing plan), open
    * - G7
      - The shortfall table gives the grade's setup as release 2.1's slacks less 124 ps (top -76.6 ps, partition -91.4 ps, allocator requests -4.7 ps), which no layout synthesized at 1,052 ps reads. The grade's first top has -0.27 ps at worst in the flow's timing and +73.9 ps on the allocator requests, and its partition -7.2 ps in sign-off on a link input. The table lists no hold, while the grade's first levels miss hold at FF on the link inputs (-31.5 ps at the top, and -12.4 ps at worst over 209 endpoints in the partition) and on the host inputs (-4.5 ps).
@@ -237,7 +237,7 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
    * - G8
      - The section says that sign-off runs the workload at the constraints' period. The grade's sign-off configurations run the testbench with the reference clock at 8.942 ns and ``PLL_CONFIG`` at its reset value, which also runs the management clock, the register port and the PLL's reference at 111.8 MHz instead of the grade's 100 MHz, and the testbench's end-of-run check expects the 850 MHz period within 1%, so a run at the grade's period ends in that error. No sign-off figure of the grade's power or static drop can then replace the estimates, which put the partition at 1.02% and the top at 2.02%, each over its share. That the grade's power "can only be higher" rests on no figure.
      - serious
-     - Open. The testbench is the specification's and does not change for the grade, so sign-off's ``power`` and ``ir`` of both grade levels stand in ``signoff/pending``. ``make grade-950-power`` times power and drop from the workload at the grade's clock on the routed netlists instead.
+     - Open. The testbench is the specification's and does not change for the grade, so sign-off's ``power`` and ``ir`` of both grade levels stand in ``signoff/pending``. ``make GRADE=950 power-check`` times power and drop from the workload at the grade's clock on the routed netlists instead.
      - open (sign-off ``power`` and ``ir`` of both levels of the grade)
    * - G9
      - The pitch follows from slew and stands, but nothing shows that a change the size of ECO 1 would close in the grade's arm. ECO 1's cheapest form cost 80 to 122 ps of setup at SS on the counters with the least slack, and the grade's first top keeps +57.3 ps at worst into ``u_core_regs``, so a counter at that slack would miss by 23 to 65 ps unless the half pitch and the ``AO21x2`` cut the cost by more than half, while the clear's buffer tree, which cost as much as the gate, is unchanged. The claim that four inverters a group cover ECO 1 rests on its mean of 2.2 a group, but six joined gates in four groups whose two inverters were taken put at least one group at four inverter uses, the plan's whole supply.

@@ -434,19 +434,19 @@ at the top's registers. The partition's budgets of the grade are in its function
    * - link inputs
      - 810
      - 0
-     - 4.3
+     - 4.2
      - 20.1
      - 21.0
    * - link outputs
      - 730
      - -20
-     - 74.2
-     - 67.5
-     - 7.1
+     - 74.1
+     - 76.5
+     - 11.8
    * - crossbar inputs
      - 610
      - 20
-     - 150.1
+     - 151.0
      - 72.6
      - 60.4
    * - crossbar outputs
@@ -454,7 +454,7 @@ at the top's registers. The partition's budgets of the grade are in its function
      - -40
      - 223.0
      - 117.2
-     - 10.5
+     - 11.0
    * - allocator grants
      - 390
      - 30
@@ -464,9 +464,9 @@ at the top's registers. The partition's budgets of the grade are in its function
    * - allocator requests
      - 850
      - -10
-     - 124.0
-     - 59.1
-     - 6.0
+     - 81.3
+     - 75.9
+     - 11.0
    * - congestion inputs
      - 790
      - 60

@@ -873,9 +873,9 @@ The skew target stays at 5% of the period, 52.6 ps. At 1.052 ns switch allocatio
 Port budgets
 ~~~~~~~~~~~~
 
-By the timing plan a group's latest budget is the top's side of the pin plus a margin. The period cancels out of that formula on unchanged layouts, so a budget moves with the grade only where the top's side itself gets faster. The grade's first budgets took the top's share of each latest budget at 850 MHz, scaled it by 1052/1176, kept the PHY adapters' 640 ps on the link groups and rounded up to 10 ps, and kept the earliest budgets, which have no period term. On the grade's routed top every group but the link inputs keeps from +74.2 ps (link outputs) to +302.1 ps (credit outputs) of setup at SS and at least +6.0 ps of hold at FF (``make port-groups`` with ``GRADE=950``), so these budgets stand, and a partition that later uses its whole budget still leaves the top its side's margin.
+By the timing plan a group's latest budget is the top's side of the pin plus a margin. The period cancels out of that formula on unchanged layouts, so a budget moves with the grade only where the top's side itself gets faster. The grade's first budgets took the top's share of each latest budget at 850 MHz, scaled it by 1052/1176, kept the PHY adapters' 640 ps on the link groups and rounded up to 10 ps, and kept the earliest budgets, which have no period term. On the grade's routed top every group but the link inputs keeps from +74.1 ps (link outputs) to +302.1 ps (credit outputs) of setup at SS and at least +11.0 ps of hold at FF (``make port-groups`` with ``GRADE=950``), so these budgets stand, and a partition that later uses its whole budget still leaves the top its side's margin.
 
-The link inputs are the exception. Their window is what the period leaves after the PHY adapter's 640 ps, and it must hold the register's setup and hold, the 48 ps of uncertainty and the spread between SS and FF of every cell between the die edge and the register. On the grade's routed top the top took up to 804.7 ps of the period on its side. A latest budget of 810 ps keeps 5.3 ps of setup margin, and the earliest budget of 0 lets the partition's hold repair stop at its own margin, which left +5.6 ps of hold at FF on the link inputs. These margins are all that the window allows: the 20 ps and 10 ps that the other groups keep would leave the partition's window about 15 ps short. Through both levels the link inputs keep +4.3 ps of setup at SS and +21.0 ps of hold at FF on the routed top.
+The link inputs are the exception. Their window is what the period leaves after the PHY adapter's 640 ps, and it must hold the register's setup and hold, the 48 ps of uncertainty and the spread between SS and FF of every cell between the die edge and the register. On the grade's routed top the top took up to 804.7 ps of the period on its side. A latest budget of 810 ps keeps 5.3 ps of setup margin, and the earliest budget of 0 lets the partition's hold repair stop at its own margin, which left +5.6 ps of hold at FF on the link inputs. These margins are all that the window allows: the 20 ps and 10 ps that the other groups keep would leave the partition's window about 15 ps short. Through both levels the link inputs keep +4.2 ps of setup at SS and +21.0 ps of hold at FF on the routed top.
 
 With two corners loaded, the constraints count the budgets from one register that lies near the mean arrival at both, and on the grade's partitions that register came up to 7 ps after the mean at SS. The router then read the link inputs' setup up to 7 ps better than sign-off does, one corner a session. Both routed ECOs therefore repair setup to a margin of 10 ps, and the project times each level one corner a session before a layout is judged.
 
@@ -884,12 +884,12 @@ Power and drop
 
 The dynamic power follows the clock by 1176/1052, leakage does not, and the SRAM estimates scale with their access rate. At 850 MHz the partition's worst static drop lay at the SRAMs' supply pins, 0.91% at the 64x64 register files against 0.25% at the worst cell, because an SRAM 8.36 um wide meets only one or two of the core's M5 straps on the 5.4 um pitch. At 11.8% more current it would pass 1%. The grade's SRAMs have M5 straps of their own at 1.8 um, joined to their M4 pins and to the M6 straps above, and their grid ends 1.2 um outside the macro so that the first rail beside it keeps the core's vias. With those straps the 850 MHz partition read 0.37% in sign-off's analysis at its own workload. At the top, where the partitions' current comes down M7 to their M6 pins, the drop was 1.81% and would reach about 2.02%, so the grade's M7 straps are 0.64 um wide, the most that rule M7.W.2 allows, on the same centres.
 
-Sign-off cannot judge either figure for the grade. Its workload run at the grade's clock moves the reference clock to 8.942 ns, and the testbench's workload checks the core clock against 850 MHz within 1% and ends in that error, so sign-off takes no activity from it (``signoff/pending``). ``make grade-950-power`` stands in: it runs the workload on the grade's routed netlists and times power and static drop from that run.
+Sign-off cannot judge either figure for the grade. Its workload run at the grade's clock moves the reference clock to 8.942 ns, and the testbench's workload checks the core clock against 850 MHz within 1% and ends in that error, so sign-off takes no activity from it (``signoff/pending``). ``make GRADE=950 power-check`` stands in: it runs the workload on the grade's routed netlists and times power and static drop from that run.
 
 Register port
 ~~~~~~~~~~~~~
 
-The register port stays on ``clk_mgmt``, so its window does not depend on the core period, and ``check-reg-port`` holds it as before. The grade's top is a new layout, so the window is measured again: inputs may change from 54.0 ps before the ``ref_clk`` edge at SS and 15.6 ps before it at FF, against 50.3 ps and 17.6 ps on release 2.1's top. The crossings between the two clocks and the reset pins are bounded to one core period, which is now 1,052 ps.
+The register port stays on ``clk_mgmt``, so its window does not depend on the core period, and ``check-reg-port`` holds it as before. The grade's top is a new layout, so the window is measured again: inputs may change from 64.0 ps before the ``ref_clk`` edge at SS and 21.2 ps before it at FF, against 50.3 ps and 17.6 ps on release 2.1's top. The crossings between the two clocks and the reset pins are bounded to one core period, which is now 1,052 ps.
 
 Spare cells
 ~~~~~~~~~~~

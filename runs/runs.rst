@@ -69,3 +69,10 @@ without taps and macros. Each record has the paths, the cause and the fix.
    73144d1, torus_router_eco1, release run (PASS), +0.048 (SS), 0, +0.005 (scan FF), 0, 0, "50,407", "7,852", 14-release-2.2.rst
    73144d1, both (ECO 1's top), flat timing, +0.044 (func SS), 0, +0.007 (scan FF), , , , , 14-release-2.2.rst
    73144d1, torus_router_eco1, crosstalk report, +0.012 (func SS with neighbours), 0, +0.005 (scan FF with neighbours), , , , , 14-release-2.2.rst
+   44c7d25, link_port, release run (PASS), +0.033 (SS), 0, +0.009 (FF), 0, 0, "19,224", "3,106", 15-release-3.0.rst
+   44c7d25, torus_router, release run (PASS), +0.047 (SS), 0, +0.005 (scan FF), "1,285 tracks (global route)", 0, "50,407", "7,852", 15-release-3.0.rst
+   44c7d25, torus_router_eco1, release run (PASS), +0.048 (SS), 0, +0.005 (scan FF), 0, 0, "50,407", "7,852", 15-release-3.0.rst
+   44c7d25, link_port_950, release run (OPEN: power and ir pending), +0.017 (SS), 0, +0.007, 0, 0, "19,183", "3,116", 15-release-3.0.rst
+   44c7d25, torus_router_950, release run (OPEN: power, ir and levels pending), +0.031 (SS), 0, +0.011, 22 tracks (global route), 0, "50,393", "7,859", 15-release-3.0.rst
+   44c7d25, both (950 MHz grade), flat timing, +0.011 (func SS), 0, +0.004 (func FF), , , , , 15-release-3.0.rst
+   44c7d25, torus_router_950, crosstalk report, +0.004 (func SS with neighbours), 0, +0.006 (scan FF with neighbours), , , , , 15-release-3.0.rst

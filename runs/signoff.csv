@@ -14,6 +14,20 @@ link_port,setup_slack_ns,0.032577
 link_port,synth_cells,13782
 link_port,timed_endpoints,19834
 link_port,wire_length_um,140089
+link_port_950,bench_cycles,3535
+link_port_950,bench_header_cycles_max,12
+link_port_950,bench_port_flits_per_cycle_min,1
+link_port_950,cell_area_um2,3115.76
+link_port_950,core_area_um2,6429.2
+link_port_950,die_area_um2,6802.44
+link_port_950,excepted_endpoints,8
+link_port_950,exceptions,5
+link_port_950,hold_slack_ns,0.007175
+link_port_950,period_ns,1.052
+link_port_950,setup_slack_ns,0.017115
+link_port_950,synth_cells,13879
+link_port_950,timed_endpoints,19834
+link_port_950,wire_length_um,136739
 torus_router,bench_cycles,3535
 torus_router,bench_header_cycles_max,12
 torus_router,bench_port_flits_per_cycle_min,1
@@ -30,6 +44,21 @@ torus_router,setup_slack_ns,0.04741
 torus_router,synth_cells,33663
 torus_router,timed_endpoints,40116
 torus_router,wire_length_um,679423
+torus_router_950,bench_cycles,3535
+torus_router_950,bench_header_cycles_max,12
+torus_router_950,bench_port_flits_per_cycle_min,1
+torus_router_950,cell_area_um2,7859.2
+torus_router_950,core_area_um2,111552
+torus_router_950,die_area_um2,113010
+torus_router_950,excepted_endpoints,11268
+torus_router_950,exceptions,14
+torus_router_950,hold_slack_ns,0.011023
+torus_router_950,max_delays_ns,11.052
+torus_router_950,period_ns,10
+torus_router_950,setup_slack_ns,0.031355
+torus_router_950,synth_cells,33763
+torus_router_950,timed_endpoints,40119
+torus_router_950,wire_length_um,677650
 torus_router_eco1,bench_cycles,3535
 torus_router_eco1,bench_header_cycles_max,12
 torus_router_eco1,bench_port_flits_per_cycle_min,1
