@@ -360,3 +360,75 @@ port-groups:
 	  grep '^port_groups' $$out || tail -5 $$out; \
 	done; \
 	exit $$status
+
+# Worst setup at SS and hold at FF of each path class, with both levels timed flat in the
+# functional mode, one corner a session and the two side by side. A report, not a check: it
+# fails only where a class matches no pin or no timed path. PATH_CLASSES_TOP names another
+# routed top, such as ECO 1's, and PATH_CLASSES_EXTRA adds classes in the script's form.
+PATH_CLASSES_DIR ?= $(CHECKS_DIR)/path_classes
+PATH_CLASSES_CORNERS ?= SS FF
+PATH_CLASSES_THREADS := 4
+PATH_CLASSES_TOP ?= $(TR)
+PATH_CLASSES_PARTITION ?= $(LP)
+PATH_CLASSES_SDC ?= $(FLAT_SDC_func)
+PATH_CLASSES_NEAR_PLL ?= 60
+PATH_CLASSES_EXTRA ?=
+PATH_CLASSES_INPUTS = $(addprefix $(PATH_CLASSES_TOP)/6_final.,v spef def) $(addprefix $(PATH_CLASSES_PARTITION)/6_final.,v spef) \
+  $(PATH_CLASSES_SDC)
+
+.PHONY: path-classes eco1-path-classes selftest-path-classes
+
+# The layouts are read where they stand and never rebuilt from here, so the inputs are looked
+# for in the recipe rather than named as prerequisites.
+path-classes: scripts/path_classes.tcl scripts/cells_near.py
+	@for input in $(PATH_CLASSES_INPUTS); do \
+	  [ -s $$input ] || { echo "path_classes: FAIL $$input is missing"; exit 1; }; \
+	done
+	@mkdir -p $(PATH_CLASSES_DIR)
+	@rm -f $(PATH_CLASSES_DIR)/path_classes_*.txt $(PATH_CLASSES_DIR)/path_classes.txt
+	@echo "path_classes: top $(PATH_CLASSES_TOP), partition $(PATH_CLASSES_PARTITION)"
+	@python3 scripts/cells_near.py $(PATH_CLASSES_TOP)/6_final.def --lef $(PLL_LEF) --instance u_pll \
+	  --distance $(PATH_CLASSES_NEAR_PLL) --output $(PATH_CLASSES_DIR)/near_pll.txt
+	@status=0; \
+	for corner in $(PATH_CLASSES_CORNERS); do \
+	  echo "path_classes: timing $$corner"; \
+	  LIB_CORNER=$$corner FLAT_SDC=$(abspath $(PATH_CLASSES_SDC)) \
+	  FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(abspath $(PATH_CLASSES_DIR)) \
+	  THREADS=$(PATH_CLASSES_THREADS) PLL_VIEWS=$(abspath views/core_pll) \
+	  TOP_NETLIST=$(abspath $(PATH_CLASSES_TOP)/6_final.v) TOP_SPEF=$(abspath $(PATH_CLASSES_TOP)/6_final.spef) \
+	  PARTITION_NETLIST=$(abspath $(PATH_CLASSES_PARTITION)/6_final.v) PARTITION_SPEF=$(abspath $(PATH_CLASSES_PARTITION)/6_final.spef) \
+	  NEAR_PLL_CELLS=$(abspath $(PATH_CLASSES_DIR)/near_pll.txt) PATH_CLASSES_EXTRA='$(PATH_CLASSES_EXTRA)' \
+	  $(pnr) -exit -no_init -threads $(PATH_CLASSES_THREADS) -log $(PATH_CLASSES_DIR)/path_classes_$$corner.log \
+	    scripts/path_classes.tcl > $(PATH_CLASSES_DIR)/path_classes_$$corner.out 2>&1 & \
+	done; \
+	for corner in $(PATH_CLASSES_CORNERS); do wait -n || status=1; done; \
+	for corner in $(PATH_CLASSES_CORNERS); do \
+	  out=$(PATH_CLASSES_DIR)/path_classes_$$corner.out; \
+	  grep '^path_classes' $$out || tail -5 $$out; \
+	  grep -q '^path_classes: FAIL' $$out && status=1; \
+	  [ -s $(PATH_CLASSES_DIR)/path_classes_$$corner.txt ] || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "path_classes: FAIL, a class could not be measured"; exit 1; fi
+	@if [ -s $(PATH_CLASSES_DIR)/path_classes_SS.txt ] && [ -s $(PATH_CLASSES_DIR)/path_classes_FF.txt ]; then \
+	  awk -F'\t' 'FNR == 1 { file++ } \
+	    file == 1 { order[++count] = $$1; setup[$$1] = $$2; setup_end[$$1] = $$4; next } \
+	    { hold[$$1] = $$2; hold_end[$$1] = $$4 } \
+	    END { printf "%-38s %9s %9s  %s\n", "class", "setup SS", "hold FF", "worst setup endpoint / worst hold endpoint"; \
+	      for (i = 1; i <= count; i++) { class = order[i]; \
+	        printf "%-38s %9s %9s  %s / %s\n", class, setup[class], hold[class], setup_end[class], hold_end[class] } }' \
+	    $(PATH_CLASSES_DIR)/path_classes_SS.txt $(PATH_CLASSES_DIR)/path_classes_FF.txt | tee $(PATH_CLASSES_DIR)/path_classes.txt; \
+	fi
+
+# Release 2.2's top is ECO 1's routed top with the 850 MHz partition.
+eco1-path-classes:
+	@$(MAKE) --no-print-directory path-classes PATH_CLASSES_TOP=$(ECO1) PATH_CLASSES_DIR=$(CHECKS_DIR)/path_classes_eco1
+
+# A class named after a block that does not exist, and one whose only endpoints are the scan
+# outputs, which the functional mode leaves untimed, must each stop the report.
+selftest-path-classes:
+	$(call expect_failure,path_classes_pattern,$(MAKE) --no-print-directory path-classes PATH_CLASSES_CORNERS=FF \
+	  PATH_CLASSES_DIR=$(CHECKS_DIR)/selftest/path_classes_pattern \
+	  PATH_CLASSES_EXTRA='{misnamed allocator} {{{u_switch_allocator.*/CLK} {} {}}}',FAIL FF: misnamed allocator: no pin or port matches)
+	$(call expect_failure,path_classes_untimed,$(MAKE) --no-print-directory path-classes PATH_CLASSES_CORNERS=FF \
+	  PATH_CLASSES_DIR=$(CHECKS_DIR)/selftest/path_classes_untimed \
+	  PATH_CLASSES_EXTRA='{scan outputs} {{{} {} {scan_out*}}}',FAIL FF: scan outputs: no timed hold path)
