@@ -88,12 +88,14 @@ foreach name [split [read $stream] "\n"] {
 }
 close $stream
 set near_pll {}
+set near_found 0
 foreach cell [get_cells *] {
   if {[dict exists $near_names [string map {\\ {}} [get_full_name $cell]]]} {
     lappend near_pll {*}[get_pins -of_objects $cell]
+    incr near_found
   }
 }
-puts "path_classes: [llength $near_pll] pins on the [dict size $near_names] cells near the PLL"
+puts "path_classes: $near_found of the [dict size $near_names] cells near the PLL found in the netlist, [llength $near_pll] pins"
 
 # Resolve each pattern, refusing one that matches nothing
 proc resolve {pattern side} {
