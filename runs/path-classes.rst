@@ -11,11 +11,11 @@ takes the paths that start or end at a crossbar or credit broadcast register and
 top cell placed within 60 um of the PLL's outline (4,715 such cells on release 2.2's top, 4,652
 on the grade's).
 
-Release 2.2 is ECO 1's routed top with the 850 MHz partition, timed by ``make eco1-path-
-classes``. The 950 MHz grade's two levels are timed by ``make GRADE=950 path-classes``. All four
-layouts were built from the files of commit ``9de2bd5``, and the report ran at commit
-``c88b21e`` and again at ``75bf89c`` with the same figures, two sessions of four threads side by
-side, about 11 s each.
+Release 2.2 is ECO 1's routed top with the 850 MHz partition, timed by ``make
+eco1-path-classes``. The 950 MHz grade's two levels are timed by ``make GRADE=950
+path-classes``. All four layouts were built from the files of commit ``9de2bd5``, and the report
+ran at commit ``c88b21e`` and again at ``75bf89c`` with the same figures, two sessions of four
+threads side by side, about 11 s each.
 
 Figures
 -------
