@@ -20,6 +20,7 @@ module torus_router_tb;
   localparam int REG_LINK_ERRORS = 'h10;
   localparam int REG_RECEIVE_POISON = 'h18;
   localparam logic [31:0] ID_VALUE = 32'h5254_0001;
+  localparam logic [11:0] PLL_CONFIG_RESET = 12'h111;
 
   // The last good acknowledgement reaches the router's reverse input register and its
   // acknowledgement stage before the timer starts, and the resent flit leaves through the
@@ -179,6 +180,12 @@ module torus_router_tb;
   int stream_length;
   int stream_vc;
   real expected_core_period;
+
+  // PLL_CONFIG as the part holds it, from the bench's own writes and from core resets, and the
+  // setting that +pll_config brings the part up at (integration notes, The 950 MHz grade)
+  logic [11:0] pll_config_held = PLL_CONFIG_RESET;
+  logic [11:0] bring_up_config;
+  bit bring_up;
   real watchdog_ns;
   longint unsigned run_start_cycle;
 
@@ -231,6 +238,10 @@ module torus_router_tb;
       ref_clk = ~ref_clk;
     end
   end
+
+  // a core reset returns PLL_CONFIG to its reset value
+  always @(negedge core_rst_n)
+    pll_config_held = PLL_CONFIG_RESET;
 
   // forwarded clocks
   for (genvar p = 0; p < 6; p++) begin : g_link_clock
@@ -537,6 +548,8 @@ module torus_router_tb;
     if (reg_ack !== 1'b0 && mgmt_rst_n)
       report_error($sformatf("register port: reg_ack stays high after the request dropped, address %02h", address));
     completed = 1'b1;
+    if (write && address == REG_PLL_CONFIG && !error_flag)
+      pll_config_held = wdata[11:0];
   endtask
 
   task automatic write_register(int address, logic [31:0] value, bit expect_error = 1'b0);
@@ -563,6 +576,12 @@ module torus_router_tb;
     if ((value & mask) !== (expected & mask))
       report_error($sformatf("register %02h reads %h, expected %h (mask %h)", address, value, expected, mask));
   endtask
+
+  // the core clock period of a PLL_CONFIG value, config[7:0] / (config[11:8] + 1) times the
+  // reference frequency (interface, PLL_CONFIG)
+  function automatic real pll_period(logic [11:0] setting);
+    return ref_period * real'(int'(setting[11:8]) + 1) / real'(setting[7:0]);
+  endfunction
 
   function automatic logic [31:0] pack_xyz(int x, int y, int z);
     return {10'b0, 6'(z), 2'b0, 6'(y), 2'b0, 6'(x)};
@@ -605,16 +624,83 @@ module torus_router_tb;
     $display("%0.3f ns: core out of reset, PLL locked", $realtime);
   endtask
 
+  // the core clock period over 64 cycles against the PLL_CONFIG value the part holds
+  task automatic check_core_period(string when);
+    realtime last;
+    real low;
+    real high;
+    real expected;
+    low = 1.0e9;
+    high = 0.0;
+    expected = pll_period(pll_config_held);
+    @(posedge clk_core_host);
+    last = $realtime;
+    repeat (64) begin
+      @(posedge clk_core_host);
+      if ($realtime - last < low)
+        low = $realtime - last;
+      if ($realtime - last > high)
+        high = $realtime - last;
+      last = $realtime;
+    end
+    $display("%0.3f ns: core clock period %0.4f to %0.4f ns %s, PLL_CONFIG %h", $realtime, low, high, when,
+             pll_config_held);
+    if (low < expected * 0.99 || high > expected * 1.01)
+      report_error($sformatf("core clock period %0.4f to %0.4f ns %s, expected %0.4f ns for PLL_CONFIG %h", low, high,
+                             when, expected, pll_config_held));
+  endtask
+
+  // The grade's bring-up (integration notes, The 950 MHz grade), from lock at the reset value: the
+  // write drops lock, sets STATUS[2] and holds the core in reset until lock returns, and STATUS[2]
+  // is cleared once locked.
+  task automatic bring_up_pll();
+    logic [31:0] value;
+    int polls;
+    bit unlocked;
+    check_core_period("before the bring-up");
+    write_register(REG_PLL_CONFIG, 32'(bring_up_config));
+    note_core_reset();
+    polls = 0;
+    unlocked = 1'b0;
+    do begin
+      read_register(REG_STATUS, value);
+      polls++;
+      if (value[0] !== 1'b1) begin
+        unlocked = 1'b1;
+        if (value[1] !== 1'b1)
+          report_error($sformatf("STATUS reads %h after PLL_CONFIG %h was written: core out of reset without lock",
+                                 value, bring_up_config));
+      end
+    end while (unlocked ? value[1:0] !== 2'b01 && polls < 200 : polls < 20);
+    if (!unlocked)
+      report_error($sformatf("PLL kept its lock after PLL_CONFIG %h was written", bring_up_config));
+    else if (value[2] !== 1'b1)
+      report_error($sformatf("STATUS reads %h once lock returned after PLL_CONFIG %h was written: lock lost 0, expected 1",
+                             value, bring_up_config));
+    wait_core_ready();
+    write_register(REG_STATUS, 32'h4);
+    read_register(REG_STATUS, value);
+    if (value[2] !== 1'b0)
+      report_error($sformatf("STATUS reads %h after a clear with the PLL locked: lock lost 1, expected 0", value));
+    expected_core_period = pll_period(pll_config_held);
+    check_core_period("after the bring-up");
+  endtask
+
   task automatic start_up();
     repeat (4) @(negedge ref_clk);
     mgmt_rst_n = 1'b1;
     core_rst_n = 1'b1;
     wait_core_ready();
+    if (bring_up)
+      bring_up_pll();
   endtask
 
   // configure the node as software does, routing enabled last
   task automatic configure_node(int x, int y, int z, int size_x, int size_y, int size_z, int line_x, int line_y,
                                 int line_z, bit enable = 1'b1);
+    // after a core reset, the grade's setting again before routing
+    if (bring_up && pll_config_held == PLL_CONFIG_RESET)
+      bring_up_pll();
     node_coord[0] = x;
     node_coord[1] = y;
     node_coord[2] = z;
@@ -1490,7 +1576,15 @@ module torus_router_tb;
       end
     join
     $display("%0.3f ns: core reset asserted", $realtime);
-    repeat (20) @(negedge ref_clk);
+
+    // With the grade's setting, the period is judged once the PLL has taken the reset value.
+    repeat (4) @(negedge ref_clk);
+    if (bring_up) begin
+      reset_period_min = 1.0e9;
+      reset_period_max = 0.0;
+    end
+    repeat (16) @(negedge ref_clk);
+    expected_core_period = pll_period(pll_config_held);
     if (core_edges_in_reset - edges_before < 100)
       report_error("core clock stopped during core reset");
     $display("core clock period during core reset %0.4f to %0.4f ns", reset_period_min, reset_period_max);
@@ -1498,7 +1592,7 @@ module torus_router_tb;
       report_error($sformatf("core clock period %0.4f to %0.4f ns during core reset, expected %0.4f ns",
                              reset_period_min, reset_period_max, expected_core_period));
     check_register(REG_STATUS, 32'h3, 32'h3);
-    check_register(REG_PLL_CONFIG, 32'h111, 32'hfff);
+    check_register(REG_PLL_CONFIG, 32'(pll_config_held), 32'hfff);
 
     // an access in the first cycle after the reset ends
     @(negedge ref_clk);
@@ -1544,7 +1638,7 @@ module torus_router_tb;
 
     // loss of PLL lock in mid-traffic, 900 MHz from here on
     lose_pll_lock(12'h112);
-    expected_core_period = 1.0 / 0.9;
+    expected_core_period = pll_period(pll_config_held);
     wait_core_ready();
     watch_links_from_reset();
     check_register(REG_STATUS, 32'h1, 32'h3);
@@ -1613,7 +1707,7 @@ module torus_router_tb;
     if (value[1:0] === 2'b01)
       report_error("PLL kept its lock and the core stayed out of reset after a new PLL_CONFIG");
     wait_core_ready();
-    expected_core_period = 1.0 / 0.9;
+    expected_core_period = pll_period(pll_config_held);
     configure_node(6, 2, 3, 8, 4, 8, 0, 0, 0);
     wait_links_up();
     for (int p = 0; p < 6; p++)
@@ -1748,7 +1842,7 @@ module torus_router_tb;
     check_register(REG_RING_SIZE, 32'h0, 32'h003f3f3f);
     check_register(REG_DATELINE, 32'h0, 32'h003f3f3f);
     check_register(REG_REPLAY_TIMEOUT, 32'd128, 32'h3ff);
-    check_register(REG_PLL_CONFIG, 32'h111, 32'hfff);
+    check_register(REG_PLL_CONFIG, 32'(pll_config_held), 32'hfff);
     check_register(REG_STATUS, 32'h1, 32'h3);
     for (int p = 0; p < 6; p++)
       check_register(REG_LINK_ERRORS + p, 32'h0);
@@ -1804,7 +1898,7 @@ module torus_router_tb;
     check_register(REG_DATELINE, 32'h0001_3f20, 32'h003f3f3f);
     check_register(REG_REPLAY_TIMEOUT, 32'h155, 32'h3ff);
     check_register(REG_CONTROL, 32'h0, 32'h1);
-    check_register(REG_PLL_CONFIG, 32'h111, 32'hfff);
+    check_register(REG_PLL_CONFIG, 32'(pll_config_held), 32'hfff);
 
     // every unmapped address one bit away from a register
     neighbors = 0;
@@ -1831,7 +1925,7 @@ module torus_router_tb;
     check_register(REG_DATELINE, 32'h0001_3f20, 32'h003f3f3f);
     check_register(REG_REPLAY_TIMEOUT, 32'h155, 32'h3ff);
     check_register(REG_CONTROL, 32'h0, 32'h1);
-    check_register(REG_PLL_CONFIG, 32'h111, 32'hfff);
+    check_register(REG_PLL_CONFIG, 32'(pll_config_held), 32'hfff);
     progress("register map checked");
 
     // a read begun with the core reset pin sees PLL_CONFIG at its reset value
@@ -3090,13 +3184,17 @@ module torus_router_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if ($value$plusargs("period_ns=%f", ref_period))
+    if ($value$plusargs("pll_config=%h", bring_up_config)) begin
+      bring_up = 1'b1;
+      $display("reference clock period %0.3f ns, bring-up at PLL_CONFIG %h", ref_period, bring_up_config);
+    end else if ($value$plusargs("period_ns=%f", ref_period)) begin
       $display("reference clock period %0.3f ns", ref_period);
+    end
     random_seed(seed);
     watchdog_ns = 30000.0;
     if (test_name == "restart" || test_name == "stream")
       watchdog_ns = 60000.0;
-    expected_core_period = 1.0 / 0.85;
+    expected_core_period = pll_period(pll_config_held);
     core_period_min = 1.0e9;
     core_period_max = 0.0;
     reset_period_min = 1.0e9;
