@@ -38,18 +38,18 @@
     "instance": "dut.u_port_xp",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +period_ns=10",
-      "+test=latency +period_ns=8.942",
-      "+test=stream +period_ns=8.942",
-      "+test=adaptive +period_ns=10",
-      "+test=dateline +period_ns=10",
-      "+test=crc +period_ns=10",
-      "+test=restart +period_ns=10",
-      "+test=core_reset +period_ns=10",
-      "+test=mgmt_reset +period_ns=10",
-      "+test=registers +period_ns=10",
-      "+test=route_enable +period_ns=10",
-      "+test=poison +period_ns=10"
+      "+test=workload +pll_config=113",
+      "+test=latency +pll_config=113",
+      "+test=stream +pll_config=113",
+      "+test=adaptive +pll_config=113",
+      "+test=dateline +pll_config=113",
+      "+test=crc +pll_config=113",
+      "+test=restart +pll_config=113",
+      "+test=core_reset +pll_config=113",
+      "+test=mgmt_reset +pll_config=113",
+      "+test=registers +pll_config=113",
+      "+test=route_enable +pll_config=113",
+      "+test=poison +pll_config=113"
     ]
   },
   "spec": null,

@@ -44,18 +44,18 @@
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=stream",
-      "+test=adaptive",
-      "+test=dateline",
-      "+test=crc",
-      "+test=restart",
-      "+test=core_reset",
-      "+test=mgmt_reset",
-      "+test=registers",
-      "+test=route_enable",
-      "+test=poison"
+      "+test=workload +pll_config=113",
+      "+test=latency +pll_config=113",
+      "+test=stream +pll_config=113",
+      "+test=adaptive +pll_config=113",
+      "+test=dateline +pll_config=113",
+      "+test=crc +pll_config=113",
+      "+test=restart +pll_config=113",
+      "+test=core_reset +pll_config=113",
+      "+test=mgmt_reset +pll_config=113",
+      "+test=registers +pll_config=113",
+      "+test=route_enable +pll_config=113",
+      "+test=poison +pll_config=113"
     ]
   },
   "spec": null,

@@ -3,10 +3,10 @@
 include = "signoff/link_port_950.limits.toml"
 design = "designs/link_port_950.json"
 
-# the workload at the grade's core clock: the PLL's reset configuration multiplies ref_clk by 8.5,
-# so a reference period of 8.942 ns gives the 1.052 ns core period
+# the workload at the grade's core clock: with ref_clk at 10 ns the bench brings the part up as
+# software does, locked at the reset configuration and then at 12'h113, 19/2 times ref_clk, 1.052 ns
 [power]
-workload = "+test=workload +period_ns=8.942"
+workload = "+test=workload +pll_config=113"
 
 [files]
 synth = "build/grade_950/link_port/1_synth.v"
