@@ -217,3 +217,19 @@ reason = "the partition declares test_mode beside its scan ports, and no logic i
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the scan chain outputs, open while the clock is low"
+
+# faults the bench's bring-up must catch: the grade's sources are the patched copy that
+# make eco1-sources writes, so the faults patch that copy
+[[fault]]
+patch = "tests/faults/pll_write_dropped.patch"
+fails = "bench:run/test=workload,pll_config=113"
+
+[[fault]]
+patch = "tests/faults/period_rule_850.patch"
+fails = "bench:run/test=workload,pll_config=113"
+
+# STATUS[2] is set from power-up at the first bring-up, and only the bring-up after the core
+# reset, with the bit cleared, shows whether the write sets it
+[[fault]]
+patch = "tests/faults/lock_lost_reset_setting_only.patch"
+fails = "bench:run/test=core_reset,pll_config=113"

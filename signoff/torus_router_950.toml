@@ -115,3 +115,19 @@ reason = "lockup latches between scan lanes of different clocks and before each 
 what = "unread_input"
 names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register field lies in bits 14, 15 or 22 to 31 (interface, register map), so no register takes them"
+
+# faults the bench's bring-up must catch: the grade's sources are the patched copy that
+# make eco1-sources writes, so the faults patch that copy
+[[fault]]
+patch = "tests/faults/pll_write_dropped.patch"
+fails = "bench:run/test=workload,pll_config=113"
+
+[[fault]]
+patch = "tests/faults/period_rule_850.patch"
+fails = "bench:run/test=workload,pll_config=113"
+
+# STATUS[2] is set from power-up at the first bring-up, and only the bring-up after the core
+# reset, with the bit cleared, shows whether the write sets it
+[[fault]]
+patch = "tests/faults/lock_lost_reset_setting_only.patch"
+fails = "bench:run/test=core_reset,pll_config=113"
