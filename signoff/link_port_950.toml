@@ -233,3 +233,17 @@ fails = "bench:run/test=workload,pll_config=113"
 [[fault]]
 patch = "tests/faults/lock_lost_reset_setting_only.patch"
 fails = "bench:run/test=core_reset,pll_config=113"
+
+[[fault]]
+patch = "tests/faults/lock_ignored_950.patch"
+fails = "bench:run/test=workload,pll_config=113"
+
+[[fault]]
+patch = "tests/faults/lock_lost_clear_bit0.patch"
+fails = "bench:run/test=workload,pll_config=113"
+
+# after a core reset the bench checks the 850 MHz period of the reset configuration before it
+# writes the grade's setting again
+[[fault]]
+patch = "tests/faults/pll_config_kept_by_core_reset.patch"
+fails = "bench:run/test=restart,pll_config=113"
