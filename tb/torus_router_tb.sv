@@ -184,8 +184,8 @@ module torus_router_tb;
   // PLL_CONFIG as the part holds it, from the bench's own writes and from core resets, and the
   // setting that +pll_config brings the part up at (integration notes, The 950 MHz grade)
   logic [11:0] pll_config_held = PLL_CONFIG_RESET;
-  logic [11:0] bring_up_config;
-  bit bring_up;
+  logic [11:0] bring_up_config = PLL_CONFIG_RESET;
+  bit bring_up = 1'b0;
   real watchdog_ns;
   longint unsigned run_start_cycle;
 
