@@ -35,7 +35,7 @@ include scripts/checks.mk
 # protocol models, outside CI
 -include model/model.mk
 
-# power and static drop at the workload's activity, where sign-off's cannot run
+# power by level and threshold from sign-off's runs
 include scripts/power.mk
 
 .PHONY: ci lock bench-check eco1-bench-check early-check signoff clean
@@ -69,8 +69,7 @@ early-check: gpl-link_port synth-torus_router
 
 # every level from a clean checkout to GDS and its hand-off views, ECO 1 on release 2.1's routed
 # top and the 950 MHz grade among them, then the whole sign-off of all five configurations, the
-# project's checks, crosstalk and flat timing of each top, and the 950 MHz grade's power and
-# drop, which sign-off cannot take from its workload
+# project's checks, crosstalk and flat timing of each top, and the power report of each grade
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, for a release run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := $(LEVELS) torus_router_eco1 link_port_950 torus_router_950
@@ -89,7 +88,8 @@ signoff: finish-link_port views-link_port finish-torus_router handoff eco1 synth
 	$(MAKE) -k grade-950-checks || status=1; \
 	$(GRADE_950_MAKE) crosstalk || status=1; \
 	$(GRADE_950_MAKE) flat-timing || status=1; \
-	$(GRADE_950_MAKE) power-check power-selftest || status=1; \
+	$(MAKE) power-report || status=1; \
+	$(GRADE_950_MAKE) power-report || status=1; \
 	exit $$status
 
 # The 950 MHz grade, from release 2.2's function (ECO 1's patched copy of the RTL): both levels
@@ -102,9 +102,8 @@ grade-950: eco1-sources
 	$(GRADE_950_MAKE) $(GRADE_TARGETS)
 
 # the project's checks of the grade's routed levels, with release 2.2's function in the
-# four-state run; sign-off's VDDA analysis of the grade is pending, so the power check judges it
-GRADE_950_CHECK_INPUTS := VDDA_VOLTAGE_FILE= \
-  VDDA_PENDING="the grade's sign-off ir is pending (signoff/pending), and make GRADE=950 power-check times VDDA" \
+# four-state run and VDDA from the grade's own sign-off drop analysis
+GRADE_950_CHECK_INPUTS := VDDA_VOLTAGE_FILE=$(BUILD)/signoff/torus_router_950/ir/VDDA.voltage.csv \
   RESET_OUTPUTS_DESIGN=designs/torus_router_950.json RESET_OUTPUTS_PLUSARGS=+status_lock_lost
 
 grade-950-checks: grade-950

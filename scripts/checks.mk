@@ -48,19 +48,9 @@ VDDA_DEF ?= $(CHECK_TOP)/6_final.def
 
 # The sign-off's analysis of the net must draw the PLL's current, and the drop is also
 # computed here from the routed net. Both run, so that one failure does not hide the other.
-# Where sign-off's drop analysis is a pending row, VDDA_VOLTAGE_FILE is empty and VDDA_PENDING
-# says why: the net computation runs alone, and the power check judges the PLL's drop instead.
-VDDA_PENDING ?=
-
 check-vdda:
 	@status=0; \
-	if [ -n "$(VDDA_VOLTAGE_FILE)" ]; then \
-	  python3 scripts/check_vdda.py $(VDDA_VOLTAGE_FILE) --def $(VDDA_DEF) --lef $(CHECK_PLL_LEF) || status=1; \
-	elif [ -n "$(VDDA_PENDING)" ]; then \
-	  echo "check_vdda: NOTE sign-off's VDDA analysis not read: $(VDDA_PENDING)"; \
-	else \
-	  echo "check_vdda: FAIL no VDDA analysis named, and no reason given"; status=1; \
-	fi; \
+	python3 scripts/check_vdda.py $(VDDA_VOLTAGE_FILE) --def $(VDDA_DEF) --lef $(CHECK_PLL_LEF) || status=1; \
 	python3 scripts/check_vdda_net.py $(VDDA_DEF) --lef $(CHECK_TECH_LEF) --lef $(CHECK_PLL_LEF) || status=1; \
 	exit $$status
 
@@ -177,7 +167,8 @@ define expect_failure
 endef
 
 checks-selftest: selftest-slvt selftest-channels selftest-pll selftest-vdda selftest-vdda-net selftest-forwarded-clocks \
-  selftest-reset-outputs selftest-scan selftest-scan-top selftest-scan-spare selftest-handoff
+  selftest-reset-outputs selftest-scan selftest-scan-top selftest-scan-spare selftest-handoff \
+  power-report-selftest
 	@echo "selftest: every check failed on its bad input"
 
 selftest-slvt:
