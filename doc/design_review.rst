@@ -237,8 +237,8 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
    * - G8
      - The section says that sign-off runs the workload at the constraints' period. The grade's sign-off configurations run the testbench with the reference clock at 8.942 ns and ``PLL_CONFIG`` at its reset value, which also runs the management clock, the register port and the PLL's reference at 111.8 MHz instead of the grade's 100 MHz, and the testbench's end-of-run check expects the 850 MHz period within 1%, so a run at the grade's period ends in that error. No sign-off figure of the grade's power or static drop can then replace the estimates, which put the partition at 1.02% and the top at 2.02%, each over its share. That the grade's power "can only be higher" rests on no figure.
      - serious
-     - Open. The testbench is the specification's and does not change for the grade, so sign-off's ``power`` and ``ir`` of both grade levels stand in ``signoff/pending``. ``make GRADE=950 power-check`` times power and drop from the workload at the grade's clock on the routed netlists instead.
-     - open (sign-off ``power`` and ``ir`` of both levels of the grade)
+     - Closed in release 3.1. Every bench run of the grade, its power workload among them, keeps ``ref_clk`` at 10 ns and brings the part up at ``12'h113`` through the register port (``+pll_config=113``), and the period check follows the ``PLL_CONFIG`` value the part holds. Sign-off's ``power`` and ``ir`` of both levels then pass on that run: the partition reads 0.446% and the top 1.924% against their shares of 1% and 2%, at 223.2 mW for the whole router (release 3.1's run record).
+     - sign-off ``power`` and ``ir`` of both levels of the grade in release 3.1's run, and the grade's bench faults ``pll_write_dropped`` and ``period_rule_850``
    * - G9
      - The pitch follows from slew and stands, but nothing shows that a change the size of ECO 1 would close in the grade's arm. ECO 1's cheapest form cost 80 to 122 ps of setup at SS on the counters with the least slack, and the grade's first top keeps +57.3 ps at worst into ``u_core_regs``, so a counter at that slack would miss by 23 to 65 ps unless the half pitch and the ``AO21x2`` cut the cost by more than half, while the clear's buffer tree, which cost as much as the gate, is unchanged. The claim that four inverters a group cover ECO 1 rests on its mean of 2.2 a group, but six joined gates in four groups whose two inverters were taken put at least one group at four inverter uses, the plan's whole supply.
      - minor
@@ -257,5 +257,5 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
    * - G12
      - The link protocol counts ``P`` in core cycles and assumes that a word sent in one cycle reaches the neighbor in one (specification, Link protocol), so both ends of a link must run one clock. The grade's section says nothing of its neighbors. A 950 MHz node beside an 850 MHz part, or one whose routing is enabled before ``PLL_CONFIG`` is written again after a core reset, sends a word every 1.052 ns to a neighbor that takes one every 1.176 ns. A PHY whose latency is fixed in time also takes 11.8% more cycles, so a link of 20 cycles at 850 MHz takes 23 at the grade, past the 21 at which one VC keeps full rate at ``NUM_VC = 4`` (95% for 16-flit packets).
      - serious
-     - The integration notes require one frequency on both ends of every link, routing enabled only once ``PLL_CONFIG`` holds the grade's value after each core reset, and give the PHY latency limits in nanoseconds for each grade. No check covers it.
-     - open
+     - The integration notes require one frequency on both ends of every link, routing enabled only once ``PLL_CONFIG`` holds the grade's value after each core reset, and give the PHY latency limits in nanoseconds for each grade. The testbench covers the part that lies inside the block. At the grade the ``core_reset`` and ``restart`` runs check that the core runs at 850 MHz after a core reset, and that ``12'h113`` is written again and the core runs at 950 MHz before routing is enabled. The neighbours' frequency and the PHY's latency lie outside the block, and no check covers them.
+     - the grade's ``core_reset`` and ``restart`` runs and the fault ``pll_config_kept_by_core_reset`` (release 3.1's run); neighbours and PHY latency open

@@ -520,3 +520,8 @@ sign-off's analysis, with the PLL's 4 mA reaching its pins, and 0.582% (4.1 mV) 
 far ends in the project's own computation from the routed net, which carries 95.5% of the
 current through the strips' metal. The SRAM and PLL power figures are estimates.
 
+The 950 MHz grade draws 223.2 mW for the whole router in the release run of commit
+``95fb18f``, 33.8 mW a partition, on the workload run that brings the part up at
+``12'h113``. Its static drop is 0.45% inside a partition and 1.92% at the top, so a
+rail drops at most 2.33% of its 3%, and VDDA drops 0.344% in sign-off's analysis.
+

@@ -884,7 +884,7 @@ Power and drop
 
 The dynamic power follows the clock by 1176/1052, leakage does not, and the SRAM estimates scale with their access rate. At 850 MHz the partition's worst static drop lay at the SRAMs' supply pins, 0.91% at the 64x64 register files against 0.25% at the worst cell, because an SRAM 8.36 um wide meets only one or two of the core's M5 straps on the 5.4 um pitch. At 11.8% more current it would pass 1%. The grade's SRAMs have M5 straps of their own at 1.8 um, joined to their M4 pins and to the M6 straps above, and their grid ends 1.2 um outside the macro so that the first rail beside it keeps the core's vias. With those straps the 850 MHz partition read 0.37% in sign-off's analysis at its own workload. At the top, where the partitions' current comes down M7 to their M6 pins, the drop was 1.81% and would reach about 2.02%, so the grade's M7 straps are 0.64 um wide, the most that rule M7.W.2 allows, on the same centres.
 
-Sign-off cannot judge either figure for the grade. Its workload run at the grade's clock moves the reference clock to 8.942 ns, and the testbench's workload checks the core clock against 850 MHz within 1% and ends in that error, so sign-off takes no activity from it (``signoff/pending``). ``make GRADE=950 power-check`` stands in: it runs the workload on the grade's routed netlists and times power and static drop from that run.
+Sign-off judges both figures on the grade's own workload run. The testbench brings the part up as the integration notes give it (lock at ``12'h111``, write ``12'h113``, lock again, clear ``STATUS[2]``) with ``ref_clk`` at 10 ns, so the core runs at 1.0526 ns and the management clock and the PLL's reference at 100 MHz. In release 3.1's run the partition drew 33.8 mW with a worst drop of 0.446% (VSS, at the 64x64 register file of the replay buffer), and the whole router 223.2 mW with 1.924% at the top (VDD) and 0.344% on VDDA. The top's worst drop lies over ``u_port_xp``, at the west end of the partitions' row, where the partitions' current comes down M7, and keeps 0.08 points of the top's share. ``make GRADE=950 power-report`` splits sign-off's figures by level and threshold.
 
 Register port
 ~~~~~~~~~~~~~
@@ -927,5 +927,7 @@ The reference for every check is this specification and the interface document. 
      - management reset alone in mid-access (1 to 6 edges into a read) and after reprogramming the PLL, with lock held and routing running, and a read in the first cycle after it ends (R8, R10)
    * - ``registers``
      - register map, unmapped addresses, counters, access during each reset, and in test mode every forwarded link clock following ``ref_clk``
+
+A run normally starts at the PLL's reset setting, 850 MHz. With ``+pll_config=113`` it brings the part up at the 950 MHz grade first, through the register port as software does, and checks that the write drops lock, holds the core in reset until lock returns and sets ``STATUS[2]``, which the bench then clears. After every core reset the run checks that the core is back at 850 MHz and brings the part up again before it enables routing. The period check expects ``config[7:0] / (config[11:8] + 1)`` times the reference frequency, within 1%, for the ``PLL_CONFIG`` value the part holds. Every run of the grade's two configurations uses the plusarg, and their faults show each of these checks failing once.
 
 Beyond the testbench, the Murphi models run with ``make model``, a floorplan check script holds the placed design to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains, layers), the IR check runs at both levels with the PLL supply script, and the top's cell count is checked at first synthesis. Sign-off checks the testbench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, timing in every mode, the electrical and physical checks, and static IR drop.

@@ -14,7 +14,7 @@ on the grade's).
 Release 2.2 is ECO 1's routed top with the 850 MHz partition, timed by ``make
 eco1-path-classes``. The 950 MHz grade's two levels are timed by ``make GRADE=950
 path-classes``. All four layouts were built from the files of commit ``9de2bd5``, and the report
-ran at commit ``c88b21e`` and again at ``75bf89c`` with the same figures, two sessions of four
+ran at commit ``c88b21e`` and again at ``75bf89c`` with the same figures, and once more on the layouts of release 3.1's run (``95fb18f``), again with the same figures, two sessions of four
 threads side by side, about 11 s each.
 
 Figures

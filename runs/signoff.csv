@@ -14,7 +14,7 @@ link_port,setup_slack_ns,0.032577
 link_port,synth_cells,13782
 link_port,timed_endpoints,19834
 link_port,wire_length_um,140089
-link_port_950,bench_cycles,3535
+link_port_950,bench_cycles,3623
 link_port_950,bench_header_cycles_max,12
 link_port_950,bench_port_flits_per_cycle_min,1
 link_port_950,cell_area_um2,3115.76
@@ -24,6 +24,7 @@ link_port_950,excepted_endpoints,8
 link_port_950,exceptions,5
 link_port_950,hold_slack_ns,0.007175
 link_port_950,period_ns,1.052
+link_port_950,power_mw,33.8318
 link_port_950,setup_slack_ns,0.017115
 link_port_950,synth_cells,13879
 link_port_950,timed_endpoints,19834
@@ -44,7 +45,7 @@ torus_router,setup_slack_ns,0.04741
 torus_router,synth_cells,33663
 torus_router,timed_endpoints,40116
 torus_router,wire_length_um,679423
-torus_router_950,bench_cycles,3535
+torus_router_950,bench_cycles,3623
 torus_router_950,bench_header_cycles_max,12
 torus_router_950,bench_port_flits_per_cycle_min,1
 torus_router_950,cell_area_um2,7859.2
@@ -55,6 +56,7 @@ torus_router_950,exceptions,14
 torus_router_950,hold_slack_ns,0.011023
 torus_router_950,max_delays_ns,11.052
 torus_router_950,period_ns,10
+torus_router_950,power_mw,223.214
 torus_router_950,setup_slack_ns,0.031355
 torus_router_950,synth_cells,33763
 torus_router_950,timed_endpoints,40119

@@ -6,13 +6,13 @@ Pampas-RTR is the router of one node of a 3-D torus: six links (+X to -Z) in rin
 
 The routed 950 MHz top from its merged stream (M4, M6 and cell outlines; `make runs/torus_router_950_route.png`): six partitions along the south edge, the hub above them, the arm with the PLL at the east end.
 
-**Release 3.0 is commit `44c7d25`**: release 2.2 (850 MHz, `link_port`, `torus_router_eco1`) and the new 950 MHz grade (`link_port_950`, `torus_router_950`). Every figure below comes from its release run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, recorded in [runs/15-release-3.0.rst](runs/15-release-3.0.rst). Release history, trials and ECO detail are in [runs/](runs/runs.rst) and the integration notes.
+**Release 3.1 is commit `95fb18f`**: release 2.2 (850 MHz, `link_port`, `torus_router_eco1`) and the 950 MHz grade (`link_port_950`, `torus_router_950`), both signed off. Every figure below comes from its release run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, recorded in [runs/16-release-3.1.rst](runs/16-release-3.1.rst). Release history, trials and ECO detail are in [runs/](runs/runs.rst) and the integration notes.
 
 ## Targets
 
-| target | limit | 850 MHz, release 2.2 | 950 MHz, release 3.0 |
+| target | limit | 850 MHz, release 2.2 | 950 MHz, release 3.1 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS: `link_port` 29, `torus_router` 30, `torus_router_eco1` 31 checks | **OPEN**: 26 passed on each level; `power` and `ir` pending (see below), and the top's `levels` with them |
+| sign-off | SIGNOFF PASS | PASS: `link_port` 29, `torus_router` 30, `torus_router_eco1` 31 checks | PASS: `link_port_950` 29, `torus_router_950` 30 checks |
 | core clock | period | 1.176 ns | 1.052 ns |
 | partition setup at SS / hold | 0 ps, 5% OCV | +32.6 / +8.9 ps | +17.1 / +7.2 ps |
 | top setup at SS / hold, both modes | 0 ps | +47.9 / +4.8 ps (ECO 1's top) | +31.4 / +11.0 ps |
@@ -20,9 +20,9 @@ The routed 950 MHz top from its merged stream (M4, M6 and cell outlines; `make r
 | crosstalk, func setup SS / hold FF with neighbours | 0 ps | +12.2 / +9.1 ps | +4.2 / +10.6 ps |
 | top clock insertion | 646.8 ps | 622.8 ps | 618.3 ps |
 | skew over both levels | 5% of the period | 86.1 ps against 58.8, **open** | 76.6 ps against 52.6, **open** |
-| static IR drop, partition / top | 1% / 2% | 0.91% / 1.81% (sign-off) | 0.58% / 1.95% (project's stand-in, not sign-off) |
-| VDDA drop | 1% | 0.34% (sign-off), 0.58% (net check) | 0.57% (stand-in), 0.58% (net check) |
-| power, whole router | release 2.2's 206.0 mW | 206.0 mW (sign-off) | 245.4 mW (stand-in): top logic 26.7, each partition 36.0, PLL 2.8 |
+| static IR drop, partition / top | 1% / 2% | 0.91% / 1.81% (sign-off) | 0.45% / 1.92% (sign-off) |
+| VDDA drop | 1% | 0.34% (sign-off), 0.58% (net check) | 0.34% (sign-off), 0.58% (net check) |
+| power, whole router | release 2.2's 206.0 mW | 206.0 mW (sign-off) | 223.2 mW (sign-off): each partition 33.8, top's own cells 17.4, PLL 2.8 |
 | throughput, every port | 1 flit a cycle | 1.000 (108.8 Gb/s) | 1.000 (121.6 Gb/s) |
 | header latency | 13 cycles | 12 | 12 |
 | SLVT share, partition / top / all | 28% | 0.2 / 7.3 / 2.4% | 2.1 / 16.6 / 6.5% |
@@ -40,16 +40,16 @@ The test command, which CI runs (about 20 minutes on 15 cores):
 
 It runs the lock, design, bench, coverage and mutant checks of both levels, the bench of ECO 1 and of both grade levels, the partition's placement and its equivalence with the RTL, the early constraint checks of every level of both grades, the floorplan and scan check, the reset check and the project checks' self-test.
 
-`make signoff` builds every level of both grades to GDS with the hand-off views (`build/handoff_eco1` for the 850 MHz part, `build/handoff_950` for the 950 MHz part; integration notes), runs the whole sign-off of all five configurations, the project checks, crosstalk and flat timing of every top and the grade's power stand-in. `make GRADE=950 TARGET` runs any stage or report on the grade under `build/grade_950`. Stages run again only when their inputs' content changes.
+`make signoff` builds every level of both grades to GDS with the hand-off views (`build/handoff_eco1` for the 850 MHz part, `build/handoff_950` for the 950 MHz part; integration notes), runs the whole sign-off of all five configurations, the project checks, crosstalk and flat timing of every top and the power report of each grade (`make power-report`, sign-off's power by level and threshold). `make GRADE=950 TARGET` runs any stage or report on the grade under `build/grade_950`. Stages run again only when their inputs' content changes.
 
 ## Closed and open
 
-Closed: the RTL, models and self-checking bench; release 2.2 signed off at both levels with ECO 1; the 950 MHz grade's layouts closed at 1.052 ns in sign-off's timing at every corner and mode, flat and with crosstalk, with every project check but the skew passing; clock-tree checks of the core, management and scan trees at every level.
+Closed: the RTL, models and self-checking bench, which brings the part up at the grade's `PLL_CONFIG` with `+pll_config=113`; release 2.2 signed off at both levels with ECO 1; the 950 MHz grade signed off at both levels, closed at 1.052 ns in sign-off's timing at every corner and mode, flat and with crosstalk, with sign-off's own power and drop, and with every project check but the skew passing; clock-tree checks of the core, management and scan trees at every level.
 
-Open ([signoff/pending](signoff/pending), [runs/15](runs/15-release-3.0.rst)):
-- **the 950 MHz grade is not signed off**: sign-off's `power` and `ir` cannot take activity from the specification's workload run, whose period check expects 850 MHz; `make GRADE=950 power-check` stands in, and its top drop of 1.95% may read near 2.1% in sign-off's terms;
+Open ([signoff/pending](signoff/pending), [runs/16](runs/16-release-3.1.rst)):
 - the skew over both levels, and the scan tree's, on every top (design review K2);
-- the grade's link inputs keep 5.3 ps of setup margin in the partition; link ports are timed from the mean clock arrival, not the forwarded clocks (K6, G4); G9 to G12 of the design review;
+- the grade's thin margins: the top's drop keeps 0.08 points of its 2% share, crosstalk setup at SS +4.2 ps, and the link inputs' 5.3 ps of setup margin in the partition (G5); link ports are timed from the mean clock arrival, not the forwarded clocks (K6, G4);
+- G9 to G11 of the design review, and of G12 the neighbours' frequency and the PHY's latency, which lie outside the block;
 - release 2.2's open items, listed in its record ([runs/14](runs/14-release-2.2.rst)).
 
 ## Documents
