@@ -23,15 +23,15 @@
   "bench": {
     "top": "torus_router_tb",
     "files": [
-      "build/eco1/src/rtl/common/clock_buffer.sv",
-      "build/eco1/src/rtl/common/clock_mux.sv",
-      "build/eco1/src/rtl/common/reset_sync.sv",
-      "build/eco1/src/rtl/common/sync_2ff.sv",
-      "build/eco1/src/rtl/torus_router/*.sv",
-      "build/eco1/src/tb/bench_pkg.sv",
-      "build/eco1/src/tb/link_partner.sv",
-      "build/eco1/src/tb/host_port.sv",
-      "build/eco1/src/tb/torus_router_tb.sv"
+      "rtl/common/clock_buffer.sv",
+      "rtl/common/clock_mux.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sync_2ff.sv",
+      "rtl/torus_router/*.sv",
+      "tb/bench_pkg.sv",
+      "tb/link_partner.sv",
+      "tb/host_port.sv",
+      "tb/torus_router_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -53,7 +53,7 @@
     ]
   },
   "spec": null,
-  "model": "build/eco1/src/tb/bench_pkg.sv",
+  "model": "tb/bench_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64"

@@ -1,16 +1,16 @@
 {
   "top": "torus_router",
   "files": [
-    "build/eco1/src/rtl/common/router_pkg.sv",
-    "build/eco1/src/rtl/common/clock_buffer.sv",
-    "build/eco1/src/rtl/common/clock_gate.sv",
-    "build/eco1/src/rtl/common/clock_mux.sv",
-    "build/eco1/src/rtl/common/reset_sync.sv",
-    "build/eco1/src/rtl/common/sram_1r1w_128x64.sv",
-    "build/eco1/src/rtl/common/sram_1r1w_64x64.sv",
-    "build/eco1/src/rtl/common/sync_2ff.sv",
-    "build/eco1/src/rtl/link_port/*.sv",
-    "build/eco1/src/rtl/torus_router/*.sv"
+    "rtl/common/router_pkg.sv",
+    "rtl/common/clock_buffer.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_1r1w_128x64.sv",
+    "rtl/common/sram_1r1w_64x64.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/link_port/*.sv",
+    "rtl/torus_router/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -35,10 +35,10 @@
   "bench": {
     "top": "torus_router_tb",
     "files": [
-      "build/eco1/src/tb/bench_pkg.sv",
-      "build/eco1/src/tb/link_partner.sv",
-      "build/eco1/src/tb/host_port.sv",
-      "build/eco1/src/tb/torus_router_tb.sv"
+      "tb/bench_pkg.sv",
+      "tb/link_partner.sv",
+      "tb/host_port.sv",
+      "tb/torus_router_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -59,7 +59,7 @@
     ]
   },
   "spec": null,
-  "model": "build/eco1/src/tb/bench_pkg.sv",
+  "model": "tb/bench_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64",

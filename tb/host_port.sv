@@ -89,6 +89,7 @@ package host_port_pkg;
   class host_receiver;
     int index;
     int ready_per_mille;
+    longint unsigned open_at;
     bit ready;
     bit allowed;
     bit stable_check;
@@ -107,6 +108,7 @@ package host_port_pkg;
     function new(int index);
       this.index = index;
       ready_per_mille = 1000;
+      open_at = 0;
       ready = 1'b0;
       allowed = 1'b0;
       stable_check = 1'b0;
@@ -187,6 +189,12 @@ package host_port_pkg;
         report_error($sformatf("reception port %0d withdrew or changed a flit before it was taken", index));
       if (allowed && valid === 1'b1 && $isunknown({data, head, tail, error}))
         report_error($sformatf("reception port %0d: unknown bits on a valid flit", index));
+
+      // a held port opens at a given bench cycle
+      if (open_at != 0 && cycle >= open_at) begin
+        ready_per_mille = 1000;
+        open_at = 0;
+      end
       ready = chance(ready_per_mille);
       ready_out = ready;
       if (allowed && valid === 1'b1)

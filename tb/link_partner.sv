@@ -83,6 +83,10 @@ package link_partner_pkg;
     int corrupt_restart_out;
     int corrupt_restart_in;
 
+    // one word corrupted at a given bench cycle, 0 for none
+    longint unsigned corrupt_forward_at;
+    longint unsigned corrupt_incoming_at;
+
     // NAK probes, one bad word at a time on a quiet link
     int nak_probes;
     int paired_probes;
@@ -198,6 +202,8 @@ package link_partner_pkg;
       blackout_reverse_in = 0;
       corrupt_restart_out = 0;
       corrupt_restart_in = 0;
+      corrupt_forward_at = 0;
+      corrupt_incoming_at = 0;
       nak_probes = 0;
       paired_probes = 0;
       probe_gap = 40;
@@ -1225,7 +1231,8 @@ package link_partner_pkg;
         corrupt_restart_in--;
       end
       if (live && state == LINK_UP && !forward_injected
-          && (probe_incoming(router_forward) || flit_fault(router_forward) || chance(corrupt_forward_in))) begin
+          && (probe_incoming(router_forward) || flit_fault(router_forward) || chance(corrupt_forward_in)
+              || cycle == corrupt_incoming_at)) begin
         forward_seen = flip_forward(forward_seen);
         forward_injected = 1'b1;
         injected_forward_in++;
@@ -1280,7 +1287,8 @@ package link_partner_pkg;
         injected_reverse_out++;
         corrupt_restart_out--;
       end else begin
-        if (live && state == LINK_UP && (probe_outgoing(forward_out) || chance(corrupt_forward_out))) begin
+        if (live && state == LINK_UP && (probe_outgoing(forward_out) || chance(corrupt_forward_out)
+                                            || cycle == corrupt_forward_at)) begin
           forward_out = flip_forward(forward_out);
           injected_forward_out++;
         end
@@ -1332,6 +1340,7 @@ package link_partner_pkg;
       return drop_mode || corrupt_forward_out != 0 || corrupt_reverse_out != 0 || corrupt_forward_in != 0
              || corrupt_reverse_in != 0 || blackout_reverse_out != 0 || blackout_reverse_in != 0
              || corrupt_restart_out != 0 || corrupt_restart_in != 0 || corrupt_flits_in != 0 || suppress_reverse
+             || corrupt_forward_at >= cycle || corrupt_incoming_at >= cycle
              || nak_probes != 0 || paired_probes != 0 || probe_stage != PROBE_IDLE || timeout_probes != 0
              || timeout_stage != 0;
     endfunction

@@ -104,15 +104,15 @@ module core_regs (
   end
 
   // Count link errors
-  // A write clears a counter, and an event in the same cycle is lost with the old count.
+  // A write restarts a counter with the event of its own cycle, so that no event is lost.
   for (genvar p = 0; p < 6; p++) begin : g_link_counter
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         crc_errors[p] <= '0;
         replays[p] <= '0;
       end else if (write_strobe && request_address == 8'h10 + 8'(p)) begin
-        crc_errors[p] <= '0;
-        replays[p] <= '0;
+        crc_errors[p] <= 16'(crc_event[p]);
+        replays[p] <= 16'(replay_event[p]);
       end else begin
         if (crc_event[p] && !(&crc_errors[p])) begin
           crc_errors[p] <= crc_errors[p] + 1'b1;
@@ -130,7 +130,7 @@ module core_regs (
       if (!rst_n) begin
         poisoned_packets[k] <= '0;
       end else if (write_strobe && request_address == 8'h18 + 8'(k)) begin
-        poisoned_packets[k] <= '0;
+        poisoned_packets[k] <= 16'(poison_event[k]);
       end else if (poison_event[k] && !(&poisoned_packets[k])) begin
         poisoned_packets[k] <= poisoned_packets[k] + 1'b1;
       end

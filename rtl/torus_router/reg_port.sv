@@ -55,6 +55,8 @@ module reg_port (
   logic                is_core;
   logic                launch;
   logic                pll_write;
+  logic                lock_clear;
+  logic                lock_lost;
   logic [31:0]         local_data;
 
   // Register the port inputs
@@ -93,6 +95,7 @@ module reg_port (
     if (is_status) begin
       local_data[0] = pll_locked;
       local_data[1] = !core_running;
+      local_data[2] = lock_lost;
     end
   end
 
@@ -191,6 +194,20 @@ module reg_port (
       pll_config <= PLL_CONFIG_RESET;
     end else if (pll_write) begin
       pll_config <= wdata_q[11:0];
+    end
+  end
+
+  // Hold a loss of lock until a STATUS write clears it
+  // A cycle without lock sets the bit even while the same write clears it.
+  assign lock_clear = new_access && is_status && write_q && wdata_q[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_lost <= 1'b0;
+    end else if (!pll_locked) begin
+      lock_lost <= 1'b1;
+    end else if (lock_clear) begin
+      lock_lost <= 1'b0;
     end
   end
 
