@@ -26,9 +26,6 @@ include tools/tools.mk
 # layout stages
 include flow/flow.mk
 
-# ECO 1 on the routed top
-include flow/eco1.mk
-
 # the project's own checks of targets that sign-off does not measure
 include scripts/checks.mk
 
@@ -38,10 +35,10 @@ include scripts/checks.mk
 # power by level and threshold from sign-off's runs
 include scripts/power.mk
 
-.PHONY: ci lock bench-check eco1-bench-check early-check signoff clean
+.PHONY: ci lock bench-check grade-950-bench-check early-check signoff clean
 
 # checks that every landing runs
-ci: lock bench-check eco1-bench-check gpl-link_port early-check grade-950-early check-floorplan-link_port check-reset-outputs checks-selftest
+ci: lock bench-check grade-950-bench-check gpl-link_port early-check grade-950-early check-floorplan-link_port check-reset-outputs checks-selftest
 	$(MAKE) equiv-link_port EQUIV_NETLIST=$(BUILD)/link_port/3_1_global_place.v
 	@echo "ci: all checks passed"
 
@@ -54,10 +51,9 @@ bench-check:
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$$level.bench; \
 	done
 
-# ECO 1's patches must keep applying, and its tests must pass on the patched RTL, which the
-# 950 MHz grade's levels take too
-eco1-bench-check: eco1-sources
-	@for level in torus_router_eco1 link_port_950 torus_router_950; do \
+# the bench at the 950 MHz grade's clock, brought up at its PLL_CONFIG
+grade-950-bench-check:
+	@for level in link_port_950 torus_router_950; do \
 	  echo "bench-check: $$level"; \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench; \
 	done
@@ -67,24 +63,21 @@ early-check: gpl-link_port synth-torus_router
 	signoff run signoff/link_port.toml --early $(BUILD)/link_port/3_1_global_place.def --out $(BUILD)/signoff/link_port.early
 	signoff run signoff/torus_router.toml --early $(BUILD)/torus_router/1_synth.v --out $(BUILD)/signoff/torus_router.early
 
-# every level from a clean checkout to GDS and its hand-off views, ECO 1 on release 2.1's routed
-# top and the 950 MHz grade among them, then the whole sign-off of all five configurations, the
-# project's checks, crosstalk and flat timing of each top, and the power report of each grade
+# every level of both grades from a clean checkout to GDS and its hand-off views, then the whole
+# sign-off of all four configurations, the project's checks, crosstalk and flat timing of each
+# top, and the power report of each grade
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, for a release run.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := $(LEVELS) torus_router_eco1 link_port_950 torus_router_950
-signoff: finish-link_port views-link_port finish-torus_router handoff eco1 synth-eco1 eco1-handoff grade-950
+SIGNOFF_LEVELS := $(LEVELS) link_port_950 torus_router_950
+signoff: finish-link_port views-link_port finish-torus_router handoff grade-950
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $$level"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) -k project-checks || status=1; \
+	$(MAKE) -k grade-850-checks || status=1; \
 	$(MAKE) crosstalk || status=1; \
 	$(MAKE) flat-timing || status=1; \
-	$(MAKE) -k eco1-checks || status=1; \
-	$(MAKE) eco1-crosstalk || status=1; \
-	$(MAKE) eco1-report || status=1; \
 	$(MAKE) -k grade-950-checks || status=1; \
 	$(GRADE_950_MAKE) crosstalk || status=1; \
 	$(GRADE_950_MAKE) flat-timing || status=1; \
@@ -92,19 +85,26 @@ signoff: finish-link_port views-link_port finish-torus_router handoff eco1 synth
 	$(GRADE_950_MAKE) power-report || status=1; \
 	exit $$status
 
-# The 950 MHz grade, from release 2.2's function (ECO 1's patched copy of the RTL): both levels
-# to GDS under build/grade_950, by the same stages. GRADE_TARGETS picks other stages.
+# The 950 MHz grade: both levels to GDS under build/grade_950, by the same stages from the same
+# RTL. GRADE_TARGETS picks other stages.
 GRADE_950_MAKE := $(MAKE) --no-print-directory GRADE=950
 GRADE_TARGETS ?= finish-link_port views-link_port finish-torus_router
-.PHONY: grade-950 grade-950-checks grade-950-handoff grade-950-early
+.PHONY: grade-850-checks grade-950 grade-950-checks grade-950-handoff grade-950-early
 
-grade-950: eco1-sources
+grade-950:
 	$(GRADE_950_MAKE) $(GRADE_TARGETS)
 
-# the project's checks of the grade's routed levels, with release 2.2's function in the
-# four-state run and VDDA from the grade's own sign-off drop analysis
+# the project's checks of the 850 MHz grade's routed levels, with VDDA from its own sign-off
+# drop analysis
+grade-850-checks: finish-link_port finish-torus_router
+	@$(MAKE) --no-print-directory -k project-checks VDDA_VOLTAGE_FILE=$(BUILD)/signoff/torus_router/ir/VDDA.voltage.csv \
+	  || { echo "checks: FAIL on the 850 MHz grade, see the lines above"; exit 1; }
+	@echo "checks: all passed on the 850 MHz grade"
+
+# the project's checks of the grade's routed levels, with the grade's clock in the four-state run
+# and VDDA from the grade's own sign-off drop analysis
 GRADE_950_CHECK_INPUTS := VDDA_VOLTAGE_FILE=$(BUILD)/signoff/torus_router_950/ir/VDDA.voltage.csv \
-  RESET_OUTPUTS_DESIGN=designs/torus_router_950.json RESET_OUTPUTS_PLUSARGS=+status_lock_lost
+  RESET_OUTPUTS_DESIGN=designs/torus_router_950.json
 
 grade-950-checks: grade-950
 	@$(GRADE_950_MAKE) -k project-checks port-groups $(GRADE_950_CHECK_INPUTS) \
@@ -120,7 +120,7 @@ handoff: grade-950-handoff
 endif
 
 # the grade's constraints and taps before routing: the partition placed, the top synthesized
-grade-950-early: eco1-sources
+grade-950-early:
 	$(GRADE_950_MAKE) gpl-link_port synth-torus_router
 	signoff run signoff/link_port_950.toml --early $(BUILD)/grade_950/link_port/3_1_global_place.def --out $(BUILD)/signoff/link_port_950.early
 	signoff run signoff/torus_router_950.toml --early $(BUILD)/grade_950/torus_router/1_synth.v --out $(BUILD)/signoff/torus_router_950.early

@@ -258,8 +258,7 @@ hold-loads: $(TR)/6_final.odb
 # written. Each corner's model and each mode's constraints come from a session of their own.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-# the routed layout of each level, and the partition views that the top's are timed with, which
-# make eco1-handoff sets to the ECO's top and release 2.1's partition
+# the routed layout of each level, and the partition views that the top's are timed with
 link_port_ROUTED := $(LP)
 torus_router_ROUTED ?= $(TR)
 HANDOFF_PARTITION ?= $(HANDOFF_DIR)/link_port

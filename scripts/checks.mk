@@ -7,7 +7,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 FOUR_STATE_SIM ?= tools/four_state.sh
 
-# the top's layout that the checks read, which make eco1-checks sets to the ECO's
+# the top's layout that the checks read
 CHECK_TOP ?= $(BUILD)/torus_router
 
 CHECK_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -119,9 +119,9 @@ check-forwarded-clocks:
 	echo "check_forwarded_clocks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) torus_router at $(FORWARDED_CLOCKS_CORNERS)"; \
 	exit $$status
 
-# With +status_lock_lost the bench expects STATUS[2] to read 1 after start-up, as ECO 1's RTL does.
+# With +status_lock_lost the bench expects STATUS[2] to read 1 after start-up, as the RTL does.
 RESET_OUTPUTS_DESIGN ?= designs/torus_router.json
-RESET_OUTPUTS_PLUSARGS ?=
+RESET_OUTPUTS_PLUSARGS ?= +status_lock_lost
 
 check-reset-outputs:
 	python3 scripts/check_reset_outputs.py --design $(RESET_OUTPUTS_DESIGN) $(addprefix --plusarg ,$(RESET_OUTPUTS_PLUSARGS)) \
@@ -236,13 +236,13 @@ selftest-forwarded-clocks:
 	$(call expect_failure,check_forwarded_clocks,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-forwarded-clocks \
 	  $(FORWARDED_CLOCKS_CASE_INPUTS) FORWARDED_CLOCKS_HOOK=tests/cases/forwarded_clocks_late_host.tcl,FAIL torus_router SS clk_core_host)
 
-# The second run holds release 2.1's RTL, which has no lost-lock bit, to ECO 1's value after start-up.
+# The second run expects STATUS[2] clear after start-up, which the RTL sets.
 selftest-reset-outputs:
 	$(call expect_failure,check_reset_outputs,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-outputs \
 	  CHECKS_DIR=$(CHECKS_DIR)/selftest RESET_OUTPUTS_EXTRA=tests/cases/reset_outputs_lost_reset.sv,FAIL reg_ack: unknown)
 	$(call expect_failure,check_reset_outputs_lock_lost,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-outputs \
 	  CHECKS_DIR=$(CHECKS_DIR)/selftest/lock_lost RESET_OUTPUTS_DESIGN=designs/torus_router.json \
-	  RESET_OUTPUTS_PLUSARGS=+status_lock_lost,after start-up: reads 0$(comma) expected 1)
+	  RESET_OUTPUTS_PLUSARGS=,after start-up: reads 1$(comma) expected 0)
 
 selftest-scan:
 	$(call expect_failure,check_scan,python3 scripts/check_scan.py tests/cases/scan_enable_tied_low.v --top scan_case \
@@ -355,7 +355,7 @@ port-groups:
 # Worst setup at SS and hold at FF of each path class, with both levels timed flat in the
 # functional mode, one corner a session and the two side by side. A report, not a check: it
 # fails only where a class matches no pin or no timed path. PATH_CLASSES_TOP names another
-# routed top, such as ECO 1's, and PATH_CLASSES_EXTRA adds classes in the script's form.
+# routed top, and PATH_CLASSES_EXTRA adds classes in the script's form.
 PATH_CLASSES_DIR ?= $(CHECKS_DIR)/path_classes
 PATH_CLASSES_CORNERS ?= SS FF
 PATH_CLASSES_THREADS := 4
@@ -367,7 +367,7 @@ PATH_CLASSES_EXTRA ?=
 PATH_CLASSES_INPUTS = $(addprefix $(PATH_CLASSES_TOP)/6_final.,v spef def) $(addprefix $(PATH_CLASSES_PARTITION)/6_final.,v spef) \
   $(PATH_CLASSES_SDC)
 
-.PHONY: path-classes eco1-path-classes selftest-path-classes
+.PHONY: path-classes selftest-path-classes
 
 # The layouts are read where they stand and never rebuilt from here, so the inputs are looked
 # for in the recipe rather than named as prerequisites.
@@ -409,10 +409,6 @@ path-classes: scripts/path_classes.tcl scripts/cells_near.py
 	        printf "%-38s %9s %9s  %s / %s\n", class, setup[class], hold[class], setup_end[class], hold_end[class] } }' \
 	    $(PATH_CLASSES_DIR)/path_classes_SS.txt $(PATH_CLASSES_DIR)/path_classes_FF.txt | tee $(PATH_CLASSES_DIR)/path_classes.txt; \
 	fi
-
-# Release 2.2's top is ECO 1's routed top with the 850 MHz partition.
-eco1-path-classes:
-	@$(MAKE) --no-print-directory path-classes PATH_CLASSES_TOP=$(ECO1) PATH_CLASSES_DIR=$(CHECKS_DIR)/path_classes_eco1
 
 # A class named after a block that does not exist, and one whose only endpoints are the scan
 # outputs, which the functional mode leaves untimed, must each stop the report.

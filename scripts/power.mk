@@ -7,7 +7,7 @@
 POWER_REPORT_DIR ?= $(BUILD)/power
 POWER_LABEL ?= $(or $(GRADE),850)
 POWER_PARTITION_RUN ?= build/signoff/link_port$(grade_suffix)
-POWER_TOP_RUN ?= build/signoff/$(if $(GRADE),torus_router$(grade_suffix),torus_router_eco1)
+POWER_TOP_RUN ?= build/signoff/torus_router$(grade_suffix)
 
 .PHONY: power-report power-report-selftest
 

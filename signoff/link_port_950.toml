@@ -1,5 +1,5 @@
-# link_port_950: the link-port partition of the 950 MHz grade, with release 2.2's function,
-# tested where it stands in the router
+# link_port_950: the link-port partition of the 950 MHz grade, tested where it stands in the
+# router
 include = "signoff/link_port_950.limits.toml"
 design = "designs/link_port_950.json"
 
@@ -218,8 +218,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the scan chain outputs, open while the clock is low"
 
-# faults the bench's bring-up must catch: the grade's sources are the patched copy that
-# make eco1-sources writes, so the faults patch that copy
+# faults the bench's bring-up must catch
 [[fault]]
 patch = "tests/faults/pll_write_dropped.patch"
 fails = "bench:run/test=workload,pll_config=113"

@@ -1,5 +1,5 @@
-# torus_router_950: the router's top of the 950 MHz grade, with release 2.2's function (ECO 1's
-# patched RTL) on new base layers in release 2.2's floorplan
+# torus_router_950: the router's top of the 950 MHz grade, from the same RTL as the 850 MHz
+# grade's top, in its floorplan
 include = "signoff/torus_router_950.limits.toml"
 design = "designs/torus_router_950.json"
 
@@ -116,8 +116,7 @@ what = "unread_input"
 names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register field lies in bits 14, 15 or 22 to 31 (interface, register map), so no register takes them"
 
-# faults the bench's bring-up must catch: the grade's sources are the patched copy that
-# make eco1-sources writes, so the faults patch that copy
+# faults the bench's bring-up must catch
 [[fault]]
 patch = "tests/faults/pll_write_dropped.patch"
 fails = "bench:run/test=workload,pll_config=113"
