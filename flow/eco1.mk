@@ -70,4 +70,6 @@ eco1-report: $(ECO1)/6_final.odb flow/torus_router/eco1_report.tcl
 	@grep '^eco1_report' $(ECO1)/logs/eco1_report.out
 
 # its checks, reports and hand-off views
+include tools/eco1.mk
+
 include flow/eco1_checks.mk
