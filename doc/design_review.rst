@@ -255,7 +255,7 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
      - Open. The check judges SS only, and sign-off's hold in scan mode at FF passes on both grades.
      - ``check-clock-tree`` (``clk_scan`` skew and balance, SS only), FF open
    * - G12
-     - The link protocol counts ``P`` in core cycles and assumes that a word sent in one cycle reaches the neighbor in one (specification, Link protocol), so both ends of a link must run one clock. The grade's section says nothing of its neighbors. A 950 MHz node beside an 850 MHz part, or one whose routing is enabled before ``PLL_CONFIG`` is written again after a core reset, sends a word every 1.052 ns to a neighbor that takes one every 1.176 ns. A PHY whose latency is fixed in time also takes 11.8% more cycles, so a link of 20 cycles at 850 MHz takes 23 at the grade, past the 21 at which one VC keeps full rate at ``NUM_VC = 4`` (95% for 16-flit packets).
+     - The link protocol counts ``P`` in core cycles and assumes that a word sent in one cycle reaches the neighbor in one (specification, Link protocol), so both ends of a link must run one clock. The grade's section says nothing of its neighbors. A 950 MHz node beside an 850 MHz part, or one whose routing is enabled before ``PLL_CONFIG`` is written again after a core reset, sends a word every 1.052 ns to a neighbor that takes one every 1.176 ns. A PHY whose latency is fixed in time also takes 11.8% more cycles, so a link of 20 cycles at 850 MHz takes 23 at the grade, past the 22 at which one VC keeps full rate at ``NUM_VC = 4`` (98% for 16-flit packets).
      - serious
      - The integration notes require one frequency on both ends of every link, routing enabled only once ``PLL_CONFIG`` holds the grade's value after each core reset, and give the PHY latency limits in nanoseconds for each grade. The testbench covers the part that lies inside the block. At the grade the ``core_reset`` and ``restart`` runs check that the core runs at 850 MHz after a core reset, and that ``12'h113`` is written again and the core runs at 950 MHz before routing is enabled. The neighbours' frequency and the PHY's latency lie outside the block, and no check covers them.
      - the grade's ``core_reset`` and ``restart`` runs and the fault ``pll_config_kept_by_core_reset`` (release 3.1's run); neighbours and PHY latency open

@@ -408,9 +408,9 @@ is fixed in nanoseconds has less of it at 950 MHz.
    * - limit
      - 850 MHz
      - 950 MHz
-   * - one VC at full rate (21 cycles at ``NUM_VC = 4``)
-     - 24.7 ns
-     - 22.1 ns
+   * - one VC at full rate (22 cycles at ``NUM_VC = 4``)
+     - 25.9 ns
+     - 23.2 ns
    * - the reset value of ``REPLAY_TIMEOUT`` (128 cycles, 56 cycles each way)
      - 65.9 ns
      - 58.9 ns

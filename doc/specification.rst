@@ -290,7 +290,7 @@ The downstream occupancy behind a head's fit check lacks the head granted in the
 Credit loop
 ~~~~~~~~~~~
 
-The credit loop is the time from a flit's grant to the grant of a head that can use the entry it frees downstream, with the downstream router forwarding the flit at once. It is counted here from the head's grant register in cycle 5 of the upstream router.
+The credit loop is the time in which the upstream allocator cannot yet see the entry that a flit frees downstream, with the downstream router forwarding the flit at once. It runs from the cycle after the flit's grant to the cycle before the first grant that can use the entry. The table counts from the head's grant register in cycle 5 of the upstream router.
 
 .. list-table:: Credit loop
    :header-rows: 1
@@ -331,18 +331,15 @@ The credit loop is the time from a flit's grant to the grant of a head that can 
      - credit broadcast register
    * - 24 + 2P
      - upstream
-     - allocator occupancy register
+     - occupancy from the mirror and the broadcast count, free-entry register
    * - 25 + 2P
      - upstream
-     - free-entry register
-   * - 26 + 2P
-     - upstream
      - request register of the next head
-   * - 27 + 2P
+   * - 26 + 2P
      - upstream
      - grant register of a head that uses the freed entry
 
-The loop is therefore ``R = 22 + 2P`` cycles. A VC that streams 16-flit packets alone holds ``R`` unreported flits at the moment each new head needs 16 more entries, so it runs at full rate when the entries it can use, ``C = 16 + POOL_SIZE = 144 - 16 * NUM_VC``, reach ``R + 16 = 38 + 2P``. Below that its rate is ``C / (R + 16)`` flits per cycle.
+The loop is therefore ``R = 20 + 2P`` cycles, from cycle 6 to cycle ``25 + 2P``. A VC that streams 16-flit packets alone still has the flits of the last ``R`` cycles unreported at the moment each new head needs 16 more entries, so it runs at full rate when the entries it can use, ``C = 16 + POOL_SIZE = 144 - 16 * NUM_VC``, reach ``R + 16 = 36 + 2P``. Below that its rate is ``C / (R + 16)`` flits per cycle.
 
 .. list-table:: Single-VC streaming of 16-flit packets
    :header-rows: 1
@@ -357,29 +354,29 @@ The loop is therefore ``R = 22 + 2P`` cycles. A VC that streams 16-flit packets 
    * - 3
      - 80
      - 96
-     - 29
+     - 30
      - 100%
      - 100%
    * - 4
      - 64
      - 80
-     - 21
+     - 22
      - 100%
      - 100%
    * - 5
      - 48
      - 64
-     - 13
+     - 14
      - 100%
-     - 91%
+     - 94%
    * - 6
      - 32
      - 48
-     - 5
-     - 89%
-     - 69%
+     - 6
+     - 92%
+     - 71%
 
-At the default ``NUM_VC = 4`` a single VC keeps full rate for a PHY latency of up to 21 cycles each way.
+At the default ``NUM_VC = 4`` a single VC keeps full rate for a PHY latency of up to 22 cycles each way.
 
 Clocks
 ------
