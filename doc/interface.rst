@@ -423,7 +423,7 @@ Addresses are word addresses of 32-bit registers. An unmapped address ends with 
 
 A write to ``LINK_ERRORS`` p or ``RECEIVE_POISON`` k restarts the counters of that register. Each counter becomes 1 if it has an event in the cycle of the write and 0 otherwise, whatever its count was, saturated or not. The written data is ignored. This holds for all 14 counters: the six CRC and six replay counters and the two poison counters.
 
-``PLL_CONFIG`` sets the core clock to ``config[7:0] / (config[11:8] + 1)`` times the 100 MHz reference. Its reset value ``12'h111`` gives 850 MHz. The 950 MHz grade (``torus_router_950``) is closed for ``12'h113``, 950 MHz, which software writes once the PLL has locked at the reset value. Write no value that gives more than the grade's frequency.
+``PLL_CONFIG`` sets the core clock to ``config[7:0] / (config[11:8] + 1)`` times the 100 MHz reference. Its reset value ``12'h111`` gives 850 MHz. The 950 MHz grade (``torus_router_950``) is closed for ``12'h113``, 950 MHz, which software writes once the PLL has locked at the reset value. Write no value that gives less than 100 MHz or more than the grade's frequency.
 
 ``STATUS[2]`` is set in every ``clk_mgmt`` cycle in which ``STATUS[0]`` is 0. A write to ``STATUS`` with ``reg_wdata[2]=1`` clears it, unless ``STATUS[0]`` is 0 in that cycle, in which case it stays 1. A write with ``reg_wdata[2]=0`` leaves it alone. The bit is 0 while the management domain is in reset, and a core reset does not change it. After power-up it therefore reads 1 until software clears it once the PLL has locked, and it reads 1 again after any later loss of lock, a ``PLL_CONFIG`` write among them. The other ``STATUS`` bits stay read-only, and a ``STATUS`` write still ends with ``reg_error=0``.
 
