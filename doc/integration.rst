@@ -293,6 +293,11 @@ Change the node's coordinates only with ``route_enable`` at 0. A core reset clea
 core register, so software must repeat steps 2 and 3 after it. A management reset leaves
 routing and the PLL running.
 
+A core reset, from the pin or from a loss of lock, cuts the packet that an injection port has
+open, and ``host_in<k>_ready`` stays 0 until ``route_enable`` is set again. After every core
+reset, make the host start again with a header before you set ``route_enable``. A host that
+carries on with the cut packet has its body flits taken as headers and routed by their data.
+
 Scan
 ----
 

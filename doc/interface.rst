@@ -296,7 +296,7 @@ A reverse word goes out every cycle while the partition is out of reset, with ``
      - over bits ``[REV_W-9:0]``
      - over bits ``[REV_W-9:0]``
 
-The restart flag of both words follows the sender's restart state: 1 in RESET, REQUEST, ECHO and DRAIN, and 0 in UP. Final is 0 in RESET, and in REQUEST and ECHO until the sender is anchored and its poisoned completion is done. Drain is 1 in DRAIN only. The states and their transitions are given in the specification's link restart section, together with the restart hold of ``REPLAY_TIMEOUT`` cycles. The forward and reverse words that a partition sends in one cycle must reach the neighbor in one cycle.
+The restart flag of both words follows the sender's restart state: 1 in RESET, REQUEST, ECHO and DRAIN, and 0 in UP. Final is 0 in RESET, and in REQUEST and ECHO until the sender is anchored and its poisoned completion is done. Drain is 1 in DRAIN only. While the core domain is in reset, the forward word is idle with sequence 0, restart 0 and a good CRC, and the reverse word is all zero, so it fails its CRC. The states and their transitions are given in the specification's link restart section, together with the restart hold of ``REPLAY_TIMEOUT`` cycles. The forward and reverse words that a partition sends in one cycle must reach the neighbor in one cycle.
 
 Header
 ------
@@ -339,7 +339,7 @@ A flit moves when valid and ready are both 1 on a rising edge of ``clk_core`` (`
 
 On an injection port the first flit after reset, and the first after a packet's last flit, is a header. The packet is ``2 * (length + 1)`` flits long, and the port derives head and tail itself. ``host_in<k>_ready`` is 0 while the core domain is in reset and while ``CONTROL.route_enable`` is 0, also inside a packet. The host then holds its flit until ready returns.
 
-A reception port delivers the flits of one packet contiguously, head first. ``host_out<k>_error`` is 1 on every poisoned flit and on the tail of every packet that had a poisoned flit, and the host must discard such a packet. The port counts these packets in ``RECEIVE_POISON``. ``host_out<k>_valid`` is 0 while the core domain is in reset.
+A reception port delivers the flits of one packet in order, head first, and never interleaved with another packet's flits. ``host_out<k>_valid`` may fall between them. ``host_out<k>_error`` is 1 on every poisoned flit and on the tail of every packet that had a poisoned flit, and the host must discard such a packet. The port counts these packets in ``RECEIVE_POISON``. ``host_out<k>_valid`` is 0 while the core domain is in reset.
 
 Register port
 -------------
@@ -361,7 +361,7 @@ Addresses are word addresses of 32-bit registers. An unmapped address ends with 
    * - 0x00
      - ``ID``
      - mgmt
-     - RO
+     - RO, a write ends with ``reg_error=0`` and changes nothing
      - ``32'h5254_0001``
      -
    * - 0x01
@@ -410,7 +410,7 @@ Addresses are word addresses of 32-bit registers. An unmapped address ends with 
      - ``LINK_ERRORS`` p
      - core
      - RO, any write restarts
-     - ``[15:0]`` CRC errors, ``[31:16]`` replays, both saturating
+     - ``[15:0]`` forward words that fail their CRC-16, in every link state (reverse words are not counted), ``[31:16]`` replays, both saturating
      - 0
    * - 0x18 + k
      - ``RECEIVE_POISON`` k
@@ -425,7 +425,7 @@ A write to ``LINK_ERRORS`` p or ``RECEIVE_POISON`` k restarts the counters of th
 
 ``PLL_CONFIG`` sets the core clock to ``config[7:0] / (config[11:8] + 1)`` times the 100 MHz reference. Its reset value ``12'h111`` gives 850 MHz. The 950 MHz grade (``torus_router_950``) is closed for ``12'h113``, 950 MHz, which software writes once the PLL has locked at the reset value. Write no value that gives less than 100 MHz or more than the grade's frequency.
 
-``STATUS[2]`` is set in every ``clk_mgmt`` cycle in which ``STATUS[0]`` is 0. A write to ``STATUS`` with ``reg_wdata[2]=1`` clears it, unless ``STATUS[0]`` is 0 in that cycle, in which case it stays 1. A write with ``reg_wdata[2]=0`` leaves it alone. The bit is 0 while the management domain is in reset, and a core reset does not change it. After power-up it therefore reads 1 until software clears it once the PLL has locked, and it reads 1 again after any later loss of lock, a ``PLL_CONFIG`` write among them. The other ``STATUS`` bits stay read-only, and a ``STATUS`` write still ends with ``reg_error=0``.
+``STATUS[2]`` is set in every ``clk_mgmt`` cycle in which ``STATUS[0]`` is 0. A write to ``STATUS`` with ``reg_wdata[2]=1`` clears it, unless ``STATUS[0]`` is 0 in that cycle, in which case it stays 1. A write with ``reg_wdata[2]=0`` leaves it alone. The bit is 0 while the management domain is in reset, and a core reset does not change it. After power-up it therefore reads 1 until software clears it once the PLL has locked, and it reads 1 again after any later loss of lock, a ``PLL_CONFIG`` write that changes the value among them. The other ``STATUS`` bits stay read-only, and a ``STATUS`` write still ends with ``reg_error=0``.
 
 Release 2.1 behaves differently in two ways. A write cleared the counters to 0 and lost the event of its cycle, and ``STATUS[2]`` read as 0. ECO 1 brings in the behaviour above as a metal-only change.
 
@@ -485,6 +485,6 @@ Wherever two requests can meet on one address or resource, the table gives the o
    * - a request held high across a core reset
      - The core does not repeat it, because it acts only on a request it has seen low since its own reset ended.
    * - a ``PLL_CONFIG`` write
-     - The PLL loses lock and the core domain is held in reset until lock returns, as for a core reset.
+     - A write that changes the value drops lock, and the core domain is held in reset until lock returns, as for a core reset. A write of the value already held changes nothing.
    * - a management reset after ``PLL_CONFIG`` was written
      - ``PLL_CONFIG`` keeps its value, and lock and routing continue.

@@ -73,9 +73,9 @@ The protocol assumes that the forward and reverse words that a partition sends i
 Sequence numbers and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``link_tx`` numbers flits 0, 1, 2 and so on modulo 128, and holds at most 64 unacknowledged flits. ``link_rx`` accepts a good valid word whose sequence equals ``expected_seq`` and increments it. It drops a good word with another sequence and enters drop mode, and it enters drop mode on a word with a bad CRC. In drop mode every word is dropped until a good valid word with ``expected_seq`` arrives, which is accepted and ends drop mode. Every reverse word reports ``ack_seq = expected_seq`` and ``nak`` = drop mode.
+``link_tx`` numbers flits 0, 1, 2 and so on modulo 128, and holds at most 64 unacknowledged flits. ``link_rx`` accepts a good valid word whose sequence equals ``expected_seq`` and increments it. It drops a good valid word with another sequence and enters drop mode, and it enters drop mode on a word with a bad CRC. In drop mode every word is dropped until a good valid word with ``expected_seq`` arrives, which is accepted and ends drop mode. A good idle word never changes ``expected_seq`` or drop mode. Every reverse word reports ``ack_seq = expected_seq`` and ``nak`` = drop mode.
 
-``link_tx`` keeps three pointers: the oldest unacknowledged flit, the send pointer and the next new sequence. An ``ack_seq`` between the oldest unacknowledged flit and the next new sequence releases every older entry, and moves the send pointer forward if the send pointer is behind it (after a rewind). The model shows that no other ``ack_seq`` can arrive, so ``link_tx`` asserts on one. A good reverse word with ``nak=1`` rewinds the send pointer to ``ack_seq`` only while ``nak_armed`` is set, and clears ``nak_armed``. A good reverse word with ``nak=0``, or any acknowledgement progress, sets ``nak_armed`` again. When flits are unacknowledged and ``ack_seq`` has not advanced for ``REPLAY_TIMEOUT`` cycles, ``link_tx`` rewinds to the oldest unacknowledged flit. Each rewind counts one replay. A replay resends flits from the replay SRAMs with their original sequence, head, tail, VC and poison bits, which the sideband flops hold.
+``link_tx`` keeps three pointers: the oldest unacknowledged flit, the send pointer and the next new sequence. An ``ack_seq`` between the oldest unacknowledged flit and the next new sequence releases every older entry, and moves the send pointer forward if the send pointer is behind it (after a rewind). The model shows that no other ``ack_seq`` can arrive, so ``link_tx`` asserts on one. A good reverse word with ``nak=1`` rewinds the send pointer to ``ack_seq`` only while ``nak_armed`` is set, and clears ``nak_armed``. A good reverse word with ``nak=0``, or any acknowledgement progress, sets ``nak_armed`` again. The replay timer counts the cycles in which flits are unacknowledged and ``ack_seq`` does not advance, and restarts from 0 on acknowledgement progress, on every rewind and whenever nothing is unacknowledged. After ``REPLAY_TIMEOUT`` such cycles, ``link_tx`` rewinds to the oldest unacknowledged flit. Each rewind counts one replay. A replay resends flits from the replay SRAMs with their original sequence, head, tail, VC and poison bits, which the sideband flops hold.
 
 ``REPLAY_TIMEOUT`` must be longer than the link's round trip, which is ``6 + 2P`` cycles from the link output register to the decoded acknowledgement. It also sets the restart hold below, which needs the round trip and the 9 cycles of allocator lag and grant latency. ``REPLAY_TIMEOUT`` must therefore be at least ``16 + 2P``, and its reset value of 128 covers a PHY latency of up to 56 cycles.
 
@@ -121,7 +121,7 @@ A core reset puts the link in RESET, and so does clearing ``route_enable`` in an
 
 Three mechanisms keep words of an earlier restart from being taken for current ones.
 
-- **Restart hold.** Every *round start* (core reset, ``route_enable`` cleared, or leaving UP) loads a counter with ``REPLAY_TIMEOUT``. While it runs, no word anchors the link and DRAIN cannot move to UP. By then every word that the neighbor sent before it could see this end's new state has arrived, and every head that the allocator granted while it still saw the link up has reached ``link_tx``. The allocator sees the link leave UP up to three cycles late, and a grant takes six more cycles to reach ``link_tx``.
+- **Restart hold.** Every *round start* (a core reset, a change of ``route_enable`` from 1 to 0, or leaving UP) starts a counter from 0, and the hold lasts until the counter reaches the current ``REPLAY_TIMEOUT``, so a write of ``REPLAY_TIMEOUT`` during a hold takes effect at once. Writing 0 to ``route_enable`` while it is 0 changes nothing. While the hold lasts, no word anchors the link and DRAIN cannot move to UP. By then every word that the neighbor sent before it could see this end's new state has arrived, and every head that the allocator granted while it still saw the link up has reached ``link_tx``. The allocator sees the link leave UP up to three cycles late, and a grant takes six more cycles to reach ``link_tx``.
 - **Anchor.** An end sets final only after it has received a good restart word once its hold ran out. The neighbor sends restart words only while it is not up, so the anchor proves that the neighbor has left UP and cleared its state since this end's round start. Every round start clears the anchor.
 - **Fresh counts.** ``cr_link_up`` rises only with the first good ``restart=0`` word received in UP, so ``read`` is current before any head is granted. The counts of a drain word received in UP are not passed to the allocator, because they would set ``reserved`` back to a value from before this end's own grants.
 
@@ -224,7 +224,7 @@ The escape port is the first dimension in the order X, Y, Z with a nonzero offse
 
 If the adaptive-allowed bit is set and ``NUM_VC`` is above 2, the adaptive port is the productive direction of all unfinished dimensions with the largest congestion figure, ties broken in the order xp, xn, yp, yn, zp, zn. The congestion figure of a link output is the free downstream entries that an adaptive VC can use, ``POOL_SIZE - pool_use`` plus the free own entries of every adaptive VC, divided by 8 and saturated at 15. It is computed from the allocator's mirror, registered, and broadcast to every route unit.
 
-The allocator grants a head on its adaptive port when one of that port's adaptive VCs is free and the pool rule allows the packet, and otherwise on its escape port and class. The escape network alone guarantees progress (Duato's condition).
+The allocator grants a head on its adaptive port when one of that port's adaptive VCs is free and the pool rule allows the packet, and otherwise on its escape port and class. Which of the free adaptive VCs it takes is free. The escape network alone guarantees progress (Duato's condition).
 
 Switch allocation and the credit loop
 -------------------------------------
@@ -277,6 +277,8 @@ A head flit with no contention crosses the router in 12 cycles, one under the 13
    * - 12
      - output partition
      - sequence, CRC-16, transmit-queue write, link output register
+
+At an injection port the cycle in which the head is taken is cycle 1. The head reaches a link output register in cycle 12 and a reception port's output in cycle 11, and a head from a link reaches a reception port's output in cycle 11.
 
 Allocator
 ~~~~~~~~~
@@ -402,7 +404,7 @@ Clocks
      - ``ref_clk``
      - scan shift, everywhere, in ``scan`` mode
 
-``core_pll`` multiplies the 100 MHz reference by ``config[7:0] / (config[11:8] + 1)``, and its reset configuration ``12'h111`` gives 850 MHz. It samples its configuration on ``ref_clk`` with 150 ps setup and 60 ps hold, and its lock output is valid 400 ps after that edge. After a configuration change, lock drops and returns after 16 ``ref_clk`` cycles in the project's PLL model, which is an estimate until the clock team gives the figure. The PLL output drives one root buffer (15 fF at most), then the test clock mux, then the core tree. ``clk_mgmt`` and ``clk_core`` are asynchronous to each other.
+``core_pll`` multiplies the 100 MHz reference by ``config[7:0] / (config[11:8] + 1)``, and its reset configuration ``12'h111`` gives 850 MHz. It samples its configuration on ``ref_clk`` with 150 ps setup and 60 ps hold, and its lock output is valid 400 ps after that edge. A ``PLL_CONFIG`` write of the value already held changes nothing. After a write that changes the configuration, lock drops and returns after 16 ``ref_clk`` cycles in the project's PLL model, which is an estimate until the clock team gives the figure. The PLL output drives one root buffer (15 fF at most), then the test clock mux, then the core tree. ``clk_mgmt`` and ``clk_core`` are asynchronous to each other.
 
 Every port timed on the PLL's clock gets that clock at the boundary. The top forwards ``clk_core`` through a clock buffer to each link's PHY adapter (``clk_core_link_<p>``) and to the host interface (``clk_core_host``), so both sides of those ports time against the same clock (second review, case 2). Wide holding registers are clock-gated through ``clock_gate``, because the kit has no load-enable flop.
 
