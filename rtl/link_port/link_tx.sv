@@ -259,13 +259,13 @@ module link_tx
       STATE_ECHO:
         if (restart_word && rev_nak && final_now)
           state_next = STATE_DRAIN;
+      // A restart=0 word may come from a round of the neighbor whose
+      // restart words were all lost, so it asks for a new handshake instead.
       STATE_DRAIN:
-        if ((normal_word || (restart_word && rev_drain)) && hold_done) begin
+        if (restart_word && rev_drain && hold_done)
           state_next = STATE_UP;
-          fresh_next = normal_word;
-        end else if (restart_word && !rev_nak) begin
+        else if (normal_word || (restart_word && !rev_nak))
           state_next = STATE_REQUEST;
-        end
       STATE_UP:
         if (normal_word)
           fresh_next = 1'b1;

@@ -68,7 +68,7 @@ module switch_alloc
   localparam int FLITS_W = $clog2(VC_RESERVE + POOL + 1);
   localparam int OCC_W = $clog2(BUFFER_DEPTH);
   localparam int REMAIN_W = 4;
-  localparam int HALF_W = 5;
+  localparam int REACH_W = 6;
   localparam int LIMIT_W = 4;
 
   // Descriptor word. The target is the escape choice {port, class}, a local
@@ -125,21 +125,16 @@ module switch_alloc
     return (slot == PTR_W'(DESC_DEPTH - 1)) ? '0 : slot + PTR_W'(1);
   endfunction
 
-  // half-entries left after the pending heads, capped at the longest packet
-  function automatic logic [LIMIT_W-1:0] fit_limit(input logic [HALF_W-1:0] half, input logic [3:0] pending);
-    logic [HALF_W:0] difference;
-    difference = {1'b0, half} - {2'b00, pending};
-    if (difference[HALF_W])
+  // whole entry pairs left after the pending head, capped at the longest packet
+  function automatic logic [LIMIT_W-1:0] fit_limit(input logic [REACH_W-1:0] reach, input logic [4:0] taken);
+    logic [REACH_W:0] difference;
+    difference = {1'b0, reach} - (REACH_W+1)'(taken);
+    if (difference[REACH_W])
       return '0;
-    else if (difference[HALF_W-1:0] >= HALF_W'(8))
+    else if (difference[REACH_W-1:0] >= REACH_W'(16))
       return LIMIT_W'(8);
     else
-      return difference[LIMIT_W-1:0];
-  endfunction
-
-  // (a + b) / 2 without the carry chain of the full sum
-  function automatic logic [HALF_W-1:0] half_sum(input logic [4:0] a, input logic [4:0] b);
-    return HALF_W'(a[4:1]) + HALF_W'(b[4:1]) + HALF_W'(a[0] & b[0]);
+      return difference[LIMIT_W:1];
   endfunction
 
   // grant register (cycle 5)
@@ -154,6 +149,7 @@ module switch_alloc
   logic [2:0]       select_length_q[PORTS];
   logic             head_delay_q   [PORTS];
   logic [2:0]       length_delay_q [LINKS];
+  logic [2:0]       vc_delay_q     [LINKS];
 
   // link output state
   logic [OCC_W-1:0]   reserved_q   [LINKS][NUM_VC];
@@ -161,7 +157,8 @@ module switch_alloc
   logic               busy_q       [LINKS][NUM_VC];
   logic               busy_next    [LINKS][NUM_VC];
   logic               escape_open_q [PORTS][1:0];
-  logic [HALF_W-1:0]  half_avail_q [LINKS][NUM_VC];
+  logic [4:0]         own_free_q   [LINKS][NUM_VC];
+  logic [REACH_W-1:0] reach_q      [LINKS][NUM_VC];
   logic [SPACE_W-1:0] space_q      [LINKS];
   logic               space_ge1_q  [LINKS];
   logic               space_ge2_q  [LINKS];
@@ -222,13 +219,20 @@ module switch_alloc
   end
 
   // Every head looks up its fit in tables built once per output. A limit
-  // counts half-entries: a head of length field L fits while L < limit. The
-  // limits take off the heads granted in the last two cycles, which the
-  // mirror behind half_avail_q does not hold yet. A head in the cycle just
-  // ending is covered by the no-head-after-head rule instead.
-  logic [3:0]         pending_half   [LINKS];
+  // counts entry pairs: a head of length field L fits while L < limit. The
+  // entries that a VC can reach lack a head granted in the last two cycles,
+  // which takes its own VC's free entries first and the pool after them, so
+  // the tables take it off exactly. A head in the cycle just ending is
+  // covered by the no-head-after-head rule instead.
+  logic               pending        [LINKS];
+  logic [2:0]         pending_vc     [LINKS];
+  logic [4:0]         pending_flits  [LINKS];
+  logic [4:0]         pending_own    [LINKS];
+  logic [4:0]         pending_spill  [LINKS];
+  logic [4:0]         taken          [LINKS][NUM_VC];
+  logic [LIMIT_W-1:0] vc_limit       [LINKS][NUM_VC];
   logic               vc_free        [LINKS][NUM_VC];
-  logic [HALF_W-1:0]  best_half      [LINKS];
+  logic [LIMIT_W-1:0] best_limit     [LINKS];
   logic [2:0]         best_vc        [LINKS];
   logic [LIMIT_W-1:0] adaptive_limit [LINKS];
   logic [LIMIT_W-1:0] escape_limit   [LINKS][2];
@@ -242,23 +246,33 @@ module switch_alloc
       end
     end
 
-    // heads not yet in the mirror
+    // head not yet in the mirror, and what it takes from each VC's reach
     for (int o = 0; o < LINKS; o++) begin
-      if (select_head_q[o])
-        pending_half[o] = {1'b0, select_length_q[o]} + 4'd1;
-      else if (head_delay_q[o])
-        pending_half[o] = {1'b0, length_delay_q[o]} + 4'd1;
-      else
-        pending_half[o] = 4'd0;
+      pending[o] = select_head_q[o] | head_delay_q[o];
+      pending_vc[o] = select_head_q[o] ? select_vc_q[o] : vc_delay_q[o];
+      pending_flits[o] = packet_flits(select_head_q[o] ? select_length_q[o] : length_delay_q[o]);
+      pending_own[o] = '0;
+      for (int w = 0; w < NUM_VC; w++)
+        pending_own[o] = pending_own[o] | ({5{pending_vc[o] == 3'(w)}} & own_free_q[o][w]);
+      pending_spill[o] = (pending_flits[o] > pending_own[o]) ? pending_flits[o] - pending_own[o] : '0;
+      for (int w = 0; w < NUM_VC; w++) begin
+        if (!pending[o])
+          taken[o][w] = '0;
+        else if (pending_vc[o] == 3'(w))
+          taken[o][w] = pending_flits[o];
+        else
+          taken[o][w] = pending_spill[o];
+        vc_limit[o][w] = fit_limit(reach_q[o][w], taken[o][w]);
+      end
     end
 
     // roomiest free adaptive VC, so one compare per head covers them all
     for (int o = 0; o < LINKS; o++) begin
-      best_half[o] = '0;
+      best_limit[o] = '0;
       best_vc[o] = 3'(FIRST_ADAPTIVE);
       for (int w = FIRST_ADAPTIVE; w < NUM_VC; w++) begin
-        if (vc_free[o][w] && half_avail_q[o][w] > best_half[o]) begin
-          best_half[o] = half_avail_q[o][w];
+        if (vc_free[o][w] && vc_limit[o][w] > best_limit[o]) begin
+          best_limit[o] = vc_limit[o][w];
           best_vc[o] = 3'(w);
         end
       end
@@ -266,9 +280,9 @@ module switch_alloc
 
     // fill the tables
     for (int o = 0; o < LINKS; o++) begin
-      adaptive_limit[o] = fit_limit(best_half[o], pending_half[o]);
+      adaptive_limit[o] = best_limit[o];
       for (int c = 0; c < 2; c++)
-        escape_limit[o][c] = fit_limit(half_avail_q[o][c], pending_half[o]);
+        escape_limit[o][c] = vc_limit[o][c];
     end
   end
 
@@ -674,8 +688,10 @@ module switch_alloc
         if (output_grant[o][i])
           select_length_q[o] <= winner_length[i];
     end
-    for (int o = 0; o < LINKS; o++)
+    for (int o = 0; o < LINKS; o++) begin
       length_delay_q[o] <= select_length_q[o];
+      vc_delay_q[o] <= select_vc_q[o];
+    end
   end
 
   for (genvar i = 0; i < PORTS; i++) begin : gen_grant_out
@@ -768,7 +784,7 @@ module switch_alloc
     logic [OCC_W-1:0] claim    [NUM_VC];
     logic [OCC_W+2:0] claimed;
     logic [OCC_W-1:0] pool_free;
-    logic [4:0]       pool_reach;
+    logic [REACH_W-1:0] pool_reach;
     logic [7:0]       adaptive_total;
     logic             link_ready;
 
@@ -788,7 +804,7 @@ module switch_alloc
         pool_free = '0;
       else
         pool_free = OCC_W'(BUFFER_DEPTH - int'(claimed));
-      pool_reach = (pool_free >= OCC_W'(VC_RESERVE)) ? 5'(VC_RESERVE) : pool_free[4:0];
+      pool_reach = (pool_free >= OCC_W'(2 * VC_RESERVE)) ? REACH_W'(2 * VC_RESERVE) : pool_free[REACH_W-1:0];
       adaptive_total = 8'(pool_free);
       for (int w = FIRST_ADAPTIVE; w < NUM_VC; w++)
         adaptive_total = adaptive_total + 8'(own_free[w]);
@@ -799,13 +815,17 @@ module switch_alloc
       if (!rst_n) begin
         link_up_q[o] <= 1'b0;
         free_adaptive_q[o] <= '0;
-        for (int w = 0; w < NUM_VC; w++)
-          half_avail_q[o][w] <= '0;
+        for (int w = 0; w < NUM_VC; w++) begin
+          own_free_q[o][w] <= '0;
+          reach_q[o][w] <= '0;
+        end
       end else begin
         link_up_q[o] <= link_up[o];
         free_adaptive_q[o] <= link_ready ? adaptive_total : 8'd0;
-        for (int w = 0; w < NUM_VC; w++)
-          half_avail_q[o][w] <= link_ready ? half_sum(own_free[w], pool_reach) : '0;
+        for (int w = 0; w < NUM_VC; w++) begin
+          own_free_q[o][w] <= link_ready ? own_free[w] : '0;
+          reach_q[o][w] <= link_ready ? REACH_W'(own_free[w]) + pool_reach : '0;
+        end
       end
     end
 
