@@ -112,17 +112,18 @@ In a restart word (``restart=1``) the reverse word's NAK bit means *final* and t
      - to DRAIN on a good restart word with final=1 while its own final is 1
    * - DRAIN
      - restart, final 1, drain 1
-     - to UP on a good ``restart=0`` word or a good restart word with drain=1, once the restart hold has run out; back to REQUEST on a good restart word with final=0
+     - to UP on a good restart word with drain=1, once the restart hold has run out; back to REQUEST on a good restart word with final=0 or a good ``restart=0`` word
    * - UP
      - ``restart=0``, flits
      - to ECHO on a good restart word with drain=0; a restart word with drain=1 is ignored, counts included
 
 A core reset puts the link in RESET, and so does clearing ``route_enable`` in any state. REQUEST follows RESET, and ECHO follows UP when the neighbor asks for a restart. The two behave alike and differ only in how they were entered, so a node whose core was reset and a node that only answers go through the same steps.
 
-Three mechanisms keep words of an earlier restart from being taken for current ones.
+Four mechanisms keep words of an earlier restart from being taken for current ones.
 
 - **Restart hold.** Every *round start* (core reset, ``route_enable`` cleared, or leaving UP) loads a counter with ``REPLAY_TIMEOUT``. While it runs, no word anchors the link and DRAIN cannot move to UP. By then every word that the neighbor sent before it could see this end's new state has arrived, and every head that the allocator granted while it still saw the link up has reached ``link_tx``. The allocator sees the link leave UP up to three cycles late, and a grant takes six more cycles to reach ``link_tx``.
 - **Anchor.** An end sets final only after it has received a good restart word once its hold ran out. The neighbor sends restart words only while it is not up, so the anchor proves that the neighbor has left UP and cleared its state since this end's round start. Every round start clears the anchor.
+- **Drain exit.** DRAIN goes up only on the neighbor's drain word, and the allocator takes that word's counts as ``reserved`` in the same cycle. The neighbor sends drain words only in DRAIN, after its poisoned completion and before it can accept a flit, so they carry its final counts of its current round. A ``restart=0`` word can come from a round of the neighbor whose restart words were all lost, for example after its core reset, and its counts say nothing of that round's ``write_count``. In DRAIN it therefore sends this end back to REQUEST, which is not a round start, and the neighbor answers from ECHO with its current counts. A lossless link never takes this step, because the neighbor sends at least one drain word before its first ``restart=0`` word.
 - **Fresh counts.** ``cr_link_up`` rises only with the first good ``restart=0`` word received in UP, so ``read`` is current before any head is granted. The counts of a drain word received in UP are not passed to the allocator, because they would set ``reserved`` back to a value from before this end's own grants.
 
 Leaving UP, or clearing ``route_enable`` while up, clears the link state:
