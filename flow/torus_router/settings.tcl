@@ -125,8 +125,10 @@ set clock_max_skew 0
 # the tree builder's own choice of buffers, unless a list is given
 set clock_tree_buffers {}
 set hold_margin 10
-# setup and hold slack that the routed ECO aims to keep
-set eco_setup_margin 0
+# Setup and hold slack that the routed ECO aims to keep. Hold padding sized on the global
+# routes can leave a link input short of setup once routed, and a setup margin lets the ECO take
+# some of it out again (the grade's settings give the case).
+set eco_setup_margin 10
 set eco_hold_margin [expr {$hold_margin / 2.0}]
 # how much earlier than the constraints the ECO holds the chain inputs in shift, in ps
 set eco_scan_input_early 0
