@@ -123,7 +123,7 @@ Four mechanisms keep words of an earlier restart from being taken for current on
 
 - **Restart hold.** Every *round start* (a core reset, a change of ``route_enable`` from 1 to 0, or leaving UP) starts a counter from 0, and the hold lasts until the counter reaches the current ``REPLAY_TIMEOUT``, so a write of ``REPLAY_TIMEOUT`` during a hold takes effect at once. Writing 0 to ``route_enable`` while it is 0 changes nothing. While the hold lasts, no word anchors the link and DRAIN cannot move to UP. By then every word that the neighbor sent before it could see this end's new state has arrived, and every head that the allocator granted while it still saw the link up has reached ``link_tx``. The allocator sees the link leave UP up to three cycles late, and a grant takes six more cycles to reach ``link_tx``.
 - **Anchor.** An end sets final only after it has received a good restart word once its hold ran out. The neighbor sends restart words only while it is not up, so the anchor proves that the neighbor has left UP and cleared its state since this end's round start. Every round start clears the anchor.
-- **Drain exit.** DRAIN goes up only on the neighbor's drain word, and the allocator takes that word's counts as ``reserved`` in the same cycle. The neighbor sends drain words only in DRAIN, after its poisoned completion and before it can accept a flit, so they carry its final counts of its current round. A ``restart=0`` word can come from a round of the neighbor whose restart words were all lost, for example after its core reset, and its counts say nothing of that round's ``write_count``. In DRAIN it therefore sends this end back to REQUEST, which is not a round start, and the neighbor answers from ECHO with its current counts. A lossless link never takes this step, because the neighbor sends at least one drain word before its first ``restart=0`` word.
+- **Drain exit.** DRAIN goes up only on the neighbor's drain word, whose counts reload ``reserved`` before the allocator sees the link up. The neighbor sends drain words only in DRAIN, after its poisoned completion and before it can accept a flit, so they carry its final counts of its current round. A ``restart=0`` word can come from a round of the neighbor whose restart words were all lost, for example after its core reset, and its counts say nothing of that round's ``write_count``. In DRAIN it therefore sends this end back to REQUEST, which is not a round start, and the neighbor answers from ECHO with its current counts. A lossless link never takes this step, because the neighbor sends at least one drain word before its first ``restart=0`` word.
 - **Fresh counts.** ``cr_link_up`` rises only with the first good ``restart=0`` word received in UP, so ``read`` is current before any head is granted. The counts of a drain word received in UP are not passed to the allocator, because they would set ``reserved`` back to a value from before this end's own grants.
 
 Leaving UP, or clearing ``route_enable`` while up, clears the link state:
@@ -289,6 +289,8 @@ Each partition pushes one descriptor per head and one event per flit written, ea
 Allocation runs in one cycle from registered requests to the registered grant. Because the request registers are written in the same cycle as a grant, they lack that grant, so each input VC registers two requests: one for the flit at its front, and one for the flit behind it in case the front one is granted now. In the next cycle the grant register selects between the two. This is what lets the allocator grant the next head in the cycle after a tail (R2) and never grant a flit twice (R1). The same correction holds for the transmit-space and reception FIFO counts, which lag the grant register by one cycle, so a grant in the previous cycle costs one more entry.
 
 The downstream occupancy behind a head's fit check lacks the head granted in the cycle just ending. After a head grant to an output, no head is granted to that output in the next cycle (second review, case 4), and body flits still go. Without this stall the model overfills the downstream buffer with two heads to different VCs in consecutive cycles, and puts two packets on one output VC.
+
+The occupancy also lacks a head granted two or three cycles earlier, and the fit check takes that head off exactly. The check registers, for each downstream VC, its own free entries and the entries that it can reach, its own free entries plus the free pool capped at 32. The earlier head takes its packet's flits from its own VC's reach, and from every other VC's reach only the flits that it spills into the pool beyond its VC's free entries. A head of ``L`` flits fits where ``L`` is at most what is left, which is the rule above, so the next head on an output is granted in the cycle after a tail whenever the rule allows it. An adaptive head takes the free adaptive VC with the most entries left.
 
 Credit loop
 ~~~~~~~~~~~
