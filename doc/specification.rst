@@ -290,7 +290,7 @@ Allocation runs in one cycle from registered requests to the registered grant. B
 
 The downstream occupancy behind a head's fit check lacks the head granted in the cycle just ending. After a head grant to an output, no head is granted to that output in the next cycle (second review, case 4), and body flits still go. Without this stall the model overfills the downstream buffer with two heads to different VCs in consecutive cycles, and puts two packets on one output VC.
 
-The occupancy also lacks a head granted two or three cycles earlier, and the fit check takes that head off exactly. The check registers, for each downstream VC, its own free entries and the entries that it can reach, its own free entries plus the free pool capped at 32. The earlier head takes its packet's flits from its own VC's reach, and from every other VC's reach only the flits that it spills into the pool beyond its VC's free entries. A head of ``L`` flits fits where ``L`` is at most what is left, which is the rule above, so the next head on an output is granted in the cycle after a tail whenever the rule allows it. An adaptive head takes the free adaptive VC with the most entries left.
+The occupancy also lacks a head granted two or three cycles earlier, and the fit check takes that head off exactly. The check registers, for each downstream VC, its own free entries and the entries that it can reach, its own free entries plus the free pool capped at 32. The earlier head takes its packet's flits from its own VC's reach, and from every other VC's reach only the flits that it spills into the pool beyond its VC's free entries. A head of ``L`` flits fits where ``L`` is at most what is left, which is the rule above, so the next head on an output is granted in the cycle after a tail whenever the rule allows it.
 
 Credit loop
 ~~~~~~~~~~~
