@@ -15,12 +15,10 @@ view is taken from the routed layout of its level (``build/LEVEL/6_final.odb``) 
 extraction, which are read and never written. Set ``HANDOFF_DIR`` to write the views to another
 folder. Each corner's model and each mode's constraints are written in a router session of their
 own, and the working files and logs go to ``work`` beside the two level folders.
-The top of release 2.2 is release 2.1's routed top after ECO 1 (see ECO 1 below). ``make
-handoff`` also runs ``make eco1-handoff``, which writes its views with the same scripts into ``build/handoff_eco1/torus_router``
-and links ``build/handoff_eco1/link_port`` to the partition's views, which the change leaves as
-they are. These two folders hold the current views. ``build/handoff/torus_router`` holds release
-2.1's top before the change. The views in the table were built by the release run of commit
-``73144d1`` (the runs' record of release 2.2), whose checks of the 20 views in each set passed.
+These are the 850 MHz part's views. ``make handoff`` also writes the 950 MHz grade's, with the
+same scripts, into ``build/handoff_950`` (see the 950 MHz grade below). The views in the table
+were built by release 4.0's run (the runs' record of release 4.0), whose checks of the 20 views
+in each set passed.
 
 .. list-table::
    :header-rows: 1
@@ -348,26 +346,20 @@ inputs, so a flop that a change uses needs its clock routed from the nearest lea
 ECO 1
 -----
 
-ECO 1 changes two behaviours of the register port on release 2.1's routed top, as a
-metal-only change on the spare cells: a write to ``LINK_ERRORS`` or ``RECEIVE_POISON`` restarts
-the counters with the event of its own cycle, and ``STATUS[2]`` holds a lost lock until
-software clears it. Both are specified in the interface document (register port). No cell was
-added, removed, moved or resized, and the partition is unchanged.
-
-The change uses 73 spare cells in 13 groups of the top. The spares list in
-``build/handoff_eco1/torus_router`` marks each of them, and 727 cells stay free, 67 groups of
-them untouched. The flop of group 72 (``spare_72_9_SDFHx1``) now holds ``STATUS[2]``. Its clock
-comes from the nearest leaf of the management tree, and its SE and SI stay tied low, so it
-stays outside the scan chains and scan neither loads nor observes it. The groups used lie
-over ``u_core_regs`` and ``u_reg_port``, which leaves fewer spares there for a later
-change than elsewhere.
+ECO 1 changed two behaviours of the register port on release 2.1's routed top, as a metal-only
+change on 73 spare cells: a write to ``LINK_ERRORS`` or ``RECEIVE_POISON`` restarts the counters
+with the event of its own cycle, and ``STATUS[2]`` holds a lost lock until software clears it.
+Both are specified in the interface document (register port). From release 4.0 on, both levels
+of both grades are laid out from RTL that holds the change, so every spare group is free again.
+ECO 1's script, patches and configuration stay in the tree (``eco/``, ``flow/eco1.mk``,
+``signoff/torus_router_eco1.toml``) outside the build, and run at commit ``95fb18f``.
 
 The 950 MHz grade
 -----------------
 
 Release 3.0 adds a 950 MHz speed grade of the block, ``link_port_950`` and ``torus_router_950``.
-It has release 2.2's function (ECO 1 included), the same outline, pins, bumps and supplies, and
-the same ports and registers, on new layouts closed at 1.052 ns. ``make handoff`` writes its views
+It has the 850 MHz part's function, outline, pins, bumps and supplies, ports and registers, on
+layouts of its own closed at 1.052 ns. ``make handoff`` writes its views
 with the same scripts into ``build/handoff_950/link_port`` and ``build/handoff_950/torus_router``.
 
 .. list-table:: Hand-off sets
@@ -377,15 +369,12 @@ with the same scripts into ``build/handoff_950/link_port`` and ``build/handoff_9
    * - folder
      - what it holds
      - use it for
-   * - ``build/handoff_eco1``
-     - release 2.2: release 2.1's top after ECO 1, with the 850 MHz partition's views linked
+   * - ``build/handoff``
+     - the 850 MHz grade, both levels
      - the 850 MHz part
    * - ``build/handoff_950``
-     - release 3.0's 950 MHz grade, both levels
+     - the 950 MHz grade, both levels
      - the 950 MHz part
-   * - ``build/handoff``
-     - release 2.1's top before ECO 1, with the 850 MHz partition
-     - reference only
 
 The grade starts at 850 MHz, because ``PLL_CONFIG`` resets to ``12'h111``, and runs at 950 MHz
 once software has written ``12'h113`` (19/2 times the 100 MHz reference). The write drops lock,
