@@ -51,7 +51,7 @@ remove_fillers
 global_route -start_incremental
 source $::env(FLOW_DIR)/torus_router/partition_clock.tcl
 rebalance_partition_taps
-repair_design
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 detailed_placement
