@@ -51,7 +51,20 @@ remove_fillers
 global_route -start_incremental
 source $::env(FLOW_DIR)/torus_router/partition_clock.tcl
 rebalance_partition_taps
-repair_design -slew_margin $eco_slew_margin
+
+# Repair the test-mode and scan-enable trees with no constant on them
+# Sign-off judges slew on these nets as if they switched, while a constant from the case
+# analysis stops the timer's slews at them, so repair sees them only with it lifted.
+foreach mode {func scan} {
+  set_mode $mode
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
+set_mode func
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_mode scan
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+set_mode func
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 detailed_placement

@@ -129,9 +129,6 @@ set hold_margin 10
 # routes can leave a link input short of setup once routed, and a setup margin lets the ECO take
 # some of it out again (the grade's settings give the case).
 set eco_setup_margin 10
-# Sign-off read 213 ps on a routed test_mode branch where the router's own extraction kept it
-# under the 200 ps limit, so the ECO keeps 10% of each slew limit in hand.
-set eco_slew_margin 10
 set eco_hold_margin [expr {$hold_margin / 2.0}]
 # how much earlier than the constraints the ECO holds the chain inputs in shift, in ps
 set eco_scan_input_early 0
