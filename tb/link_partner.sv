@@ -151,6 +151,17 @@ package link_partner_pkg;
     int pause_at;
     int corrupt_flits_in;
 
+    // flits of these vcs stay in the buffer while the others are read
+    bit [NUM_VC-1:0] held_vcs;
+
+    // long reverse-word losses across a restart: words to the router lost from its first final
+    // word on, and words from the router lost from this neighbor's entry into DRAIN until the
+    // bench ends the loss, also while the router is in reset
+    int final_loss_out;
+    bit drain_loss_in;
+    bit reverse_in_lost;
+    int reverse_in_lost_words;
+
     // router link state seen on its reverse words
     bit router_down;
     bit router_gone;
@@ -163,6 +174,7 @@ package link_partner_pkg;
     int router_drain_words;
     int router_normal_words;
     bit router_drain_seen;
+    bit router_final_seen;
     int drain_into_up;
     int forward_jumps;
     int ack_jumps;
@@ -241,6 +253,11 @@ package link_partner_pkg;
       release_flits = 0;
       pause_at = -1;
       corrupt_flits_in = 0;
+      held_vcs = '0;
+      final_loss_out = 0;
+      drain_loss_in = 1'b0;
+      reverse_in_lost = 1'b0;
+      reverse_in_lost_words = 0;
       router_down = 1'b1;
       router_gone = 1'b0;
       first_flit_due = 1'b0;
@@ -294,6 +311,7 @@ package link_partner_pkg;
       router_restart_words = 0;
       router_final_words = 0;
       router_drain_seen = 1'b0;
+      router_final_seen = 1'b0;
       drain_into_up = 0;
       forward_jumps = 0;
       ack_jumps = 0;
@@ -439,10 +457,11 @@ package link_partner_pkg;
       return state != LINK_RESET && anchored && restart_final;
     endfunction
 
-    function void link_up(bit with_counts);
+    // up on a drain word, with the router's read counts still to come
+    function void link_up();
       state = LINK_UP;
       router_gone = 1'b0;
-      fresh = with_counts;
+      fresh = 1'b0;
       expect_restart = 1'b0;
       last_router_seq_valid = 1'b0;
       idle_seq_valid = 1'b0;
@@ -537,6 +556,8 @@ package link_partner_pkg;
       end
       if (!word[REV_RESTART])
         router_normal_words++;
+      if (word[REV_RESTART] && word[REV_NAK])
+        router_final_seen = 1'b1;
       if (word[REV_RESTART] && word[REV_ACK]) begin
         router_drain_words++;
         router_drain_seen = 1'b1;
@@ -597,7 +618,7 @@ package link_partner_pkg;
               state = LINK_DRAIN;
           LINK_DRAIN:
             if (word[REV_ACK] && hold_left == 0 && drain_done())
-              link_up(1'b0);
+              link_up();
             else if (!word[REV_NAK])
               state = LINK_REQUEST;
           default: ;
@@ -607,9 +628,11 @@ package link_partner_pkg;
       for (int v = 0; v < NUM_VC; v++)
         mirror_read[v] = int'(word[REV_COUNT + 8*v +: 8]);
       case (state)
+        // A restart=0 word in DRAIN may be left from the router's earlier round, so it sends
+        // this end back to REQUEST with its anchor and hold kept, and the router then answers
+        // with its current counts (specification, Link restart).
         LINK_DRAIN:
-          if (hold_left == 0 && drain_done())
-            link_up(1'b1);
+          state = LINK_REQUEST;
         LINK_UP: begin
           fresh = 1'b1;
           handle_ack(int'(word[REV_ACK +: SEQ_W]), word[REV_NAK]);
@@ -830,17 +853,26 @@ package link_partner_pkg;
     // read one flit out of the input buffer
     function void consume();
       int vc;
+      int index;
       if (consume_hold && release_flits == 0)
         return;
       if (buffer_vc.size() == 0)
         return;
+
+      // oldest flit of a vc that is not held
+      index = 0;
+      while (index < buffer_vc.size() && held_vcs[buffer_vc[index]])
+        index++;
+      if (index == buffer_vc.size())
+        return;
       if (consume_hold)
         release_flits--;
-      else if (consume_level >= 0 && occupancy[buffer_vc[0]] <= consume_level)
+      else if (consume_level >= 0 && occupancy[buffer_vc[index]] <= consume_level)
         return;
       else if (consume_level < 0 && !chance(consume_per_mille))
         return;
-      vc = buffer_vc.pop_front();
+      vc = buffer_vc[index];
+      buffer_vc.delete(index);
       read_count[vc] = (read_count[vc] + 1) & 255;
       occupancy[vc]--;
     endfunction
@@ -1202,6 +1234,7 @@ package link_partner_pkg;
       bit reverse_clean;
       reverse_word_t reverse_built;
       int expected_before;
+      link_state_t state_before;
 
       // words from the router through the PHY
       forward_line_in.push_back(forward_pins);
@@ -1245,8 +1278,25 @@ package link_partner_pkg;
       if (blackout_reverse_in > 0)
         blackout_reverse_in--;
 
+      // words from the router lost whatever its state
+      if (reverse_in_lost && !reverse_injected) begin
+        reverse_seen = flip_reverse(reverse_seen);
+        reverse_injected = 1'b1;
+        reverse_in_lost_words++;
+      end
+
       // receive
+      state_before = state;
       process_reverse(reverse_seen, reverse_injected);
+      if (final_loss_out > 0 && router_final_seen) begin
+        blackout_reverse_out = final_loss_out;
+        final_loss_out = 0;
+      end
+      if (drain_loss_in && state == LINK_DRAIN && state_before != LINK_DRAIN) begin
+        reverse_in_lost = 1'b1;
+        reverse_in_lost_words = 0;
+        drain_loss_in = 1'b0;
+      end
       expected_before = expected_seq;
       process_forward(forward_seen, forward_injected, router_forward);
       if (live && state == LINK_UP)
@@ -1340,6 +1390,7 @@ package link_partner_pkg;
       return drop_mode || corrupt_forward_out != 0 || corrupt_reverse_out != 0 || corrupt_forward_in != 0
              || corrupt_reverse_in != 0 || blackout_reverse_out != 0 || blackout_reverse_in != 0
              || corrupt_restart_out != 0 || corrupt_restart_in != 0 || corrupt_flits_in != 0 || suppress_reverse
+             || final_loss_out != 0 || reverse_in_lost
              || corrupt_forward_at >= cycle || corrupt_incoming_at >= cycle
              || nak_probes != 0 || paired_probes != 0 || probe_stage != PROBE_IDLE || timeout_probes != 0
              || timeout_stage != 0;

@@ -608,6 +608,7 @@ module torus_router_tb;
       partner[p].expect_restart = 1'b1;
       partner[p].injected_forward_out = 0;
       partner[p].injected_reverse_out = 0;
+      partner[p].rewinds_seen = 0;
     end
     for (int k = 0; k < 2; k++) begin
       injector[k].reset_abort();
@@ -2817,11 +2818,13 @@ module torus_router_tb;
       report_error($sformatf("link %s: neighbor read_count[0] is %0d, not 200", port_label(port),
                              partner[port].read_count[0]));
 
-    // the router goes up on the neighbor's drain words and must wait for its restart=0 word
+    // The router goes up on the neighbor's drain words and must wait for its restart=0 word.
+    // The neighbor still in DRAIN takes the router's restart=0 words back to REQUEST, and the
+    // router answers with a second round.
     partner[port].drain_linger = 50;
     start = cycle;
     partner[port].restart_link(0);
-    wait_link(port, start, up_limit(port, 128) + 50, "the neighbor reset");
+    wait_link(port, start, 2 * up_limit(port, 128) + 50, "the neighbor reset");
     partner[port].drain_linger = 0;
     wait_cycles(100);
     stop_traffic();
