@@ -233,6 +233,7 @@ package bench_pkg;
     int output_vc;
     int expected_port;
     longint unsigned head_cycle;
+    longint unsigned arrival_cycle;
 
     function new(int id, int source, int x, int y, int z, int length_code, bit receive_select, bit adaptive);
       this.id = id;
@@ -260,6 +261,7 @@ package bench_pkg;
       this.output_vc = -1;
       this.expected_port = -1;
       this.head_cycle = 0;
+      this.arrival_cycle = 0;
     endfunction
 
     function flit_t flit(int index);
@@ -303,6 +305,10 @@ package bench_pkg;
     int class_continuing;
     bit check_expected_port;
 
+    // sources of the heads that leave on one port while measuring
+    int watch_port;
+    int watch_sources [$];
+
     function new();
       next_id = 1;
       delivered_intact = 0;
@@ -314,6 +320,7 @@ package bench_pkg;
       class_crossing = 0;
       class_continuing = 0;
       check_expected_port = 1'b0;
+      watch_port = -1;
     endfunction
 
     function packet create(int source, int x, int y, int z, int length_code, bit receive_select, bit adaptive);
@@ -366,6 +373,9 @@ package bench_pkg;
                                item.flit(0)));
       item.output_port = port;
       item.output_vc = vc;
+      item.arrival_cycle = cycle;
+      if (measuring && port == watch_port)
+        watch_sources.push_back(item.source);
       arrival_vc = item.source < HOST_FIRST ? item.vc : 0;
       route_reference(item.flit(0), item.source, arrival_vc, local_route, local_port, productive, escape_port,
                       escape_class);

@@ -188,6 +188,11 @@ module torus_router_tb;
   int stream_target;
   int stream_length;
   int stream_vc;
+
+  // length codes that the first stream source repeats in turn, and the second source's own length
+  int stream_pattern [$];
+  int stream_turn;
+  int stream_second_length;
   real expected_core_period;
 
   // PLL_CONFIG as the part holds it, from the bench's own writes and from core resets, and the
@@ -431,6 +436,7 @@ module torus_router_tb;
 
   function automatic void top_up_traffic();
     packet item;
+    int length_code;
     if (traffic_mode == TRAFFIC_NONE || traffic_budget <= 0)
       return;
     for (int source = 0; source < 8; source++) begin
@@ -442,7 +448,14 @@ module torus_router_tb;
             item = make_packet(source, workload_target[source], random_range(length_low, length_high),
                                chance(adaptive_per_mille));
           TRAFFIC_STREAM: begin
-            item = make_packet(source, stream_target, stream_length, 1'b0);
+            length_code = stream_length;
+            if (source == stream_source && stream_pattern.size() > 0) begin
+              length_code = stream_pattern[stream_turn % stream_pattern.size()];
+              stream_turn++;
+            end else if (source == stream_second_source && stream_second_length >= 0) begin
+              length_code = stream_second_length;
+            end
+            item = make_packet(source, stream_target, length_code, 1'b0);
             item.vc = stream_vc;
           end
           default:
@@ -1184,13 +1197,42 @@ module torus_router_tb;
       end
   endtask
 
+  // single-vc stream of 16-flit packets from injection port 0 to xp at a PHY latency of P cycles
+  // each way
+  task automatic credit_loop_phase(int latency);
+    int window;
+    partner[PORT_XP].set_replay_timeout(128);
+    set_link_latency(PORT_XP, latency);
+    stream_source = HOST_FIRST;
+    stream_target = PORT_XP;
+    stream_length = 7;
+    stream_vc = 0;
+    queue_limit = 4;
+    tie_per_mille = 0;
+    start_traffic(TRAFFIC_STREAM, 100000);
+    wait_cycles(400);
+    window = 1600;
+    measure_window(window);
+    stop_traffic();
+    $display("credit loop at P = %0d: %0d flits in %0d cycles, %0.4f flits per cycle at xp", latency,
+             partner[PORT_XP].window_received, window, real'(partner[PORT_XP].window_received) / window);
+    drain(3000);
+  endtask
+
   task automatic run_stream();
     int source;
     int target;
     int length_code;
     int vc;
+    int latency;
     configure_node(4, 4, 4, 8, 8, 8, 0, 0, 0);
     wait_links_up();
+
+    // the credit loop at one PHY latency, outside the regular runs
+    if ($value$plusargs("loop_latency=%d", latency)) begin
+      credit_loop_phase(latency);
+      return;
+    end
 
     // one phase chosen on the command line
     if ($value$plusargs("stream_source=%d", source)) begin
@@ -3090,6 +3132,175 @@ module torus_router_tb;
     case_end();
   endtask
 
+  // bring the neighbor's write count on vc 0 to a given value with packets from injection port 0
+  task automatic set_neighbor_write_count(int port, int count);
+    packet item;
+    int flits;
+    flits = (count - partner[port].write_count[0]) & 255;
+    while (flits > 0) begin
+      item = make_packet(HOST_FIRST, port, flits >= 16 ? 7 : flits / 2 - 1, 1'b0);
+      flits -= item.flits;
+      send(item);
+    end
+    drain(3000);
+    $display("%0.3f ns: neighbor %s write_count[0] %0d", $realtime, port_label(port), partner[port].write_count[0]);
+    if (partner[port].write_count[0] != count)
+      report_error($sformatf("link %s: neighbor write_count[0] is %0d, not %0d", port_label(port),
+                             partner[port].write_count[0], count));
+  endtask
+
+  // bring the router's write count on one input vc to a given value with packets from the neighbor
+  task automatic set_router_write_count(int port, int vc, int count);
+    packet item;
+    int flits;
+    flits = (count - partner[port].mirror_reserved[vc]) & 255;
+    while (flits > 0) begin
+      item = make_packet(port, HOST_FIRST, flits >= 16 ? 7 : flits / 2 - 1, 1'b0);
+      item.vc = vc;
+      flits -= item.flits;
+      send(item);
+    end
+    drain(3000);
+    $display("%0.3f ns: router %s write_count[%0d] %0d by the neighbor's mirror", $realtime, port_label(port), vc,
+             partner[port].mirror_reserved[vc]);
+  endtask
+
+  // With the neighbor reading nothing, 16-flit packets on vc 0 must fill its buffer exactly to the
+  // pool rule, its own 16 entries and the whole pool, and then stop. A mirror that counts entries
+  // on an empty vc stops them short (specification, Credit counts and the shared buffer).
+  task automatic fill_to_rule(int port);
+    packet item;
+    int last;
+    int quiet;
+    int waited;
+    quiesce();
+    partner[port].consume_hold = 1'b1;
+    for (int i = 0; i <= (VC_RESERVE + POOL_SIZE) / 16; i++) begin
+      item = make_packet(HOST_FIRST + i % 2, port, 7, 1'b0);
+      send(item);
+    end
+    last = partner[port].received_flits;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 64 && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+      if (partner[port].received_flits != last) begin
+        last = partner[port].received_flits;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    $display("%0.3f ns: neighbor %s reads nothing and holds %0d flits on vc 0", $realtime, port_label(port),
+             partner[port].occupancy[0]);
+    if (partner[port].occupancy[0] != VC_RESERVE + POOL_SIZE)
+      report_error($sformatf("link %s: router filled the neighbor's vc 0 to %0d flits, the pool rule allows %0d",
+                             port_label(port), partner[port].occupancy[0], VC_RESERVE + POOL_SIZE));
+    partner[port].consume_hold = 1'b0;
+    drain(3000);
+  endtask
+
+  // The router is in DRAIN with the neighbor's final word, and every reverse word of the neighbor
+  // is lost from then on. The neighbor has a core reset, so its counts restart at 0, is enabled
+  // 200 cycles later, anchors on the router's drain words, and goes up, and the loss ends while it
+  // sends restart=0 words. The router never saw a restart word of the neighbor's new round, so it
+  // must not take the old write count of 96 as reserved: it must come up with an exact mirror
+  // (specification, Link restart).
+  task automatic case_stale_mirror_in_drain();
+    longint unsigned start;
+    int port;
+    int waited;
+    port = PORT_ZP;
+    case_begin("L10", "neighbor core reset behind 400 lost reverse words while the router waits in DRAIN, write count 96");
+    quiesce();
+    set_neighbor_write_count(port, 96);
+    partner[port].router_final_seen = 1'b0;
+    partner[port].router_drain_seen = 1'b0;
+    partner[port].final_loss_out = 400;
+    disable_routing();
+    enable_routing();
+    wait_router_drain(port);
+    wait_cycles(20);
+    $display("%0.3f ns: router in DRAIN, neighbor %s in %s, %0d of its reverse words left to lose", $realtime,
+             port_label(port), partner[port].state.name(), partner[port].blackout_reverse_out);
+    if (partner[port].blackout_reverse_out == 0 || partner[port].router_ups != 0)
+      report_error($sformatf("link %s: router came up before the neighbor's words were lost", port_label(port)));
+
+    // neighbor core reset and software bring-up
+    partner[port].reset_link();
+    wait_cycles(200);
+    partner[port].enable_link();
+    waited = 0;
+    while (waited < 100 && !partner[port].is_up()) begin
+      wait_cycles(1);
+      waited++;
+    end
+    $display("%0.3f ns: neighbor %s in %s, %0d reverse words left to lose", $realtime, port_label(port),
+             partner[port].state.name(), partner[port].blackout_reverse_out);
+    if (!partner[port].is_up() || partner[port].blackout_reverse_out == 0)
+      report_error($sformatf("link %s: neighbor in %s with %0d lost words to come, expected UP behind the loss",
+                             port_label(port), partner[port].state.name(), partner[port].blackout_reverse_out));
+
+    // the router may answer the neighbor's restart=0 words with a new round
+    partner[port].expect_restart = 1'b1;
+    while (partner[port].blackout_reverse_out > 0)
+      wait_cycles(1);
+    start = cycle;
+    wait_link(port, start, up_limit(port, 128), "the loss ended");
+    wait_links_up();
+    fill_to_rule(port);
+    stream_phase(PORT_ZN, port, 7, 0, 200);
+    settle_link(port);
+    case_end();
+  endtask
+
+  // The same loss with the router as the end that is reset. The neighbor clears and sets its
+  // route_enable, reaches DRAIN with the router's final word, and then loses every reverse word of
+  // the router, across the router's core reset and bring-up, until the router is up and sending
+  // restart=0 words. The neighbor follows the restart rules, so both mirrors must be exact once
+  // the link is up: the neighbor's of the router's write count of 96, and the router's of the
+  // neighbor.
+  task automatic case_stale_mirror_router_reset();
+    longint unsigned start;
+    int port;
+    int waited;
+    port = PORT_YN;
+    case_begin("L11", "router core reset behind a loss of its reverse words while the neighbor waits in DRAIN, write count 96");
+    quiesce();
+    set_router_write_count(port, 0, 96);
+    partner[port].drain_loss_in = 1'b1;
+    partner[port].disable_link();
+    wait_cycles(20);
+    partner[port].enable_link();
+    waited = 0;
+    while (waited < 2000 && !partner[port].reverse_in_lost) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!partner[port].reverse_in_lost)
+      report_error($sformatf("link %s: neighbor never reached DRAIN", port_label(port)));
+
+    // router core reset and software bring-up, then a few restart=0 words lost
+    pulse_core_reset(20, 1'b1);
+    waited = 0;
+    while (waited < 2000 && link_out_fwd[port][FWD_RESTART] !== 1'b0) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(10);
+    partner[port].reverse_in_lost = 1'b0;
+    $display("%0.3f ns: neighbor %s lost %0d reverse words in %s, router up for 10 cycles", $realtime,
+             port_label(port), partner[port].reverse_in_lost_words, partner[port].state.name());
+    start = cycle;
+    wait_link(port, start, up_limit(port, 128), "the loss ended");
+    wait_links_up();
+    fill_to_rule(port);
+    stream_phase(port, PORT_YP, 7, 0, 200);
+    settle_link(port);
+    case_end();
+  endtask
+
   task automatic restart_cases();
     plain_models();
     case_staggered_enable();
@@ -3101,6 +3312,8 @@ module torus_router_tb;
     case_space_across_restart();
     case_ack_beyond_send();
     case_discard_beside();
+    case_stale_mirror_in_drain();
+    case_stale_mirror_router_reset();
     case_summary("restart cases");
     check_error_counters(1'b0);
   endtask
@@ -3397,6 +3610,199 @@ module torus_router_tb;
     case_end();
   endtask
 
+  // length codes in which every ordered pair of the eight lengths follows once, read cyclically
+  // (the lexicographic de Bruijn sequence of order 2, 64 packets and 576 flits)
+  function automatic void pair_sweep(ref int codes [$]);
+    codes.delete();
+    for (int first = 0; first < 8; first++) begin
+      codes.push_back(first);
+      for (int second = first + 1; second < 8; second++) begin
+        codes.push_back(first);
+        codes.push_back(second);
+      end
+    end
+  endfunction
+
+  // One link streams packets whose lengths follow stream_pattern into one output vc, and the
+  // neighbor reads every flit at once. Once warm, both ends must carry a flit in every cycle of
+  // the window, so every head must follow the tail before it at once.
+  task automatic pattern_phase(int source, int target, int vc, int window, string label);
+    int gaps;
+    stream_source = source;
+    stream_target = target;
+    stream_vc = vc;
+    stream_turn = 0;
+    queue_limit = 4;
+    tie_per_mille = 0;
+    gaps = partner[target].tail_gaps;
+    start_traffic(TRAFFIC_STREAM, 100000);
+    wait_cycles(300);
+    measure_window(window);
+    stop_traffic();
+    stream_pattern.delete();
+    gaps = partner[target].tail_gaps - gaps;
+    $display("%0.3f ns: %s, %s to %s on vc %0d: %0d flits in and %0d out in %0d cycles, %0d tail-to-head gaps",
+             $realtime, label, port_label(source), port_label(target), vc, partner[source].window_sent,
+             partner[target].window_received, window, gaps);
+    if (partner[source].window_sent != window || partner[target].window_received != window)
+      report_error($sformatf("%s from %s to %s: %0.4f flits per cycle in, %0.4f out, expected 1.0000", label,
+                             port_label(source), port_label(target), real'(partner[source].window_sent) / window,
+                             real'(partner[target].window_received) / window));
+    drain(3000);
+  endtask
+
+  // The neighbor reads a flit as it arrives, seven cycles sooner than a router, so a PHY latency
+  // of 8 on xp makes the credit loop hold more than 16 flits of a streaming vc. The latency
+  // changes while the neighbor restarts its link.
+  task automatic set_link_latency(int port, int latency);
+    longint unsigned start;
+    partner[port].phy_latency = latency;
+    start = cycle;
+    partner[port].restart_link(0);
+    wait_link(port, start, up_limit(port, 128), "the neighbor restarted");
+    wait_links_up();
+  endtask
+
+  // A streaming vc uses more than its own 16 entries, because the credit loop holds more flits,
+  // and its heads then fit only by the pool rule. A 16-flit head after a 2-flit packet must still
+  // follow its tail at once. The pair window holds 20 pairs, so one idle cycle per pair reads
+  // 0.947 and two read 0.900, and the sweep window covers every pair of lengths once.
+  task automatic case_pairs_at_full_rate();
+    case_begin("A7", "R2 with the pool rule, 16- and 2-flit packets in turn and every pair of lengths, xn to xp on vc 0");
+    quiesce();
+    set_link_latency(PORT_XP, 8);
+    stream_pattern.push_back(7);
+    stream_pattern.push_back(0);
+    pattern_phase(PORT_XN, PORT_XP, 0, 360, "16 and 2 flits in turn");
+    pair_sweep(stream_pattern);
+    pattern_phase(PORT_XN, PORT_XP, 0, 600, "every pair of lengths");
+    case_end();
+  endtask
+
+  // The neighbor on yp holds the flits of the vcs in held_vcs, so that the pool is full and
+  // every other vc has just its own 16 entries. A short packet and a 16-flit packet from two
+  // links then reach the allocator two cycles apart: the long packet's source first sends a
+  // 2-flit packet to a reception port. The short head is granted at once, and the long head
+  // fits in its own vc's entries, so it must go in the cycle after the short tail, although a
+  // head was granted on that output two cycles before (specification, Credit counts and the
+  // shared buffer; Allocator).
+  task automatic head_beside_pending(int short_source, int short_vc, int long_source, bit long_adaptive);
+    packet lead;
+    packet short_packet;
+    packet long_packet;
+    int spacing;
+    lead = make_packet(long_source, HOST_FIRST + 1, 0, 1'b0);
+    lead.vc = NUM_VC - 1;
+    short_packet = make_packet(short_source, PORT_YP, 0, 1'b0);
+    short_packet.vc = short_vc;
+    long_packet = make_packet(long_source, PORT_YP, 7, long_adaptive);
+    long_packet.vc = 0;
+    send(short_packet);
+    send(lead);
+    send(long_packet);
+    wait_cycles(80);
+    spacing = int'(long_packet.arrival_cycle) - int'(short_packet.arrival_cycle);
+    $display("%0.3f ns: yp took a 2-flit head on vc %0d and a 16-flit head on vc %0d %0d cycles later (pool use %0d)",
+             $realtime, short_packet.output_vc, long_packet.output_vc, spacing, pool_use(partner[PORT_YP].occupancy));
+    if (short_packet.output_port != PORT_YP || long_packet.output_port != PORT_YP)
+      report_error($sformatf("link yp: %s or %s did not leave on yp", short_packet.describe(), long_packet.describe()));
+    else if (spacing != 2)
+      report_error($sformatf("link yp: 16-flit head on vc %0d left %0d cycles after a 2-flit head on vc %0d, expected 2",
+                             long_packet.output_vc, spacing, short_packet.output_vc));
+    if (long_adaptive && long_packet.output_vc < ADAPTIVE_FIRST)
+      report_error($sformatf("%s took escape vc %0d though an adaptive vc had room", long_packet.describe(),
+                             long_packet.output_vc));
+  endtask
+
+  task automatic case_head_beside_pending();
+    packet item;
+    case_begin("A8", "16-flit head in its own vc's entries two cycles after a head on another vc, shared pool full");
+    quiesce();
+
+    // adaptive vcs hold 96 flits, then an escape head on vc 0 after one on vc 1
+    partner[PORT_YP].held_vcs = 4'b1100;
+    for (int i = 0; i < 6; i++) begin
+      item = make_packet(HOST_FIRST, PORT_YP, 7, 1'b1);
+      send_and_wait(item, 400);
+    end
+    $display("%0.3f ns: neighbor yp holds %0d and %0d flits on vc 2 and 3", $realtime, partner[PORT_YP].occupancy[2],
+             partner[PORT_YP].occupancy[3]);
+    if (pool_use(partner[PORT_YP].occupancy) != POOL_SIZE)
+      report_error($sformatf("link yp: neighbor pool holds %0d flits, expected %0d", pool_use(partner[PORT_YP].occupancy),
+                             POOL_SIZE));
+    head_beside_pending(PORT_YN, 1, PORT_ZP, 1'b0);
+    partner[PORT_YP].held_vcs = '0;
+    quiesce();
+
+    // vc 1 holds 80 flits, then an adaptive head after one on vc 0
+    partner[PORT_YP].held_vcs = 4'b0010;
+    for (int i = 0; i < 5; i++) begin
+      item = make_packet(PORT_YN, PORT_YP, 7, 1'b0);
+      item.vc = 1;
+      send_and_wait(item, 400);
+    end
+    $display("%0.3f ns: neighbor yp holds %0d flits on vc 1", $realtime, partner[PORT_YP].occupancy[1]);
+    if (pool_use(partner[PORT_YP].occupancy) != POOL_SIZE)
+      report_error($sformatf("link yp: neighbor pool holds %0d flits, expected %0d", pool_use(partner[PORT_YP].occupancy),
+                             POOL_SIZE));
+    head_beside_pending(PORT_ZP, 0, PORT_XN, 1'b1);
+    partner[PORT_YP].held_vcs = '0;
+    drain(3000);
+    case_end();
+  endtask
+
+  // Host 0 sends 2-flit packets and xn 16-flit packets, both to xp on vc 0, so their heads meet
+  // at every tail. The vc lock lets one packet through at a time, and round-robin gives the
+  // next to the other input, so the sources alternate at xp and xn's count stays within one of
+  // host 0's (interface, Meeting requests). The link also runs at one flit per cycle. Link xp
+  // keeps the PHY latency of 8 from case A7.
+  task automatic case_short_and_long_inputs();
+    int host_packets;
+    int link_packets;
+    int repeats;
+    case_begin("A9", "2-flit packets from host 0 and 16-flit packets from xn for xp vc 0, alternating");
+    quiesce();
+    stream_source = HOST_FIRST;
+    stream_length = 0;
+    stream_second_source = PORT_XN;
+    stream_second_length = 7;
+    stream_target = PORT_XP;
+    stream_vc = 0;
+    queue_limit = 4;
+    tie_per_mille = 0;
+    board.watch_port = PORT_XP;
+    board.watch_sources.delete();
+    start_traffic(TRAFFIC_STREAM, 100000);
+    wait_cycles(300);
+    measure_window(360);
+    stop_traffic();
+    board.watch_port = -1;
+    stream_second_source = -1;
+    stream_second_length = -1;
+    host_packets = 0;
+    link_packets = 0;
+    repeats = 0;
+    foreach (board.watch_sources[i]) begin
+      if (board.watch_sources[i] == HOST_FIRST)
+        host_packets++;
+      else if (board.watch_sources[i] == PORT_XN)
+        link_packets++;
+      if (i > 0 && board.watch_sources[i] == board.watch_sources[i - 1])
+        repeats++;
+    end
+    $display("%0.3f ns: xp took %0d packets from host 0 and %0d from xn in 360 cycles, %0d from one source in a row, %0d flits",
+             $realtime, host_packets, link_packets, repeats, partner[PORT_XP].window_received);
+    if (link_packets == 0 || repeats != 0 || host_packets - link_packets > 1 || link_packets - host_packets > 1)
+      report_error($sformatf("link xp: %0d packets from host 0 and %0d from xn, %0d repeats, expected them to alternate",
+                             host_packets, link_packets, repeats));
+    if (partner[PORT_XP].window_received != 360)
+      report_error($sformatf("link xp carried %0.4f flits per cycle of alternating 2- and 16-flit packets",
+                             real'(partner[PORT_XP].window_received) / 360));
+    drain(3000);
+    set_link_latency(PORT_XP, 0);
+    case_end();
+  endtask
+
   task automatic allocator_cases();
     plain_models();
     case_back_to_back_heads();
@@ -3405,6 +3811,9 @@ module torus_router_tb;
     case_head_behind_tail();
     case_descriptor_store();
     case_injection_held();
+    case_pairs_at_full_rate();
+    case_head_beside_pending();
+    case_short_and_long_inputs();
     case_summary("allocator cases");
     check_error_counters(1'b0);
   endtask
@@ -3475,6 +3884,7 @@ module torus_router_tb;
     reset_period_max = 0.0;
     target_mask = 8'hff;
     stream_second_source = -1;
+    stream_second_length = -1;
     queue_limit = 2;
     length_low = 0;
     length_high = 7;
