@@ -60,6 +60,7 @@ package link_partner_pkg;
     int read_count [NUM_VC];
     int occupancy [NUM_VC];
     int buffer_vc [$];
+    longint unsigned buffer_cycle [$];
     packet receive_packet [NUM_VC];
     int receive_next [NUM_VC];
     bit receive_poisoned [NUM_VC];
@@ -153,6 +154,9 @@ package link_partner_pkg;
 
     // flits of these vcs stay in the buffer while the others are read
     bit [NUM_VC-1:0] held_vcs;
+
+    // cycles from a flit's arrival to the earliest read, 0 for a read at once
+    int read_delay;
 
     // long reverse-word losses across a restart: words to the router lost from its first final
     // word on, and words from the router lost from this neighbor's entry into DRAIN until the
@@ -254,6 +258,7 @@ package link_partner_pkg;
       pause_at = -1;
       corrupt_flits_in = 0;
       held_vcs = '0;
+      read_delay = 0;
       final_loss_out = 0;
       drain_loss_in = 1'b0;
       reverse_in_lost = 1'b0;
@@ -353,8 +358,10 @@ package link_partner_pkg;
           completion_left[v] = receive_packet[v] != null ? receive_packet[v].flits - receive_next[v] : 0;
         end
       end
-      if (lose_buffer)
+      if (lose_buffer) begin
         buffer_vc.delete();
+        buffer_cycle.delete();
+      end
     endfunction
 
     // restart started by this neighbor, as after its own reset
@@ -647,6 +654,7 @@ package link_partner_pkg;
       write_count[vc] = (write_count[vc] + 1) & 255;
       occupancy[vc]++;
       buffer_vc.push_back(vc);
+      buffer_cycle.push_back(cycle);
       total = 0;
       for (int v = 0; v < NUM_VC; v++)
         total += occupancy[v];
@@ -863,7 +871,7 @@ package link_partner_pkg;
       index = 0;
       while (index < buffer_vc.size() && held_vcs[buffer_vc[index]])
         index++;
-      if (index == buffer_vc.size())
+      if (index == buffer_vc.size() || cycle < buffer_cycle[index] + read_delay)
         return;
       if (consume_hold)
         release_flits--;
@@ -873,6 +881,7 @@ package link_partner_pkg;
         return;
       vc = buffer_vc[index];
       buffer_vc.delete(index);
+      buffer_cycle.delete(index);
       read_count[vc] = (read_count[vc] + 1) & 255;
       occupancy[vc]--;
     endfunction

@@ -1198,10 +1198,11 @@ module torus_router_tb;
   endtask
 
   // single-vc stream of 16-flit packets from injection port 0 to xp at a PHY latency of P cycles
-  // each way
-  task automatic credit_loop_phase(int latency);
+  // each way, the neighbor reading each flit read_delay cycles after it arrives
+  task automatic credit_loop_phase(int latency, int read_delay);
     int window;
     partner[PORT_XP].set_replay_timeout(128);
+    partner[PORT_XP].read_delay = read_delay;
     set_link_latency(PORT_XP, latency);
     stream_source = HOST_FIRST;
     stream_target = PORT_XP;
@@ -1214,8 +1215,8 @@ module torus_router_tb;
     window = 1600;
     measure_window(window);
     stop_traffic();
-    $display("credit loop at P = %0d: %0d flits in %0d cycles, %0.4f flits per cycle at xp", latency,
-             partner[PORT_XP].window_received, window, real'(partner[PORT_XP].window_received) / window);
+    $display("credit loop at P = %0d, read delay %0d: %0d flits in %0d cycles, %0.4f flits per cycle at xp", latency,
+             read_delay, partner[PORT_XP].window_received, window, real'(partner[PORT_XP].window_received) / window);
     drain(3000);
   endtask
 
@@ -1225,12 +1226,15 @@ module torus_router_tb;
     int length_code;
     int vc;
     int latency;
+    int read_delay;
     configure_node(4, 4, 4, 8, 8, 8, 0, 0, 0);
     wait_links_up();
 
     // the credit loop at one PHY latency, outside the regular runs
     if ($value$plusargs("loop_latency=%d", latency)) begin
-      credit_loop_phase(latency);
+      if (!$value$plusargs("loop_read_delay=%d", read_delay))
+        read_delay = 0;
+      credit_loop_phase(latency, read_delay);
       return;
     end
 
