@@ -3807,6 +3807,59 @@ module torus_router_tb;
     case_end();
   endtask
 
+  // With the neighbor on yp reading nothing, one input's 2-flit packets on one vc must fill it
+  // exactly to the pool rule, 16 own entries and the whole pool, and stop. Their heads are two
+  // cycles apart, so each fit check must take off the head granted two cycles before on the
+  // same vc, which the mirror does not hold yet (specification, Allocator).
+  task automatic short_fill(int source, int vc);
+    packet item;
+    int last;
+    int quiet;
+    int waited;
+    partner[PORT_YP].consume_hold = 1'b1;
+    for (int i = 0; i < (VC_RESERVE + POOL_SIZE) / 2 + 4; i++) begin
+      item = make_packet(source, PORT_YP, 0, 1'b0);
+      item.vc = vc;
+      send(item);
+    end
+    last = partner[PORT_YP].received_flits;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 64 && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+      if (partner[PORT_YP].received_flits != last) begin
+        last = partner[PORT_YP].received_flits;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    $display("%0.3f ns: 2-flit packets from %s filled the held neighbor yp to %0d flits on vc %0d", $realtime,
+             port_label(source), partner[PORT_YP].occupancy[vc], vc);
+    if (partner[PORT_YP].occupancy[vc] != VC_RESERVE + POOL_SIZE)
+      report_error($sformatf("link yp: 2-flit packets filled vc %0d to %0d flits, the pool rule allows %0d", vc,
+                             partner[PORT_YP].occupancy[vc], VC_RESERVE + POOL_SIZE));
+    partner[PORT_YP].consume_hold = 1'b0;
+    drain(3000);
+
+    // empty the buffer, so that the next fill starts with every other vc free
+    waited = 0;
+    while (waited < 400 && partner[PORT_YP].buffer_vc.size() != 0) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic case_short_fill();
+    case_begin("A10", "back-to-back 2-flit packets fill a held neighbor exactly to the pool rule on vc 0 and vc 1");
+    quiesce();
+    short_fill(HOST_FIRST, 0);
+    short_fill(PORT_YN, 1);
+    case_end();
+  endtask
+
   task automatic allocator_cases();
     plain_models();
     case_back_to_back_heads();
@@ -3818,6 +3871,7 @@ module torus_router_tb;
     case_pairs_at_full_rate();
     case_head_beside_pending();
     case_short_and_long_inputs();
+    case_short_fill();
     case_summary("allocator cases");
     check_error_counters(1'b0);
   endtask
