@@ -163,6 +163,9 @@ package link_partner_pkg;
     // bench ends the loss, also while the router is in reset
     int final_loss_out;
     bit drain_loss_in;
+
+    // reset this neighbor on the router's first final word
+    bit reset_at_final;
     bit reverse_in_lost;
     int reverse_in_lost_words;
 
@@ -261,6 +264,7 @@ package link_partner_pkg;
       read_delay = 0;
       final_loss_out = 0;
       drain_loss_in = 1'b0;
+      reset_at_final = 1'b0;
       reverse_in_lost = 1'b0;
       reverse_in_lost_words = 0;
       router_down = 1'b1;
@@ -1300,6 +1304,10 @@ package link_partner_pkg;
       if (final_loss_out > 0 && router_final_seen) begin
         blackout_reverse_out = final_loss_out;
         final_loss_out = 0;
+      end
+      if (reset_at_final && router_final_seen) begin
+        reset_at_final = 1'b0;
+        restart_link(0);
       end
       if (drain_loss_in && state == LINK_DRAIN && state_before != LINK_DRAIN) begin
         reverse_in_lost = 1'b1;

@@ -3305,6 +3305,46 @@ module torus_router_tb;
     case_end();
   endtask
 
+  // The neighbor restarts, and resets again on the router's first final word, before it has sent
+  // a drain word. The router, in DRAIN with the neighbor's final word, then receives final=0 words
+  // and must go back to REQUEST at once (finding M1's rule), so its drain words stop within a
+  // round trip, long before the neighbor's hold runs out. No round of the router starts, so the
+  // link must come up within the neighbor's hold and eight round trips.
+  task automatic case_reset_before_drain();
+    longint unsigned start;
+    int port;
+    int waited;
+    int early_drain;
+    port = PORT_XN;
+    case_begin("L12", "neighbor reset on the router's first final word, router back to REQUEST from DRAIN");
+    quiesce();
+    partner[port].router_final_seen = 1'b0;
+    partner[port].reset_at_final = 1'b1;
+    partner[port].restart_link(0);
+    waited = 0;
+    while (waited < 1000 && partner[port].reset_at_final) begin
+      wait_cycles(1);
+      waited++;
+    end
+    partner[port].clear_observation();
+    start = cycle;
+    wait_cycles(partner[port].hold_cycles - 2);
+    early_drain = partner[port].router_drain_words;
+    wait_link(port, start, up_limit(port, partner[port].hold_cycles), "the neighbor reset on the router's final word");
+    $display("%0.3f ns: router sent %0d drain words in the neighbor's hold after the second reset, %0d in all, and came up %0d times",
+             $realtime, early_drain, partner[port].router_drain_words, partner[port].router_ups);
+    if (early_drain == 0)
+      report_error($sformatf("link %s: router was not in DRAIN when the neighbor reset", port_label(port)));
+    if (early_drain > 6 + 2 * partner[port].phy_latency)
+      report_error($sformatf("link %s: router sent %0d drain words after the neighbor's final=0 words, more than a round trip",
+                             port_label(port), early_drain));
+    if (partner[port].router_ups != 1)
+      report_error($sformatf("link %s: router came up %0d times after one neighbor reset", port_label(port),
+                             partner[port].router_ups));
+    settle_link(port);
+    case_end();
+  endtask
+
   task automatic restart_cases();
     plain_models();
     case_staggered_enable();
@@ -3318,6 +3358,7 @@ module torus_router_tb;
     case_discard_beside();
     case_stale_mirror_in_drain();
     case_stale_mirror_router_reset();
+    case_reset_before_drain();
     case_summary("restart cases");
     check_error_counters(1'b0);
   endtask
