@@ -11,6 +11,9 @@ const
   SEQ_MOD: 2 * REPLAY_DEPTH;
   COUNT_MOD: 16;
   RESTART_LIMIT: 1;
+  START_COUNT: 2;
+  -- false: DRAIN also goes up on a good restart=0 word, as first planned
+  MENDED_DRAIN: true;
 
 type
   Side: enum { NODE_A, NODE_B };
@@ -50,6 +53,8 @@ type
   -- stand for the restart hold timer: last marks the last slot sent before a
   -- round start, behind a slot sent before its sender took the newest slot
   -- from the other end, stale a slot sent before its sender took a last slot.
+  -- A slot whose reverse word was lost still counts as taken, so a hold can
+  -- run out before the neighbor has seen a good word of the new round.
   Slot: record
     full: boolean;
     last: boolean;
@@ -328,7 +333,14 @@ begin
       state[side] := DRAIN;
     end;
   case DRAIN:
-    if (!word.restart | word.drain) & hold_done(side) then
+    if MENDED_DRAIN then
+      if word.restart & word.drain & hold_done(side) then
+        state[side] := UP;
+        fresh[side] := false;
+      elsif !word.restart | !word.nak then
+        state[side] := REQUEST;
+      end;
+    elsif (!word.restart | word.drain) & hold_done(side) then
       state[side] := UP;
       fresh[side] := !word.restart;
     elsif word.restart & !word.nak then
@@ -450,7 +462,7 @@ begin
   end;
 end;
 
-startstate "both ends after reset"
+startstate "both ends in RESET after earlier traffic"
 begin
   for side: Side do
     state[side] := RESET;
@@ -473,6 +485,16 @@ begin
   reset_allocator();
   reset_transmit();
   reset_receive();
+
+  -- Start the counts of both ends from earlier traffic, so that a core reset
+  -- moves B's counts. Counts that start at 0 hide a mirror left from an
+  -- earlier round of the neighbor.
+  for v: Vc do
+    reserved[v] := START_COUNT;
+    read_mirror[v] := START_COUNT;
+    write_count[v] := START_COUNT;
+    read_count[v] := START_COUNT;
+  end;
 end;
 
 -- software and resets
@@ -786,9 +808,41 @@ ruleset v: Vc do
   end;
 end;
 
+-- flits that A has reserved on v and B has not yet written
+function owed(v: Vc): 0..COUNT_MOD;
+var
+  count: 0..COUNT_MOD;
+  seq: Seq;
+begin
+  count := 0;
+  if !discard[v] then
+    if source_index[v] != 0 then
+      count := count + PACKET_FLITS - source_index[v];
+    end;
+    if crossbar.full then
+      if crossbar.flit.vc = v then
+        count := count + 1;
+      end;
+    end;
+  end;
+  for i: 0..REPLAY_DEPTH-1 do
+    if i < queued then
+      seq := (oldest + i) % SEQ_MOD;
+      if i >= seq_distance(oldest, expected) & replay[seq].vc = v then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 invariant "mirror never under-estimates"
   (view_up & state[NODE_A] = UP & state[NODE_B] = UP)
   -> forall v: Vc do mirror_occupancy(v) >= occupancy[v] end;
+
+invariant "reserved is exact"
+  (view_up & state[NODE_A] = UP & state[NODE_B] = UP)
+  -> forall v: Vc do reserved[v] = (write_count[v] + owed(v)) % COUNT_MOD end;
 
 invariant "no packet stays open across a restart"
   state[NODE_B] = UP -> forall v: Vc do rx_open[v] -> synced[v] end;
