@@ -19,7 +19,7 @@ model-%: model/%.m
 	@echo "model: $* generating the verifier"
 	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --output $(MODEL_BUILD)/$*.c $<
 	@echo "model: $* compiling"
-	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
+	$(MODEL_CC) -O3 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	@echo "model: $* checking, log in $(MODEL_BUILD)/$*.log"
 	@start=$$(date +%s); status=0; \
 	timeout $(MODEL_LIMIT_S) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
