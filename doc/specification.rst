@@ -137,7 +137,7 @@ A node that restarts after a core reset has empty buffers and nothing to complet
 Model checking
 ~~~~~~~~~~~~~~
 
-Two Murphi models check the protocol and the allocator's credit pipeline at the smallest size at which requests collide. ``make model`` builds them with rumur (Debian package ``rumur``), compiles each verifier with ``cc -O2 -mcx16`` and runs it on four threads. A model that runs longer than five minutes fails, because it must then be cut down.
+Two Murphi models check the protocol and the allocator's credit pipeline at the smallest size at which requests collide. ``make model`` builds them with rumur (Debian package ``rumur``), compiles each verifier with ``cc -O3 -mcx16`` and runs it on four threads. A model that runs longer than five minutes fails, because it must then be cut down. Setting the link model's constant ``MENDED_DRAIN`` to false gives DRAIN the rule that was first planned (finding M5), and ``make model`` runs the model with it set to true.
 
 .. list-table:: Model results
    :header-rows: 1
@@ -149,26 +149,33 @@ Two Murphi models check the protocol and the allocator's credit pipeline at the 
      - time
      - result
    * - ``link_protocol``
-     - 2 VCs, one 2-flit packet per VC, reserve 1 and pool 1, replay depth 2 with a 2-bit sequence, one restart after the start-up
-     - 7,063,331
-     - 146 to 198 s
+     - 2 VCs, one 2-flit packet per VC, reserve 1 and pool 1, replay depth 2 with a 2-bit sequence, counts at 2 from earlier traffic, one restart after the start-up
+     - 7,906,483
+     - 146 to 189 s
      - no error, liveness proved
+   * - ``link_protocol``, ``MENDED_DRAIN`` false
+     - as above
+     - 14,688 and 16,068
+     - under 1 s
+     - ``reserved`` not exact (M5)
    * - ``alloc_pipeline``
      - 2 inputs, 1 output, 2 VCs, 2-flit packets, descriptor queue 2, buffer 6 (reserve 2, pool 2), transmit depth 2
      - 1,344,144
-     - 71 to 76 s
+     - 49 to 50 s
      - no error
 
-The time is the verifier's own, most of it in the single-threaded liveness pass. The link model was also run once with two restarts after the start-up and without its liveness property: 22,006,794 states in 131 s, no error.
+The figures come from two runs of each model on 23 December 2026, on the 15-core build machine with four threads while other jobs shared it. The time is the verifier's own, most of it in the single-threaded liveness pass, and it varies with the machine's load. Compiled with ``-O2``, the passing link model took 196 to 299 s in three runs, too close to the limit, so the verifiers are compiled with ``-O3``. A failing run stops at its first error, and its state count depends on the order of the threads. On the same day the link model was also run once with counts that start at 0 (7,133,317 states in 163 s, no error, liveness proved), and once with two restarts after the start-up and without its liveness property (29,942,779 states in 120 s, no error).
 
-The link model has two nodes, A sending flits to B, and both restart state machines. The words of one cycle travel together, one slot per direction, and any slot can lose its forward word or fail either CRC. Node A has a source per VC, an allocator with the mirror, the pool rule and a transmit-space count, a one-flit crossbar stage, and a one-event credit stage between ``link_tx`` and the allocator. Node B has ``link_rx`` with poisoned completion, the shared buffer with cumulative counts and a reader that takes a flit at any time. Either node may be reset and B's ``route_enable`` may be cleared, at any point of the traffic or of the start-up handshake. A message that a state does not expect, such as an acknowledgement outside the window, is an error. The model checks that:
+The link model has two nodes, A sending flits to B, and both restart state machines. The words of one cycle travel together, one slot per direction, and any slot can lose its forward word or fail either CRC. Node A has a source per VC, an allocator with the mirror, the pool rule and a transmit-space count, a one-flit crossbar stage, and a one-event credit stage between ``link_tx`` and the allocator. Node B has ``link_rx`` with poisoned completion, the shared buffer with cumulative counts and a reader that takes a flit at any time. Both nodes start in RESET with every count and A's mirror at 2, as after earlier traffic, so that a core reset of B moves its counts away from A's mirror. Either node may be reset and B's ``route_enable`` may be cleared, at any point of the traffic or of the start-up handshake. A message that a state does not expect, such as an acknowledgement outside the window, is an error. The model checks that:
 
 - every accepted flit is the next one of its VC in source order, and no packet is delivered twice or after a newer one;
 - the input buffer and the shared pool never overfill;
-- while both ends are up and the allocator sees the link up, the mirror never under-estimates a VC's occupancy;
+- while both ends are up and the allocator sees the link up, the mirror never under-estimates a VC's occupancy, and ``reserved`` equals B's ``write_count`` plus the flits that A has reserved on that VC and B has not yet written (the rest of a packet still at the source, the crossbar stage, and the transmit queue from B's ``expected_seq`` on), so the mirror never over-estimates either;
 - no packet open before a restart is still open when B is up again, and every packet ends with a tail;
 - the transmit-space count is exact;
 - from every reachable state, a state in which every packet is acknowledged, nothing is in flight and both ends are up can still be reached (liveness, which also rules out deadlock), and no state is left without an enabled rule.
+
+The link model has no cycle timing, so the restart hold is represented by the words and grants that it waits for. An end's hold runs out once its last word sent before the round start has reached the neighbor, every word that the neighbor sent before it took that word has arrived, and, at A, every head granted while the allocator saw the link up has reached ``link_tx``. A word that fails its CRC or is lost counts as arrived. The hold can therefore run out before the neighbor has received a good word of the new round, as the design's timed hold does when words are lost, and it can run out earlier than the design's.
 
 The allocator model runs clock by clock, with the descriptor store and push registers of the partitions, the descriptor queue, the ungranted-flit count, the request registers for the front flit and for the flit behind it, the grant register, the output VC locks, the occupancy mirror with read counts arriving two register stages late, the shared pool and the transmit-space count. It checks that no flit is granted before it is announced and no empty VC is read (R1), that the downstream buffer, the pool and the transmit queue never overfill (second review, case 4), that two packets never share an output VC, and that the next head of a VC is granted in the cycle after its tail when it is eligible and no other input is (R2).
 
@@ -176,14 +183,14 @@ The models leave out the following, which the testbench covers:
 
 - flits from B to A (the other direction runs the same protocol), packets longer than 2 flits, more than one packet per VC in the link model, and a reserve of a whole packet (the link model's reserve of 1 entry and pool of 1 still exercise the pool rule);
 - the CRC itself (a word is good or bad), corrupted idle forward words, count wrap-around, and flits that arrive already poisoned;
-- clearing ``route_enable`` at the sending node, and more than one restart after the start-up in the run with liveness;
-- cycle timing in the link model: the restart hold is represented by the order of words and grants that it waits for, a replay timeout fires only when nothing is in flight, and returned transmit entries reach the allocator at once;
+- clearing ``route_enable`` at the sending node, and, in the run with liveness, a start from counts at 0 and more than one restart after the start-up;
+- cycle timing in the link model: the restart hold is represented as above, a replay timeout fires only when nothing is in flight, and returned transmit entries reach the allocator at once;
 - in the allocator model, restarts, adaptive and escape choices, reception ports, more than one output, and link latency (the downstream node may read a flit in any cycle after its grant); the mirror is kept as an occupancy with read deltas instead of cumulative counts.
 
 Findings
 ~~~~~~~~
 
-The protocol as first planned failed in four ways. Each failure is now a testbench case, and removing the rule that fixes it from the model brings it back.
+The protocol as first planned failed in five ways. Each failure is now a testbench case, and removing the rule that fixes it from the model brings it back.
 
 .. list-table:: Model findings
    :header-rows: 1
@@ -204,12 +211,15 @@ The protocol as first planned failed in four ways. Each failure is now a testben
    * - M4
      - Software clears ``route_enable`` at B while a packet is half received. RESET sends final=1 before poisoned completion ends, and A's mirror misses the poisoned flits.
      - Final waits for poisoned completion in every state.
+   * - M5
+     - A reaches DRAIN holding B's final, with B's counts from earlier traffic. B has a core reset, and none of its words of the new round reaches A. Once its hold has run out, B anchors on A's drain words, moves to DRAIN and then to UP on them, and sends ``restart=0`` words with its counts at 0. A goes up on the first of them. Its mirror keeps ``reserved`` from B's earlier round and over-estimates for good.
+     - DRAIN goes up only on a good restart word with drain=1, once the restart hold has run out. A good ``restart=0`` word sends DRAIN back to REQUEST, which is not a round start, so the anchor and the hold stay. The neighbor in UP then moves to ECHO on REQUEST's words and sends its current counts.
 
 Writing the models also settled these points, which the plan left open:
 
 - The forward and reverse words of one cycle must arrive together. With separate lane latencies a forward word of the old round can follow a reverse word of the new one.
 - Only reverse words change the restart state. The forward word's restart flag marks a word that is not a flit.
-- The anchor waits for the restart hold, and the counts of a drain word received in UP are not passed to the allocator. The model passes with either rule alone and fails with neither (a node whose ``route_enable`` is cleared and set again takes the neighbor's old drain word as its anchor, and its drain words reset the neighbor's ``reserved``). The design keeps both.
+- The anchor waits for the restart hold, and the counts of a drain word received in UP are not passed to the allocator. Without the anchor's hold the model fails (B, after a core reset, anchors on a drain word that A sent before the reset, both ends go up on each other's old drain words, and A keeps ``reserved`` from B's earlier round). Without the drain-word rule alone the model passes. The design keeps both.
 - UP ignores restart words with drain=1, because an end that goes up on the neighbor's drain word keeps receiving them for one round trip. Without this rule the link would restart for ever. The model cannot show this, because its words have no timing.
 - ``cr_link_up`` waits for a ``restart=0`` word, so that ``read`` is current. The model reads an undefined ``read`` without this rule.
 - The transmit-space count is never reloaded at a restart. A reload would count the releases of discarded flits that are still on their way through ``credit_bcast`` a second time.
