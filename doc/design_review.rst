@@ -1,7 +1,7 @@
 Pampas-RTR design review
 ========================
 
-The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the plan. Each fault below was shown with a failing case and has been fixed in the plan. A second review of the fixed plan found cases C1 to C5, and model checking of the link protocol and the allocator pipeline found M1 to M4. The change of the top's clock tree to a shared trunk, and the partition's per-group port budgets, were reviewed in the same way and gave K1 to K10. The top's outline of release 2.0, with the arm over the strip's east end, was reviewed in the same way before it was signed off and gave F1 to F3, none serious. The derivation of the 950 MHz grade's figures, with the limits of the management and scan trees, was reviewed in the same way against the grade's first routed levels and gave G1 to G12. Each row names the testbench run, model or check that covers it, or says that none does yet. The testbench runs are described in the specification's verification plan.
+The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the plan. Each fault below was shown with a failing case and has been fixed in the plan. A second review of the fixed plan found cases C1 to C5, and model checking of the link protocol and the allocator pipeline found M1 to M5. The change of the top's clock tree to a shared trunk, and the partition's per-group port budgets, were reviewed in the same way and gave K1 to K10. The top's outline of release 2.0, with the arm over the strip's east end, was reviewed in the same way before it was signed off and gave F1 to F3, none serious. The derivation of the 950 MHz grade's figures, with the limits of the management and scan trees, was reviewed in the same way against the grade's first routed levels and gave G1 to G12. Each row names the testbench run, model or check that covers it, or says that none does yet. The testbench runs are described in the specification's verification plan.
 
 Severity is *serious* when the fault loses or corrupts data, deadlocks, or misses a target, and *minor* when it costs performance or area only.
 
@@ -134,6 +134,11 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
      - serious
      - Final waits for poisoned completion in every state.
      - ``restart`` (case L4), ``link_protocol`` model
+   * - M5
+     - Reverse words are lost for a long time across the neighbor's core reset. A node in DRAIN goes up on the neighbor's first ``restart=0`` word without having received a restart word of the neighbor's new round, and its mirror keeps ``reserved`` from the earlier round. That VC stays blocked or is filled short of the rule.
+     - serious
+     - DRAIN goes up only on a restart word with drain=1 after the restart hold. A ``restart=0`` word sends DRAIN back to REQUEST without a round start, so the neighbor returns to ECHO and sends its current counts.
+     - the restart run's stale mirror case, ``link_protocol`` model
    * - K1
      - The plan's least insertion (about 610 ps) does not follow from its own rate: at 59 ps per 100 um the route gives 576 ps. The branches run at 90 ps per 100 um with their head buffer and taps, so the built tree is slower than the derivation, and a late far pin cannot be pulled back by the tap trim.
      - serious
