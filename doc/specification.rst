@@ -161,10 +161,10 @@ Two Murphi models check the protocol and the allocator's credit pipeline at the 
    * - ``alloc_pipeline``
      - 2 inputs, 1 output, 2 VCs, 2-flit packets, descriptor queue 2, buffer 6 (reserve 2, pool 2), transmit depth 2
      - 1,344,144
-     - 49 to 50 s
+     - 44 to 50 s
      - no error
 
-The figures come from two runs of each model on 23 December 2026, on the 15-core build machine with four threads while other jobs shared it. The time is the verifier's own, most of it in the single-threaded liveness pass, and it varies with the machine's load. Compiled with ``-O2``, the passing link model took 196 to 299 s in three runs, too close to the limit, so the verifiers are compiled with ``-O3``. A failing run stops at its first error, and its state count depends on the order of the threads. On the same day the link model was also run once with counts that start at 0 (7,133,317 states in 163 s, no error, liveness proved), and once with two restarts after the start-up and without its liveness property (29,942,779 states in 120 s, no error).
+The figures come from three runs of ``make model`` and two runs with ``MENDED_DRAIN`` false on 23 December 2026, on the 15-core build machine with four threads while other jobs shared it. The time is the verifier's own, most of it in the single-threaded liveness pass, and it varies with the machine's load. Compiled with ``-O2``, the passing link model took 196 to 299 s in three runs, too close to the limit, so the verifiers are compiled with ``-O3``. A failing run stops at its first error, and its state count depends on the order of the threads. On the same day the link model was also run once with counts that start at 0 (7,133,317 states in 163 s, no error, liveness proved), and once with two restarts after the start-up and without its liveness property (29,942,779 states in 120 s, no error).
 
 The link model has two nodes, A sending flits to B, and both restart state machines. The words of one cycle travel together, one slot per direction, and any slot can lose its forward word or fail either CRC. Node A has a source per VC, an allocator with the mirror, the pool rule and a transmit-space count, a one-flit crossbar stage, and a one-event credit stage between ``link_tx`` and the allocator. Node B has ``link_rx`` with poisoned completion, the shared buffer with cumulative counts and a reader that takes a flit at any time. Both nodes start in RESET with every count and A's mirror at 2, as after earlier traffic, so that a core reset of B moves its counts away from A's mirror. Either node may be reset and B's ``route_enable`` may be cleared, at any point of the traffic or of the start-up handshake. A message that a state does not expect, such as an acknowledgement outside the window, is an error. The model checks that:
 
