@@ -924,7 +924,7 @@ The reference for every check is this specification and the interface document. 
    * - ``latency``
      - uncontended head latency, prints ``FIGURE header_cycles_max`` (12, at most 13)
    * - ``stream``
-     - single-VC streams of 2-flit and 16-flit packets at full rate, back-to-back 2- and 3-flit packets on one VC (R1, R2, R3), then the allocator model's counterexamples as cases A1 to A4: adjacent head grants into a nearly full pool (second review, case 4), back-to-back short packets (R1), transmit space with acks withheld (R9) and tail-to-head gaps (R2); then every input's descriptor store filled up to 47 descriptors behind held reception ports and drained in four orders, checking the order in which packets leave (A5), and an injection port held back, which takes exactly 15 flits (A6)
+     - single-VC streams of 2-flit and 16-flit packets at full rate, back-to-back 2- and 3-flit packets on one VC (R1, R2, R3), then the allocator model's counterexamples as cases A1 to A4: adjacent head grants into a nearly full pool (second review, case 4), back-to-back short packets (R1), transmit space with acks withheld (R9) and tail-to-head gaps (R2); then every input's descriptor store filled up to 47 descriptors behind held reception ports and drained in four orders, checking the order in which packets leave (A5), and an injection port held back, which takes exactly 15 flits (A6); then a link VC that streams 16- and 2-flit packets in turn, and every ordered pair of lengths, at one flit a cycle at both ends (A7); a 16-flit head that fits its own VC's entries, granted right after a 2-flit packet on another VC of the same output while the pool is full, on an escape and on an adaptive VC (A8); host 0's 2-flit packets and a link's 16-flit packets for one output VC, which must alternate at one flit a cycle (A9); and back-to-back 2-flit packets that fill a held neighbor exactly to the pool rule on VC 0 and on VC 1 (A10). With ``+loop_latency=P`` the run instead measures one VC's credit loop at PHY latency ``P``, which is not among the sign-off runs
    * - ``adaptive``
      - adaptive choice by congestion, ties in rings of 2, 4 and 64 (R4)
    * - ``dateline``
@@ -932,7 +932,7 @@ The reference for every check is this specification and the interface document. 
    * - ``crc``
      - CRC errors and lost words on both link directions while the port runs at full rate, replay timeout, replayed head, tail and VC bits (R9, R14)
    * - ``restart``
-     - partner restarts in mid-packet in each direction and restarts whose first words are corrupted (R6, R7), then the link model's counterexamples as cases L1 to L8: staggered enables (M1), a reset in the handshake (M2), a head granted in the allocator's lag with no PHY delay (M3), routing disabled in mid-packet (M4), stale read counts, drain words in UP, restarts with flits in flight, and lost reverse words, on all six links; L9 cuts packets on three VCs at a neighbour's restart while another VC's packet passes beside them
+     - partner restarts in mid-packet in each direction and restarts whose first words are corrupted (R6, R7), then the link model's counterexamples as cases L1 to L8: staggered enables (M1), a reset in the handshake (M2), a head granted in the allocator's lag with no PHY delay (M3), routing disabled in mid-packet (M4), stale read counts, drain words in UP, restarts with flits in flight, and lost reverse words, on all six links; L9 cuts packets on three VCs at a neighbour's restart while another VC's packet passes beside them; L10 loses the neighbor's reverse words for 400 words from the router's DRAIN state on, across the neighbor's core reset at a write count of 96, and the link must come up with an exact mirror (M5, the stale mirror case); L11 is the same case with the router as the end that resets; L12 resets the neighbor on the router's first final word, so that the router in DRAIN must go back to REQUEST
    * - ``core_reset``
      - core reset alone in mid-traffic, and a loss of PLL lock in mid-traffic, each followed by checks that the hub and the partitions are back in their reset state (restart words, header latency, transmit space, injection depth) and by traffic, with a register access in the first cycle after the reset ends (R8)
    * - ``mgmt_reset``
