@@ -3901,6 +3901,59 @@ module torus_router_tb;
     case_end();
   endtask
 
+  // The neighbor on yp holds vc 0 with its 16 own entries full and vc 1 with 64 flits, so 16
+  // pool entries are free. Three links offer heads for yp two cycles apart: xn a 4-flit adaptive
+  // packet, xp a 16-flit packet on vc 0 that takes those 16 pool entries, and yn a 2-flit packet
+  // on vc 1, which then finds the pool full. The sources send packets to host 1 first, 2 flits
+  // from xp and 4 from yn, to space the heads. Round-robin puts a body flit of xn's packet
+  // between the last two heads, and yn's head must still wait, because the head two cycles
+  // before it counts against the pool whatever vc the flit between them was on.
+  task automatic case_pool_behind_body();
+    packet item;
+    packet body;
+    packet pool_head;
+    packet late;
+    packet lead;
+    case_begin("A11", "2-flit head on a vc with no own entries two cycles after a head that filled the pool, a body flit between");
+    quiesce();
+    partner[PORT_YP].held_vcs = 4'b0011;
+    item = make_packet(HOST_FIRST, PORT_YP, 7, 1'b0);
+    send_and_wait(item, 400);
+    for (int i = 0; i < 4; i++) begin
+      item = make_packet(PORT_YN, PORT_YP, 7, 1'b0);
+      item.vc = 1;
+      send_and_wait(item, 400);
+    end
+    $display("%0.3f ns: neighbor yp holds %0d flits on vc 0 and %0d on vc 1", $realtime, partner[PORT_YP].occupancy[0],
+             partner[PORT_YP].occupancy[1]);
+
+    // heads two cycles apart
+    body = make_packet(PORT_XN, PORT_YP, 1, 1'b1);
+    body.vc = 0;
+    lead = make_packet(PORT_XP, HOST_FIRST + 1, 0, 1'b0);
+    lead.vc = 2;
+    send(lead);
+    pool_head = make_packet(PORT_XP, PORT_YP, 7, 1'b0);
+    pool_head.vc = 0;
+    lead = make_packet(PORT_YN, HOST_FIRST + 1, 1, 1'b0);
+    lead.vc = 0;
+    send(lead);
+    late = make_packet(PORT_YN, PORT_YP, 0, 1'b0);
+    late.vc = 1;
+    send(body);
+    send(pool_head);
+    send(late);
+    wait_cycles(100);
+    $display("%0.3f ns: neighbor yp holds %0d flits on vc 0 and %0d on vc 1, pool use %0d", $realtime,
+             partner[PORT_YP].occupancy[0], partner[PORT_YP].occupancy[1], pool_use(partner[PORT_YP].occupancy));
+    if (pool_head.deliveries != 1 || late.output_port >= 0)
+      report_error($sformatf("link yp: %s delivered %0d times and %s left on port %0d with the pool full",
+                             pool_head.describe(), pool_head.deliveries, late.describe(), late.output_port));
+    partner[PORT_YP].held_vcs = '0;
+    drain(3000);
+    case_end();
+  endtask
+
   task automatic allocator_cases();
     plain_models();
     case_back_to_back_heads();
@@ -3913,6 +3966,7 @@ module torus_router_tb;
     case_head_beside_pending();
     case_short_and_long_inputs();
     case_short_fill();
+    case_pool_behind_body();
     case_summary("allocator cases");
     check_error_counters(1'b0);
   endtask
