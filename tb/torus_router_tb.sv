@@ -3696,7 +3696,7 @@ module torus_router_tb;
     drain(3000);
   endtask
 
-  // The neighbor reads a flit as it arrives, seven cycles sooner than a router, so a PHY latency
+  // The neighbor reads a flit as it arrives, eight cycles sooner than a router, so a PHY latency
   // of 8 on xp makes the credit loop hold more than 16 flits of a streaming vc. The latency
   // changes while the neighbor restarts its link.
   task automatic set_link_latency(int port, int latency);
