@@ -924,7 +924,7 @@ The reference for every check is this specification and the interface document. 
    * - ``latency``
      - uncontended head latency, prints ``FIGURE header_cycles_max`` (12, at most 13)
    * - ``stream``
-     - single-VC streams of 2-flit and 16-flit packets at full rate, back-to-back 2- and 3-flit packets on one VC (R1, R2, R3), then the allocator model's counterexamples as cases A1 to A4: adjacent head grants into a nearly full pool (second review, case 4), back-to-back short packets (R1), transmit space with acks withheld (R9) and tail-to-head gaps (R2); then every input's descriptor store filled up to 47 descriptors behind held reception ports and drained in four orders, checking the order in which packets leave (A5), and an injection port held back, which takes exactly 15 flits (A6); then a link VC that streams 16- and 2-flit packets in turn, and every ordered pair of lengths, at one flit a cycle at both ends (A7); a 16-flit head that fits its own VC's entries, granted right after a 2-flit packet on another VC of the same output while the pool is full, on an escape and on an adaptive VC (A8); host 0's 2-flit packets and a link's 16-flit packets for one output VC, which must alternate at one flit a cycle (A9); and back-to-back 2-flit packets that fill a held neighbor exactly to the pool rule on VC 0 and on VC 1 (A10). With ``+loop_latency=P`` the run instead measures one VC's credit loop at PHY latency ``P``, which is not among the sign-off runs
+     - single-VC streams of 2-flit and 16-flit packets at full rate, back-to-back 2- and 3-flit packets on one VC (R1, R2, R3), then the allocator model's counterexamples as cases A1 to A4: adjacent head grants into a nearly full pool (second review, case 4), back-to-back short packets (R1), transmit space with acks withheld (R9) and tail-to-head gaps (R2); then every input's descriptor store filled up to 47 descriptors behind held reception ports and drained in four orders, checking the order in which packets leave (A5), and an injection port held back, which takes exactly 15 flits (A6); then a link VC that streams 16- and 2-flit packets in turn, and every ordered pair of lengths, at one flit a cycle at both ends (A7); a 16-flit head that fits its own VC's entries, granted right after a 2-flit packet on another VC of the same output while the pool is full, on an escape and on an adaptive VC (A8); host 0's 2-flit packets and a link's 16-flit packets for one output VC, which must alternate at one flit a cycle (A9); back-to-back 2-flit packets that fill a held neighbor exactly to the pool rule on VC 0 and on VC 1 (A10); and a 2-flit head on a VC with no own entries, two cycles after a 16-flit head that filled the pool and with another packet's body flit between them, which must wait (A11). With ``+loop_latency=P`` the run instead measures one VC's credit loop at PHY latency ``P``, which is not among the sign-off runs
    * - ``adaptive``
      - adaptive choice by congestion, ties in rings of 2, 4 and 64 (R4)
    * - ``dateline``
