@@ -128,17 +128,16 @@ within the core tree's skew of the mean arrival at the port registers, which is 
 reference that the port budgets use (640 ps on links, 470 ps on host ports). The register
 port is timed on ``ref_clk`` with a 4 ns budget.
 
-That budget counts from the management clock's mean arrival at the top's registers, 159.8 ps
-after the ``ref_clk`` edge at the pin at SS in the release run of commit ``3294185``. The management registers take ``ref_clk``
+That budget counts from the management clock's mean arrival at the top's registers, 165.4 ps
+after the ``ref_clk`` edge at the pin at SS on the 850 MHz top of release 4.0's run. The management registers take ``ref_clk``
 through a clock mux of their own, which delays them only in scan. The layout also holds the
-inputs from the edge at the pin: on the routed top of the release run of commit ``3294185``,
-``make reg-port-window`` reads, with the constraints' 5% derate and no clock uncertainty,
-that a value launched on ``reg_*`` at an edge must reach the pins by 9,712.0 ps after it (SS;
-9,872.0 ps at FF) to be taken at the next edge, while the value before it has to stay at the
-pins only until 50.3 ps before the edge (SS; 17.6 ps at FF) to be taken at this one. A master
-on the same reference clock may thus launch at the edge with any clock-to-output. The outputs
-change no earlier than 416.3 ps (SS) and 205.7 ps (FF) after the edge and are valid by
-737.0 ps (SS) and 355.5 ps (FF). ``make check-reg-port`` fails a layout whose inputs must hold past the edge.
+inputs from the edge at the pin: on that routed top ``make reg-port-window`` reads, with the
+constraints' 5% derate and no clock uncertainty, that a value launched on ``reg_*`` at an edge
+must reach the pins by 9,702.2 ps after it (SS; 9,869.0 ps at FF) to be taken at the next edge,
+while the value before it has to stay at the pins only until 44.2 ps before the edge (SS;
+17.1 ps at FF) to be taken at this one. A master on the same reference clock may thus launch at
+the edge with any clock-to-output. The outputs change no earlier than 439.5 ps (SS) and
+224.4 ps (FF) after the edge and are valid by 754.9 ps (SS) and 363.9 ps (FF). ``make check-reg-port`` fails a layout whose inputs must hold past the edge.
 
 Partition budgets
 -----------------
@@ -290,6 +289,13 @@ this order:
 Change the node's coordinates only with ``route_enable`` at 0. A core reset clears every
 core register, so software must repeat steps 2 and 3 after it. A management reset leaves
 routing and the PLL running.
+
+A link comes up only on the neighbor's drain word, and a ``restart=0`` word received in DRAIN
+starts the handshake again (specification, Link restart). A neighbor of release 3.1 or earlier
+still goes up from DRAIN on a ``restart=0`` word. After a loss of several hundred consecutive
+reverse words across this node's core reset, such a neighbor can keep a stale mirror of this
+node's buffer, while this node's own mirror stays exact. Clearing and setting ``route_enable``
+at the older neighbor restarts its side of the link with fresh counts.
 
 A core reset, from the pin or from a loss of lock, cuts the packet that an injection port has
 open, and ``host_in<k>_ready`` stays 0 until ``route_enable`` is set again. After every core
@@ -507,15 +513,15 @@ PLL's middle and the VSSA bump 12.5 um south, over the PLL's two M9 strips, and 
 to the strips only through the pins of the top's abstract: a 2 um bar at the bump's edge
 nearest the PLL's middle. The drop figures below hold for that landing.
 
-In the release run of commit ``3294185`` the static drop is 0.91% (6.4 mV) inside a partition
-and 1.81% (12.7 mV) at the top, at the workload's power of 31.0 mW a partition and 206.0 mW for
-the whole router, so a rail drops at most 2.72% of its 3%. VDDA drops 0.344% (2.4 mV) in
+In release 4.0's run the 850 MHz part's static drop is 0.91% (6.4 mV) inside a partition and
+1.80% (12.6 mV) at the top, at the workload's power of 30.7 mW a partition and 204.8 mW for the
+whole router, so a rail drops at most 2.71% of its 3%. VDDA drops 0.344% (2.4 mV) in
 sign-off's analysis, with the PLL's 4 mA reaching its pins, and 0.582% (4.1 mV) at the strips'
 far ends in the project's own computation from the routed net, which carries 95.5% of the
 current through the strips' metal. The SRAM and PLL power figures are estimates.
 
-The 950 MHz grade draws 223.2 mW for the whole router in the release run of commit
-``95fb18f``, 33.8 mW a partition, on the workload run that brings the part up at
-``12'h113``. Its static drop is 0.45% inside a partition and 1.92% at the top, so a
-rail drops at most 2.33% of its 3%, and VDDA drops 0.344% in sign-off's analysis.
+The 950 MHz partition draws 33.8 mW in release 4.0's run, on the workload run that brings the
+part up at ``12'h113``, and drops 0.45% inside. The grade's top has not yet been measured on
+release 4.0's layout. On release 3.1's layout (run of commit ``95fb18f``) the whole router drew
+223.2 mW, the top dropped 1.92% and VDDA 0.344% in sign-off's analysis.
 

@@ -73,15 +73,26 @@ without taps and macros. Each record has the paths, the cause and the fix.
    44c7d25, torus_router, release run (PASS), +0.047 (SS), 0, +0.005 (scan FF), "1,285 tracks (global route)", 0, "50,407", "7,852", 15-release-3.0.rst
    44c7d25, torus_router_eco1, release run (PASS), +0.048 (SS), 0, +0.005 (scan FF), 0, 0, "50,407", "7,852", 15-release-3.0.rst
    44c7d25, link_port_950, release run (OPEN: power and ir pending), +0.017 (SS), 0, +0.007, 0, 0, "19,183", "3,116", 15-release-3.0.rst
-   44c7d25, torus_router_950, release run (OPEN: power, ir and levels pending), +0.031 (SS), 0, +0.011, 22 tracks (global route), 0, "50,393", "7,859", 15-release-3.0.rst
+   44c7d25, torus_router_950, release run (OPEN: power; ir and levels pending), +0.031 (SS), 0, +0.011, 22 tracks (global route), 0, "50,393", "7,859", 15-release-3.0.rst
    44c7d25, both (950 MHz grade), flat timing, +0.011 (func SS), 0, +0.004 (func FF), , , , , 15-release-3.0.rst
    44c7d25, torus_router_950, crosstalk report, +0.004 (func SS with neighbours), 0, +0.006 (scan FF with neighbours), , , , , 15-release-3.0.rst
    799808e (testbench 3.1), link_port_950 and torus_router_950, "bench and faults (bring-up at 12'h113, 15 of 15, 6 faults caught)", , , , , , , , tb-3.1.rst
    95fb18f, link_port, release run (PASS), +0.033 (SS), 0, +0.009 (FF), 0, 0, "19,224", "3,106", 16-release-3.1.rst
    95fb18f, torus_router, release run (PASS), +0.047 (SS), 0, +0.005 (scan FF), "1,285 tracks (global route)", 0, "50,407", "7,852", 16-release-3.1.rst
    95fb18f, torus_router_eco1, release run (PASS), +0.048 (SS), 0, +0.005 (scan FF), 0, 0, "50,407", "7,852", 16-release-3.1.rst
-   95fb18f, link_port_950, release run (PASS; power 33.8 mW, drop 0.446%), +0.017 (SS), 0, +0.007, 0, 0, "19,183", "3,116", 16-release-3.1.rst
-   95fb18f, torus_router_950, release run (PASS; power 223.2 mW, drop 1.924%), +0.031 (SS), 0, +0.011, 22 tracks (global route), 0, "50,393", "7,859", 16-release-3.1.rst
+   95fb18f, link_port_950, release run (PASS; power 33.8 mW; drop 0.446%), +0.017 (SS), 0, +0.007, 0, 0, "19,183", "3,116", 16-release-3.1.rst
+   95fb18f, torus_router_950, release run (PASS; power 223.2 mW; drop 1.924%), +0.031 (SS), 0, +0.011, 22 tracks (global route), 0, "50,393", "7,859", 16-release-3.1.rst
    95fb18f, both (950 MHz grade), flat timing, +0.011 (func SS), 0, +0.004 (func FF), , , , , 16-release-3.1.rst
    95fb18f, torus_router_950, crosstalk report, +0.004 (func SS with neighbours), 0, +0.006 (scan FF with neighbours), , , , , 16-release-3.1.rst
    95fb18f, both (both grades), path class report, +0.011 (950 MHz SS), , +0.004 (950 MHz FF), , , , , path-classes.rst
+   09261ef, link_port_950, routed (mended RTL), +0.007 (SS), 0, +0.010, , , , , 17-release-4.0.rst
+   09261ef, torus_router_950, routed (mended RTL), +0.009 (SS), 0, +0.010, , , , , 17-release-4.0.rst
+   233f145, torus_router, routed ECO (mended RTL), -0.0002 (SS), -0.0002, +0.012, , , , , 17-release-4.0.rst
+   8ae1552, torus_router, sign-off slack and electrical (electrical FAIL: 1 slew pin), +0.035 (SS), 0, +0.008 (scan FF), , , , , 17-release-4.0.rst
+   07c6aa0, torus_router, sign-off slack and electrical (PASS), +0.035 (SS), 0, +0.008 (scan FF), , , , , 17-release-4.0.rst
+   07c6aa0, torus_router_950, sign-off slack and electrical (PASS), +0.051 (SS), 0, +0.006, , , , , 17-release-4.0.rst
+   07c6aa0, both (both grades), flat timing, +0.019 (950 MHz func SS), 0, +0.002 (950 MHz scan FF), , , , , 17-release-4.0.rst
+   07c6aa0, torus_router and torus_router_950, crosstalk report, +0.006 (850 MHz func SS with neighbours), 0, +0.004 (850 MHz scan FF with neighbours), , , , , 17-release-4.0.rst
+   5e4775e, link_port, release run (PASS; power 30.7 mW; drop 0.91%), +0.032 (SS), 0, +0.009 (FF), 0, 0, "18,759", "3,081", 17-release-4.0.rst
+   5e4775e, torus_router, release run (PASS; power 204.8 mW; drop 1.80%), +0.035 (SS), 0, +0.008 (scan FF), 0, 0, "52,526", "8,067", 17-release-4.0.rst
+   5e4775e, link_port_950, release run (PASS; power 33.8 mW; drop 0.446%), +0.008 (SS), 0, +0.009 (FF), 0, 0, "19,446", "3,123", 17-release-4.0.rst

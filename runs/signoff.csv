@@ -2,49 +2,49 @@ name,figure,value
 link_port,bench_cycles,3535
 link_port,bench_header_cycles_max,12
 link_port,bench_port_flits_per_cycle_min,1
-link_port,cell_area_um2,3105.63
+link_port,cell_area_um2,3080.65
 link_port,core_area_um2,6429.2
 link_port,die_area_um2,6802.44
 link_port,excepted_endpoints,8
 link_port,exceptions,5
-link_port,hold_slack_ns,0.008913
+link_port,hold_slack_ns,0.009274
 link_port,period_ns,1.176
-link_port,power_mw,30.9694
-link_port,setup_slack_ns,0.032577
-link_port,synth_cells,13782
+link_port,power_mw,30.7352
+link_port,setup_slack_ns,0.03161
+link_port,synth_cells,13727
 link_port,timed_endpoints,19834
-link_port,wire_length_um,140089
+link_port,wire_length_um,138902
 link_port_950,bench_cycles,3623
 link_port_950,bench_header_cycles_max,12
 link_port_950,bench_port_flits_per_cycle_min,1
-link_port_950,cell_area_um2,3115.76
+link_port_950,cell_area_um2,3123.47
 link_port_950,core_area_um2,6429.2
 link_port_950,die_area_um2,6802.44
 link_port_950,excepted_endpoints,8
 link_port_950,exceptions,5
-link_port_950,hold_slack_ns,0.007175
+link_port_950,hold_slack_ns,0.009489
 link_port_950,period_ns,1.052
-link_port_950,power_mw,33.8318
-link_port_950,setup_slack_ns,0.017115
-link_port_950,synth_cells,13879
+link_port_950,power_mw,33.8113
+link_port_950,setup_slack_ns,0.008268
+link_port_950,synth_cells,13828
 link_port_950,timed_endpoints,19834
-link_port_950,wire_length_um,136739
+link_port_950,wire_length_um,137216
 torus_router,bench_cycles,3535
 torus_router,bench_header_cycles_max,12
 torus_router,bench_port_flits_per_cycle_min,1
-torus_router,cell_area_um2,7852.34
+torus_router,cell_area_um2,8067.16
 torus_router,core_area_um2,111552
 torus_router,die_area_um2,113010
-torus_router,excepted_endpoints,11267
+torus_router,excepted_endpoints,11430
 torus_router,exceptions,14
-torus_router,hold_slack_ns,0.00477
+torus_router,hold_slack_ns,0.007745
 torus_router,max_delays_ns,11.176
 torus_router,period_ns,10
-torus_router,power_mw,206.006
-torus_router,setup_slack_ns,0.04741
-torus_router,synth_cells,33663
-torus_router,timed_endpoints,40116
-torus_router,wire_length_um,679423
+torus_router,power_mw,204.755
+torus_router,setup_slack_ns,0.035462
+torus_router,synth_cells,34708
+torus_router,timed_endpoints,40605
+torus_router,wire_length_um,684354
 torus_router_950,bench_cycles,3623
 torus_router_950,bench_header_cycles_max,12
 torus_router_950,bench_port_flits_per_cycle_min,1

@@ -1,55 +1,60 @@
 # Pampas-RTR torus router
 
-Pampas-RTR is the router of one node of a 3-D torus: six links (+X to -Z) in rings of up to 64 nodes, two injection and two reception ports to the host, 128-bit flits under virtual cut-through on four virtual channels a link, and a CRC with go-back-N replay on every link. It is built in ASAP7 as six hardened `link_port` partitions and the `torus_router` top, which holds the 8x8 crossbar, the switch allocator, the credit and congestion broadcast, the register port and the PLL. It comes in two speed grades with one function and one floorplan.
+Pampas-RTR is the router of one node of a 3-D torus: six links (+X to -Z) in rings of up to 64 nodes, two injection and two reception ports to the host, 128-bit flits under virtual cut-through on four virtual channels a link, and a CRC with go-back-N replay on every link. It is built in ASAP7 as six hardened `link_port` partitions and the `torus_router` top, which holds the 8x8 crossbar, the switch allocator, the credit and congestion broadcast, the register port and the PLL. It comes in two speed grades with one function, one RTL and one floorplan.
 
 ![torus_router_950, routed, partitions merged](runs/torus_router_950_route.png)
 
 The routed 950 MHz top from its merged stream (M4, M6 and cell outlines; `make runs/torus_router_950_route.png`): six partitions along the south edge, the hub above them, the arm with the PLL at the east end.
 
-**Release 3.1 is commit `95fb18f`**: release 2.2 (850 MHz, `link_port`, `torus_router_eco1`) and the 950 MHz grade (`link_port_950`, `torus_router_950`), both signed off. Every figure below comes from its release run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, recorded in [runs/16-release-3.1.rst](runs/16-release-3.1.rst). Release history, trials and ECO detail are in [runs/](runs/runs.rst) and the integration notes.
+**Release 4.0 is commit `5e4775e`**: both levels of both grades laid out again from one RTL, with the switch allocator's fit check and the link restart's drain exit mended. Its release run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, signed off `link_port` and `torus_router` at 850 MHz and `link_port_950` at 950 MHz. The 950 MHz top, `torus_router_950`, is not signed off (see Closed and open), so release 3.1 (`95fb18f`) stays the signed-off 950 MHz part. Every figure below comes from that run, or names the partial run on its layouts that made it, and all are recorded in [runs/17-release-4.0.rst](runs/17-release-4.0.rst). Release history and trials are in [runs/](runs/runs.rst) and the integration notes.
+
+ECO 1's script, patches and sign-off configuration (`eco/`, `flow/eco1.mk`, `flow/eco1_checks.mk`, `flow/torus_router/eco1*`, `tools/eco1.mk`, `designs/torus_router_eco1.json`, `signoff/torus_router_eco1.toml`) stay in the tree outside the build and CI. The RTL holds ECO 1's change, so they no longer apply; they run at commit `95fb18f`, release 3.1.
 
 ## Targets
 
-| target | limit | 850 MHz, release 2.2 | 950 MHz, release 3.1 |
+| target | limit | 850 MHz | 950 MHz |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS: `link_port` 29, `torus_router` 30, `torus_router_eco1` 31 checks | PASS: `link_port_950` 29, `torus_router_950` 30 checks |
+| sign-off | SIGNOFF PASS | PASS: `link_port` 29, `torus_router` 30 checks | `link_port_950`: PASS, 29 checks; `torus_router_950`: **open**, clock tree checks fail and its sign-off run did not finish (see below) |
 | core clock | period | 1.176 ns | 1.052 ns |
-| partition setup at SS / hold | 0 ps, 5% OCV | +32.6 / +8.9 ps | +17.1 / +7.2 ps |
-| top setup at SS / hold, both modes | 0 ps | +47.9 / +4.8 ps (ECO 1's top) | +31.4 / +11.0 ps |
-| flat timing, both levels (func setup SS, func hold FF, scan hold FF) | 0 ps | +43.5 / +15.1 / +6.5 ps | +10.9 / +4.0 / +3.5 ps |
-| crosstalk, func setup SS / hold FF with neighbours | 0 ps | +12.2 / +9.1 ps | +4.2 / +10.6 ps |
-| top clock insertion | 646.8 ps | 622.8 ps | 618.3 ps |
-| skew over both levels | 5% of the period | 86.1 ps against 58.8, **open** | 76.6 ps against 52.6, **open** |
-| static IR drop, partition / top | 1% / 2% | 0.91% / 1.81% (sign-off) | 0.45% / 1.92% (sign-off) |
-| VDDA drop | 1% | 0.34% (sign-off), 0.58% (net check) | 0.34% (sign-off), 0.58% (net check) |
-| power, whole router | release 2.2's 206.0 mW | 206.0 mW (sign-off) | 223.2 mW (sign-off): each partition 33.8, top's own cells 17.4, PLL 2.8 |
+| partition setup at SS / hold | 0 ps, 5% OCV | +31.6 / +9.3 ps | +8.3 / +9.5 ps |
+| top setup at SS / hold, both modes | 0 ps | +35.5 / +7.7 ps | +51.2 / +6.4 ps (`--only slack`, working build) |
+| flat timing, both levels (func setup SS, func hold FF, scan hold FF) | 0 ps | +27.1 / +14.8 / +8.0 ps | +18.9 / +2.3 / +1.8 ps (working build) |
+| crosstalk, func setup SS / hold FF with neighbours | 0 ps | +6.2 / +8.3 ps | +7.2 / +9.6 ps (working build) |
+| top clock insertion | 646.8 ps | 624.4 ps | 683.3 ps, **open** |
+| skew over both levels | 5% of the period | 84.5 ps against 58.8, **open** | 115.1 ps against 52.6, **open** |
+| static IR drop, partition / top | 1% / 2% | 0.91% / 1.80% (sign-off) | 0.45% / not run |
+| VDDA drop | 1% | 0.34% (sign-off), 0.58% (net check) | 0.58% (net check) |
+| power, whole router | release 2.2's 206.0 mW | 204.8 mW (sign-off): each partition 30.7, top's own cells 17.5, PLL 2.8 | not run; partition 33.8 mW |
 | throughput, every port | 1 flit a cycle | 1.000 (108.8 Gb/s) | 1.000 (121.6 Gb/s) |
 | header latency | 13 cycles | 12 | 12 |
-| SLVT share, partition / top / all | 28% | 0.2 / 7.3 / 2.4% | 2.1 / 16.6 / 6.5% |
-| placed cells, partition / top / all levels | about 174,000 | 19,224 / 50,407 / 165,751 | 19,183 / 50,393 / 165,491 |
-| top synthesized cells | 36,000 | 33,663 | 33,763 |
-| channels, PLL keep-out, scan (8 chains), reset, register port window, forwarded clocks | project checks | pass | pass |
+| SLVT share, partition / top / all | 28% | 0.2 / 9.1 / 3.0% | 2.0 / 20.4 / 7.7% |
+| placed cells, partition / top / all levels | about 174,000 | 18,759 / 52,526 / 165,080 | 19,446 / 52,377 / 169,053 |
+| top synthesized cells | 36,000 | 34,708 | 34,865 (synthesis report) |
+| channels, PLL keep-out, scan (8 chains), reset, register port window | project checks | pass | pass |
+| forwarded clocks, scan tree balance | project checks | pass | **fail**: `clk_core_link_zn` 58.1 ps early at SS (52.6), management registers 27.4 ps early (26.3) |
 
 ## Building
 
-Needs, on the build machine: the team's synthesis, place-and-route, simulation and equivalence tools ([tools/README.rst](tools/README.rst)), OpenROAD and OpenSTA, Verilator, KLayout, the ASAP7 kit and the OpenROAD flow's platform files (`FLOW_HOME`, `PDK_ROOT`), and the `signoff` command, which is the project's sign-off.
+Needs, on the build machine: the team's synthesis, place-and-route, simulation and equivalence tools ([tools/README.rst](tools/README.rst)), OpenROAD and OpenSTA, Verilator, KLayout, the ASAP7 kit and the OpenROAD flow's platform files (`FLOW_HOME`, `PDK_ROOT`), and the `signoff` command, which is the project's sign-off. `make model` needs rumur (Debian package `rumur`).
 
 The test command, which CI runs (about 20 minutes on 15 cores):
 
     make ci
 
-It runs the lock, design, bench, coverage and mutant checks of both levels, the bench of ECO 1 and of both grade levels, the partition's placement and its equivalence with the RTL, the early constraint checks of every level of both grades, the floorplan and scan check, the reset check and the project checks' self-test.
+It runs the lock, design, bench, coverage and mutant checks of both levels, the bench of both grade levels, the partition's placement and its equivalence with the RTL, the early constraint checks of every level of both grades, the floorplan and scan check, the reset check and the project checks' self-test.
 
-`make signoff` builds every level of both grades to GDS with the hand-off views (`build/handoff_eco1` for the 850 MHz part, `build/handoff_950` for the 950 MHz part; integration notes), runs the whole sign-off of all five configurations, the project checks, crosstalk and flat timing of every top and the power report of each grade (`make power-report`, sign-off's power by level and threshold). `make GRADE=950 TARGET` runs any stage or report on the grade under `build/grade_950`. Stages run again only when their inputs' content changes.
+`make signoff` builds every level of both grades to GDS with the hand-off views (`build/handoff` for the 850 MHz part, `build/handoff_950` for the 950 MHz part; integration notes), runs the whole sign-off of all four configurations, the project checks, crosstalk and flat timing of every top and the power report of each grade (`make power-report`, sign-off's power by level and threshold). `make GRADE=950 TARGET` runs any stage or report on the grade under `build/grade_950`. Stages run again only when their inputs' content changes.
 
 ## Closed and open
 
-Closed: the RTL, models and self-checking bench, which brings the part up at the grade's `PLL_CONFIG` with `+pll_config=113`; release 2.2 signed off at both levels with ECO 1; the 950 MHz grade signed off at both levels, closed at 1.052 ns in sign-off's timing at every corner and mode, flat and with crosstalk, with sign-off's own power and drop, and with every project check but the skew passing; clock-tree checks of the core, management and scan trees at every level.
+Closed: the RTL, models and self-checking bench, with the allocator's exact fit check and the restart's drain exit (specification, Allocator and Link restart), the testbench cases that show each fault on the RTL before the mend (stream run A7 to A11, restart run L10 to L12) and the link model's finding M5; the 850 MHz grade laid out again from that RTL and signed off at both levels in the release run, with every project check but the skew passing; the 950 MHz partition laid out again and signed off in the release run (its setup margin is +8.3 ps, on the link inputs); the documents' credit loop (`R = 20 + 2P`, full rate to 22 cycles of PHY latency, as measured on the mended RTL), the least core frequency for `PLL_CONFIG` and the twelve points of the interface and specification.
 
-Open ([signoff/pending](signoff/pending), [runs/16](runs/16-release-3.1.rst)):
+Open ([signoff/pending](signoff/pending), [runs/17](runs/17-release-4.0.rst)):
+- the 950 MHz grade's top: on the release run's layout its clock tree misses the insertion limit (683.3 ps against 646.8 ps), the scan tree's balance and the forwarded `clk_core_link_zn`, because the grade's partition, laid out again, has a longer tree (250.9 to 284.8 ps at SS) than the top's aim of 220 ps assumes; and its whole sign-off at this commit was started at 07:37 UTC and did not finish in the working session (@TR950STATE@). Until both pass, the 950 MHz grade of release 4.0 is not signed off, release 3.1 (`95fb18f`) remains the signed-off 950 MHz part with release 3.1's function, and the grade's top figures above come from partial runs on the release run's layouts;
 - the skew over both levels, and the scan tree's, on every top (design review K2);
-- the grade's thin margins: the top's drop keeps 0.08 points of its 2% share, crosstalk setup at SS +4.2 ps, and the link inputs' 5.3 ps of setup margin in the partition (G5); link ports are timed from the mean clock arrival, not the forwarded clocks (K6, G4);
+- the grade's thin margins: flat hold at FF of +2.3 ps in function and +1.8 ps in scan shift on the host ports, and the link inputs' setup window in the partition (G5); link ports are timed from the mean clock arrival, not the forwarded clocks (K6, G4);
 - G9 to G11 of the design review, and of G12 the neighbours' frequency and the PHY's latency, which lie outside the block;
+- a neighbour of release 3.1 or earlier keeps the old drain exit on its side of the link (integration notes);
 - release 2.2's open items, listed in its record ([runs/14](runs/14-release-2.2.rst)).
 
 ## Documents
