@@ -143,7 +143,10 @@ against 26.3 ps, ``clk_core_link_zn`` leaves 58.1 ps before ``u_port_zn``'s regi
 against 52.6 ps. The skew is 115.1 ps (release 3.1: 76.6 ps). The
 grade's partition, laid out again, now has a longer tree: its registers lie 250.9 to 284.8 ps
 after its clock pin at SS (its slow view gives 224.8 and 258.2 ps for the shortest and longest
-clock tree paths), where the 850 MHz partition's lie 200.6 to 242.9 ps after it. The top aims
+clock tree paths), where the 850 MHz partition's lie 200.6 to 242.9 ps after it. The tree
+builder gave the grade's partition 7 levels and 406 buffers (latency 283.9 to 294.7 ps in its own
+report) and the 850 MHz partition 6 levels and 360 buffers (232.5 to 251.2 ps), from the same
+settings. The top aims
 its taps with one partition insertion of 220 ps for both grades, and the taps cannot come
 earlier than the trunk's 400 to 441 ps at SS, so the partitions' registers end late. From the
 trunk's arrival, aiming with the grade partition's own insertion alone cannot bring the latest register
