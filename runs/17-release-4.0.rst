@@ -131,7 +131,13 @@ The 850 MHz top's run took 81 minutes, 73 of them in the constraint audit (``sdc
 ``constrained``, ``exceptions``, ``clocks``), against about 35 minutes for each top's audit in
 release 3.1's run. The grade's top started its run at 07:37 UTC, after the partition's PASS. The
 top's audit alone takes over an hour, and the working session ended before the run did:
-@TR950DONE@ That run is the next work, after the clock-tree finding below.
+by 08:10 UTC its lock, placement, size, structure, design, crossings, equiv, grid,
+bench, parasitics, electrical, slack, corners, macros, coverage, lvs, rtl, routing, gatesim,
+power, ir, mutants and drc checks had passed, 23 in all, and the constraint audit (``sdc``,
+``constrained``, ``exceptions``, ``clocks``), ``faults``, ``levels`` and ``goals`` were still to
+come. Its drop logs read 1.92% on VDD and 1.55% on VSS at the top, and the project's VDDA check
+on its analysis read 0.344%. Its power table is written only at the run's end, so the grade's
+power at this release was not read. That run is the next work, after the clock-tree finding below.
 
 The 950 MHz top's clock tree
 ----------------------------
@@ -164,7 +170,7 @@ flat-timing``, ``make GRADE=950 crosstalk`` and ``make GRADE=950 path-classes``.
 flat timing, crosstalk and path classes come from the same working build. The project checks of
 both grades come from ``make grade-850-checks`` and ``make grade-950-checks`` in the release
 clone, on the release run's layouts, while the run went on (the 950 MHz VDDA check needs the
-top's sign-off drop analysis and did not run).
+top's sign-off drop analysis, and ran once that analysis had been written).
 
 =================================================  ==================  ==================
 figure                                             850 MHz             950 MHz
@@ -181,8 +187,8 @@ scan tree skew                                     85.9 (58.8), FAIL   116.5 (52
 scan tree balance, management against core         12.6 (29.4)         27.4 (26.3), FAIL
 forwarded clocks, SS / FF                          within 15.8 / 15.3  58.1 (zn), FAIL / 11.2
 register port, inputs may change from (SS / FF)    -44.2 / -17.1       -52.4 / -20.3
-static drop, partition / top                       0.91% / 1.80%       0.45% / not run
-VDDA, sign-off / project's net check               0.344% / 0.582%     not run / 0.582%
+static drop, partition / top                       0.91% / 1.80%       0.45% / 1.92% (partial run)
+VDDA, sign-off / project's net check               0.344% / 0.582%     0.344% / 0.582%
 power, whole router / partition                    204.8 / 30.7 mW     not run / 33.8 mW
 bench cycles of the workload                       3535                3623
 throughput, flits a cycle on every port            1.000               1.000

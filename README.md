@@ -22,8 +22,8 @@ ECO 1's script, patches and sign-off configuration (`eco/`, `flow/eco1.mk`, `flo
 | crosstalk, func setup SS / hold FF with neighbours | 0 ps | +6.2 / +8.3 ps | +7.2 / +9.6 ps (working build) |
 | top clock insertion | 646.8 ps | 624.4 ps | 683.3 ps, **open** |
 | skew over both levels | 5% of the period | 84.5 ps against 58.8, **open** | 115.1 ps against 52.6, **open** |
-| static IR drop, partition / top | 1% / 2% | 0.91% / 1.80% (sign-off) | 0.45% / not run |
-| VDDA drop | 1% | 0.34% (sign-off), 0.58% (net check) | 0.58% (net check) |
+| static IR drop, partition / top | 1% / 2% | 0.91% / 1.80% (sign-off) | 0.45% (sign-off) / 1.92% (partial sign-off run) |
+| VDDA drop | 1% | 0.34% (sign-off), 0.58% (net check) | 0.34% (partial sign-off run), 0.58% (net check) |
 | power, whole router | release 2.2's 206.0 mW | 204.8 mW (sign-off): each partition 30.7, top's own cells 17.5, PLL 2.8 | not run; partition 33.8 mW |
 | throughput, every port | 1 flit a cycle | 1.000 (108.8 Gb/s) | 1.000 (121.6 Gb/s) |
 | header latency | 13 cycles | 12 | 12 |
@@ -50,7 +50,7 @@ It runs the lock, design, bench, coverage and mutant checks of both levels, the 
 Closed: the RTL, models and self-checking bench, with the allocator's exact fit check and the restart's drain exit (specification, Allocator and Link restart), the testbench cases that show each fault on the RTL before the mend (stream run A7 to A11, restart run L10 to L12) and the link model's finding M5; the 850 MHz grade laid out again from that RTL and signed off at both levels in the release run, with every project check but the skew passing; the 950 MHz partition laid out again and signed off in the release run (its setup margin is +8.3 ps, on the link inputs); the documents' credit loop (`R = 20 + 2P`, full rate to 22 cycles of PHY latency, as measured on the mended RTL), the least core frequency for `PLL_CONFIG` and the twelve points of the interface and specification.
 
 Open ([signoff/pending](signoff/pending), [runs/17](runs/17-release-4.0.rst)):
-- the 950 MHz grade's top: on the release run's layout its clock tree misses the insertion limit (683.3 ps against 646.8 ps), the scan tree's balance and the forwarded `clk_core_link_zn`, because the grade's partition, laid out again, has a longer tree (250.9 to 284.8 ps at SS) than the top's aim of 220 ps assumes; and its whole sign-off at this commit was started at 07:37 UTC and did not finish in the working session (@TR950STATE@). Until both pass, the 950 MHz grade of release 4.0 is not signed off, release 3.1 (`95fb18f`) remains the signed-off 950 MHz part with release 3.1's function, and the grade's top figures above come from partial runs on the release run's layouts;
+- the 950 MHz grade's top: on the release run's layout its clock tree misses the insertion limit (683.3 ps against 646.8 ps), the scan tree's balance and the forwarded `clk_core_link_zn`, because the grade's partition, laid out again, has a longer tree (250.9 to 284.8 ps at SS) than the top's aim of 220 ps assumes; and its whole sign-off at this commit was started at 07:37 UTC and did not finish in the working session (by 08:10 UTC its lock, placement, size, structure, design, crossings, equiv, grid, bench, parasitics, electrical, slack, corners, macros, coverage, lvs, rtl, routing, gatesim, power, ir, mutants and drc checks had passed (23), and the constraint audit (sdc, constrained, exceptions, clocks), faults, levels and goals were still to come). Until both pass, the 950 MHz grade of release 4.0 is not signed off, release 3.1 (`95fb18f`) remains the signed-off 950 MHz part with release 3.1's function, and the grade's top figures above come from partial runs on the release run's layouts;
 - the skew over both levels, and the scan tree's, on every top (design review K2);
 - the grade's thin margins: flat hold at FF of +2.3 ps in function and +1.8 ps in scan shift on the host ports, and the link inputs' setup window in the partition (G5); link ports are timed from the mean clock arrival, not the forwarded clocks (K6, G4);
 - G9 to G11 of the design review, and of G12 the neighbours' frequency and the PHY's latency, which lie outside the block;
