@@ -14,7 +14,12 @@ source $::env(FLOW_DIR)/timing.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Build the tree with a bound on skew, since the port budgets count from the mean arrival
-clock_tree_synthesis -max_skew $clock_max_skew
+# A level may name the cells of its tree; else the tree builder picks them from the libraries.
+set tree_options {}
+if {[info exists clock_tree_buffers]} {
+  lappend tree_options -buf_list $clock_tree_buffers
+}
+clock_tree_synthesis -max_skew $clock_max_skew {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Read the constraints again against the built tree, so that port delays follow the mean arrival

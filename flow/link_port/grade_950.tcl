@@ -1,5 +1,17 @@
 # Link port settings of the 950 MHz grade, over the 850 MHz ones
 
+# clock tree
+# From the libraries' cells the tree builder made the grade's tree 7 levels deep, 406 buffers,
+# its registers 250.6 to 309.4 ps after the pin at SS on the placed partition, against 6 levels
+# and 200.6 to 242.9 ps routed at 850 MHz. The top, whose taps aim for the 850 MHz partition's
+# insertion, then missed its insertion limit. Built of the three strongest RVT buffers, the same
+# placement gave 5 levels, 342 buffers and 199.4 to 262.7 ps, and routed, sign-off read +4.3 ps
+# of setup and +6.9 ps of hold, both on the link inputs. The same three in SLVT gave 144.0 to
+# 188.8 ps, but their branches shrink less from SS to FF than those behind the RVT clock gates,
+# and routed, the link inputs missed setup at sign-off by 1.9 ps (link_in_fwd[32]) behind hold
+# cells that the router, timing them from one register near the mean at both corners, had added.
+set clock_tree_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
 # timing ECO on the routed partition
 # With two corners loaded, the constraints count the port budgets from one register near the
 # mean arrival at both, which came out up to 7 ps after the mean at SS on the grade's routed
