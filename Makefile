@@ -35,7 +35,7 @@ include scripts/checks.mk
 # power by level and threshold from sign-off's runs
 include scripts/power.mk
 
-.PHONY: ci lock bench-check grade-950-bench-check early-check signoff clean
+.PHONY: ci lock bench-check grade-950-bench-check early-check signoff signoff-950 clean
 
 # checks that every landing runs
 ci: lock bench-check grade-950-bench-check gpl-link_port early-check grade-950-early check-floorplan-link_port check-reset-outputs checks-selftest
@@ -82,6 +82,21 @@ signoff: finish-link_port views-link_port finish-torus_router handoff grade-950
 	$(GRADE_950_MAKE) crosstalk || status=1; \
 	$(GRADE_950_MAKE) flat-timing || status=1; \
 	$(MAKE) power-report || status=1; \
+	$(GRADE_950_MAKE) power-report || status=1; \
+	exit $$status
+
+# the 950 MHz grade's part of the above, for a release whose changes reach only that grade's
+# layouts: both its levels to GDS with the hand-off views, the sign-off of its two configurations,
+# its project checks, crosstalk, flat timing and power report
+signoff-950: grade-950-handoff
+	@status=0; \
+	for level in link_port_950 torus_router_950; do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) -k grade-950-checks || status=1; \
+	$(GRADE_950_MAKE) crosstalk || status=1; \
+	$(GRADE_950_MAKE) flat-timing || status=1; \
 	$(GRADE_950_MAKE) power-report || status=1; \
 	exit $$status
 
