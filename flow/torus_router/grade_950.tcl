@@ -11,6 +11,12 @@ set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_
 set root_delay_cell BUFx4_ASAP7_75t_SL
 set root_delay_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
+# Routed, the management registers came out 18.0 and 27.6 ps earlier against the core registers'
+# mean in scan than the estimate that their test path is delayed on (the grade's tops of release
+# 4.0's run and of its mended partition; 33.5 ps at 850 MHz), and missed the scan balance by 1.1
+# and 8.5 ps. The test path aims 30 ps later.
+set management_route_bias 30.0
+
 # spare cells
 # ECO 1 took 29 inverters from 13 groups, six of them other gates with their inputs joined, and
 # its usual form, old | (x & event), is one AO21. Each group holds four inverters and an AO21x2

@@ -448,7 +448,7 @@ proc balance_management_test_path {} {
   estimate_parasitics -placement
   set added 0
   set feed $::reference_net
-  while {$management_functional - $management_input + [pin_arrival $::management_mux/$input] < $core_scan - $::root_delay_step / 2 \
+  while {$management_functional - $management_input + [pin_arrival $::management_mux/$input] < $core_scan + $::management_route_bias - $::root_delay_step / 2 \
     && $added < $::management_delay_limit} {
     set delay [odb::dbInst_create $block $delay_master management_clock_delay_$added]
     set delayed [odb::dbNet_create $block management_clock_delay_${added}_clk]

@@ -141,6 +141,10 @@ set management_mux u_clock_reset.u_mgmt_mux.u_mux
 set mux_functional_input A1
 set mux_test_input B1
 set management_delay_limit 40
+# The management test path aims this much later than the core registers' mean in scan, for
+# what routing takes off its delay cells against the core trees; none at 850 MHz, whose routed
+# tops passed with the aim alone.
+set management_route_bias 0.0
 set trunk_cell BUFx16f_ASAP7_75t_R
 set trunk_step 90.0
 set spine_cell $trunk_cell
