@@ -148,11 +148,14 @@ partition's functional constraints hold exactly these numbers, and its sign-off 
 the same. Each was derived port by port from the routed top and the routed partition, as the
 specification's timing plan gives it, with a margin kept for the top. The slack columns give
 the least over the six partitions of the paths through the group's pins, as ``make
-port-groups`` reports them on the routed top of the release run, commit ``3294185`` (setup at
-SS, hold at SS and FF). Every group keeps at least its margin on that top (20 ps of setup
-and 10 ps of hold, 22 ps and 8 ps on the link inputs), so by the specification's derivation the
-budgets, derived on the release 1.2 top, still hold. The slacks were measured group by group;
-the budgets were not derived port by port again.
+port-groups`` reports them on the routed 850 MHz top of release 4.0's run (commit ``5e4775e``,
+whose layouts the commit of release 4.1 rebuilds unchanged; setup at SS, hold at SS and FF).
+Every group but one keeps its margin on that top (20 ps of setup and 10 ps of hold, 22 ps and
+8 ps on the link inputs). The link inputs keep 6.2 ps of setup at SS (``u_port_xp``'s
+``link_in_fwd[138]``), 15.8 ps short of their margin, so their budget of 850 ps no longer holds
+by the specification's derivation on this top, though the partition's sign-off with that budget
+and the top's sign-off both pass. The budgets were derived on the release 1.2 top and not port
+by port again.
 
 .. list-table:: Partition budgets, func mode (ps)
    :header-rows: 1
@@ -173,99 +176,99 @@ the budgets were not derived port by port again.
      - -20
      - 640 ps at the die edge, port buffer, wire, clock offset
      - 22 / 8
-     - 33.2
-     - 64.8
-     - 16.2
+     - 6.2
+     - 106.1
+     - 15.9
    * - link outputs
      - ``link_out_*``
      - 740
      - -20
      - 640 ps at the die edge, port buffer, wire, clock offset
      - 20 / 10
-     - 162.3
-     - 123.7
-     - 56.7
+     - 169.1
+     - 86.0
+     - 52.7
    * - crossbar inputs
      - ``xbar_in_*``
      - 680
      - 20
      - hub register, crossbar wire
      - 20 / 10
-     - 182.1
-     - 71.2
-     - 22.5
+     - 181.4
+     - 98.6
+     - 34.5
    * - crossbar outputs
      - ``xbar_out_*``
      - 560
      - -40
      - crossbar wire, hub register
      - 20 / 10
-     - 370.6
-     - 107.3
-     - 36.8
+     - 354.8
+     - 85.2
+     - 36.6
    * - allocator grants
      - ``sa_grant_*``
      - 430
      - 30
      - allocator register, wire
      - 20 / 10
-     - 394.9
-     - 117.4
-     - 46.5
+     - 414.2
+     - 102.3
+     - 38.7
    * - allocator requests
      - ``sa_desc_*``, ``sa_flit_*``
      - 950
      - -10
      - wire, allocator register
      - 20 / 10
-     - 119.3
-     - 40.1
-     - 24.0
+     - 140.2
+     - 12.7
+     - 17.1
    * - congestion inputs
      - ``cr_congestion*``
      - 880
      - 60
      - credit broadcast register, wire
      - 20 / 10
-     - 241.8
-     - 72.0
-     - 19.6
+     - 174.7
+     - 96.8
+     - 34.2
    * - credit outputs
      - ``cr_count*``, ``cr_link_up``, ``cr_tx_release*``
      - 330
      - -40
      - wire, credit register
      - 20 / 10
-     - 459.4
-     - 151.7
-     - 65.5
+     - 499.2
+     - 155.8
+     - 64.6
    * - configuration
      - ``cfg_*``
      - 870
      - 50
      - core register, wire
      - 20 / 10
-     - 172.3
-     - 83.7
-     - 31.0
+     - 162.2
+     - 105.4
+     - 32.7
    * - status
      - ``stat_*``
      - 700
      - 10
      - wire, core register
      - 20 / 10
-     - 297.5
-     - 183.8
-     - 86.4
+     - 226.7
+     - 133.8
+     - 64.0
    * - reset
      - ``rst_n``
      - 740
      - 90
      - reset fan-out register, wire
      - 20 / 10
-     - 338.4
-     - 80.9
-     - 26.9
+     - 350.3
+     - 87.1
+     - 20.2
 
 In scan mode every group has 70% of the 10 ns shift period outside and keeps its functional earliest delay.
 A top that changes its side of a group, or moves a partition's clock pin by more than the
