@@ -96,3 +96,6 @@ without taps and macros. Each record has the paths, the cause and the fix.
    5e4775e, link_port, release run (PASS; power 30.7 mW; drop 0.91%), +0.032 (SS), 0, +0.009 (FF), 0, 0, "18,759", "3,081", 17-release-4.0.rst
    5e4775e, torus_router, release run (PASS; power 204.8 mW; drop 1.80%), +0.035 (SS), 0, +0.008 (scan FF), 0, 0, "52,526", "8,067", 17-release-4.0.rst
    5e4775e, link_port_950, release run (PASS; power 33.8 mW; drop 0.446%), +0.008 (SS), 0, +0.009 (FF), 0, 0, "19,446", "3,123", 17-release-4.0.rst
+   144696d, link_port_950, release run (PASS; power 34.1 mW), +0.004 (SS), 0, +0.007, 0, 0, , "3,162", 18-release-4.1.rst
+   144696d, torus_router_950, release run (FAIL: gatesim restart test; power 225.0 mW), +0.040 (SS), 0, +0.010, 0, 0, , "8,015", 18-release-4.1.rst
+   144696d, both (950 MHz grade), flat timing (FAIL: hold at FF), +0.022 (func SS), 0, -0.009 (scan FF), , , , , 18-release-4.1.rst

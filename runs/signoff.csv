@@ -17,18 +17,18 @@ link_port,wire_length_um,138902
 link_port_950,bench_cycles,3623
 link_port_950,bench_header_cycles_max,12
 link_port_950,bench_port_flits_per_cycle_min,1
-link_port_950,cell_area_um2,3123.47
+link_port_950,cell_area_um2,3162.29
 link_port_950,core_area_um2,6429.2
 link_port_950,die_area_um2,6802.44
 link_port_950,excepted_endpoints,8
 link_port_950,exceptions,5
-link_port_950,hold_slack_ns,0.009489
+link_port_950,hold_slack_ns,0.006938
 link_port_950,period_ns,1.052
-link_port_950,power_mw,33.8113
-link_port_950,setup_slack_ns,0.008268
+link_port_950,power_mw,34.0837
+link_port_950,setup_slack_ns,0.004259
 link_port_950,synth_cells,13828
 link_port_950,timed_endpoints,19834
-link_port_950,wire_length_um,137216
+link_port_950,wire_length_um,137618
 torus_router,bench_cycles,3535
 torus_router,bench_header_cycles_max,12
 torus_router,bench_port_flits_per_cycle_min,1
@@ -48,19 +48,19 @@ torus_router,wire_length_um,684354
 torus_router_950,bench_cycles,3623
 torus_router_950,bench_header_cycles_max,12
 torus_router_950,bench_port_flits_per_cycle_min,1
-torus_router_950,cell_area_um2,7859.2
+torus_router_950,cell_area_um2,8014.55
 torus_router_950,core_area_um2,111552
 torus_router_950,die_area_um2,113010
-torus_router_950,excepted_endpoints,11268
+torus_router_950,excepted_endpoints,11430
 torus_router_950,exceptions,14
-torus_router_950,hold_slack_ns,0.011023
+torus_router_950,hold_slack_ns,0.010342
 torus_router_950,max_delays_ns,11.052
 torus_router_950,period_ns,10
-torus_router_950,power_mw,223.214
-torus_router_950,setup_slack_ns,0.031355
-torus_router_950,synth_cells,33763
-torus_router_950,timed_endpoints,40119
-torus_router_950,wire_length_um,677650
+torus_router_950,power_mw,224.975
+torus_router_950,setup_slack_ns,0.040476
+torus_router_950,synth_cells,34865
+torus_router_950,timed_endpoints,40605
+torus_router_950,wire_length_um,686840
 torus_router_eco1,bench_cycles,3535
 torus_router_eco1,bench_header_cycles_max,12
 torus_router_eco1,bench_port_flits_per_cycle_min,1

@@ -6,7 +6,7 @@ Pampas-RTR is the router of one node of a 3-D torus: six links (+X to -Z) in rin
 
 The routed 950 MHz top from its merged stream (M4, M6 and cell outlines; `make runs/torus_router_950_route.png`): six partitions along the south edge, the hub above them, the arm with the PLL at the east end.
 
-**Release 4.0 is commit `5e4775e`**: both levels of both grades laid out again from one RTL, with the switch allocator's fit check and the link restart's drain exit mended. Its release run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, signed off `link_port` and `torus_router` at 850 MHz and `link_port_950` at 950 MHz. The 950 MHz top, `torus_router_950`, is not signed off (see Closed and open), so release 3.1 (`95fb18f`) stays the signed-off 950 MHz part. Every figure below comes from that run, or names the partial run on its layouts that made it, and all are recorded in [runs/17-release-4.0.rst](runs/17-release-4.0.rst). Release history and trials are in [runs/](runs/runs.rst) and the integration notes.
+**Release 4.0 is commit `5e4775e`** for the 850 MHz grade: both levels laid out again from one RTL, with the switch allocator's fit check and the link restart's drain exit mended, and signed off in its release run (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout). **Release 4.1, commit `144696d`**, lays out the 950 MHz grade again with a shorter partition clock tree ([runs/18](runs/18-release-4.1.rst)); its release run (`make signoff-950 SIGNOFF_FLAGS=--record`) signed off `link_port_950`, but `torus_router_950` failed sign-off's gate-level `restart` test and the project's flat hold at FF, so release 3.1 (`95fb18f`) stays the signed-off 950 MHz part. The 850 MHz levels rebuild unchanged at `144696d`. The 850 MHz figures below come from release 4.0's run ([runs/17](runs/17-release-4.0.rst)), the 950 MHz figures from release 4.1's run unless a run is named.
 
 ECO 1's script, patches and sign-off configuration (`eco/`, `flow/eco1.mk`, `flow/eco1_checks.mk`, `flow/torus_router/eco1*`, `tools/eco1.mk`, `designs/torus_router_eco1.json`, `signoff/torus_router_eco1.toml`) stay in the tree outside the build and CI. The RTL holds ECO 1's change, so they no longer apply; they run at commit `95fb18f`, release 3.1.
 
@@ -14,24 +14,24 @@ ECO 1's script, patches and sign-off configuration (`eco/`, `flow/eco1.mk`, `flo
 
 | target | limit | 850 MHz | 950 MHz |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS: `link_port` 29, `torus_router` 30 checks | `link_port_950`: PASS, 29 checks; `torus_router_950`: **open**, clock tree checks fail and its sign-off run did not finish (see below) |
+| sign-off | SIGNOFF PASS | PASS: `link_port` 29, `torus_router` 30 checks | `link_port_950`: PASS, 29 checks; `torus_router_950`: **FAIL**, gatesim (routed netlist's `restart` test, 1 packet left) |
 | core clock | period | 1.176 ns | 1.052 ns |
-| partition setup at SS / hold | 0 ps, 5% OCV | +31.6 / +9.3 ps | +8.3 / +9.5 ps |
-| top setup at SS / hold, both modes | 0 ps | +35.5 / +7.7 ps | +51.2 / +6.4 ps (`--only slack`, working build) |
-| flat timing, both levels (func setup SS, func hold FF, scan hold FF) | 0 ps | +27.1 / +14.8 / +8.0 ps | +18.9 / +2.3 / +1.8 ps (working build) |
-| crosstalk, func setup SS / hold FF with neighbours | 0 ps | +6.2 / +8.3 ps | +7.2 / +9.6 ps (working build) |
-| top clock insertion | 646.8 ps | 624.4 ps | 683.3 ps, **open** |
-| skew over both levels | 5% of the period | 84.5 ps against 58.8, **open** | 115.1 ps against 52.6, **open** |
-| static IR drop, partition / top | 1% / 2% | 0.91% / 1.80% (sign-off) | 0.45% (sign-off) / 1.92% (partial sign-off run) |
-| VDDA drop | 1% | 0.34% (sign-off), 0.58% (net check) | 0.34% (partial sign-off run), 0.58% (net check) |
-| power, whole router | release 2.2's 206.0 mW | 204.8 mW (sign-off): each partition 30.7, top's own cells 17.5, PLL 2.8 | not run; partition 33.8 mW |
+| partition setup at SS / hold | 0 ps, 5% OCV | +31.6 / +9.3 ps | +4.3 / +6.9 ps |
+| top setup at SS / hold, both modes | 0 ps | +35.5 / +7.7 ps | +40.5 / +10.3 ps |
+| flat timing, both levels (func setup SS, func hold FF, scan hold FF) | 0 ps | +27.1 / +14.8 / +8.0 ps | +21.6 / **-8.8** / **-9.3** ps, **open** |
+| crosstalk, func setup SS / hold FF with neighbours | 0 ps | +6.2 / +8.3 ps | +7.2 / **-0.8** ps, **open** |
+| top clock insertion | 646.8 ps | 624.4 ps | 618.4 ps |
+| skew over both levels | 5% of the period | 84.5 ps against 58.8, **open** | 77.8 ps against 52.6, **open** |
+| static IR drop, partition / top | 1% / 2% | 0.91% / 1.80% (sign-off) | sign-off `ir` PASS at both levels |
+| VDDA drop | 1% | 0.34% (sign-off), 0.58% (net check) | 0.34% (sign-off), 0.58% (net check) |
+| power, whole router | release 2.2's 206.0 mW | 204.8 mW (sign-off): each partition 30.7, top's own cells 17.5, PLL 2.8 | 225.0 mW (sign-off), partition 34.1 mW |
 | throughput, every port | 1 flit a cycle | 1.000 (108.8 Gb/s) | 1.000 (121.6 Gb/s) |
 | header latency | 13 cycles | 12 | 12 |
 | SLVT share, partition / top / all | 28% | 0.2 / 9.1 / 3.0% | 2.0 / 20.4 / 7.7% |
 | placed cells, partition / top / all levels | about 174,000 | 18,759 / 52,526 / 165,080 | 19,446 / 52,377 / 169,053 |
 | top synthesized cells | 36,000 | 34,708 | 34,865 (synthesis report) |
 | channels, PLL keep-out, scan (8 chains), reset, register port window | project checks | pass | pass |
-| forwarded clocks, scan tree balance | project checks | pass | **fail**: `clk_core_link_zn` 58.1 ps early at SS (52.6), management registers 27.4 ps early (26.3) |
+| forwarded clocks, scan tree balance | project checks | pass | pass: within 4.9 ps at SS, 12.8 ps at FF; management 8.8 ps after the core (26.3) |
 
 ## Building
 
@@ -43,14 +43,15 @@ The test command, which CI runs (about 20 minutes on 15 cores):
 
 It runs the lock, design, bench, coverage and mutant checks of both levels, the bench of both grade levels, the partition's placement and its equivalence with the RTL, the early constraint checks of every level of both grades, the floorplan and scan check, the reset check and the project checks' self-test.
 
-`make signoff` builds every level of both grades to GDS with the hand-off views (`build/handoff` for the 850 MHz part, `build/handoff_950` for the 950 MHz part; integration notes), runs the whole sign-off of all four configurations, the project checks, crosstalk and flat timing of every top and the power report of each grade (`make power-report`, sign-off's power by level and threshold). `make GRADE=950 TARGET` runs any stage or report on the grade under `build/grade_950`. Stages run again only when their inputs' content changes.
+`make signoff` builds every level of both grades to GDS with the hand-off views (`build/handoff` for the 850 MHz part, `build/handoff_950` for the 950 MHz part; integration notes), runs the whole sign-off of all four configurations, the project checks, crosstalk and flat timing of every top and the power report of each grade (`make power-report`, sign-off's power by level and threshold). `make signoff-950` runs the 950 MHz grade's part alone. `make GRADE=950 TARGET` runs any stage or report on the grade under `build/grade_950`. Stages run again only when their inputs' content changes.
 
 ## Closed and open
 
 Closed: the RTL, models and self-checking bench, with the allocator's exact fit check and the restart's drain exit (specification, Allocator and Link restart), the testbench cases that show each fault on the RTL before the mend (stream run A7 to A11, restart run L10 to L12) and the link model's finding M5; the 850 MHz grade laid out again from that RTL and signed off at both levels in the release run, with every project check but the skew passing; the 950 MHz partition laid out again and signed off in the release run (its setup margin is +8.3 ps, on the link inputs); the documents' credit loop (`R = 20 + 2P`, full rate to 22 cycles of PHY latency, as measured on the mended RTL), the least core frequency for `PLL_CONFIG` and the twelve points of the interface and specification.
 
-Open ([signoff/pending](signoff/pending), [runs/17](runs/17-release-4.0.rst)):
-- the 950 MHz grade's top: on the release run's layout its clock tree misses the insertion limit (683.3 ps against 646.8 ps), the scan tree's balance and the forwarded `clk_core_link_zn`, because the grade's partition, laid out again, has a longer tree (250.9 to 284.8 ps at SS) than the top's aim of 220 ps assumes; and its whole sign-off at this commit was started at 07:37 UTC and did not finish in the working session (by 08:10 UTC its lock, placement, size, structure, design, crossings, equiv, grid, bench, parasitics, electrical, slack, corners, macros, coverage, lvs, rtl, routing, gatesim, power, ir, mutants and drc checks had passed (23), and the constraint audit (sdc, constrained, exceptions, clocks), faults, levels and goals were still to come). Until both pass, the 950 MHz grade of release 4.0 is not signed off, release 3.1 (`95fb18f`) remains the signed-off 950 MHz part with release 3.1's function, and the grade's top figures above come from partial runs on the release run's layouts;
+Open ([signoff/pending](signoff/pending), [runs/18](runs/18-release-4.1.rst)):
+- the 950 MHz top, release 4.1: sign-off's gate-level `restart` test fails on the routed netlist (one packet not drained, cause not yet found), flat timing misses hold at FF (-8.8 ps in function, -9.3 ps in scan shift, host and link inputs) and crosstalk hold at FF by 0.8 ps on `host_out1_ready`; release 3.1 (`95fb18f`) stays the signed-off 950 MHz part;
+- the 850 MHz link inputs keep 6.2 ps of setup at the partitions' pins against their 22 ps margin (integration notes, Partition budgets);
 - the skew over both levels, and the scan tree's, on every top (design review K2);
 - the grade's thin margins: flat hold at FF of +2.3 ps in function and +1.8 ps in scan shift on the host ports, and the link inputs' setup window in the partition (G5); link ports are timed from the mean clock arrival, not the forwarded clocks (K6, G4);
 - G9 to G11 of the design review, and of G12 the neighbours' frequency and the PHY's latency, which lie outside the block;
