@@ -47,13 +47,13 @@ It runs the lock, design, bench, coverage and mutant checks of both levels, the 
 
 ## Closed and open
 
-Closed: the RTL, models and self-checking bench, with the allocator's exact fit check and the restart's drain exit (specification, Allocator and Link restart), the testbench cases that show each fault on the RTL before the mend (stream run A7 to A11, restart run L10 to L12) and the link model's finding M5; the 850 MHz grade laid out again from that RTL and signed off at both levels in the release run, with every project check but the skew passing; the 950 MHz partition laid out again and signed off in the release run (its setup margin is +8.3 ps, on the link inputs); the documents' credit loop (`R = 20 + 2P`, full rate to 22 cycles of PHY latency, as measured on the mended RTL), the least core frequency for `PLL_CONFIG` and the twelve points of the interface and specification.
+Closed: the RTL, models and self-checking bench, with the allocator's exact fit check and the restart's drain exit (specification, Allocator and Link restart), the testbench cases that show each fault on the RTL before the mend (stream run A7 to A11, restart run L10 to L12) and the link model's finding M5; the 850 MHz grade laid out again from that RTL and signed off at both levels in the release run, with every project check but the skew passing; the 950 MHz partition laid out again in release 4.1 with a shorter tree and signed off in its release run, and the 950 MHz top's insertion, scan balance and forwarded clocks brought back within their limits; the documents' credit loop (`R = 20 + 2P`, full rate to 22 cycles of PHY latency, as measured on the mended RTL), the least core frequency for `PLL_CONFIG` and the twelve points of the interface and specification.
 
 Open ([signoff/pending](signoff/pending), [runs/18](runs/18-release-4.1.rst)):
 - the 950 MHz top, release 4.1: sign-off's gate-level `restart` test fails on the routed netlist (one packet not drained, cause not yet found), flat timing misses hold at FF (-8.8 ps in function, -9.3 ps in scan shift, host and link inputs) and crosstalk hold at FF by 0.8 ps on `host_out1_ready`; release 3.1 (`95fb18f`) stays the signed-off 950 MHz part;
 - the 850 MHz link inputs keep 6.2 ps of setup at the partitions' pins against their 22 ps margin (integration notes, Partition budgets);
 - the skew over both levels, and the scan tree's, on every top (design review K2);
-- the grade's thin margins: flat hold at FF of +2.3 ps in function and +1.8 ps in scan shift on the host ports, and the link inputs' setup window in the partition (G5); link ports are timed from the mean clock arrival, not the forwarded clocks (K6, G4);
+- the link inputs' setup window in the 950 MHz partition (G5, +4.3 ps at sign-off); link ports are timed from the mean clock arrival, not the forwarded clocks (K6, G4);
 - G9 to G11 of the design review, and of G12 the neighbours' frequency and the PHY's latency, which lie outside the block;
 - a neighbour of release 3.1 or earlier keeps the old drain exit on its side of the link (integration notes);
 - release 2.2's open items, listed in its record ([runs/14](runs/14-release-2.2.rst)).
