@@ -20,6 +20,10 @@ package bench_pkg;
   localparam int HOST_FIRST = 6;
   localparam int ADAPTIVE_FIRST = 2;
   localparam int ERROR_LIMIT = 30;
+  // Cycles after a router's first restart word reaches its neighbor by which the allocator has
+  // stopped granting toward that link: cr_link_up and the allocator's copy of it are each one
+  // register behind link_tx's state, and the partner sees the word at least a cycle after it left.
+  localparam int TOWARD_MARGIN = 16;
 
   // node configuration as software wrote it
   int node_coord [3];
@@ -476,6 +480,37 @@ package bench_pkg;
           item.must_arrive = 1'b0;
         end
       end
+    endfunction
+
+    // A link's state reaches the allocator some cycles after its link_tx has left UP, and the
+    // heads granted toward it in those cycles are discarded with the rest of their packets
+    // (specification, Link restart). Called some cycles after the router's first restart word:
+    // a packet for that port that has started by then and whose head has not left may be lost.
+    function void mark_toward_restart(int port);
+      packet item;
+      foreach (packets[id]) begin
+        item = packets[id];
+        if (!item.started || item.deliveries != 0 || item.output_port >= 0 || item.forbidden)
+          continue;
+        if (possible_ports(item)[port]) begin
+          item.at_risk = 1'b1;
+          item.must_arrive = 1'b0;
+        end
+      end
+    endfunction
+
+    // the packets that outstanding() counts, for a drain that did not finish
+    function void list_outstanding(int limit);
+      int shown;
+      shown = 0;
+      foreach (packets[id])
+        if (!packets[id].forbidden && packets[id].deliveries == 0 && (!packets[id].at_risk || packets[id].must_arrive)) begin
+          if (shown < limit)
+            $display("  outstanding: %s, started %0b, head acknowledged %0b, tail acknowledged %0b, at risk %0b, must arrive %0b",
+                     packets[id].describe(), packets[id].started, packets[id].head_acked, packets[id].tail_acked,
+                     packets[id].at_risk, packets[id].must_arrive);
+          shown++;
+        end
     endfunction
 
     function int outstanding();

@@ -174,6 +174,7 @@ package link_partner_pkg;
     bit router_gone;
     bit first_flit_due;
     longint unsigned router_down_cycle;
+    bit toward_marked;
     int router_downs;
     int router_ups;
     int router_hold_min;
@@ -271,6 +272,7 @@ package link_partner_pkg;
       router_gone = 1'b0;
       first_flit_due = 1'b0;
       router_down_cycle = 0;
+      toward_marked = 1'b1;
       final_counts_armed = 1'b0;
       last_was_tail = 1'b0;
       last_flit_cycle = 0;
@@ -555,6 +557,7 @@ package link_partner_pkg;
         router_gone = 1'b1;
         router_downs++;
         router_down_cycle = cycle;
+        toward_marked = 1'b0;
       end else if (!word[REV_RESTART] && router_down) begin
         router_down = 1'b0;
         router_ups++;
@@ -1248,6 +1251,14 @@ package link_partner_pkg;
       reverse_word_t reverse_built;
       int expected_before;
       link_state_t state_before;
+
+      // Packets toward this link that the router may still grant after leaving UP: the mark
+      // comes TOWARD_MARGIN cycles after its first restart word reached this end, which is at
+      // least that long after its link_tx left UP.
+      if (!toward_marked && cycle >= router_down_cycle + TOWARD_MARGIN) begin
+        board.mark_toward_restart(port);
+        toward_marked = 1'b1;
+      end
 
       // words from the router through the PHY
       forward_line_in.push_back(forward_pins);

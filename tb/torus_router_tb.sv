@@ -504,6 +504,7 @@ module torus_router_tb;
     if (board.outstanding() != 0 || !all_idle()) begin
       report_error($sformatf("traffic did not drain in %0d cycles: %0d packets outstanding", limit,
                              board.outstanding()));
+      board.list_outstanding(10);
       for (int p = 0; p < 6; p++)
         $display("  %s: state %s, queue %0d, unacknowledged %0d, open receive %0d, occupancy %0d %0d %0d %0d",
                  port_label(p), partner[p].state.name(), partner[p].send_queue.size(),
