@@ -17,6 +17,13 @@ set root_delay_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL B
 # and 8.5 ps. The test path aims 30 ps later.
 set management_route_bias 30.0
 
+# The grade's partition tree of RVT cells puts its registers 198.6 to 201.7 ps after its clock
+# pin at SS on the top's placement, where the taps were aimed for 220 ps. The partitions'
+# registers then came early against the top's own, and in flat timing at FF the mean over both
+# levels' registers, from which the host inputs are budgeted, lay 19.7 ps before the top's own
+# registers; the host inputs missed hold by 8.8 ps (release 4.1's run). The taps aim at 200 ps.
+set partition_insertion 200.0
+
 # spare cells
 # ECO 1 took 29 inverters from 13 groups, six of them other gates with their inputs joined, and
 # its usual form, old | (x & event), is one AO21. Each group holds four inverters and an AO21x2
