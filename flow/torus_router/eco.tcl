@@ -67,6 +67,12 @@ set_case_analysis 1 [get_ports {test_mode scan_en}]
 set_mode func
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
+# Hold padding follows the setup repair and can take a path with a narrow window between its
+# setup and hold back below the setup margin. Where the grade's settings ask for it, a second
+# setup pass sizes cells on such paths and removes no buffer, so the hold cells stay.
+if {[info exists eco_setup_after_hold] && $eco_setup_after_hold} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+}
 detailed_placement
 check_placement -verbose
 source $::env(FLOW_DIR)/torus_router/spacing.tcl

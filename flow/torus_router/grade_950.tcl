@@ -64,3 +64,10 @@ set m7_strap {-width 0.64 -spacing 2.06 -pitch 5.4 -offset 2.08}
 set eco_setup_margin 10
 set eco_hold_margin 10
 set eco_scan_input_early 20
+# Aimed at 200 ps of partition insertion, the host input host_out1_ready into
+# u_receive1.fifo_count[3] came out of the ECO with +0.29 ps of setup at SS against its margin
+# of 10 ps, after hold padding, and missed setup with crosstalk by 0.9 ps; its hold at FF has
+# about 8 ps to spare. A second setup pass after the hold repair, sizing cells and removing no
+# buffer, resized three cells and brought it to +10.7 ps in the ECO's timing, +9.6 ps with
+# crosstalk, with crosstalk hold at FF at +6.6 ps.
+set eco_setup_after_hold 1
