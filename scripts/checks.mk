@@ -1,7 +1,7 @@
 # Project checks
 
 # Layout checks read the routed stage unless CHECK_STAGE names another (3_2_place, say).
-# CLOCK_TREE_HOOK and RESET_OUTPUTS_EXTRA bring in a test's change of the input.
+# CLOCK_TREE_HOOK, REG_PORT_HOOK and RESET_OUTPUTS_EXTRA bring in a test's change of the input.
 CHECK_STAGE ?= 6_final
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
@@ -306,6 +306,7 @@ define reg_port_window
 	  THREADS=$(CHECK_THREADS) \
 	  $(if $(CHECK_DB),CHECK_DB=$(abspath $(CHECK_DB))) \
 	  $(if $(CHECK_SPEF),CHECK_SPEF=$(abspath $(CHECK_SPEF))) \
+	  $(if $(REG_PORT_HOOK),CHECK_HOOK=$(abspath $(REG_PORT_HOOK))) \
 	  $(2) \
 	  $(torus_router_ENV) \
 	  $(PNR) -exit -no_init -threads $(CHECK_THREADS) -log $(CHECKS_DIR)/torus_router/$(1)_$$corner.log \
@@ -322,10 +323,12 @@ reg-port-window:
 check-reg-port:
 	$(call reg_port_window,check_reg_port,REG_PORT_EARLIEST_LIMIT=$(REG_PORT_EARLIEST_LIMIT))
 
-# The routed top before its ECO, which has not yet padded the register port's inputs, is refused.
+# The routed top with the clock of the register that the earliest input path reaches held
+# 300 ps late is refused. (The routed top before its ECO served until the 950 MHz grade's
+# layout of release 4.2, whose inputs met the window before the ECO padded them.)
 selftest-reg-port:
 	$(call expect_failure,check_reg_port,$(MAKE) --no-print-directory check-reg-port REG_PORT_CORNERS=SS \
-	  CHECK_DB=$(BUILD)/torus_router/5_route.odb CHECK_SPEF=$(BUILD)/torus_router/5_route.spef \
+	  REG_PORT_HOOK=tests/cases/reg_port_late_register.tcl \
 	  CHECKS_DIR=$(CHECKS_DIR)/selftest/reg_port,reg_port_window: FAIL SS: inputs must not change before)
 
 # Least setup and hold slack of each partition port group on the routed top, one corner a session.

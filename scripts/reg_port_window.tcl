@@ -41,6 +41,11 @@ source $::env(FLOW_DIR)/timing.tcl
 set_propagated_clock [all_clocks]
 read_spef $check_spef
 
+# a test's change of the input
+if {[info exists ::env(CHECK_HOOK)]} {
+  source $::env(CHECK_HOOK)
+}
+
 set clock [get_clocks -quiet $clock_name]
 if {[llength $clock] == 0} {
   fail "the constraints define no clock $clock_name"
