@@ -99,3 +99,7 @@ without taps and macros. Each record has the paths, the cause and the fix.
    144696d, link_port_950, release run (PASS; power 34.1 mW), +0.004 (SS), 0, +0.007, 0, 0, , "3,162", 18-release-4.1.rst
    144696d, torus_router_950, release run (FAIL: gatesim restart test; power 225.0 mW), +0.040 (SS), 0, +0.010, 0, 0, , "8,015", 18-release-4.1.rst
    144696d, both (950 MHz grade), flat timing (FAIL: hold at FF), +0.022 (func SS), 0, -0.009 (scan FF), , , , , 18-release-4.1.rst
+   8112d78, torus_router (950 MHz), routed ECO (working build; taps at 200 ps), -0.0009 with crosstalk (SS), 0, +0.009 with crosstalk (FF), 0, , , , 19-release-4.2.rst
+   9da3b49, link_port_950, release run (PASS; power 34.1 mW; drop 0.45%), +0.004 (SS), 0, +0.007, 0, 0, , "3,162", 19-release-4.2.rst
+   9da3b49, torus_router_950, release run (PASS; power 225.2 mW; drop 1.94%), +0.036 (SS), 0, +0.011, 0, 0, , "8,138", 19-release-4.2.rst
+   9da3b49, both (950 MHz grade), flat timing (PASS) and crosstalk (met), +0.011 (func SS), 0, +0.0007 (scan FF), , , , , 19-release-4.2.rst

@@ -48,19 +48,19 @@ torus_router,wire_length_um,684354
 torus_router_950,bench_cycles,3623
 torus_router_950,bench_header_cycles_max,12
 torus_router_950,bench_port_flits_per_cycle_min,1
-torus_router_950,cell_area_um2,8014.55
+torus_router_950,cell_area_um2,8137.74
 torus_router_950,core_area_um2,111552
 torus_router_950,die_area_um2,113010
 torus_router_950,excepted_endpoints,11430
 torus_router_950,exceptions,14
-torus_router_950,hold_slack_ns,0.010342
+torus_router_950,hold_slack_ns,0.010758
 torus_router_950,max_delays_ns,11.052
 torus_router_950,period_ns,10
-torus_router_950,power_mw,224.975
-torus_router_950,setup_slack_ns,0.040476
+torus_router_950,power_mw,225.18
+torus_router_950,setup_slack_ns,0.036084
 torus_router_950,synth_cells,34865
 torus_router_950,timed_endpoints,40605
-torus_router_950,wire_length_um,686840
+torus_router_950,wire_length_um,694189
 torus_router_eco1,bench_cycles,3535
 torus_router_eco1,bench_header_cycles_max,12
 torus_router_eco1,bench_port_flits_per_cycle_min,1
