@@ -207,7 +207,7 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
    * - G1
      - The grade's first routed top (``make grade-950`` at ``b65aa9a``) reads 663.8 ps to the latest register against the target of 646.8 ps, on the unchanged floorplan. The target keeps 70 ps over a least of about 575 ps that takes the whole 410 um at the trunk's rate, but the built head buffer, branch and tap already run at about 99 ps per 100 um (160 ps over 161 um in release 2.0, and K1), so the release tops of 2.0 and 2.1 kept only 5.7 and 24.1 ps for the taps' trim and landing. The clock stage of the grade at ``3324002`` estimates its trunk at 74.8 ps per 100 um at SS, against the 59 to 69 ps of the derivation, and its latest partition pin at 407.9 ps, which with the partition's own 248.4 ps comes to about 656 ps before any trim. The 24 ps of margin that the section quotes is release 2.1's layout, while four routed tops of the same scripts read 639.2 to 664.4 ps at 850 MHz (runs record of the top clock tree and budgets).
      - serious
-     - The specification's grade section states that the 70 ps over the least are the floorplan's margin and not the tree's. The grade's release top reads 618.3 ps with its SLVT tree. The least is not derived again.
+     - The specification's grade section states that the 70 ps over the least are the floorplan's margin and not the tree's. The grade's top of release 4.2 reads 609.1 ps with its SLVT tree. The least is not derived again.
      - ``check-clock-tree`` (insertion, share 0.6148 with ``GRADE=950``) in ``make grade-950-checks``
    * - G2
      - The section on the management and scan trees, as first written, held the grade's top to 578.6 ps (55% of 1,052 ps), reports the grade's top as missing that figure and asks for a target of its own, while the grade's section, the project checks and the grade's measurement use 646.8 ps. The checks also take the share 0.6148 for any value of ``GRADE``, so a later grade would inherit the 950 MHz share without a derivation.
@@ -217,12 +217,12 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
    * - G3
      - By the section's own arithmetic switch allocation has 956 ps at 1,052 ps for about 1,000 ps of logic, a skew budget of -44 ps, and the target of 5% (52.6 ps) is then kept with nothing derived behind it. The grade's first top closes the allocator loop at +41.9 ps at SS in the flow's timing with its real pair skew and derate and 93.4 ps of spread over both levels, so the figure is neither what the allocator needs nor a test of it, and the predicted miss of 33.5 ps reads 40.8 ps.
      - minor
-     - The grade's section states that 5% is kept by convention and that sign-off's slack decides. The grade's top closes the allocator loop at +44.8 ps at SS with both levels spanning 76.6 ps.
+     - The grade's section states that 5% is kept by convention and that sign-off's slack decides. The grade's top of release 4.2 closes the allocator loop at +95.0 ps at SS with both levels spanning 83.4 ps.
      - ``check-clock-tree`` (skew), sign-off ``slack`` of the grade's top
    * - G4
      - Sign-off times the link ports from the top's mean register arrival, while the flow aims each link clock at its partition's mean (pin plus 220 ps) and ``check-forwarded-clocks`` measures it against the partition's registers. On the grade's first top the partitions' registers came 8 ps after the top's mean at SS and 51 ps after it at FF, so a link clock that the check passes at +50 ps at FF reaches its PHY adapter about 100 ps after the edge that sign-off assumes, more than the 56.7 ps of hold at FF that the link outputs kept on release 2.1's top. Against its own reference the limit of 52.6 ps is still four to five times the link inputs' margins of the grade (9.7 ps of setup and 12.7 ps of hold, ``3324002``), and the host inputs already missed hold at FF by 4.5 ps on the first top. The section's evidence is release 2.0's offsets, while the grade's forwarded clocks are now fed through SLVT delay cells (``3324002``).
      - serious
-     - Open, with K6. On the grade's release top the check reads the link clocks within 24.4 ps at SS and 15.3 ps at FF of their partitions' registers, and the host clock within 11.0 ps.
+     - Open, with K6. On the grade's top of release 4.2 the check reads the link clocks within 23.4 ps at SS and 8.4 ps at FF of their partitions' registers, and the host clock within 5.4 ps; the taps aim at the 200 ps that the grade's partition tree measures, and flat timing passes with +1.2 ps of hold at FF on the link inputs.
      - ``check-forwarded-clocks`` bounds the offset against the interface's registers only, so open
    * - G5
      - The section concludes that the link inputs cannot close with cells at the specification's 640 ps and points to a narrower PHY window. It prices every change at a hold buffer's 29 ps at SS for 15 ps at FF and takes the top's side as fixed. On the grade's first top the top's own tree shrank from SS to FF more than the partitions' branches (to 0.52 of its SS delay against 0.59), which left the partitions' registers 51 ps after the top's mean at FF against 8 ps at SS, and the link inputs read -0.3 ps of setup at SS and -31.5 ps of hold at FF, not -90.8 ps. Building the top's own tree and root delay of SLVT cells (``3324002``) brought that hold to +15.3 ps, and the top then takes 7.7 to 810.3 ps of the window, 39 ps less than the 849.4 ps that the section finds on release 2.1's top, because the hold cells and the clock offset belong to the top's repair and tree, which the grade builds again.
@@ -232,7 +232,7 @@ Severity is *serious* when the fault loses or corrupts data, deadlocks, or misse
    * - G6
      - The budget table bounds what the top must gain by the cut ("up to 90") on the premise that release 2.1's top sides equal their budgets less 20 ps, the reading that the same section rejects for the link inputs, where the partition's slack bounds the top's side from below only. For the congestion inputs and the configuration group (cut 90 ps, partition gain at most 1.4 ps) the split between the levels is therefore unknown. The bounds also take the partition's slack from sign-off (+32.6 ps) and the top's from the flow's timing, where the timing plan uses the flow's for both. On the grade's first top, closed with the estimate, the crossbar, congestion, credit, link output and allocator request paths through the partition pins kept +73.9 ps (allocator requests) to +389.2 ps (credit outputs) at SS, since a registered port leaves its partition's slack to the top. The estimate still gives no guarantee to a partition that later uses its whole budget.
      - minor
-     - The grade's routed top keeps +74.1 to +302.1 ps of setup at SS on every group but the link inputs (``make port-groups``), so the estimate stands there. The budgets are not derived port by port.
+     - The grade's top of release 4.2 keeps +61.7 to +359.9 ps of setup at SS on every group but the link inputs (``make port-groups``), so the estimate stands there. The budgets are not derived port by port.
      - ``make port-groups`` with ``GRADE=950``, per-port budget derivation (specification, Timing plan), open
    * - G7
      - The shortfall table gives the grade's setup as release 2.1's slacks less 124 ps (top -76.6 ps, partition -91.4 ps, allocator requests -4.7 ps), which no layout synthesized at 1,052 ps reads. The grade's first top has -0.27 ps at worst in the flow's timing and +73.9 ps on the allocator requests, and its partition -7.2 ps in sign-off on a link input. The table lists no hold, while the grade's first levels miss hold at FF on the link inputs (-31.5 ps at the top, and -12.4 ps at worst over 209 endpoints in the partition) and on the host inputs (-4.5 ps).

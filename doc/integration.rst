@@ -149,7 +149,7 @@ the same. Each was derived port by port from the routed top and the routed parti
 specification's timing plan gives it, with a margin kept for the top. The slack columns give
 the least over the six partitions of the paths through the group's pins, as ``make
 port-groups`` reports them on the routed 850 MHz top of release 4.0's run (commit ``5e4775e``,
-whose layouts the commit of release 4.1 rebuilds unchanged; setup at SS, hold at SS and FF).
+whose layouts the commits of releases 4.1 and 4.2 rebuild unchanged; setup at SS, hold at SS and FF).
 Every group but one keeps its margin on that top (20 ps of setup and 10 ps of hold, 22 ps and
 8 ps on the link inputs). The link inputs keep 6.2 ps of setup at SS (``u_port_xp``'s
 ``link_in_fwd[138]``), 15.8 ps short of their margin, so their budget of 850 ps no longer holds
@@ -437,73 +437,73 @@ at the top's registers. The partition's budgets of the grade are in its function
    * - link inputs
      - 810
      - 0
-     - 4.2
-     - 20.1
-     - 21.0
+     - 9.6
+     - 22.5
+     - 9.2
    * - link outputs
      - 730
      - -20
-     - 74.1
-     - 76.5
-     - 11.8
+     - 61.7
+     - 73.8
+     - 17.2
    * - crossbar inputs
      - 610
      - 20
-     - 151.0
-     - 72.6
-     - 60.4
+     - 141.0
+     - 71.0
+     - 55.7
    * - crossbar outputs
      - 510
      - -40
-     - 223.0
-     - 117.2
-     - 11.0
+     - 239.9
+     - 115.4
+     - 16.2
    * - allocator grants
      - 390
      - 30
-     - 213.5
-     - 100.0
-     - 77.4
+     - 299.6
+     - 99.2
+     - 69.2
    * - allocator requests
      - 850
      - -10
-     - 81.3
-     - 75.9
-     - 11.0
+     - 125.7
+     - 58.0
+     - 14.7
    * - congestion inputs
      - 790
      - 60
-     - 150.3
-     - 50.3
-     - 43.2
+     - 179.0
+     - 69.0
+     - 43.6
    * - credit outputs
      - 300
      - -40
-     - 302.1
-     - 160.3
-     - 37.8
+     - 359.9
+     - 180.3
+     - 52.6
    * - configuration
      - 780
      - 50
-     - 152.0
-     - 78.6
-     - 65.9
+     - 167.5
+     - 85.6
+     - 50.3
    * - status
      - 630
      - 10
-     - 198.4
-     - 180.6
-     - 53.0
+     - 238.2
+     - 180.8
+     - 58.9
    * - reset
      - 670
      - 90
-     - 245.1
-     - 79.8
-     - 52.5
+     - 274.8
+     - 72.1
+     - 45.9
 
 The slacks are the least over the six partitions of the paths through each group's pins on
 the grade's routed top, as ``make port-groups`` with ``GRADE=950`` reports them in the release
-run of release 3.0. The link inputs keep 5.3 ps of setup margin on the partition's side, which
+run of release 4.2. The link inputs keep 5.3 ps of setup margin on the partition's side, which
 is all that their window allows at 1.052 ns (specification, 950 MHz speed grade).
 
 Power
@@ -523,8 +523,7 @@ sign-off's analysis, with the PLL's 4 mA reaching its pins, and 0.582% (4.1 mV) 
 far ends in the project's own computation from the routed net, which carries 95.5% of the
 current through the strips' metal. The SRAM and PLL power figures are estimates.
 
-The 950 MHz partition draws 33.8 mW in release 4.0's run, on the workload run that brings the
-part up at ``12'h113``, and drops 0.45% inside. The grade's top has not yet been measured on
-release 4.0's layout. On release 3.1's layout (run of commit ``95fb18f``) the whole router drew
-223.2 mW, the top dropped 1.92% and VDDA 0.344% in sign-off's analysis.
+The 950 MHz partition draws 34.1 mW in release 4.2's run, on the workload run that brings the
+part up at ``12'h113``, and drops 0.45% inside; the whole router draws 225.2 mW, the top drops
+1.94% and VDDA 0.344% in sign-off's analysis (0.582% on the net).
 

@@ -462,7 +462,7 @@ Clock tree
 
 The PLL drives one root buffer, and the test clock mux sits beside it in the arm. From the mux a trunk of ``BUFx16f`` buffers, one every 90 um, runs down the arm and west along the foot of the north strip to the middle of the partition row (x = 191.7 um, y = 133.3 um, where the legalizer places the last buffer at x = 189.5 um). It splits there. The top's own tree starts at the split, and one branch runs west and one east, with a tap buffer above each partition's clock pin. Paths between the hub and a partition therefore share the PLL, the mux and the trunk, and common path pessimism removal takes back the derate on them. Only the part below the split is uncommon.
 
-The partitions' pins are held out of the tree builder, which had reached them up to 190 ps apart. Each tap gets delay cells of ``BUFx4`` or larger and then a buffer size that brings its pin a partition's insertion (220 ps, the mean of the slow view's shortest and longest tree path) ahead of the mean arrival at the top's registers. The arrivals are read with the constraints' late derate and the insertion without it, which leaves the partitions' registers about 10 ps after the top's. The link inputs, the tightest group, keep that as setup slack, and the port budgets were measured with it. The top's tree gets delay cells at its root until its registers are that late. So the partitions' registers and the top's meet at one mean, and the port budgets of both levels count from it. After routing, a scripted ECO adds or removes a tap's delay cell where extraction has moved its pin by more than half a cell (20 ps) from that target.
+The partitions' pins are held out of the tree builder, which had reached them up to 190 ps apart. Each tap gets delay cells of ``BUFx4`` or larger and then a buffer size that brings its pin a partition's insertion (220 ps, the mean of the slow view's shortest and longest tree path; 200 ps at 950 MHz, its speed grade section) ahead of the mean arrival at the top's registers. The arrivals are read with the constraints' late derate and the insertion without it, which leaves the partitions' registers about 10 ps after the top's. The link inputs, the tightest group, keep that as setup slack, and the port budgets were measured with it. The top's tree gets delay cells at its root until its registers are that late. So the partitions' registers and the top's meet at one mean, and the port budgets of both levels count from it. After routing, a scripted ECO adds or removes a tap's delay cell where extraction has moved its pin by more than half a cell (20 ps) from that target.
 
 The management registers take ``ref_clk`` through a clock mux of their own (``u_mgmt_mux``), whose two inputs both take the pin. While the trees are built, the test inputs of both muxes are held off the net, so that the tree builder does not balance the management registers against the core registers behind the test clock mux, and the muxes are kept from being copied. Then the management mux's test input alone gets ``BUFx4`` delay cells until, in scan, the management registers are clocked with the core registers. Functional mode keeps a short management insertion (about 160 ps at SS), and shift and capture time the paths between the two domains as in functional mode. The chains themselves need no such balance, since they change clock only behind lockup latches that hold for half a shift period.
 
@@ -876,18 +876,20 @@ Most of what sets a figure here is distance, fixed delay or current, and none of
 Clock tree
 ~~~~~~~~~~
 
-The insertion target comes from distance, not from the period. The route to ``u_port_xp``, the trunk's 59 to 69 ps per 100 um and the partition's own tree give a least insertion of about 575 ps (Clock tree), and the floorplan is unchanged, so the target stays 646.8 ps, 61.5% of 1.052 ns. Its OCV cost, about 40 ps on the uncommon 400 ps below the split, is 3.8% of the grade's period against 3.4%. The least of 575 ps takes the whole route at the trunk's rate, while the head buffer, branch and tap run slower, so the 70 ps over it are a margin of the floorplan and not of the tree (design review, G1). The grade's routed top reads 618.3 ps.
+The insertion target comes from distance, not from the period. The route to ``u_port_xp``, the trunk's 59 to 69 ps per 100 um and the partition's own tree give a least insertion of about 575 ps (Clock tree), and the floorplan is unchanged, so the target stays 646.8 ps, 61.5% of 1.052 ns. Its OCV cost, about 40 ps on the uncommon 400 ps below the split, is 3.8% of the grade's period against 3.4%. The least of 575 ps takes the whole route at the trunk's rate, while the head buffer, branch and tap run slower, so the 70 ps over it are a margin of the floorplan and not of the tree (design review, G1). The grade's top of release 4.2 reads 609.1 ps.
 
 Below the trunk the top's own tree is nearly all cell delay, which shrinks more from SS to FF than the partitions' branches, whose long wires keep theirs. Built of RVT cells at 1.052 ns, the top's own tree below the trunk took 420 ps at SS and 218 ps at FF (0.52), the branches to the partitions' registers about 0.59. The partitions' registers then came 8 ps after the top's mean at SS and 51 ps after it at FF. The link inputs are timed from that mean, and they read -0.3 ps of setup at SS and -31.5 ps of hold at FF, with no setup left for a hold cell. SLVT cells shrink less (a ``BUFx2`` is 1.67 times slower at SS than at FF, an RVT one 1.90 times), so the grade builds the top's own tree and its root delay cells of SLVT. The link inputs' hold at FF rose to +15.3 ps on the next routed top with setup unchanged, and the SLVT buffers add about 1,000 cells' leakage, which the power figures include.
 
-The skew target stays at 5% of the period, 52.6 ps. At 1.052 ns switch allocation has no skew left by the arithmetic of the Clock tree section (about 1,000 ps of logic against 956 ps), so the share is kept as a convention and sign-off's slack, which times every path with its real skew and derate, decides. The grade's top closes the allocator loop with +44.8 ps at SS while both levels span 76.6 ps, against 86.1 ps at 850 MHz. The miss stays listed, for the reason given in design review K2, and the scan tree, the same tree below the test clock mux, spans 77.9 ps. The management tree reaches its 132 registers and the PLL's pin between 123.3 and 141.2 ps, and in scan the management registers' mean lies 24.9 ps before the core registers', within the 26.3 ps of its limit. The forwarded clocks are held to the same 52.6 ps, which bounds a loss and does not make it free, since the link and host budgets count from the mean arrival and not from the forwarded clocks (design review, K6 and G4).
+The grade's partition builds its tree of ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` in RVT, five levels that put its registers 198.6 to 201.7 ps after its clock pin at SS on the top's placement, so the grade's top aims each tap at 200 ps of partition insertion in place of 220 ps. Aimed at 220 ps, the partitions' registers came early against the top's, and in flat timing at FF the mean over both levels' registers, from which the host and link budgets count, lay 19.7 ps before the top's own registers; the host inputs missed hold by 8.8 ps. At 200 ps flat timing passes in both modes (release 4.2: hold +1.2 ps at FF in function, +0.7 ps in scan shift, on the link inputs). The grade's routed ECO also runs a second setup pass after its hold repair, which sizes cells and removes no buffer: the host input ``host_out1_ready`` into ``u_receive1.fifo_count[3]`` has about 8 ps between its setup and its hold with crosstalk, and the hold padding had left it 0.9 ps short of setup with crosstalk.
+
+The skew target stays at 5% of the period, 52.6 ps. At 1.052 ns switch allocation has no skew left by the arithmetic of the Clock tree section (about 1,000 ps of logic against 956 ps), so the share is kept as a convention and sign-off's slack, which times every path with its real skew and derate, decides. The grade's top of release 4.2 closes the allocator loop with +95.0 ps at SS while both levels span 83.4 ps, against 84.5 ps at 850 MHz. The miss stays listed, for the reason given in design review K2, and the scan tree, the same tree below the test clock mux, spans 84.8 ps. The management tree reaches its 132 registers and the PLL's pin between 116.2 and 134.6 ps, and in scan the management registers' mean lies 11.7 ps after the core registers', within the 26.3 ps of its limit. The forwarded clocks are held to the same 52.6 ps, which bounds a loss and does not make it free, since the link and host budgets count from the mean arrival and not from the forwarded clocks (design review, K6 and G4).
 
 Port budgets
 ~~~~~~~~~~~~
 
-By the timing plan a group's latest budget is the top's side of the pin plus a margin. The period cancels out of that formula on unchanged layouts, so a budget moves with the grade only where the top's side itself gets faster. The grade's first budgets took the top's share of each latest budget at 850 MHz, scaled it by 1052/1176, kept the PHY adapters' 640 ps on the link groups and rounded up to 10 ps, and kept the earliest budgets, which have no period term. On the grade's routed top every group but the link inputs keeps from +74.1 ps (link outputs) to +302.1 ps (credit outputs) of setup at SS and at least +11.0 ps of hold at FF (``make port-groups`` with ``GRADE=950``), so these budgets stand, and a partition that later uses its whole budget still leaves the top its side's margin.
+By the timing plan a group's latest budget is the top's side of the pin plus a margin. The period cancels out of that formula on unchanged layouts, so a budget moves with the grade only where the top's side itself gets faster. The grade's first budgets took the top's share of each latest budget at 850 MHz, scaled it by 1052/1176, kept the PHY adapters' 640 ps on the link groups and rounded up to 10 ps, and kept the earliest budgets, which have no period term. On the grade's top of release 4.2 every group but the link inputs keeps from +61.7 ps (link outputs) to +359.9 ps (credit outputs) of setup at SS and at least +14.7 ps of hold at FF (``make port-groups`` with ``GRADE=950``), so these budgets stand, and a partition that later uses its whole budget still leaves the top its side's margin.
 
-The link inputs are the exception. Their window is what the period leaves after the PHY adapter's 640 ps, and it must hold the register's setup and hold, the 48 ps of uncertainty and the spread between SS and FF of every cell between the die edge and the register. On the grade's routed top the top took up to 804.7 ps of the period on its side. A latest budget of 810 ps keeps 5.3 ps of setup margin, and the earliest budget of 0 lets the partition's hold repair stop at its own margin, which left +5.6 ps of hold at FF on the link inputs. These margins are all that the window allows: the 20 ps and 10 ps that the other groups keep would leave the partition's window about 15 ps short. Through both levels the link inputs keep +4.2 ps of setup at SS and +21.0 ps of hold at FF on the routed top.
+The link inputs are the exception. Their window is what the period leaves after the PHY adapter's 640 ps, and it must hold the register's setup and hold, the 48 ps of uncertainty and the spread between SS and FF of every cell between the die edge and the register. On the grade's routed top the top took up to 804.7 ps of the period on its side. A latest budget of 810 ps keeps 5.3 ps of setup margin, and the earliest budget of 0 lets the partition's hold repair stop at its own margin, which left +5.6 ps of hold at FF on the link inputs. These margins are all that the window allows: the 20 ps and 10 ps that the other groups keep would leave the partition's window about 15 ps short. Through both levels the link inputs keep +9.6 ps of setup at SS and +9.2 ps of hold at FF on the top of release 4.2.
 
 With two corners loaded, the constraints count the budgets from one register that lies near the mean arrival at both, and on the grade's partitions that register came up to 7 ps after the mean at SS. The router then read the link inputs' setup up to 7 ps better than sign-off does, one corner a session. Both routed ECOs therefore repair setup to a margin of 10 ps, and the project times each level one corner a session before a layout is judged.
 
@@ -896,7 +898,7 @@ Power and drop
 
 The dynamic power follows the clock by 1176/1052, leakage does not, and the SRAM estimates scale with their access rate. At 850 MHz the partition's worst static drop lay at the SRAMs' supply pins, 0.91% at the 64x64 register files against 0.25% at the worst cell, because an SRAM 8.36 um wide meets only one or two of the core's M5 straps on the 5.4 um pitch. At 11.8% more current it would pass 1%. The grade's SRAMs have M5 straps of their own at 1.8 um, joined to their M4 pins and to the M6 straps above, and their grid ends 1.2 um outside the macro so that the first rail beside it keeps the core's vias. With those straps the 850 MHz partition read 0.37% in sign-off's analysis at its own workload. At the top, where the partitions' current comes down M7 to their M6 pins, the drop was 1.81% and would reach about 2.02%, so the grade's M7 straps are 0.64 um wide, the most that rule M7.W.2 allows, on the same centres.
 
-Sign-off judges both figures on the grade's own workload run. The testbench brings the part up as the integration notes give it (lock at ``12'h111``, write ``12'h113``, lock again, clear ``STATUS[2]``) with ``ref_clk`` at 10 ns, so the core runs at 1.0526 ns and the management clock and the PLL's reference at 100 MHz. In release 3.1's run the partition drew 33.8 mW with a worst drop of 0.446% (VSS, at the 64x64 register file of the replay buffer), and the whole router 223.2 mW with 1.924% at the top (VDD) and 0.344% on VDDA. The top's worst drop lies over ``u_port_xp``, at the west end of the partitions' row, where the partitions' current comes down M7, and keeps 0.08 points of the top's share. ``make GRADE=950 power-report`` splits sign-off's figures by level and threshold.
+Sign-off judges both figures on the grade's own workload run. The testbench brings the part up as the integration notes give it (lock at ``12'h111``, write ``12'h113``, lock again, clear ``STATUS[2]``) with ``ref_clk`` at 10 ns, so the core runs at 1.0526 ns and the management clock and the PLL's reference at 100 MHz. In release 4.2's run the partition drew 34.1 mW with a worst drop of 0.45% (VSS), and the whole router 225.2 mW with 1.94% at the top (VDD) and 0.344% on VDDA. The top keeps 0.06 points of its share; on release 3.1's layout its worst drop lay over ``u_port_xp``, at the west end of the partitions' row, where the partitions' current comes down M7. ``make GRADE=950 power-report`` splits sign-off's figures by level and threshold.
 
 Register port
 ~~~~~~~~~~~~~
@@ -932,7 +934,7 @@ The reference for every check is this specification and the interface document. 
    * - ``crc``
      - CRC errors and lost words on both link directions while the port runs at full rate, replay timeout, replayed head, tail and VC bits (R9, R14)
    * - ``restart``
-     - partner restarts in mid-packet in each direction and restarts whose first words are corrupted (R6, R7), then the link model's counterexamples as cases L1 to L8: staggered enables (M1), a reset in the handshake (M2), a head granted in the allocator's lag with no PHY delay (M3), routing disabled in mid-packet (M4), stale read counts, drain words in UP, restarts with flits in flight, and lost reverse words, on all six links; L9 cuts packets on three VCs at a neighbour's restart while another VC's packet passes beside them; L10 loses the neighbor's reverse words for 400 words from the router's DRAIN state on, across the neighbor's core reset at a write count of 96, and the link must come up with an exact mirror (M5, the stale mirror case); L11 is the same case with the router as the end that resets; L12 resets the neighbor on the router's first final word, so that the router in DRAIN must go back to REQUEST
+     - partner restarts in mid-packet in each direction and restarts whose first words are corrupted (R6, R7), then the link model's counterexamples as cases L1 to L8: staggered enables (M1), a reset in the handshake (M2), a head granted in the allocator's lag with no PHY delay (M3), routing disabled in mid-packet (M4), stale read counts, drain words in UP, restarts with flits in flight, and lost reverse words, on all six links; L9 cuts packets on three VCs at a neighbour's restart while another VC's packet passes beside them; L10 loses the neighbor's reverse words for 400 words from the router's DRAIN state on, across the neighbor's core reset at a write count of 96, and the link must come up with an exact mirror (M5, the stale mirror case); L11 is the same case with the router as the end that resets; L12 resets the neighbor on the router's first final word, so that the router in DRAIN must go back to REQUEST. At every restart the bench lets a packet for that link be lost if it had started by 16 cycles after the router's first restart word reached the neighbour and its head had not left, since the allocator may grant it in its lag
    * - ``core_reset``
      - core reset alone in mid-traffic, and a loss of PLL lock in mid-traffic, each followed by checks that the hub and the partitions are back in their reset state (restart words, header latency, transmit space, injection depth) and by traffic, with a register access in the first cycle after the reset ends (R8)
    * - ``mgmt_reset``
